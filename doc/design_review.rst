@@ -1,0 +1,212 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults they could show. Findings R1 to R23 come from the plan review, and
+S1 to S4 from a second reading of the plan. Each row gives the failing case,
+the change made to the plan or the reason for none, and the run that covers it.
+Testbench runs are named by their ``+test`` argument and flow runs by their
+make target. The specification and *Alkmaar-VSC interface* carry every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Primitives alternating between the whole window and nothing make 512 bits
+       per primitive at 128 bins, and the 128-bit W channel then limits the
+       block to about 0.25 primitives per cycle.
+     - serious
+     - Both throughput bounds are stated (one word per cycle per bank, four per
+       cycle for the block), the sustained workload is defined from the
+       reference model, and the 0.9 target holds below about 134 bits per
+       primitive.
+     - ``test=workload``, ``test=alternating``
+   * - R2
+     - A sync primitive that flips coverage in a bin with 20 bits in its partial
+       word completes two words in one cycle, 16 in a bank.
+     - serious
+     - Packers write up to two words a cycle into a two-word queue. A sync is
+       issued only into empty queues with the pipeline settled, and the input
+       waits after it. Queue and stop margin are derived in the specification
+       and carry overflow assertions.
+     - ``test=sync_burst``
+   * - R3
+     - At a sync, words still in the bank were not counted, so the sync record
+       offset pointed four words early.
+     - serious
+     - The pad word carries a sync mark, and the arbiter stores live offset plus
+       the bank's unissued count in one step that no line issue can split.
+     - ``test=sync_spacing``, snapshot write assertion, *Protocol model*
+   * - R4
+     - A sync at primitive 1,024 and end of pass one cycle later overwrite the
+       one snapshot table before it is read.
+     - serious
+     - A sync or end-of-pass primitive is held until the previous record is
+       read out. The final record comes from the live table, and a checkpoint
+       finishes any open record first.
+     - ``test=sync_spacing``, *Protocol model*
+   * - R5
+     - After a resume, the first full line of a bin rewrote words already in
+       memory from bank rows that another pass or MBIST had overwritten.
+     - serious
+     - Exact word offsets, write strobes for the words not yet in memory, and a
+       first line after resume with strobes from the live offset mod 16.
+     - ``test=checkpoint``, *Protocol model*
+   * - R6
+     - Between a checkpoint and a resume the input either stayed closed or let
+       another context extend the saved runs.
+     - serious
+     - When ``preempt_req`` falls the block is idle with no pass open, and
+       opens only on START or RESUME. RESUME is accepted only with no pass
+       open.
+     - ``test=checkpoint``
+   * - R7
+     - At a core reset alone the synchronous reset left ``axi_wvalid`` and
+       ``prim_ready`` high for a cycle, and stale write responses could follow.
+     - serious
+     - Every handshake output is gated by its raw reset port. ``core_rst_n`` is
+       the AXI interface reset and the L2 port resets with it.
+     - ``test=core_reset``, the testbench on the netlists in ``make signoff``
+   * - R8
+     - A core reset alone cleared the core side of the command toggle and
+       replayed the last command. A ring reset alone handed reset values to a
+       running pass.
+     - serious
+     - Both ends of each handshake restart together. A command in flight is
+       dropped and reported, and configuration is taken only with START or
+       RESUME.
+     - ``test=ring_reset``, ``test=core_reset``
+   * - R9
+     - Four stacked bank SRAMs (134.4 um) do not fit a core of 129 to 147 um.
+     - serious
+     - Two rows of eight bank SRAMs in an 8 by 2 grid.
+     - floorplan check in CI (not built yet), ``make signoff``
+   * - R10
+     - ``tap_tdo`` launched on the falling edge cannot meet a 10 ns output delay
+       against the next rising edge.
+     - serious
+     - The budget is read as TCK falling to TDO valid within 10 ns, set against
+       the falling edge with its reason. It stays an open question for the
+       requirements' owner.
+     - ``make signoff`` (slack on ``tap_*`` in ``func``, ``capture`` and ``mbist``)
+   * - R11
+     - With ``axi_wready`` reaching only a flop, the master repeats a beat or
+       halves the W channel.
+     - serious
+     - Each outgoing channel has a two-entry output buffer in which ready drives
+       only the select flop and two full flags.
+     - ``test=axi``, ``make signoff`` (timing from ``axi_*ready``)
+   * - R12
+     - 128 bins come to 75,000 to 90,000 cells for the bins alone, and the first
+       bank mapping left banks unequal at 80, 96 and 112 bins.
+     - serious
+     - ``BINS`` is set from trial synthesis. The bank mapping now gives every
+       bank exactly ``BINS/16`` bins.
+     - first synthesis run record (not built yet), ``make signoff`` size check
+   * - R13
+     - An estimated 45 to 65 mW on about 0.035 mm2 gives 2.5 to 3.5% drop on a
+       stock mesh, worse with the bump grid shifted.
+     - serious
+     - The block origin is fixed on the bump grid, M8 and M9 are sized from an
+       early drop analysis, and the 3% is split only after it.
+     - ``make signoff-early``, ``make signoff``, shifted-grid run (not built yet)
+   * - R14
+     - ``ring_clk`` and ``ring_rst_n`` had no pins.
+     - minor
+     - Added on the north edge.
+     - pin-side check in CI (not built yet)
+   * - R15
+     - In ``capture`` a 4 ns output delay on ``scan_out`` against 740 ps fails.
+     - minor
+     - Scan budgets apply in the shift modes. The capture constraints carry a
+       reasoned exception because the tester does not strobe ``scan_out``.
+     - ``make signoff``
+   * - R16
+     - No ASAP7 scan flop has an asynchronous reset.
+     - minor
+     - Internal flops reset synchronously. Only the reset synchronizers and the
+       TAP keep asynchronous-reset flops, off the chains.
+     - first synthesis and scan insertion (not built yet)
+   * - R17
+     - Stitching in placement order can end a chain on a synchronizer's first
+       stage.
+     - minor
+     - Synchronizer stages stay consecutive in a chain.
+     - ``make signoff`` (crossings after layout)
+   * - R18
+     - A request during a resume gathers half-restored state.
+     - minor
+     - The request is held until the resume has finished.
+     - ``test=checkpoint``, *Protocol model*
+   * - R19
+     - A pass could start during MBIST, and a refused MBIST start gave no
+       reason.
+     - minor
+     - ``prim_ready`` stays low and commands are refused during MBIST, and the
+       TAP status has busy and refused bits.
+     - ``test=mbist``
+   * - R20
+     - An IDCODE set at integration is impossible for one GDS used twice.
+     - minor
+     - Fixed at hardening to ``0x10A7C001``.
+     - ``test=ring_tap``, also on the netlists in ``make signoff``
+   * - R21
+     - Classes 13 and 14 could be read as carrying payload, and the payload bit
+       order was unstated.
+     - minor
+     - Both stated in *Alkmaar-VSC interface*, section Stream code.
+     - ``make model-test``, ``make cases`` (decoder round trip)
+   * - R22
+     - Scan-path wirelength is estimated at about 24 mm, near 3% of the routed
+       total.
+     - minor
+     - Measured first at placement.
+     - scan wirelength script (not built yet)
+   * - R23
+     - Four scan inputs give eight odd XOR combinations, so four chains load
+       identical bits.
+     - minor
+     - Kept as compatible groups and documented with the spreader and
+       compactor matrices.
+     - scan shift simulation in both shift modes (not built yet)
+   * - S1
+     - Primitives 500 and 501 wait in the skid buffer when ``preempt_req``
+       rises, the record saves next index 500, and the tester, which has
+       completed both transfers, sends 502 after the resume.
+     - serious
+     - On a request ``prim_ready`` falls, every primitive already transferred
+       is issued before the drain, and the saved index follows the last one.
+     - ``test=checkpoint``, *Protocol model*
+   * - S2
+     - A request that meets an accepted end of pass writes a checkpoint whose
+       resume waits for a primitive that never comes. A request with no pass
+       open could overwrite a valid record.
+     - serious
+     - After end of pass or with no pass open, the final record (if any) is
+       finished, no checkpoint is written and nothing_to_resume is reported.
+     - ``test=checkpoint``, *Protocol model*
+   * - S3
+     - A ring reset asserted asynchronously at the core end can clear the two
+       flops of the toggle detector on different edges and invent a command.
+     - serious
+     - The foreign reset is synchronized for assertion and release, and a
+       toggle passes two more synchronizer stages than the foreign reset, so
+       the reset always arrives first.
+     - ``test=ring_reset`` (ring reset at varied core clock phases). The
+       order of reset and toggle rests on the synchronizer stage counts,
+       which RTL simulation cannot show.
+   * - S4
+     - A core reset of two core cycles ends before the ring toggle can clear,
+       and the core then replays the last command.
+     - serious
+     - Each end stays in reset until the other end reports, through a
+       synchronizer, that it has cleared.
+     - ``test=ring_reset`` (core reset of two core cycles)

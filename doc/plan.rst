@@ -1,0 +1,630 @@
+==========================
+Alkmaar-VSC specification
+==========================
+
+Alkmaar-VSC is the visibility-stream encoder and checkpoint unit of the binning
+pass. It takes one primitive per cycle from the bin tester, codes each bin's
+coverage as alternating runs of covered and uncovered primitives, and writes one
+stream per bin to the GPU L2 over a 128-bit AXI4 write master. On a preemption
+it stops at a primitive boundary, writes every bin's encoder state and offset
+to memory, and can later resume from that record so that the streams come out
+exactly as if the pass had not been interrupted.
+
+The GPU carries two instances, one per geometry front end. The block is
+hardened flat in ASAP7 as the level ``vsc`` with top module ``vsc_top``, and is
+handed over as one GDS with its LEF abstract and timing model. What is seen at
+the ports and in the registers is specified in *Alkmaar-VSC interface*. This
+document gives the design behind it, its sizes and margins, the floorplan and
+clocking, and the test structures. The microarchitecture of the core and the
+results of the protocol models are kept in their own documents beside this one,
+*Microarchitecture* and *Protocol model*.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 8 48
+
+   * - Unit
+     - Module
+     - Count
+     - Job
+   * - Input stage
+     - ``vsc_input``
+     - 1
+     - Two-entry skid buffer, index check, flow control and the stop point for preemption
+   * - Rectangle expander
+     - ``vsc_expand``
+     - 1
+     - Clips the rectangle to the pass window and broadcasts the coverage vector
+   * - Run encoder, packer
+     - ``vsc_encoder``, ``vsc_packer``
+     - BINS
+     - Run state, codes, 32-bit partial word and output word queue
+   * - Bank writer
+     - ``vsc_bank``
+     - 16
+     - Writes its bins' words into its two-port SRAM and serves line reads
+   * - Burst arbiter
+     - ``vsc_arbiter``
+     - 1
+     - Picks full lines, drives the AXI writes, keeps the live and snapshot offset tables, writes sync and final records
+   * - Checkpoint unit
+     - ``vsc_ckpt``
+     - 1
+     - Preemption handshake, drain, state gather, record write and resume
+   * - Ring node
+     - ``vsc_ring``
+     - 1
+     - Ring protocol, configuration and status registers, command and status crossings
+   * - TAP
+     - ``vsc_tap``
+     - 1
+     - IEEE 1149.1 controller with IDCODE, BYPASS and the MBIST registers
+   * - MBIST controller
+     - ``vsc_mbist``
+     - 1
+     - March C- on all 20 macros in parallel at core speed
+   * - Scan codec
+     - ``vsc_scan_codec``
+     - 1
+     - XOR spreader, XOR compactor and the bypass that concatenates the chains
+   * - Wrappers
+     - ``vsc_sram_2p``, ``vsc_sram_1p``, ``vsc_sync``, ``vsc_reset_sync``, ``vsc_clock_gate``
+     -
+     - SRAMs with their MBIST access and test-mode output masking, synchronizers, clock gates
+
+The parameter ``BINS`` sets the number of bins in a pass, 64 to 128 in steps of
+16. It is 128 until trial synthesis shows how many cells that costs. The bins
+form a grid of 16 columns and ``BINS/16`` rows. Bin ``(c, r)`` is kept in bank
+``(c mod 4) + 4*((r + c div 4) mod 4)``, so any 4 by 4 window of bins touches
+each bank once, and every bank holds exactly ``BINS/16`` bins at every allowed
+size.
+
+Pipeline
+========
+
+The pipeline after the input stage has a fixed latency and never stalls. We
+count edges from the transfer edge E0.
+
+* E0: the primitive is captured in the input stage.
+* E1: the expander compares the rectangle with the window and registers a
+  column mask and a row mask.
+* E2: the coverage vector (column AND row) is registered at the expander.
+* E3: each bank group registers its own coverage bits and the shared flags.
+  This is the broadcast stage and the only long wire in the pipeline.
+* E4: each encoder updates its run and registers a code when a run ends.
+* E5: the packer has inserted the code in the partial word.
+
+That is 5 of the 6 cycles that the requirements allow. We keep the spare cycle
+for a second broadcast register in case placement needs one. Sync and
+checkpoint depend on the fixed latency, because six cycles after the input
+stops, every bin is at the same primitive index without any handshake from the
+banks.
+
+A complete word leaves the packer for its queue. The bank writer moves one word
+per cycle from its bins' queues into the SRAM, which holds two 64-byte lines
+per bin. When a bin's words reach the end of a line, the arbiter reads the line
+out with one of its two read engines and issues it on AXI. The live table holds
+each bin's word offset in memory and is updated as lines are issued.
+
+At a sync primitive the pad word, or the last word before the sync, carries a
+sync mark through the queue. When the bank writes it, the bank reports the bin
+and its count of words not yet issued, and the arbiter writes live offset plus
+that count into the snapshot table in one step that no line issue for that bin
+can split. When all bins are in, the arbiter writes the sync record from the
+snapshot table. The snapshot table holds one sync point at a time, so the input
+stage holds a sync or end-of-pass primitive until the previous record has been
+read out. The final record is built from the live table after the drain.
+
+Sizes and margins
+=================
+
+Code rate
+---------
+
+A run of length ``L >= 1`` costs ``4 + floor(log2 L)`` bits, which is at most
+``4L``. Between sync points a bin therefore writes at most 4 bits per
+primitive, one word per 8 primitives on average.
+
+A single code is at most 16 bits (class 12). After a word has been completed by
+such a code at most 15 bits are left, and the next word needs 17 more bits, at
+least five 4-bit codes. A bin therefore completes at most one word per 5
+primitives in a burst.
+
+A sync or end-of-pass primitive breaks these bounds. It can close two runs (the
+old run when its own coverage differs, then its own run of one), add class 14
+at the end of a pass, and pad. With 31 bits in the partial word that is at most
+``31 + 16 + 4 + 4 = 55`` bits, so one bin completes at most two words in one
+cycle and a bank at 128 bins can receive 16 words in one cycle. Each interval
+also starts with an uncovered run, which costs 4 extra bits (class 13) when the
+first primitive is covered. Over an interval of 1,024 primitives a bin writes
+at most ``4*1024 + 4`` bits plus padding, that is 129 words.
+
+Queue depth and stop margin
+---------------------------
+
+The input stage decides each cycle from registered stop flags whether to issue.
+We assume 7 primitives in flight whose words are not yet counted in the queues:
+the six in E0 to E5 and the one issued while the stop is registered.
+
+Only the first run closed in that window can have started before it, and it
+costs at most 16 bits, 12 more than the 4 bits per primitive that bounds every
+other run. Without a sync the last run of the window stays open, so the 7
+primitives add at most ``12 + 4*7 = 40`` bits to a bin.
+
+Each packer has an output queue of **two words** and raises its stop when the
+queue holds two words, or holds one word with 16 or more bits in the partial
+word. That is enough:
+
+* with an empty queue the bin reaches at most ``31 + 40 = 71`` bits, two words
+* with one word queued and less than 16 bits it reaches at most
+  ``15 + 40 = 55`` bits, one more word
+
+A sync or end-of-pass primitive is handled apart, because it can complete two
+words in every bin. It is issued only when no primitive has been issued for six
+cycles, every queue is empty, and the previous sync record is finished. Alone it
+adds at most ``31 + 16 + 4 + 4 = 55`` bits, two words, to an empty queue. After
+it the input waits another six cycles, so that the stop flags include its
+words. Only one sync is therefore ever in flight.
+
+A bin whose two SRAM lines are full stops emptying its queue, so the SRAM room
+acts through the same stop. The queues cost ``128 * 2 * 33 = 8,448`` flops at
+128 bins (32 data bits and the sync mark). Every queue carries an overflow
+assertion.
+
+Each sync costs two waits of six cycles plus the bank writes that empty the
+queues, at most ``2*BINS/16`` in a bank. In the worst case, with every queue
+full, that is about 44 cycles per 1,024 primitives at 128 bins (4%). The
+workload run measures the real cost.
+
+Throughput
+----------
+
+There are two bounds, and the requirements state only the first.
+
+* Bank path. A bank stores one word per cycle. At 4 bits per bin per primitive
+  8 bins fill one word per cycle, so at 128 bins the input takes one primitive
+  per cycle wherever no bank fills faster. A bank's bins lie one in each 4 by 4
+  window of the grid, so a bank fills one word per cycle only when rectangles
+  span at least 13 columns and every row, 104 of the 128 bins. The W channel
+  then limits the block to about 0.3 primitives per cycle, so the bank path
+  never sets the throughput.
+* AXI port. The 128-bit W channel drains four words per cycle for the whole
+  block. When primitives alternate between one that covers the whole window and
+  one that covers nothing, every bin closes a run of 1 (4 bits) per primitive.
+  At 128 bins that is 512 bits per primitive against 128 bits per cycle, about
+  0.25 primitives per cycle.
+
+For 0.9 primitives per cycle the W channel can carry at most
+``128 / 0.9 = 142`` bits per primitive with every beat used. We hold the
+workload to about **134 bits per primitive**, sync records included, which keeps
+about 6% of the beats for gaps between bursts and beats whose words are partly
+enabled. The arbiter's two read engines on two banks keep the W channel at one
+beat per cycle.
+
+The statement in the requirements that the block takes one primitive per cycle
+while no bank fills more than one word per cycle therefore holds for the bank
+path, within the AXI bound.
+
+Sustained workload
+------------------
+
+The sustained workload is defined by the reference model. Its case generator
+draws one pass of 4,096 primitives over a screen the size of the pass window,
+as small meshes of a mean of 4 primitives whose rectangles are 1 to 8 bins on a
+side, with 0.4% large rectangles, a sync on every 1,024th primitive and end of
+pass on the last. The model reports its bits per primitive, streams and records
+together. The testbench runs it as ``test=workload`` and prints the throughput,
+the bits per primitive and the W beat occupancy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Value
+     - Source
+   * - Bits per primitive, streams and records
+     - to be filled
+     - reference model
+   * - ``throughput_ppc``, at least 0.9
+     - to be filled
+     - ``test=workload``
+   * - W beat occupancy
+     - to be filled
+     - ``test=workload``
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 8 12 34
+
+   * - Memory
+     - Kit cell
+     - Count
+     - Size (um)
+     - Use
+   * - Bank SRAM, two-port 128x64
+     - ``fakeregfile_128x64``
+     - 16
+     - 8.36 x 33.6
+     - Two 64-byte lines for each of up to 8 bins
+   * - Live offset table, 128x64
+     - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - Each bin's word offset in memory
+   * - Snapshot table, 128x64
+     - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - Each bin's offset at the latest sync point
+   * - Staging SRAM, 64x256
+     - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - Checkpoint record, encoder states in one and offsets in the other
+
+The kit ships no usable simulation model for these cells, so we write our own
+with the kit's pin names and name them in the sign-off configuration. Their
+Liberty is typical only, so every SRAM timing arc carries a 10% derate, and
+every figure that rests on them is an estimate.
+
+Stage timing budget
+-------------------
+
+The budget is at the SS corner (0.63 V, 100 C) for the 740 ps core period, with
+22 ps setup uncertainty and a 5% derate on the data path. The scan flop
+(``SDFHx1``, RVT) has a clock-to-output of about 110 ps and a setup of about
+40 ps in the kit's SS Liberty at 20 to 40 ps slew and a few fF of load. The
+SRAMs have a clock-to-output of 218 ps and a setup of 50 ps, typical, taken as
+240 ps and 55 ps with the 10% derate. Port delays are set against the mean
+clock arrival at the registers, so the insertion delay of the clock tree does
+not enter the port budgets, but its skew does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Left for logic and wire (ps)
+   * - Flop to flop
+     - ``(740 - 22 - 40) / 1.05 - 110 = 536``
+   * - SRAM output to flop
+     - ``(740 - 22 - 40) / 1.05 - 240 = 406``
+   * - Flop to SRAM input
+     - ``(740 - 22 - 55) / 1.05 - 110 = 521``
+   * - Primitive link or ``preempt_req`` to flop (300 ps outside)
+     - ``(740 - 300 - 22 - 40) / 1.05 = 360``
+   * - Flop to ``prim_ready`` or ``preempt_ack``
+     - ``(740 - 300 - 22) / 1.05 - 110 = 288``
+   * - AXI input to flop (400 ps outside)
+     - ``(740 - 400 - 22 - 40) / 1.05 = 265``
+   * - Flop to AXI output
+     - ``(740 - 400 - 22) / 1.05 - 110 = 193``
+
+Three stages are the tight ones.
+
+* The broadcast (E3) spends its whole 536 ps on wire and buffers from the west
+  band to the farthest bank group, about 200 um, and has no logic.
+* The packer inserts a code of up to 16 bits at the fill position and advances
+  the fill in one cycle, because the next code depends on the new fill. This
+  loop cannot be pipelined and must fit in 536 ps.
+* AXI outputs leave a flop at the east edge through at most one 2:1 multiplexer
+  in the 193 ps, so every outgoing channel has a two-entry output buffer in
+  which ``*ready`` drives only the select flop and the two full flags. For the
+  same reason ``prim_ready`` is registered and the input stage is a skid
+  buffer.
+
+The ring (5 ns, 1.8 ns outside) and TAP (20 ns, 10 ns outside) ports have ample
+margin. ``tap_tdo`` is launched on the falling edge of ``tck``, and we read its
+10 ns budget as TCK falling to TDO valid within 10 ns, because against the next
+rising edge no flop could meet it. The constraints state that reading beside
+the output delay, and it stays an open question for the requirements' owner.
+
+Floorplan
+=========
+
+Die and core
+------------
+
+The core is a 1.6:1 rectangle sized for 62% utilization, counting macros and
+cells. The macros take ``16 * 280.9 + 2 * 361.2 + 2 * 1556.1 =
+8,329 um2``. Until the first synthesis we estimate the cell area from the cell
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Estimate (128 bins, about 80,000 cells)
+     - Low
+     - High
+   * - Scan flops, about 21,500 at 0.3645 um2 (``SDFHx1``)
+     - 7,840 um2
+     - 7,840 um2
+   * - Other cells, about 58,500 at 0.09 to 0.19 um2
+     - 5,270 um2
+     - 11,110 um2
+   * - Cells
+     - 13,110 um2
+     - 18,950 um2
+   * - Core area at 62%, cells and macros
+     - 34,570 um2
+     - 44,000 um2
+   * - Core, 1.6:1
+     - 235 x 147 um
+     - 265 x 166 um
+
+The per-cell areas are the kit's (``NAND2xp5`` 0.058, ``AO22x1`` 0.131,
+``FAx1`` 0.204 um2), and the mean of 0.09 to 0.19 um2 is our estimate for the
+mix. The first synthesis replaces the whole table, and ``BINS`` is set from it
+to come nearest 80,000 placed cells within the sign-off machine's size. The die
+adds 2.16 um (eight rows) on every side for pin access and boundary cells. Core height
+scales with ``BINS``. At 64 bins it is about 129 um, which still holds two
+rows of bank SRAMs (33.6 um each) but not a stack of four.
+
+Placement
+---------
+
+Data flows from west to east.
+
+* **West band**: input stage, expander and the root of the broadcast, next to
+  the ``prim_*`` and ``preempt_*`` pins.
+* **Bank grid**: 16 bank groups in 8 columns and 2 rows. Each group's SRAM
+  stands upright, the rows centred at about a quarter and three quarters of the
+  core height, with the pins towards the group's own encoders. East-west wires
+  run in the channel between the rows and cross the macros on M6.
+* **East band**: arbiter, checkpoint unit, the two offset tables and the two
+  staging SRAMs. Along the east edge a strip that no macro enters holds the AXI
+  output buffers.
+* **North strip**: ring node, TAP, MBIST controller and scan codec under their
+  pins.
+
+Macros keep orientation R0 or MY, so that their M4 supply pins stay
+horizontal, sit on the manufacturing grid, and touch the core edge where they
+meet it. Pin channels leave room for hold buffers. The floorplan script places
+macros and pins by query from this plan, and a CI script checks utilization,
+keep-outs, pin sides, macro orientation and routing layers against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 15 25
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``prim_*``, ``preempt_*``
+     - 68
+     - M4
+   * - East
+     - ``axi_*``
+     - 394
+     - M4
+   * - North
+     - ring with its clock, reset and node strap, TAP, scan, test control, ``core_clk``, ``core_rst_n``
+     - 124
+     - M5
+
+At the minimum pin spacing of 0.192 um (four M4 tracks) the 394 AXI pins take
+about 76 um, half of the east edge, so pin count does not size the die.
+
+Routing
+-------
+
+Signals use M1 to M7. The GPU keeps a third of the M7 tracks over the block for
+its own buses. We reserve them with routing blockages in vertical channels 4 um wide
+every 12 um from the die origin, so that the LEF abstract shows them, and keep
+our M7 straps and wires in the other two thirds.
+
+Clocking and modes
+==================
+
+The three clocks are asynchronous to each other in functional use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 48
+
+   * - Mode
+     - ``core_clk``
+     - ``ring_clk``
+     - ``tck``
+     - Case analysis
+   * - ``func``
+     - 740 ps
+     - 5 ns
+     - 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift_comp``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - ``test_mode`` 1, ``scan_en`` 1, ``test_bypass`` 0
+   * - ``shift_bypass``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - ``test_mode`` 1, ``scan_en`` 1, ``test_bypass`` 1
+   * - ``capture``
+     - 740 ps
+     - 5 ns
+     - 20 ns
+     - ``test_mode`` 1, ``scan_en`` 0
+   * - ``mbist``
+     - 740 ps
+     - 5 ns
+     - 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+
+In the shift modes all three clocks come from one tester clock and are timed
+together, so hold between domains rests on the lockup latches. In the other
+modes the clocks are asynchronous and every crossing is bounded by a
+``set_max_delay`` of one core period. The TAP budgets apply in ``func``,
+``capture`` and ``mbist``, and the scan port budgets (4 ns) in the shift modes
+only. In ``capture`` the tester does not strobe ``scan_out``, which is the
+reason given for its timing exception.
+
+Clock gates are wrapped in ``vsc_clock_gate`` around the kit's ``ICGx1``. The
+clock tree is built per domain from the north pins, and its skew and insertion
+delay are measured by our own scripts.
+
+Resets and crossings
+--------------------
+
+The three resets are active low, asserted asynchronously and released through
+a two-flop synchronizer in each domain. No ASAP7 scan flop has an asynchronous
+reset, so every internal flop takes a synchronous reset from its domain's
+synchronizer. Only the reset synchronizers and the TAP use asynchronous-reset
+flops, and they stay off the scan chains. In test mode the synchronizers pass
+the reset port straight through.
+
+Every handshake output is gated by the raw reset port of its domain, so no
+transfer completes once a reset is asserted. ``core_rst_n`` is also the AXI
+interface reset, and the L2 port must reset with it.
+
+The ring and TAP reach the core only through wrappers. Ring configuration is
+held stable and taken by the core on a toggle handshake with a START or RESUME
+command, and status returns the same way. MBIST start and results cross between
+``tck`` and ``core_clk`` through synchronizers. Each end of every such
+handshake is held in reset while either domain is in reset, under three rules.
+
+* The foreign reset is synchronized into the receiving clock for assertion as
+  well as release, so every flop of one end clears on the same edge. An
+  asynchronous assertion could clear the two flops of the toggle detector on
+  different edges and invent a command.
+* A toggle passes two more synchronizer stages than the foreign reset (four
+  against two), so an end is always in reset before it can see the other end's
+  toggle clear.
+* After a reset each end waits until the other end reports, through a
+  synchronizer, that it has cleared. Otherwise a short core reset could end
+  while the ring toggle still holds its old value, and the core would replay
+  the last command.
+
+The stages of a data synchronizer stay consecutive in a scan chain, so that no
+chain ends on a first stage.
+
+The outcome of a reset of each domain alone is given in *Alkmaar-VSC
+interface*, section Resets.
+
+Power grid
+==========
+
+The GPU feeds the block from bumps on a 50 um grid, alternating VDD and VSS, so
+each rail has one bump per 5,000 um2, about seven per rail over the die. The
+integration notes fix the block's origin on that grid, with bump centres 25 um
+from the origin in x and y. We model each bump as the M9 straps that cross its
+16 um pad, sign off with that alignment, and run
+one analysis of our own with the worst shift (25 um in x and y).
+
+* M1 and M2 rails along the cell rows
+* M5 and M6 straps, with M5 straps over each SRAM to reach its M4 supply pins
+* M7 straps within the block's two thirds of M7
+* M8 and M9 meshes under the bump rows and columns, a VDD and a VSS strap
+  under every pad
+
+We estimate 45 to 65 mW (1.3 to 1.9 W/mm2), taking 1.5 mW per two-port macro
+and 1.0 mW per single-port macro, which together are 28 mW. At that density a
+stock-width mesh gives about 2.5 to 3.5% drop, against the specification's 3%
+per rail (19 mV at 0.63 V). The M8 and M9 widths are therefore sized from an
+early drop analysis of the first placed netlist, before routing, and the 3% is
+split between bumps to M7 and the layers below only from that result. Every
+power figure that rests on the assumed SRAM draw is an estimate.
+
+Test
+====
+
+Scan
+----
+
+Every flop except the reset synchronizers and the TAP is a scan flop. The flow
+stitches 32 chains after placement, in placement order, balanced within 4
+flops, with a lockup latch wherever a chain changes clock. With about 21,500
+flops (estimate) a chain is about 670 flops long.
+
+Four scan inputs reach the chains through an XOR spreader and four scan outputs
+through an XOR compactor, as *An Innovative Test Data Compression Method Using
+Scan Chain Compaction* describes. Four inputs give eight odd XOR combinations,
+so four chains load the same bits (a compatible group in that paper's terms),
+and ATPG must treat them as one. The matrices are in *Alkmaar-VSC interface*,
+section Scan. ``test_bypass`` concatenates the chains into four chains of
+eight for diagnosis, about 5,400 flops each. At 100 MHz a compressed load takes
+about 6.7 us and a bypass load about 54 us.
+
+Test mode masks the SRAM outputs to 0 and bypasses the reset synchronizers, so
+the compactor sees no unknown value. Scan-path wirelength is held within 3% of
+the routed total. Because the ASAP7 scan flop has only QN, every link shares a
+net with the functional fanout, and the plan review's estimate (about 24 mm) is
+close to the limit, so our script measures it first at placement.
+
+MBIST
+-----
+
+The MBIST controller runs March C- with a solid and a checkerboard background
+on all 20 macros in parallel at 1.35 GHz, both ports of the two-port macros. A
+128-word macro needs ``2 * 10 * 128 = 2,560`` operations, well inside the
+interface's limit of 8,192 core cycles. The TAP starts it and reads busy, done,
+refused and one fail bit per macro. Each SRAM wrapper compares its own read
+data and keeps a sticky fail flag, so only the pass/fail bits cross to the TAP.
+The SRAM simulation models take a fault from a testbench package, so that a
+failure can be shown for every macro.
+
+TAP
+---
+
+The TAP has a 4-bit instruction register with IDCODE (after reset), BYPASS,
+MBIST_START and MBIST_STATUS. The IDCODE is fixed at hardening, because the
+block is handed over as one GDS and used twice. The instructions and registers
+are in *Alkmaar-VSC interface*, section TAP.
+
+Verification
+============
+
+The reference model in ``model/`` defines the streams and records, and its
+case generator writes the test inputs in ``tests/cases/``. The self-checking
+testbench ``vsc_tb`` is written from *Alkmaar-VSC interface* and compares every
+word written to memory with the model. Its runs are selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - Sustained workload, prints throughput, bits per primitive and W beat occupancy
+   * - ``latency``
+     - Fixed latency from transfer to partial word
+   * - ``alternating``
+     - Full-window alternation, about 0.25 primitives per cycle, streams equal to the model
+   * - ``sync_burst``
+     - Two words per bin in one cycle at a sync and at end of pass
+   * - ``sync_spacing``
+     - Sync record offsets, sync and end of pass close together, checkpoints after a sync
+   * - ``checkpoint``
+     - Checkpoint and resume, another pass and MBIST between them, preemption at end of pass and with no pass
+   * - ``core_reset``
+     - Core reset alone in mid-traffic and the first access after it
+   * - ``ring_reset``
+     - Ring reset alone, commands during a core reset, short resets
+   * - ``axi``
+     - Ready held high and toggling at random, error responses
+   * - ``ring_tap``
+     - Ring access, IDCODE, BYPASS, TAP reset
+   * - ``mbist``
+     - MBIST pass, a fault in each macro, START during MBIST, MBIST with a pass open
+   * - ``random``
+     - Random traffic, back-pressure, syncs and preemptions
+
+The preemption handshake, the checkpoint with its drain and record, the sync
+records and the resume are model-checked in Murphi, one model of the messages
+and one of the pipeline. The models, what they leave out, and what their writer
+had to decide are in *Protocol model*. The crossing handshakes under reset are
+not modelled there and rest on the rules above and on ``test=ring_reset`` and
+``test=core_reset``.
