@@ -1,0 +1,19 @@
+source constraints/clocks_at_speed.sdc
+
+# MODE
+# MBIST runs in functional mode under TAP control.
+set_case_analysis 0 [get_ports test_mode]
+# MBIST: scan shift off.
+set_case_analysis 0 [get_ports scan_en]
+# MBIST: chains not concatenated.
+set_case_analysis 0 [get_ports test_bypass]
+# MBIST: scan inputs tied low at integration.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+source constraints/environment.sdc
+source /opt/signoff/sdc.tcl
+source constraints/core_ports.sdc
+source constraints/ring_ports.sdc
+source constraints/tap_ports.sdc
+source constraints/scan_ports_idle.sdc
+source constraints/crossings.sdc

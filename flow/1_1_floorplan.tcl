@@ -1,0 +1,29 @@
+source flow/stage.tcl
+source flow/views.tcl
+read_verilog $::env(NETLIST)
+link_design vsc_top
+set block [ord::get_db_block]
+
+# CORE SIZE
+# Flops are counted at the area of the scan flops that replace them after the
+# floorplan, so that the placed design starts at the planned utilization.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $name -> edge size vt]} {
+    set master [[ord::get_db] findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double([microns 1])**2}]
+}
+set core_area [expr {$cell_area / $core_utilization}]
+set core_height [expr {$row_height * ceil(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+puts [format "floorplan: cells and macros %.0f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+save_stage 1_1_floorplan

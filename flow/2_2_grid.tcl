@@ -1,0 +1,60 @@
+source flow/stage.tcl
+load_stage 2_1_taps
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double([microns 1])}]
+set core_y0 [expr {[$core yMin] / double([microns 1])}]
+
+source flow/supply.tcl
+
+# CORE GRID
+# Offsets count from the core's corner. M7 straps sit in the middle of the
+# tracks left between the reserved channels, and the M8 and M9 meshes lie
+# under the bump rows and columns, a VDD and a VSS strap under every pad.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+set m7_spacing 0.2
+set m7_free_middle [expr {$m7_reserve_width + ($m7_reserve_pitch - $m7_reserve_width) / 2}]
+set m7_offset [expr {fmod($m7_free_middle - $m7_width - $m7_spacing / 2 - $core_x0 + 10 * $m7_reserve_pitch, $m7_reserve_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_reserve_pitch -offset $m7_offset
+
+# M9 takes the bumps: pairs of VDD and VSS straps side by side under each
+# column's pads, repeated midway between columns so that a bump grid shifted
+# by half its pitch still lands on straps. M8 runs under every bump row and at a quarter of the bump
+# pitch between them, so that no M7 strap carries its current far.
+set pair_width [expr {2 * $mesh_width + $mesh_spacing}]
+set span [expr {$m9_pairs * ($pair_width + $mesh_spacing) - $mesh_spacing}]
+for {set pair 0} {$pair < $m9_pairs} {incr pair} {
+  set x [expr {$bump_offset - $span / 2 + $pair * ($pair_width + $mesh_spacing) - $core_x0}]
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $m9_pitch \
+    -offset [expr {fmod($x + 10 * $bump_pitch, $m9_pitch)}]
+}
+set y [expr {$bump_offset - $pair_width / 2 - $core_y0}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch \
+  -offset [expr {fmod($y + 10 * $m8_pitch, $m8_pitch)}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts at the default pitch break the cut spacing rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 cuts at the default pitch break the wire rules of the GDS.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM GRID
+# The SRAMs' supply pins are M4 bars across the macro, reached by their own
+# M5 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeram7_128x64 fakeram7_64x256} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+save_stage 2_2_grid

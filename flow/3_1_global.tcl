@@ -1,0 +1,24 @@
+source flow/stage.tcl
+load_stage 2_3_scan
+source flow/timing_setup.tcl
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+buffer_ports
+
+# PLACEMENT AND PINS
+# A quick placement without pins gives the pins their order along each edge.
+global_placement -skip_io -density $place_density
+source flow/pin_constraints.tcl
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+# Chains are stitched on the global placement, so that the scan links do not
+# pull on it. A last incremental placement then brings the codec's gates to
+# the chain ends.
+file mkdir $flow_dir/reports
+source flow/stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
+
+save_stage 3_1_global
