@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
-BINS ?= 128
+BINS ?= 64
 BUILD ?= build
 
 -include tools/tools.mk

@@ -248,6 +248,9 @@ def check_layout(config, model):
 
 
 def make_case(directory, name, config, primitives, checkpoints=()):
+    # Field widths clip some generated rectangles, so the expected image is
+    # computed from the primitives exactly as the file holds them.
+    primitives = [Primitive.unpack(primitive.pack()) for primitive in primitives]
     model = PassModel(config).run(primitives)
     if not model.closed:
         raise ValueError(f"{name} has no end of pass")
