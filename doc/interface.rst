@@ -550,8 +550,10 @@ Responses
 response, or ``axi_rlast`` on a beat other than the fourth, sets
 STATUS.axi_error. The block never retries. An erroneous write response still
 counts as the response to its burst, so the pass, a checkpoint or an end of pass
-carries on. An erroneous read response makes the resume fail: every requested
-beat is still taken, then STATUS.resume_error is set and the pass stays closed.
+carries on. A SLVERR or DECERR read response makes the resume fail: every
+requested beat is still taken, then STATUS.resume_error is set and the pass
+stays closed. A misplaced ``axi_rlast`` alone sets only STATUS.axi_error, and
+the resume goes on with the data as received.
 
 Pass control
 ============
@@ -1107,7 +1109,7 @@ and subtracts the fixed line-issue latency below. The result is printed as
    * - Transfer to partial word (E0 to E5)
      - 5
    * - Line-issue latency, word in partial word to ``axi_awvalid``, idle arbiter
-     - **to be filled** from the arbiter design
+     - 8
 
 Throughput is bounded twice. A bank stores one word per cycle, so the input
 takes one primitive per cycle while no bank fills faster. The 128-bit W channel

@@ -76,7 +76,8 @@ Units
      - SRAMs with their MBIST access and test-mode output masking, synchronizers, clock gates
 
 The parameter ``BINS`` sets the number of bins in a pass, 64 to 128 in steps of
-16. It is 128 until trial synthesis shows how many cells that costs. The bins
+16. Trial synthesis set it to 64, because every allowed size gave more than
+80,000 cells (see the run record *Trial synthesis and the choice of BINS*). The bins
 form a grid of 16 columns and ``BINS/16`` rows. Bin ``(c, r)`` is kept in bank
 ``(c mod 4) + 4*((r + c div 4) mod 4)``, so any 4 by 4 window of bins touches
 each bank once, and every bank holds exactly ``BINS/16`` bins at every allowed
@@ -227,14 +228,14 @@ the bits per primitive and the W beat occupancy.
      - Value
      - Source
    * - Bits per primitive, streams and records
-     - to be filled
-     - reference model
+     - 45.77
+     - reference model, ``make cases`` at 64 bins
    * - ``throughput_ppc``, at least 0.9
-     - to be filled
-     - ``test=workload``
+     - 0.9884
+     - ``test=workload``, Verilator, commit c17cc5c
    * - W beat occupancy
-     - to be filled
-     - ``test=workload``
+     - 0.3876
+     - ``test=workload``, Verilator, commit c17cc5c
 
 Memories
 --------
