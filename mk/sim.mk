@@ -1,0 +1,69 @@
+# TESTBENCH
+VERILATOR ?= verilator
+PYTHON ?= python3
+SIM_DIR := $(BUILD)/tb
+SIM_PERIOD ?= 0.74
+SIM_THREADS ?= 3
+
+# The design and bench file lists and the runs are those of design.json.
+design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+SIM_DESIGN := $(call design_list,["files"])
+SIM_BENCH := $(call design_list,["bench"]["files"])
+SIM_MODELS := $(sort $(wildcard tb/models/fake*.sv))
+SIM_CASES := $(wildcard tests/cases/*.hex)
+
+# The clock gate wrapper instantiates a kit cell, so its model is read as a library.
+FLOW_HOME ?= /opt/orfs/flow
+SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+SIM_BINARY := $(SIM_DIR)/obj/vsc_tb
+SIM_RUNS := $(SIM_DIR)/runs.txt
+
+.PHONY: sim sim-four-state sim-one
+
+$(SIM_RUNS): design.json
+	@mkdir -p $(SIM_DIR)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+$(SIM_DIR)/files.f: design.json $(SIM_MODELS)
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' -v $(SIM_CELLS) $(SIM_DESIGN) $(SIM_BENCH) $(SIM_MODELS) > $@
+
+$(SIM_BINARY): $(SIM_DIR)/files.f $(SIM_DESIGN) $(SIM_BENCH)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -j $(SIM_THREADS) --top-module vsc_tb -Mdir $(SIM_DIR)/obj -o vsc_tb -f $(SIM_DIR)/files.f \
+	  > $(SIM_DIR)/build.log 2>&1 || { grep -m 20 Error $(SIM_DIR)/build.log; exit 1; }
+
+# A run passes when its last line of its own is BENCH PASS. The simulator's
+# report lines start with a dash and are skipped.
+define sim_runs
+	@passed=0; failed=0; \
+	while read -r arguments; do \
+	  name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+	  log=$(SIM_DIR)/$${name}$(2).log; \
+	  start=$$(date +%s.%N); \
+	  $(1) $$arguments +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); printf 'PASS %-22s %6.2f s\n' "$$name" "$$seconds"; \
+	  else \
+	    failed=$$((failed + 1)); printf 'FAIL %-22s %6.2f s  %s\n' "$$name" "$$seconds" "$$(grep -m 1 ERROR $$log)"; \
+	  fi; \
+	done < $(3); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+sim: $(SIM_BINARY) $(SIM_RUNS)
+	$(call sim_runs,$(SIM_BINARY),,$(SIM_RUNS))
+
+sim-four-state: $(SIM_DIR)/files.f $(SIM_RUNS)
+	$(call sim_runs,$(SIM) -f $(SIM_DIR)/files.f --top vsc_tb --timescale 1ns/1ps --threads $(SIM_THREADS),_simulator,$(SIM_RUNS))
+
+# make sim-one TEST="random +seed=3"
+TEST ?= workload
+sim-one: $(SIM_BINARY)
+	@mkdir -p $(SIM_DIR)
+	echo "+test=$(TEST)" > $(SIM_DIR)/one.txt
+	$(call sim_runs,$(SIM_BINARY),,$(SIM_DIR)/one.txt)

@@ -1,0 +1,1364 @@
+`timescale 1ns/1ps
+module vsc_tb;
+
+  import vsc_tb_pkg::*;
+  import vsc_case_pkg::*;
+
+  localparam logic [5:0] NODE = 6'h2B;
+  localparam int         PIPELINE_CYCLES = 5;      // transfer to partial word
+  localparam int         LATENCY_LIMIT = 6;
+  localparam int         LINE_ISSUE_CYCLES = 8;    // word in partial word to AWVALID, idle arbiter
+  localparam int         STATUS_LAG = 16;          // ring cycles
+  localparam int         MBIST_CYCLES = 8192;
+
+  // CLOCKS
+  real  core_period = 0.74;
+  logic core_clk = 0;
+  logic ring_clk = 0;
+  logic tck = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.113;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #1.37;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    #3.71;
+    forever #10.0 tck = ~tck;
+  end
+
+  // PORTS
+  logic         core_rst_n = 0;
+  logic         ring_rst_n = 0;
+  logic         trst_n = 0;
+  logic         prim_valid;
+  logic         prim_ready;
+  logic [63:0]  prim_data;
+  logic         preempt_req = 0;
+  logic         preempt_ack;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic [5:0]   ring_node_id = NODE;
+  logic         tap_tms;
+  logic         tap_tdi;
+  logic         tap_tdo;
+  logic [3:0]   scan_in = 4'b0;
+  logic [3:0]   scan_out;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic         test_bypass = 0;
+
+  bit core_checks = 0;
+  bit ring_checks = 0;
+  bit tap_checks = 0;
+
+  // DESIGN
+  vsc_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .prim_valid     (prim_valid),
+    .prim_ready     (prim_ready),
+    .prim_data      (prim_data),
+    .preempt_req    (preempt_req),
+    .preempt_ack    (preempt_ack),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (ring_node_id),
+    .tap_tms        (tap_tms),
+    .tap_tdi        (tap_tdi),
+    .tap_tdo        (tap_tdo),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .test_bypass    (test_bypass)
+  );
+
+  // BENCH COMPONENTS
+  vsc_axi_memory memory (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awaddr  (axi_awaddr),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  vsc_axi_checker axi_checker (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .enable  (core_checks),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  vsc_prim_driver prim (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .enable     (core_checks),
+    .prim_valid (prim_valid),
+    .prim_ready (prim_ready),
+    .prim_data  (prim_data)
+  );
+
+  vsc_preempt_checker preempt_checker (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .enable      (core_checks),
+    .preempt_req (preempt_req),
+    .preempt_ack (preempt_ack)
+  );
+
+  vsc_ring_driver ring (
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .node_id   (ring_node_id),
+    .enable    (ring_checks),
+    .in_valid  (ring_in_valid),
+    .in_data   (ring_in_data),
+    .out_valid (ring_out_valid),
+    .out_data  (ring_out_data)
+  );
+
+  vsc_tap_driver tap (
+    .tck     (tck),
+    .trst_n  (trst_n),
+    .enable  (tap_checks),
+    .tms     (tap_tms),
+    .tdi     (tap_tdi),
+    .tdo     (tap_tdo)
+  );
+
+  // CORE MONITORS
+  longint cycle = 0;
+  longint aw_rises[$];
+  logic   awvalid_before = 0;
+  bit     resume_running = 0;
+  int     resume_reads_before = 0;
+  int     resume_accepted_mark = 0;
+  int     bin_count = 0;
+  int     prim_base = 0;                         // link transfers before the pass started
+  int     last_link_count = 0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (core_checks) begin
+      if (scan_out !== 4'b0)
+        fail($sformatf("scan_out %b outside test mode", scan_out));
+      if (axi_awvalid === 1'b1 && !awvalid_before)
+        aw_rises.push_back(cycle);
+
+      // The record is read before the input opens again.
+      if (resume_running && prim.accepted > resume_accepted_mark) begin
+        resume_running = 0;
+        memory.reads_allowed = 0;
+        if (memory.r_burst_count - resume_reads_before != 1 + 3 * bin_count / 16)
+          fail($sformatf("resume read %0d bursts, expected %0d",
+                         memory.r_burst_count - resume_reads_before, 1 + 3 * bin_count / 16));
+      end
+    end
+    awvalid_before <= axi_awvalid === 1'b1;
+  end
+
+  // WATCHDOG
+  real watchdog_ns = 400000.0;
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail("watchdog expired");
+    finish();
+  end
+
+  // COMMON STEPS
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic finish();
+    $display("errors: %0d", errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+  string case_directory = "tests/cases";
+
+  task automatic load(output vsc_case image, input string name);
+    image = new(name);
+    void'(image.load(case_directory));
+    if (bin_count != 0 && image.bin_count != bin_count)
+      fail($sformatf("case %s is for %0d bins, the design has %0d", name, image.bin_count, bin_count));
+    memory.expect_case(image);
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] value);
+    ring.read(address, value);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    ring.read(REG_STATUS, status);
+  endtask
+
+  task automatic clear_status(logic [31:0] bits);
+    ring.write(REG_STATUS, bits);
+  endtask
+
+  // Status lags the core, so a condition is polled until it holds.
+  task automatic wait_status(int bit_number, logic value, int ring_limit, string what, output bit seen);
+    logic [31:0] status;
+    int waited = 0;
+    seen = 0;
+    while (waited < ring_limit) begin
+      read_status(status);
+      if (status[bit_number] === value) begin
+        seen = 1;
+        break;
+      end
+      ring_cycles(2);
+      waited += 5;
+    end
+    if (!seen)
+      fail($sformatf("%s: STATUS bit %0d did not become %b", what, bit_number, value));
+  endtask
+
+  task automatic expect_status(int bit_number, logic value, string what);
+    logic [31:0] status;
+    ring_cycles(STATUS_LAG + 2);
+    read_status(status);
+    if (status[bit_number] !== value)
+      fail($sformatf("%s: STATUS %h, bit %0d should be %b", what, status, bit_number, value));
+  endtask
+
+  task automatic reset_core(real low_ns);
+    core_rst_n = 0;
+    #(low_ns);
+    core_rst_n = 1;
+  endtask
+
+  task automatic reset_ring(real low_ns);
+    ring_rst_n = 0;
+    #(low_ns);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic check_id();
+    logic [31:0] id;
+    read_register(REG_ID, id);
+    if (id[31:8] !== 24'h5653_01)
+      fail($sformatf("ID register %h", id));
+    bin_count = int'(id[7:0]);
+    if (bin_count < 64 || bin_count > 128 || bin_count % 16 != 0)
+      fail($sformatf("ID register gives %0d bins", bin_count));
+    note($sformatf("design has %0d bins", bin_count));
+  endtask
+
+  task automatic power_up();
+    #5.3;
+    trst_n = 1;
+    core_rst_n = 1;
+    ring_rst_n = 1;
+    core_cycles(8);
+    ring_cycles(4);
+    core_checks = 1;
+    ring_checks = 1;
+    tap_checks = 1;
+    ring_cycles(STATUS_LAG);
+    check_id();
+  endtask
+
+  // PASS CONTROL
+  task automatic command(logic [31:0] code, bit must_take = 1);
+    logic [31:0] status;
+    bit seen;
+    clear_status(32'(1) << ST_COMMAND_DROPPED | 32'(1) << ST_COMMAND_REFUSED);
+    ring.write(REG_COMMAND, code);
+    if (must_take) begin
+      ring_cycles(4);
+      wait_status(ST_COMMAND_PENDING, 1'b0, 200, "command", seen);
+      read_status(status);
+      if (status[ST_COMMAND_REFUSED] !== 1'b0 || status[ST_COMMAND_DROPPED] !== 1'b0)
+        fail($sformatf("STATUS %h, command %0d not taken", status, code));
+    end
+  endtask
+
+  task automatic configure(vsc_case image);
+    for (int address = REG_STREAM_BASE_LO; address <= REG_WINDOW; address++)
+      ring.write(8'(address), image.register_value(8'(address)));
+  endtask
+
+  task automatic feed(vsc_case image, int first, int last);
+    for (int i = first; i < last && i < image.primitives(); i++)
+      prim.push(image.prim[i]);
+  endtask
+
+  task automatic start_pass(vsc_case image);
+    configure(image);
+    prim.clear();
+    prim_base = prim.accepted;
+    prim.syncs_taken = 0;
+    prim.next_index = 0;
+    prim.accept_allowed = 1;
+    prim.hold = 0;
+    command(COMMAND_START);
+  endtask
+
+  // The bench's own index and sync count carry over, so a lost primitive
+  // shows as an index mismatch.
+  task automatic resume_pass(vsc_case image, bit must_take = 1);
+    ring.write(REG_CKPT_BASE_LO, image.register_value(REG_CKPT_BASE_LO));
+    ring.write(REG_CKPT_BASE_HI, image.register_value(REG_CKPT_BASE_HI));
+    prim.accept_allowed = 1;
+    prim.hold = 0;
+    resume_reads_before = memory.r_burst_count;
+    resume_accepted_mark = prim.accepted;
+    memory.reads_allowed = 1;
+    resume_running = 1;
+    command(COMMAND_RESUME, must_take);
+  endtask
+
+  task automatic wait_accepted(int count, int limit, string what);
+    int waited = 0;
+    while (prim.accepted < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (prim.accepted < count)
+      fail($sformatf("%s: %0d primitives taken, expected %0d", what, prim.accepted, count));
+  endtask
+
+  task automatic wait_memory_idle(int quiet, int limit);
+    int waited = 0;
+    while (waited < limit && !(memory.idle() && memory.cycle - memory.last_activity_cycle > quiet)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail("AXI traffic did not stop");
+  endtask
+
+  // Wait for the final record and compare the whole image with the model.
+  task automatic finish_pass(vsc_case image);
+    bit seen;
+    logic [31:0] value;
+    feed(image, prim.accepted - prim_base + prim.pending(), image.primitives());
+    wait_accepted(prim_base + image.primitives(), 8 * prim.pending() + 4000, image.name);
+    wait_status(ST_PASS_DONE, 1'b1, 1500, {image.name, " end of pass"}, seen);
+    clear_status(32'(1) << ST_PASS_DONE);
+    expect_status(ST_PASS_OPEN, 1'b0, {image.name, " after end of pass"});
+    read_register(REG_SYNC_COUNT, value);
+    if (value !== 32'(prim.syncs_taken))
+      fail($sformatf("%s: SYNC_COUNT %0d, expected %0d", image.name, value, prim.syncs_taken));
+    read_register(REG_NEXT_INDEX, value);
+    if (value !== prim.next_index)
+      fail($sformatf("%s: NEXT_INDEX %0d, expected %0d", image.name, value, prim.next_index));
+    wait_memory_idle(16, 2000);
+    if (axi_checker.aw_total != axi_checker.w_bursts || memory.aw_count != memory.b_count)
+      fail($sformatf("%s: %0d AW, %0d W bursts, %0d responses", image.name, axi_checker.aw_total,
+                     axi_checker.w_bursts, memory.b_count));
+    if (memory.check_case(image) == 0)
+      note($sformatf("%s: all %0d expected words in memory", image.name, image.exp_addr.size()));
+  endtask
+
+  task automatic run_pass(vsc_case image);
+    start_pass(image);
+    finish_pass(image);
+  endtask
+
+  // PREEMPTION
+
+  // Raise the request, allow transfers for two more edges, wait for the
+  // acknowledge and check the record against the model when one is due.
+  task automatic preempt(vsc_case image, bit record_due, int limit = 60000);
+    logic [31:0] status;
+    int waited = 0;
+    memory.open_ckpt(image.ckpt_base(), image.ckpt_base() + 40'(image.ckpt_bytes(bin_count)), record_due);
+    @(posedge core_clk);
+    preempt_req <= 1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    prim.accept_allowed = 0;
+    while (preempt_ack !== 1'b1 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (preempt_ack !== 1'b1)
+      fail($sformatf("%s: no preempt_ack within %0d cycles", image.name, limit));
+    prim.hold = 1;
+    last_link_count = prim.accepted - prim_base;
+    @(posedge core_clk);
+    preempt_req <= 0;
+    repeat (3)
+      @(posedge core_clk);
+    if (preempt_ack !== 1'b0)
+      fail("preempt_ack still high two cycles after the request fell");
+    memory.ckpt_open = 0;
+    memory.reads_allowed = 0;
+    resume_running = 0;
+
+    ring_cycles(STATUS_LAG + 2);
+    read_status(status);
+    if (status[ST_CHECKPOINT_WRITTEN] !== record_due || status[ST_NOTHING_TO_RESUME] !== !record_due)
+      fail($sformatf("%s: STATUS %h after preemption, checkpoint_written should be %b", image.name, status, record_due));
+    if (status[ST_PASS_OPEN] !== 1'b0 || status[ST_PREEMPT_ACTIVE] !== 1'b0)
+      fail($sformatf("%s: STATUS %h after the handshake", image.name, status));
+    if (record_due)
+      check_record(image, last_link_count);
+    else if (memory.ckpt_words_written() != 0)
+      fail($sformatf("%s: checkpoint record written with nothing to resume", image.name));
+  endtask
+
+  task automatic check_record(vsc_case image, int count);
+    logic [39:0] base = image.ckpt_base();
+    int words = 16 + 3 * bin_count;
+    int section = image.find_ckpt(count);
+    int wrong = 0;
+    if (memory.ckpt_words_written() != words)
+      fail($sformatf("%s: checkpoint wrote %0d record words, expected %0d", image.name, memory.ckpt_words_written(), words));
+    if (memory.read_word(base) !== CKPT_MAGIC)
+      fail($sformatf("%s: record magic %h", image.name, memory.read_word(base)));
+    if (memory.read_word(base + 4) !== prim.next_index)
+      fail($sformatf("%s: record next index %0d, expected %0d", image.name, memory.read_word(base + 4), prim.next_index));
+    if (memory.read_word(base + 8) !== 32'(prim.syncs_taken))
+      fail($sformatf("%s: record sync count %0d, expected %0d", image.name, memory.read_word(base + 8), prim.syncs_taken));
+    for (int i = 0; i < 6; i++) begin
+      logic [7:0] address = (i < 5) ? 8'(REG_STREAM_BASE_LO + i) : REG_WINDOW;
+      if (memory.read_word(base + 40'(16 + 4 * i)) !== image.register_value(address))
+        fail($sformatf("%s: record setting word %0d is %h, expected %h", image.name, 4 + i,
+                       memory.read_word(base + 40'(16 + 4 * i)), image.register_value(address)));
+    end
+    for (int i = 0; i < bin_count; i++)
+      if (memory.read_word(base + 40'(68 + 8 * i)) >> 19 !== 0)
+        fail($sformatf("%s: encoder state %0d has upper bits set", image.name, i));
+    if (section >= 0) begin
+      for (int i = 0; i < image.ckpt_size[section]; i++) begin
+        int k = image.ckpt_first[section] + i;
+        if (memory.read_word(image.ckpt_addr[k]) !== image.ckpt_data[k]) begin
+          wrong++;
+          if (wrong <= 6)
+            fail($sformatf("%s: record word at %h is %h, expected %h", image.name, image.ckpt_addr[k],
+                           memory.read_word(image.ckpt_addr[k]), image.ckpt_data[k]));
+        end
+      end
+      note($sformatf("%s: record after %0d primitives equals the model", image.name, count));
+    end
+  endtask
+
+  // TESTS
+  // PASS CONTEXT
+  // Bench state of a preempted pass, kept while another pass runs.
+  typedef struct {
+    int          link_count;
+    logic [31:0] next_index;
+    int          syncs;
+  } pass_context_t;
+
+  function automatic pass_context_t save_context();
+    pass_context_t context_value;
+    context_value.link_count = last_link_count;
+    context_value.next_index = prim.next_index;
+    context_value.syncs = prim.syncs_taken;
+    return context_value;
+  endfunction
+
+  function automatic void restore_context(pass_context_t context_value);
+    prim.clear();
+    prim_base = prim.accepted - context_value.link_count;
+    prim.next_index = context_value.next_index;
+    prim.syncs_taken = context_value.syncs;
+  endfunction
+
+  task automatic preempt_after(vsc_case image, int count);
+    feed(image, prim.accepted - prim_base + prim.pending(), count);
+    wait_accepted(prim_base + count, 100000, image.name);
+    preempt(image, 1'b1);
+  endtask
+
+  // MBIST THROUGH THE TAP
+  task automatic mbist_status(output logic [23:0] status);
+    logic [3:0]  captured;
+    logic [63:0] out;
+    tap.shift_ir(IR_MBIST_STATUS, captured);
+    tap.shift_dr(24, 64'h0, out);
+    status = out[23:0];
+  endtask
+
+  task automatic mbist_start();
+    logic [3:0]  captured;
+    logic [63:0] out;
+    tap.shift_ir(IR_MBIST_START, captured);
+    tap.shift_dr(1, 64'h1, out);
+    if (out[0] !== 1'b0)
+      fail("MBIST_START register did not capture 0");
+  endtask
+
+  // The ring's busy bit is polled because a ring read costs a fraction of
+  // a TAP status shift.
+  task automatic mbist_run(logic [19:0] fails_expected, string what);
+    logic [23:0] status;
+    logic [31:0] ring_status;
+    real started;
+    int polls = 0;
+    mbist_start();
+    started = $realtime;
+    do begin
+      read_status(ring_status);
+      polls++;
+    end while (ring_status[ST_MBIST_BUSY] !== 1'b1 && polls < 40);
+    do begin
+      ring_cycles(8);
+      read_status(ring_status);
+      polls++;
+    end while (ring_status[ST_MBIST_BUSY] !== 1'b0 && polls < 400);
+    mbist_status(status);
+    if ($realtime - started > MBIST_CYCLES * core_period + 300.0)
+      fail($sformatf("%s: MBIST busy for %0.1f ns", what, $realtime - started));
+    if (status[1] !== 1'b1 || status[0] !== 1'b0)
+      fail($sformatf("%s: MBIST not done %0.1f ns after start, status %h", what, $realtime - started, status));
+    else if (status[2] !== 1'b0 || status[3] !== 1'b0 || status[23:4] !== fails_expected)
+      fail($sformatf("%s: MBIST status %h, fail bits expected %h", what, status, fails_expected));
+  endtask
+
+  // THROUGHPUT RUNS
+  task automatic measured_pass(vsc_case image, output real ppc, output real bits);
+    int  words_before = memory.word_count;
+    int  beats_before = memory.w_beat_count;
+    real start_ns;
+    real occupancy;
+    longint cycles;
+    prim.gap_percent = 0;
+    start_pass(image);
+    prim.restart_measure();
+    memory.first_w_cycle = -1;
+    feed(image, 0, image.primitives());
+    wait_accepted(prim_base + 1, 20000, image.name);
+    start_ns = $realtime;
+    finish_pass(image);
+    cycles = prim.last_accept_cycle - prim.first_accept_cycle + 1;
+    ppc = real'(image.primitives()) / real'(cycles);
+    bits = 32.0 * real'(memory.word_count - words_before) / real'(image.primitives());
+    occupancy = real'(memory.w_beat_count - beats_before) / real'(memory.last_w_cycle - memory.first_w_cycle + 1);
+    $display("FIGURE throughput_ppc %0.4f", ppc);
+    $display("FIGURE bits_per_primitive %0.2f", bits);
+    $display("FIGURE w_occupancy %0.4f", occupancy);
+    $display("FIGURE cycles %0d", cycles);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", start_ns + real'(cycles) * core_period);
+  endtask
+
+  task automatic test_workload();
+    vsc_case image;
+    real ppc;
+    real bits;
+    load(image, "workload");
+    measured_pass(image, ppc, bits);
+    if (ppc < 0.9)
+      fail($sformatf("workload throughput %0.4f below 0.9 primitives per cycle", ppc));
+  endtask
+
+  task automatic test_alternating();
+    vsc_case image;
+    real ppc;
+    real bits;
+    real bound;
+    load(image, "alternating");
+    measured_pass(image, ppc, bits);
+
+    // The W channel carries 128 bits a cycle, so 128 / bits is the bound
+    // (0.25 at 128 bins).
+    bound = 128.0 / bits;
+    $display("FIGURE alternating_bound_ppc %0.4f", bound);
+    if (ppc < 0.85 * bound || ppc > 1.01 * bound)
+      fail($sformatf("alternating throughput %0.4f, W channel bound %0.4f", ppc, bound));
+  endtask
+
+  // LATENCY
+  // Primitive 128j+127 of the case completes line j of the last bin. Each is
+  // sent into an idle block and timed to the rise of AWVALID.
+  task automatic test_latency();
+    vsc_case image;
+    int worst = -1;
+    int samples = 0;
+    load(image, "latency");
+    start_pass(image);
+    for (int target = 127; target < image.primitives(); target += 128) begin
+      longint accepted_at;
+      int waited = 0;
+      feed(image, prim.accepted - prim_base + prim.pending(), target);
+      wait_accepted(prim_base + target, 20000, "latency");
+      wait_memory_idle(24, 20000);
+      core_cycles(8);
+      aw_rises.delete();
+      feed(image, target, target + 1);
+      wait_accepted(prim_base + target + 1, 2000, "latency");
+      accepted_at = prim.last_accept_cycle;
+      while (aw_rises.size() == 0 && waited < 300) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (aw_rises.size() == 0) begin
+        fail($sformatf("no line issued after primitive %0d", target));
+      end else begin
+        int total = int'(aw_rises[0] - accepted_at - 1);
+        note($sformatf("primitive %0d: transfer to AWVALID %0d cycles", target, total));
+        if (total > worst)
+          worst = total;
+        samples++;
+      end
+    end
+    if (samples < 3)
+      fail($sformatf("latency: only %0d samples", samples));
+    $display("FIGURE latency_cycles %0d", worst - LINE_ISSUE_CYCLES);
+    if (worst - LINE_ISSUE_CYCLES > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles above %0d", worst - LINE_ISSUE_CYCLES, LATENCY_LIMIT));
+    if (worst != PIPELINE_CYCLES + LINE_ISSUE_CYCLES)
+      fail($sformatf("transfer to AWVALID %0d cycles, stated %0d", worst, PIPELINE_CYCLES + LINE_ISSUE_CYCLES));
+    finish_pass(image);
+  endtask
+
+  // SYNC POINTS
+  task automatic test_sync_burst();
+    vsc_case burst;
+    vsc_case cap;
+    load(burst, "sync_burst");
+    load(cap, "run_cap");
+    memory.w_ready_percent = 35;
+    memory.aw_ready_percent = 60;
+    run_pass(burst);
+    memory.w_ready_percent = 100;
+    memory.aw_ready_percent = 100;
+    run_pass(cap);
+  endtask
+
+  // Checkpoints 0, 1, 2, 100 and 300 primitives after a sync
+  task automatic test_sync_spacing();
+    string names[4] = '{"sync_spacing_1", "sync_spacing_2", "sync_spacing_100", "sync_spacing_300"};
+    int    counts[4][2] = '{'{1024, 0}, '{1025, 0}, '{1026, 0}, '{1124, 1324}};
+    foreach (names[n]) begin
+      vsc_case image;
+      load(image, names[n]);
+      start_pass(image);
+      for (int i = 0; i < 2; i++) begin
+        if (counts[n][i] == 0)
+          continue;
+        if (image.find_ckpt(counts[n][i]) < 0)
+          fail($sformatf("%s has no model record after %0d primitives", names[n], counts[n][i]));
+        preempt_after(image, counts[n][i]);
+        resume_pass(image);
+      end
+      finish_pass(image);
+    end
+  endtask
+
+  // CHECKPOINT AND RESUME
+  task automatic preempt_either(vsc_case image);
+    logic [31:0] status;
+    int waited = 0;
+    memory.open_ckpt(image.ckpt_base(), image.ckpt_base() + 40'(image.ckpt_bytes(bin_count)), 1'b1);
+    preempt_req <= 1;
+    while (preempt_ack !== 1'b1 && waited < 60000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (preempt_ack !== 1'b1)
+      fail($sformatf("%s: no preempt_ack", image.name));
+    prim.hold = 1;
+    last_link_count = prim.accepted - prim_base;
+    @(posedge core_clk);
+    preempt_req <= 0;
+    repeat (3)
+      @(posedge core_clk);
+    memory.ckpt_open = 0;
+    memory.reads_allowed = 0;
+    resume_running = 0;
+    ring_cycles(STATUS_LAG + 2);
+    read_status(status);
+    if (status[ST_CHECKPOINT_WRITTEN] === 1'b1 && status[ST_NOTHING_TO_RESUME] === 1'b0) begin
+      note($sformatf("%s: request during the resume held, record written", image.name));
+      check_record(image, last_link_count);
+    end else if (status[ST_NOTHING_TO_RESUME] === 1'b1 && status[ST_COMMAND_REFUSED] === 1'b1) begin
+      note($sformatf("%s: RESUME refused against the request", image.name));
+      if (memory.ckpt_words_written() != 0)
+        fail($sformatf("%s: record written with nothing to resume", image.name));
+    end else begin
+      fail($sformatf("%s: STATUS %h after a request during a resume", image.name, status));
+    end
+    clear_status(STATUS_STICKY);
+  endtask
+
+  task automatic test_checkpoint();
+    vsc_case first;
+    vsc_case second;
+    vsc_case short_pass;
+    pass_context_t first_context;
+    bit seen;
+    load(first, "checkpoint_a");
+    load(second, "checkpoint_b");
+    load(short_pass, "latency");
+
+    // pass A preempted, pass B and MBIST in between, then A resumed
+    start_pass(first);
+    preempt_after(first, first.ckpt_count[0]);
+    resume_pass(first);
+    preempt_after(first, first.ckpt_count[1]);
+    first_context = save_context();
+
+    start_pass(second);
+    wait_status(ST_PASS_OPEN, 1'b1, 200, "pass B open", seen);
+    preempt_after(second, 0);
+    resume_pass(second);
+    preempt_after(second, second.primitives() - 1);
+    resume_pass(second);
+    finish_pass(second);
+    mbist_run(20'h0, "between checkpoint and resume");
+
+    restore_context(first_context);
+    resume_pass(first);
+
+    // W back-pressure stops the input, so a request that follows a fall of
+    // prim_ready meets both input buffer entries full. A second request
+    // follows RESUME as closely as the ring allows.
+    memory.w_ready_percent = 15;
+    feed(first, prim.accepted - prim_base + prim.pending(), first.ckpt_count[3]);
+    for (int round = 0; round < 2; round++) begin
+      int waited = 0;
+      logic valid_before = 0;
+      logic ready_before = 0;
+      while (waited < 8000) begin
+        @(posedge core_clk);
+        waited++;
+        if (prim_valid && !prim_ready && valid_before && ready_before)
+          break;
+        valid_before = prim_valid;
+        ready_before = prim_ready;
+      end
+      if (waited >= 8000)
+        fail("prim_ready never fell under W back-pressure");
+      preempt(first, 1'b1);
+      resume_pass(first, 1'b0);
+      ring_cycles(round);
+      core_cycles(4 * round);
+      preempt_either(first);
+      resume_pass(first);
+    end
+    memory.w_ready_percent = 100;
+    preempt_after(first, first.ckpt_count[3]);
+    resume_pass(first);
+    finish_pass(first);
+
+    // request after end of pass was taken, at two distances
+    for (int delay = 0; delay < 2; delay++) begin
+      memory.forget_case(short_pass);
+      start_pass(short_pass);
+      feed(short_pass, 0, short_pass.primitives());
+      wait_accepted(prim_base + short_pass.primitives(), 20000, "end of pass");
+      core_cycles(delay * 24);
+      preempt(short_pass, 1'b0);
+      finish_pass(short_pass);
+    end
+
+    // request with no pass open
+    begin
+      int writes = memory.aw_count;
+      preempt(short_pass, 1'b0);
+      if (memory.aw_count != writes)
+        fail("preemption with no pass open wrote to memory");
+    end
+  endtask
+
+  // CORE RESET ALONE
+  task automatic test_core_reset();
+    vsc_case heavy;
+    vsc_case light;
+    vsc_case sparse;
+    int writes;
+    load(heavy, "alternating");
+    load(light, "latency");
+    load(sparse, "random_sparse");
+
+    // between W beats 2 and 3 under back-pressure, prim_valid held high
+    memory.w_ready_percent = 70;
+    start_pass(heavy);
+    feed(heavy, 0, heavy.primitives());
+    wait_accepted(prim_base + 200, 20000, "core reset");
+    memory.w_stall_burst = memory.w_handshake_bursts + 2;
+    begin
+      int waited = 0;
+      while (!memory.w_stalled && waited < 5000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!memory.w_stalled)
+        fail("no burst reached its third beat");
+    end
+    core_cycles(3);
+    #0.29;
+    prim.accept_allowed = 0;
+    core_rst_n = 0;
+    #3.03;
+    memory.w_stalled = 0;
+    memory.w_stall_burst = -1;
+    memory.w_ready_percent = 100;
+    @(posedge core_clk);
+    #0.21;
+    core_rst_n = 1;
+    writes = memory.aw_count;
+
+    // request in the first cycle after the reset ends
+    preempt(heavy, 1'b0);
+    core_cycles(300);
+    if (memory.aw_count != writes || memory.ar_count != 0)
+      fail("AXI traffic after a core reset with no pass open");
+    expect_status(ST_PASS_OPEN, 1'b0, "after core reset");
+
+    // then a checkpoint and resume of a new pass
+    prim.clear();
+    prim.hold = 0;
+    start_pass(light);
+    preempt_after(light, 300);
+    resume_pass(light);
+    finish_pass(light);
+
+    // short reset while primitives flow with prim_ready high
+    start_pass(sparse);
+    feed(sparse, 0, sparse.primitives());
+    wait_accepted(prim_base + 500, 20000, "short core reset");
+    #0.48;
+    prim.accept_allowed = 0;
+    core_rst_n = 0;
+    #1.9;
+    core_rst_n = 1;
+    writes = memory.aw_count;
+    core_cycles(200);
+    if (memory.aw_count != writes)
+      fail("AXI writes after a short core reset");
+    expect_status(ST_PASS_OPEN, 1'b0, "after short core reset");
+    prim.clear();
+  endtask
+
+  // RING RESET AND HANDSHAKE RESTART
+  // A refused START still completes a command handshake, so the toggle ends odd.
+  task automatic odd_commands(logic [31:0] code);
+    bit seen;
+    int waited = 0;
+    @(posedge core_clk);
+    preempt_req <= 1;
+    while (preempt_ack !== 1'b1 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    ring.write(REG_COMMAND, code);
+    wait_status(ST_COMMAND_REFUSED, 1'b1, 100, "command against a request", seen);
+    @(posedge core_clk);
+    preempt_req <= 0;
+    core_cycles(4);
+    clear_status(STATUS_STICKY);
+  endtask
+
+  task automatic quiet_after_reset(string what);
+    int writes = memory.aw_count;
+    int reads = memory.ar_count;
+    logic [31:0] status;
+    core_cycles(160);
+    if (memory.aw_count != writes || memory.ar_count != reads)
+      fail($sformatf("%s: AXI traffic with no pass open", what));
+    read_status(status);
+    if (status[ST_PASS_OPEN] !== 1'b0 || status[ST_COMMAND_REFUSED] !== 1'b0)
+      fail($sformatf("%s: STATUS %h, a command was replayed", what, status));
+  endtask
+
+  task automatic test_ring_reset();
+    vsc_case long_pass;
+    vsc_case sparse;
+    logic [31:0] value;
+    bit seen;
+    load(long_pass, "workload");
+    load(sparse, "random_sparse");
+
+    // three commands, then a core reset alone
+    start_pass(long_pass);
+    preempt_after(long_pass, 600);
+    resume_pass(long_pass);
+    preempt_after(long_pass, 900);
+    resume_pass(long_pass);
+    feed(long_pass, 900, 1100);
+    wait_accepted(prim_base + 1100, 20000, "three commands");
+    prim.accept_allowed = 0;
+    #0.17;
+    reset_core(4.4);
+    quiet_after_reset("three commands and a core reset");
+
+    // two COMMAND writes during a core reset
+    core_rst_n = 0;
+    ring.write(REG_COMMAND, COMMAND_START);
+    ring.write(REG_COMMAND, COMMAND_START);
+    ring_cycles(3);
+    #0.31;
+    core_rst_n = 1;
+    quiet_after_reset("two commands during a core reset");
+    read_status(value);
+    if (value[ST_COMMAND_DROPPED] !== 1'b1)
+      fail($sformatf("STATUS %h, commands during a core reset not reported", value));
+    clear_status(STATUS_STICKY);
+    read_status(value);
+    if ((value & STATUS_STICKY) !== 0)
+      fail($sformatf("STATUS %h after clearing the sticky bits", value));
+
+    // ring reset alone in mid-pass, then an access in the first cycle after it
+    prim.clear();
+    start_pass(sparse);
+    feed(sparse, 0, sparse.primitives());
+    wait_accepted(prim_base + 1000, 20000, "ring reset");
+    #0.23;
+    ring_rst_n = 0;
+    #7.7;
+    ring_rst_n = 1;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring.read(REG_STREAM_BASE_LO, value);
+    if (value !== 32'b0)
+      fail($sformatf("STREAM_BASE_LO %h after a ring reset", value));
+    wait_status(ST_PASS_OPEN, 1'b1, 60, "pass reported after a ring reset", seen);
+    finish_pass(sparse);
+
+    // ring reset at eight core clock phases with the toggle odd
+    prim.push(sparse.prim[0]);
+    prim.hold = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      odd_commands(phase % 2 ? COMMAND_RESUME : COMMAND_START);
+      @(posedge core_clk);
+      #(core_period * phase / 8.0 + 0.011);
+      reset_ring(6.1);
+      ring_cycles(4);
+      quiet_after_reset($sformatf("ring reset at phase %0d/8", phase));
+    end
+
+    // short core reset right after a ring edge with the toggle odd
+    for (int shape = 0; shape < 4; shape++) begin
+      real offsets[4] = '{0.2, 0.05, 1.3, 4.6};
+      real widths[4] = '{2.0, 1.6, 2.4, 2.1};
+      odd_commands(shape % 2 ? COMMAND_RESUME : COMMAND_START);
+      @(posedge ring_clk);
+      #(offsets[shape]);
+      reset_core(widths[shape]);
+      quiet_after_reset($sformatf("short core reset %0.2f ns after a ring edge", offsets[shape]));
+    end
+    prim.clear();
+  endtask
+
+  // AXI
+  task automatic test_axi();
+    vsc_case light;
+    vsc_case dense;
+    logic [31:0] status;
+    bit seen;
+    load(light, "latency");
+    load(dense, "random_dense");
+
+    // ready held high
+    run_pass(light);
+
+    // ready toggling at random, with checkpoints so that reads toggle too
+    memory.aw_ready_percent = 45;
+    memory.w_ready_percent = 55;
+    memory.b_valid_percent = 30;
+    memory.ar_ready_percent = 40;
+    memory.r_valid_percent = 50;
+    prim.gap_percent = 15;
+    start_pass(dense);
+    foreach (dense.ckpt_count[i]) begin
+      preempt_after(dense, dense.ckpt_count[i]);
+      resume_pass(dense);
+    end
+    finish_pass(dense);
+    prim.gap_percent = 0;
+
+    // error responses on writes: the pass goes on
+    memory.forget_case(light);
+    memory.b_error_burst = memory.w_burst_count + 14;
+    memory.b_error_code = 2'b10;
+    run_pass(light);
+    read_status(status);
+    if (status[ST_AXI_ERROR] !== 1'b1)
+      fail($sformatf("STATUS %h, SLVERR write response not reported", status));
+    clear_status(32'(1) << ST_AXI_ERROR);
+    read_status(status);
+    if (status[ST_AXI_ERROR] !== 1'b0)
+      fail($sformatf("STATUS %h, axi_error not cleared", status));
+
+    // error response on a resume read: the pass stays closed
+    memory.forget_case(light);
+    start_pass(light);
+    preempt_after(light, 200);
+    memory.r_error_burst = memory.r_burst_count + 1;
+    memory.r_error_code = 2'b11;
+    resume_pass(light);
+    prim.accept_allowed = 0;
+    wait_status(ST_RESUME_ERROR, 1'b1, 400, "resume with a read error", seen);
+    core_cycles(40);
+    read_status(status);
+    if (status[ST_AXI_ERROR] !== 1'b1 || status[ST_PASS_OPEN] !== 1'b0)
+      fail($sformatf("STATUS %h after a read error", status));
+    if (memory.r_burst_count - resume_reads_before != 1 + 3 * bin_count / 16)
+      fail($sformatf("failed resume took %0d bursts", memory.r_burst_count - resume_reads_before));
+    memory.reads_allowed = 0;
+    resume_running = 0;
+    clear_status(STATUS_STICKY);
+
+    // RLAST on the wrong beat
+    resume_pass(light);
+    preempt_after(light, 400);
+    memory.r_last_wrong_burst = memory.r_burst_count + 2;
+    resume_pass(light);
+    wait_status(ST_AXI_ERROR, 1'b1, 400, "RLAST on the second beat", seen);
+    feed(light, prim.accepted - prim_base + prim.pending(), light.primitives());
+    begin
+      int taken = prim.accepted;
+      int polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (prim.accepted == taken && status[ST_RESUME_ERROR] !== 1'b1 && polls < 100);
+      if (status[ST_RESUME_ERROR] === 1'b1) begin
+        note("RLAST on the wrong beat failed the resume");
+        clear_status(STATUS_STICKY);
+        resume_pass(light);
+      end else if (prim.accepted == taken) begin
+        fail($sformatf("resume with RLAST on the wrong beat neither opened the pass nor failed, STATUS %h", status));
+      end
+    end
+    clear_status(STATUS_STICKY);
+    finish_pass(light);
+  endtask
+
+  // RING AND TAP
+  task automatic test_ring_tap();
+    logic [31:0] value;
+    logic [3:0]  captured;
+    logic [63:0] out;
+    logic [7:0]  writable[8] = '{REG_STREAM_BASE_LO, REG_STREAM_BASE_HI, REG_BIN_STRIDE, REG_SYNC_BASE_LO,
+                                 REG_SYNC_BASE_HI, REG_CKPT_BASE_LO, REG_CKPT_BASE_HI, REG_WINDOW};
+    logic [31:0] masks[8] = '{32'hFFFF_FFC0, 32'h0000_00FF, 32'h0FFF_FFC0, 32'hFFFF_FFC0,
+                              32'h0000_00FF, 32'hFFFF_FFC0, 32'h0000_00FF, 32'h0000_7FFF};
+    logic [7:0]  empty[6] = '{8'h09, 8'h0F, 8'h14, 8'h20, 8'h80, 8'hFF};
+    logic [31:0] patterns[3] = '{32'hFFFF_FFFF, 32'h5A5A_A5A5, 32'h0000_0000};
+
+    // register masks
+    foreach (patterns[p])
+      foreach (writable[i]) begin
+        ring.write(writable[i], patterns[p]);
+        ring.read(writable[i], value);
+        if (value !== (patterns[p] & masks[i]))
+          fail($sformatf("register %h reads %h after writing %h", writable[i], value, patterns[p]));
+      end
+    foreach (empty[i]) begin
+      ring.write(empty[i], 32'hFFFF_FFFF);
+      ring.read(empty[i], value);
+      if (value !== 32'b0)
+        fail($sformatf("unmapped register %h reads %h", empty[i], value));
+    end
+    ring.write(REG_ID, 32'h0);
+    ring.read(REG_ID, value);
+    if (value !== {24'h5653_01, 8'(bin_count)})
+      fail($sformatf("ID %h after a write", value));
+    ring.write(REG_COMMAND, 32'h7);
+    ring.read(REG_COMMAND, value);
+    if (value !== 32'b0)
+      fail($sformatf("COMMAND reads %h", value));
+    expect_status(ST_COMMAND_REFUSED, 1'b0, "ignored command value");
+    read_status(value);
+    if (value !== 32'b0)
+      fail($sformatf("STATUS %h when idle", value));
+
+    // a read in the cycle after a write, and packets for other nodes
+    begin
+      logic [47:0] burst[$];
+      int first_answer = ring.received;
+      burst.push_back(ring.packet(NODE, 1'b0, 1'b1, REG_WINDOW, 32'h0000_1234));
+      burst.push_back(ring.packet(NODE, 1'b0, 1'b0, REG_WINDOW, 32'h0));
+      burst.push_back(ring.packet(NODE ^ 6'h01, 1'b0, 1'b1, REG_WINDOW, 32'h0000_7777));
+      burst.push_back(ring.packet(NODE, 1'b1, 1'b1, REG_WINDOW, 32'h0000_6666));
+      burst.push_back(ring.packet(NODE ^ 6'h20, 1'b0, 1'b0, REG_ID, 32'hDEAD_BEEF));
+      burst.push_back(ring.packet(NODE, 1'b1, 1'b0, REG_STATUS, 32'h0000_0FFF));
+      burst.push_back(ring.packet(NODE, 1'b0, 1'b0, REG_WINDOW, 32'h0));
+      ring.answers.delete();
+      foreach (burst[i])
+        ring.send(burst[i]);
+      ring_cycles(burst.size() + 3);
+      if (ring.answers.size() != 3)
+        fail($sformatf("%0d answers to three requests for this node", ring.answers.size()));
+      else begin
+        if (ring.answers[1][31:0] !== 32'h0000_1234)
+          fail($sformatf("read after write gave %h", ring.answers[1][31:0]));
+        if (ring.answers[2][31:0] !== 32'h0000_1234)
+          fail($sformatf("WINDOW %h after packets for other nodes", ring.answers[2][31:0]));
+      end
+      if (ring.received - first_answer != burst.size())
+        fail($sformatf("%0d packets left for %0d sent", ring.received - first_answer, burst.size()));
+    end
+
+    // TAP after power-up: IDCODE without an instruction load
+    tap.idle(2);
+    tap.shift_dr(32, 64'h0, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %h after TAP reset", out[31:0]));
+
+    // BYPASS and the unused codes
+    foreach (patterns[p]) begin
+      logic [3:0] codes[4] = '{IR_BYPASS, 4'b0000, 4'b0110, 4'b1010};
+      tap.shift_ir(codes[p], captured);
+      tap.shift_dr(16, 64'h0000_0000_0000_B3C5, out);
+      if (out[15:0] !== 16'h678A)
+        fail($sformatf("instruction %b shifted %h, expected a one-bit bypass", codes[p], out[15:0]));
+    end
+
+    // IDCODE by instruction, then TMS reset
+    tap.shift_ir(IR_IDCODE, captured);
+    tap.shift_dr(32, 64'h0, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %h", out[31:0]));
+    tap.shift_ir(IR_BYPASS, captured);
+    tap.reset_state();
+    tap.shift_dr(32, 64'h0, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %h after TMS reset", out[31:0]));
+
+    // MBIST status before any run
+    mbist_status(out[23:0]);
+    if (out[23:0] !== 24'h0)
+      fail($sformatf("MBIST status %h before any run", out[23:0]));
+
+    // TRST alone in the middle of a shift, with the ring in use
+    tap.shift_ir(IR_BYPASS, captured);
+    tap.step_only(1'b1);
+    tap.step_only(1'b0);
+    tap.step_only(1'b0);
+    tap.step_only(1'b0);
+    #3.3;
+    trst_n = 0;
+    ring.read(REG_ID, value);
+    if (value[31:8] !== 24'h5653_01)
+      fail($sformatf("ID %h while TRST is low", value));
+    #13.1;
+    trst_n = 1;
+    tap.step_only(1'b0);
+    tap.shift_dr(32, 64'h0, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %h after TRST", out[31:0]));
+    core_cycles(20);
+  endtask
+
+  // MBIST
+  task automatic test_mbist();
+    vsc_case light;
+    logic [23:0] status;
+    logic [31:0] value;
+    bit seen;
+    load(light, "latency");
+
+    // a clean run, with START, a request and primitives offered during it
+    prim.push(light.prim[0]);
+    prim.accept_allowed = 0;
+    mbist_start();
+    wait_status(ST_MBIST_BUSY, 1'b1, 100, "MBIST busy", seen);
+    core_cycles(100);
+    ring.write(REG_COMMAND, COMMAND_START);
+    wait_status(ST_COMMAND_REFUSED, 1'b1, 100, "START during MBIST", seen);
+    preempt(light, 1'b0);
+    wait_status(ST_MBIST_BUSY, 1'b0, 3000, "MBIST end", seen);
+    mbist_status(status);
+    if (status !== 24'h000002)
+      fail($sformatf("clean MBIST status %h", status));
+    expect_status(ST_PASS_OPEN, 1'b0, "START refused during MBIST");
+    clear_status(STATUS_STICKY);
+    prim.clear();
+
+    // one faulty macro at a time
+    for (int macro = 0; macro < MACROS; macro++) begin
+      vsc_sram_fault_pkg::fault_macro = macro;
+      vsc_sram_fault_pkg::fault_row = (macro * 37) % (macro >= 18 ? 64 : 128);
+      vsc_sram_fault_pkg::fault_bit = (macro * 13) % 64;
+      vsc_sram_fault_pkg::fault_value = macro % 2;
+      mbist_run(20'(1) << macro, $sformatf("fault in macro %0d", macro));
+    end
+    vsc_sram_fault_pkg::fault_macro = -1;
+
+    // start with a pass open is refused, and the pass goes on
+    start_pass(light);
+    feed(light, 0, 100);
+    wait_accepted(prim_base + 100, 2000, "pass before MBIST");
+    mbist_start();
+    mbist_status(status);
+    if (status[2:0] !== 3'b100)
+      fail($sformatf("MBIST status %h, start with a pass open not refused", status));
+    finish_pass(light);
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random();
+    int seed = 1;
+    string names[6] = '{"random_sparse", "random_dense", "random_edge", "random_index", "checkpoint_b", "workload"};
+    vsc_case image;
+    int stops;
+    logic [31:0] status;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    load(image, names[seed % 6]);
+    note($sformatf("seed %0d, case %s", seed, image.name));
+    memory.aw_ready_percent = 30 + $urandom_range(70);
+    memory.w_ready_percent = 30 + $urandom_range(70);
+    memory.b_valid_percent = 20 + $urandom_range(80);
+    memory.ar_ready_percent = 30 + $urandom_range(70);
+    memory.r_valid_percent = 30 + $urandom_range(70);
+    prim.gap_percent = $urandom_range(40);
+    prim.check_index = 0;
+    start_pass(image);
+    stops = $urandom_range(1, 4);
+    for (int i = 0, at = 0; i < stops; i++) begin
+      at += $urandom_range(1, image.primitives() / (stops + 1));
+      if (at >= image.primitives() - 1)
+        break;
+      preempt_after(image, at);
+      if ($urandom_range(1))
+        ring.send(ring.packet(NODE ^ 6'h11, 1'b0, 1'b1, REG_COMMAND, COMMAND_START));
+      resume_pass(image);
+    end
+    finish_pass(image);
+    read_status(status);
+    if (status[ST_INDEX_ERROR] !== (prim.discarded != 0))
+      fail($sformatf("STATUS %h with %0d primitives discarded", status, prim.discarded));
+  endtask
+
+
+  initial begin
+    string test = "workload";
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", case_directory));
+    note($sformatf("test %s, core clock %0.3f ns", test, core_period));
+    power_up();
+    case (test)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "alternating":  test_alternating();
+      "sync_burst":   test_sync_burst();
+      "sync_spacing": test_sync_spacing();
+      "checkpoint":   test_checkpoint();
+      "core_reset":   test_core_reset();
+      "ring_reset":   test_ring_reset();
+      "axi":          test_axi();
+      "ring_tap":     test_ring_tap();
+      "mbist":        test_mbist();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+endmodule
