@@ -3,7 +3,8 @@ Protocol models
 ===============
 
 Checkpoint, resume and the preemption handshake are model-checked with two
-Murphi models in ``model/murphi``. One is a message model of pass control and
+Murphi models in ``model/murphi``, and a third covers the ring and core toggle
+handshakes under a reset of either domain. One is a message model of pass control and
 its partners, in which every message that a state does not expect is an error.
 The other is a cycle-by-cycle model of the pipeline from the input stage to the
 AXI write channel, with the live and snapshot tables, the gather, the record
@@ -106,10 +107,57 @@ The model checks:
 * ``preempt_ack`` is high only with no write response outstanding
 * the pass can always still complete
 
+Reset handshake model
+=====================
+
+``vsc_reset_handshake.m`` models the command and status toggle handshakes of
+``vsc_ring`` between ``ring_clk`` and ``core_clk`` flop by flop, with both ends
+of ``vsc_handshake_reset`` and the two reset synchronizers. Every step is one
+edge of one clock or a change of a reset port. It contains:
+
+* ``ring_rst_n`` and ``core_rst_n``, asserted and released at any time, so a
+  reset can be shorter than a cycle of the other clock
+* the reset synchronizers, with the output asserted at once and released on
+  the second edge
+* at each end the foreign reset, ``live``, ``request`` and ``acknowledge``
+  synchronizers, the restart state machine and the hold
+* the command toggle, ``command_pending`` and the four-stage answer and status
+  synchronizers at the ring end, and the four-stage command and status return
+  synchronizers, ``command_waiting``, ``answer_toggle``, ``status_toggle`` and
+  ``cmd_done`` (one cycle after ``cmd_valid``) at the core end
+* COMMAND writes at any ring edge, and a status capture whenever the ring has
+  returned the last one, as in the RTL
+
+A synchronizer's first stage whose input changed since its last edge can take
+either value. A reset asserted since the last edge is seen at that edge by
+some flops and one edge later by the others. The model chooses which of the
+flops that the other end reads miss it. Every other flop is held in the next
+cycle and cleared at the next edge, so its choice cannot be seen.
+
+The two paths share only the restart logic, so there are two start states, one
+with commands and answers and one with status, and the other path's flops are
+left undefined. Both start with both domains in reset. A reset is allowed
+once both ends have come up, and the model allows one (``RESETS``). The ring
+clock takes an edge only after at least two core edges (``RATIO``), and the
+core can take any number of edges between two ring edges. The core clock is
+more than six times the ring clock in every functional mode.
+
+The model checks:
+
+* the core takes a command only if it was written and not taken before
+* it never takes a command that was reported dropped, or one written while
+  ``core_rst_n`` was low
+* it never takes a command before the last one was answered
+* the ring takes an answer only with a command pending, only once, and only for
+  that command
+* the ring takes a status snapshot only once, and the core never overwrites a
+  snapshot before the ring has taken it, unless the core end was held since
+* both ends come up and every command is answered from every state (liveness)
+
 Results
 =======
 
-Both models pass with ``FAULT`` at 0.
+All three models pass with ``FAULT`` at 0.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +174,10 @@ Both models pass with ``FAULT`` at 0.
      - 1,228,430
      - 3,314,280
      - 85 s
+   * - ``vsc_reset_handshake``
+     - 219,049
+     - 526,393
+     - 57 s
 
 The runs used two threads. Most of the pipeline run time goes into the
 liveness proof, which takes about twice as long as the search.
@@ -169,6 +221,12 @@ With each earlier rule put back, the checks fail as follows.
    * - pipeline, 6
      - request during a resume taken at once
      - record offset differs from memory (5,791 states)
+   * - reset handshake, 1
+     - foreign reset at the D inputs without a synchronizer
+     - status snapshot taken twice (778,256 states)
+   * - reset handshake, 2
+     - an end goes live when its reset ends, without the other end's report
+     - command written during a core reset taken (33,902 states)
 
 Counterexamples as tests
 ========================
@@ -236,6 +294,26 @@ of a bin. The testbench run that should carry it is named in brackets.
    only. The L2 model in the testbench should flag any write that enables a
    stream word already written in the pass.
 
+10. Short core reset with a command in flight (R8, ``test=ring_reset``). Write
+    COMMAND in the ring cycle in which ``core_rst_n`` is low, with
+    ``core_rst_n`` low for less than one ring cycle. Repeat after an odd number
+    of commands, so that the ring toggle is 1, with no write. In both cases
+    ``cmd_valid`` must stay low after the reset, and in the first
+    STATUS.command_dropped must be set. When an end went live as soon as its
+    reset ended, the model took the written command four core edges after the
+    core left reset, before the ring end had seen the reset at all.
+
+11. Foreign reset at the D inputs (R8). A core reset of two core cycles that
+    ends just before a ring edge clears some flops of the ring end at that edge
+    and not others. In the model the first three stages of the ring's status
+    synchronizer cleared while the last stage and ``ring_live`` did not, and
+    the ring took the snapshot in flight twice. RTL simulation has no setup
+    window, so this case is held by the structure (``u_foreign_reset_sync`` in
+    both ends) and by the sign-off crossings check. The testbench run should
+    still pulse ``core_rst_n`` for two core cycles at several phases of
+    ``ring_clk`` with a status event pending, and check that the STATUS event
+    bit is set once and stays clear after software clears it.
+
 Decisions for the specification
 ===============================
 
@@ -270,12 +348,27 @@ Decisions for the specification
 What the models leave out
 =========================
 
-* The ring and core command toggle handshake under a reset of one domain
-  alone (S3, S4) is not modelled. A model needs a defined reset handshake
-  between the two ends first. A report that the other end's toggle has cleared
-  must stay asserted until that end has seen it, because with one clock much
-  faster than the other a short report can be missed. The testbench run
-  ``test=ring_reset`` covers these cases.
+* The reset handshake model allows one reset after both ends have come up,
+  besides the power-on reset of both domains with the ports released in any
+  order. A second reset during the restart is not covered. With two resets the
+  search passed 9.7 million states without an error in 250 s and was stopped.
+* The ring clock takes an edge only after at least two core edges. Clocks of
+  about the same frequency are not covered, and there the handshake fails. With
+  one core edge per ring edge and two core resets, the second during the
+  restart, the ring took a status snapshot twice (2,363,433 states, 115 s). The
+  core's ``acknowledge`` held its value one edge into the second reset, the
+  ring went live for one cycle before its foreign reset synchronizer saw the
+  reset, and the core end left hold for one cycle and captured a snapshot
+  whose toggle was cleared a cycle later. That pulse reached the ring after
+  the ring's own short restart. No functional mode runs the two clocks this
+  close.
+* The command registers and the status words are tracked as the number of the
+  command or snapshot that they hold, not as values. Events collected between
+  snapshots, the MBIST crossing, test mode (which bypasses the reset
+  synchronizers) and the ring output are not in the model.
+* A release of a reset port too close to an edge delays the synchronizer's
+  output by one edge. This equals a later release, so it is not a separate
+  choice.
 * Core and ring resets, MBIST, error responses, the index check against a
   faulty tester and a second context between checkpoint and resume are not in
   the message model. The pipeline model stands in for the lost bank rows.

@@ -1,6 +1,6 @@
 # PROTOCOL MODELS
 MURPHI_DIR    := build/murphi
-MURPHI_MODELS := vsc_messages vsc_pipeline
+MURPHI_MODELS := vsc_messages vsc_pipeline vsc_reset_handshake
 MURPHI_LIMIT  := 300
 
 .PHONY: model
