@@ -1,0 +1,198 @@
+`timescale 1ns/1ps
+module vsc_mbist_netlist_tb;
+
+  localparam logic [31:0] IDCODE = 32'h10A7_C001;
+  localparam logic [3:0]  IR_IDCODE       = 4'b0001;
+  localparam logic [3:0]  IR_MBIST_START  = 4'b1000;
+  localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
+  localparam int          MBIST_CYCLES    = 8192;   // interface limit for a run
+
+  // PORTS OF THE BLOCK
+  `include "vsc_top_ports.svh"
+
+  vsc_top u_dut (.*);
+
+  // CLOCKS
+  real core_period = 0.74;
+  real ring_period = 5.0;
+  real tck_period  = 20.0;
+
+  initial begin
+    void'($value$plusargs("core_period_ns=%f", core_period));
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    tck = 1'b0;
+    forever #(tck_period / 2.0) tck = ~tck;
+  end
+
+  // QUIET INPUTS
+  initial begin
+    core_rst_n    = 1'b0;
+    ring_rst_n    = 1'b0;
+    trst_n        = 1'b0;
+    prim_valid    = 1'b0;
+    prim_data     = '0;
+    preempt_req   = 1'b0;
+    axi_awready   = 1'b1;
+    axi_wready    = 1'b1;
+    axi_bvalid    = 1'b0;
+    axi_bresp     = '0;
+    axi_arready   = 1'b1;
+    axi_rvalid    = 1'b0;
+    axi_rdata     = '0;
+    axi_rresp     = '0;
+    axi_rlast     = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+    ring_node_id  = 6'd1;
+    tap_tms       = 1'b1;
+    tap_tdi       = 1'b0;
+    scan_in       = '0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    test_bypass   = 1'b0;
+  end
+
+  // RESULTS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic result(bit ok, string line);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", line);
+    end else begin
+      failed++;
+      $display("FAIL %s", line);
+    end
+  endtask
+
+  // TAP
+  // TMS and TDI change on the falling edge of tck and TDO is taken on the
+  // rising edge.
+  task automatic tap_step(logic mode, logic data, output logic out);
+    @(negedge tck);
+    tap_tms = mode;
+    tap_tdi = data;
+    @(posedge tck);
+    out = tap_tdo;
+  endtask
+
+  task automatic tap_move(logic mode);
+    logic ignored;
+    tap_step(mode, 1'b0, ignored);
+  endtask
+
+  // From Run-Test/Idle through Shift-IR or Shift-DR back to Run-Test/Idle
+  task automatic tap_shift(bit instruction, int length, logic [31:0] data_in, output logic [31:0] data_out);
+    logic out;
+    data_out = '0;
+    tap_move(1'b1);
+    if (instruction)
+      tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic shift_ir(logic [3:0] instruction);
+    logic [31:0] captured;
+    tap_shift(1'b1, 4, 32'(instruction), captured);
+    if (captured[3:0] !== IR_CAPTURE)
+      result(1'b0, $sformatf("Capture-IR gave %b before instruction %b", captured[3:0], instruction));
+  endtask
+
+  task automatic read_status(output logic [23:0] status);
+    logic [31:0] out;
+    shift_ir(IR_MBIST_STATUS);
+    tap_shift(1'b0, 24, 32'h0, out);
+    status = out[23:0];
+  endtask
+
+  // SEQUENCE
+  initial begin
+    int          fault_macro;
+    logic [19:0] expected;
+    logic [31:0] out;
+    logic [23:0] status;
+    logic [23:0] first_status;
+    real         started;
+    real         finished;
+    int          polls;
+
+    fault_macro = -1;
+    void'($value$plusargs("fault_macro=%d", fault_macro));
+    vsc_sram_fault_pkg::fault_macro = fault_macro;
+    if (fault_macro >= 0) begin
+      vsc_sram_fault_pkg::fault_row   = (fault_macro * 37) % (fault_macro >= 18 ? 64 : 128);
+      vsc_sram_fault_pkg::fault_bit   = (fault_macro * 13) % 64;
+      vsc_sram_fault_pkg::fault_value = fault_macro % 2;
+    end
+    expected = fault_macro >= 0 ? 20'(1) << fault_macro : 20'h0;
+
+    // TRST is held over a rising edge of tck, so that the TAP's asynchronous
+    // reset acts even though the port starts low.
+    repeat (4) @(posedge tck);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    trst_n     = 1'b1;
+    repeat (4) @(posedge tck);
+    tap_move(1'b0);
+
+    // IDCODE after reset
+    tap_shift(1'b0, 32, 32'h0, out);
+    result(out === IDCODE, $sformatf("IDCODE after TAP reset  %h, %h expected", out, IDCODE));
+
+    // Start, then busy, then done
+    shift_ir(IR_MBIST_START);
+    tap_shift(1'b0, 1, 32'h1, out);
+    started = $realtime;
+    result(out[0] === 1'b0, $sformatf("MBIST_START captured %b", out[0]));
+    read_status(first_status);
+    result(first_status[0] === 1'b1 && first_status[1] === 1'b0,
+           $sformatf("MBIST busy %0.0f ns after start  status %h", $realtime - started, first_status));
+
+    polls = 0;
+    do begin
+      repeat (8) @(posedge tck);
+      read_status(status);
+      polls++;
+    end while (status[1] !== 1'b1 && $realtime - started < 4.0 * MBIST_CYCLES * core_period);
+    finished = $realtime;
+
+    // Done is seen at the first status read after the run ends, so two reads
+    // of slack are allowed.
+    result(status[1] === 1'b1 && status[0] === 1'b0 && finished - started <= MBIST_CYCLES * core_period + 80 * tck_period,
+           $sformatf("MBIST done within %0.0f ns of start (%0d core cycles allowed)  status %h", finished - started,
+                     MBIST_CYCLES, status));
+    result(status[2] === 1'b0 && status[3] === 1'b0, $sformatf("MBIST not refused  status %h", status));
+    result(status[23:4] === expected,
+           $sformatf("MBIST fail bits %h, %h expected (%s)", status[23:4], expected,
+                     fault_macro >= 0 ? $sformatf("fault in macro %0d", fault_macro) : "no fault"));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "MBIST on the netlist failed");
+    $finish;
+  end
+
+  initial begin
+    #200us;
+    $fatal(1, "MBIST on the netlist did not finish in 200 us");
+  end
+
+endmodule

@@ -1,0 +1,276 @@
+`timescale 1ns/1ps
+module vsc_scan_shift_tb;
+
+  localparam int  CHAINS = 32;
+  localparam int  PORTS  = 4;
+  localparam real PERIOD = 10.0;     // shift at 100 MHz
+
+  // PORTS OF THE BLOCK
+  `include "vsc_top_ports.svh"
+
+  // In the shift modes one tester clock drives all three clocks.
+  assign ring_clk = core_clk;
+  assign tck      = core_clk;
+
+  initial begin
+    core_clk = 1'b0;
+    forever #(PERIOD / 2.0) core_clk = ~core_clk;
+  end
+
+  // QUIET INPUTS
+  initial begin
+    core_rst_n    = 1'b1;
+    ring_rst_n    = 1'b1;
+    trst_n        = 1'b1;
+    prim_valid    = 1'b0;
+    prim_data     = '0;
+    preempt_req   = 1'b0;
+    axi_awready   = 1'b0;
+    axi_wready    = 1'b0;
+    axi_bvalid    = 1'b0;
+    axi_bresp     = '0;
+    axi_arready   = 1'b0;
+    axi_rvalid    = 1'b0;
+    axi_rdata     = '0;
+    axi_rresp     = '0;
+    axi_rlast     = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+    ring_node_id  = '0;
+    tap_tms       = 1'b1;
+    tap_tdi       = 1'b0;
+    scan_in       = '0;
+    scan_en       = 1'b1;
+    test_mode     = 1'b1;
+    test_bypass   = 1'b0;
+  end
+
+  vsc_top u_dut (.*);
+
+  // CHAIN TAILS
+  wire [CHAINS-1:0] chain_tail;
+  `include "scan_tails.svh"
+
+  // CHAIN TABLE
+  int length [CHAINS];
+  bit parity [CHAINS];
+
+  initial begin
+    string path;
+    int    file;
+    int    number;
+    int    chain_length;
+    int    chain_parity;
+    if (!$value$plusargs("chains=%s", path))
+      $fatal(1, "no +chains=FILE");
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "cannot open %s", path);
+    foreach (length[c])
+      length[c] = 0;
+    for (int i = 0; i < CHAINS; i++) begin
+      if ($fscanf(file, "%d %d %d", number, chain_length, chain_parity) != 3)
+        $fatal(1, "%s: %0d chains, %0d expected", path, i, CHAINS);
+      if (number < 0 || number >= CHAINS || length[number] != 0)
+        $fatal(1, "%s: chain %0d given twice or out of range", path, number);
+      length[number] = chain_length;
+      parity[number] = chain_parity[0];
+    end
+    $fclose(file);
+  end
+
+  // SPREADER
+  // Odd subsets of the scan inputs, one for each chain position in a group
+  localparam logic [3:0] SUBSET [8] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0111, 4'b1011, 4'b1101, 4'b1110};
+
+  function automatic string subset_name(int position);
+    string name = "";
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      if (SUBSET[position][bit_index])
+        name = {name, name == "" ? "" : "^", $sformatf("%0d", bit_index)};
+    return name;
+  endfunction
+
+  // RESULTS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic result(bit ok, string line);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", line);
+    end else begin
+      failed++;
+      $display("FAIL %s", line);
+    end
+  endtask
+
+  // COMPRESSED SHIFT
+  // scan_in is driven on the falling edge and the tails are read a quarter
+  // period after the rising edge. After rising edge k the tail of a
+  // chain of length L holds what its head took at edge k - L + 1, inverted
+  // once for each flop and each inverter on its links.
+  task automatic compressed_shift(int cycles);
+    logic [3:0] history [] = new[cycles + 1];
+    int compared [CHAINS];
+    int errors [CHAINS];
+    int ones [CHAINS];
+    int changes [CHAINS];
+    int port_compared [PORTS];
+    int port_errors [PORTS];
+    bit previous [CHAINS];
+    int longest [PORTS];
+
+    test_bypass = 1'b0;
+    foreach (compared[c]) begin
+      compared[c] = 0;
+      errors[c] = 0;
+      ones[c] = 0;
+      changes[c] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      port_compared[port] = 0;
+      port_errors[port] = 0;
+      longest[port] = 0;
+      for (int c = 8 * port; c < 8 * port + 8; c++)
+        longest[port] = length[c] > longest[port] ? length[c] : longest[port];
+    end
+
+    for (int k = 1; k <= cycles; k++) begin
+      @(negedge core_clk);
+      history[k] = 4'($urandom);
+      scan_in = history[k];
+      @(posedge core_clk);
+      #(PERIOD / 4.0);
+      for (int port = 0; port < PORTS; port++) begin
+        logic folded = 1'b0;
+        for (int c = 8 * port; c < 8 * port + 8; c++) begin
+          int   origin = k - length[c] + 1;
+          logic expected;
+          if (origin < 1)
+            continue;
+          expected = ^(history[origin] & SUBSET[c % 8]) ^ parity[c];
+          folded ^= expected;
+          compared[c]++;
+          if (chain_tail[c] !== expected)
+            errors[c]++;
+          ones[c] += expected;
+          if (compared[c] > 1 && expected != previous[c])
+            changes[c]++;
+          previous[c] = expected;
+        end
+        if (k >= longest[port]) begin
+          port_compared[port]++;
+          if (scan_out[port] !== folded) begin
+            if (port_errors[port] < 3)
+              $display("  scan_out[%0d] is %b after edge %0d, %b expected", port, scan_out[port], k, folded);
+            port_errors[port]++;
+          end
+        end
+      end
+    end
+
+    // A single chain's error reaches its XOR output unchanged, so the output
+    // shows a stuck, shifted or inverted chain whenever that chain's own
+    // expected stream has both values and changes.
+    for (int c = 0; c < CHAINS; c++)
+      result(errors[c] == 0 && ones[c] > 0 && ones[c] < compared[c] && changes[c] > 0,
+             $sformatf("compressed chain %2d  scan_in %s  scan_out[%0d]  length %0d parity %0d  %0d bits, %0d errors, %0d ones, %0d changes",
+                       c, subset_name(c % 8), c / 8, length[c], parity[c], compared[c], errors[c], ones[c], changes[c]));
+    for (int port = 0; port < PORTS; port++)
+      result(port_errors[port] == 0 && port_compared[port] > 0,
+             $sformatf("compressed scan_out[%0d]  chains %0d to %0d  %0d bits, %0d errors", port, 8 * port, 8 * port + 7,
+                       port_compared[port], port_errors[port]));
+  endtask
+
+  // BYPASS SHIFT
+  // scan_in[j] feeds chains 8j to 8j+7 in turn, and scan_out[j] shows the
+  // tail of chain 8j+7.
+  task automatic bypass_shift(int extra);
+    int  offset [CHAINS];           // flops from scan_in[j] to the chain's tail
+    bit  inverted [CHAINS];
+    int  cycles = 0;
+    int  compared [CHAINS];
+    int  errors [CHAINS];
+    int  port_compared [PORTS];
+    int  port_errors [PORTS];
+    logic [3:0] history [];
+
+    test_bypass = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      int total = 0;
+      bit total_parity = 1'b0;
+      for (int c = 8 * port; c < 8 * port + 8; c++) begin
+        total += length[c];
+        total_parity ^= parity[c];
+        offset[c] = total;
+        inverted[c] = total_parity;
+        compared[c] = 0;
+        errors[c] = 0;
+      end
+      cycles = total + extra > cycles ? total + extra : cycles;
+      port_compared[port] = 0;
+      port_errors[port] = 0;
+    end
+    history = new[cycles + 1];
+
+    for (int k = 1; k <= cycles; k++) begin
+      @(negedge core_clk);
+      history[k] = 4'($urandom);
+      scan_in = history[k];
+      @(posedge core_clk);
+      #(PERIOD / 4.0);
+      for (int c = 0; c < CHAINS; c++) begin
+        int   port = c / 8;
+        int   origin = k - offset[c] + 1;
+        logic expected;
+        if (origin < 1)
+          continue;
+        expected = history[origin][port] ^ inverted[c];
+        compared[c]++;
+        if (chain_tail[c] !== expected)
+          errors[c]++;
+        if (c % 8 == 7) begin
+          port_compared[port]++;
+          if (scan_out[port] !== expected) begin
+            if (port_errors[port] < 3)
+              $display("  scan_out[%0d] is %b after edge %0d, %b expected", port, scan_out[port], k, expected);
+            port_errors[port]++;
+          end
+        end
+      end
+    end
+
+    for (int c = 0; c < CHAINS; c++)
+      result(errors[c] == 0 && compared[c] > 0,
+             $sformatf("bypass chain %2d  from scan_in[%0d] through %0d flops, inverted %0d  %0d bits, %0d errors",
+                       c, c / 8, offset[c], inverted[c], compared[c], errors[c]));
+    for (int port = 0; port < PORTS; port++)
+      result(port_errors[port] == 0 && port_compared[port] > 0,
+             $sformatf("bypass scan_in[%0d] to scan_out[%0d]  %0d flops, inverted %0d  %0d bits, %0d errors",
+                       port, port, offset[8 * port + 7], inverted[8 * port + 7], port_compared[port], port_errors[port]));
+  endtask
+
+  // SEQUENCE
+  initial begin
+    int seed;
+    int longest;
+    seed = 1;
+    longest = 0;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    #1;
+    foreach (length[c])
+      longest = length[c] > longest ? length[c] : longest;
+
+    // Three loads' worth, so that every chain is compared over two full lengths
+    compressed_shift(3 * longest);
+    bypass_shift(2 * longest);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "scan shift failed");
+    $finish;
+  end
+
+endmodule
