@@ -625,7 +625,12 @@ word written to memory with the model. Its runs are selected by ``+test=NAME``.
 
 The preemption handshake, the checkpoint with its drain and record, the sync
 records and the resume are model-checked in Murphi, one model of the messages
-and one of the pipeline. The models, what they leave out, and what their writer
-had to decide are in *Protocol model*. The crossing handshakes under reset are
-not modelled there and rest on the rules above and on ``test=ring_reset`` and
+and one of the pipeline. A third model holds the ring and core ends of
+the command and status handshake under resets of either domain. The models,
+what they leave out, and what had to be decided are in *Protocol model*. The
+reset handshake is proved only for one reset after both ends are up and a core
+clock at least twice the ring clock. At equal clocks with a second core reset
+during the restart the model shows a status snapshot taken twice. No functional
+mode runs the clocks that close (the ratio is 6.8), so this stays a listed
+weakness, covered at the real ratio by ``test=ring_reset`` and
 ``test=core_reset``.
