@@ -540,14 +540,23 @@ module vsc_ckpt
       landed <= landed + 1'b1;
   end
 
+  // Every slice is written at a constant index, because one of our RTL front
+  // ends writes only the lowest slice of a variable part-select target.
   always_ff @(posedge clk) begin
     if (land) begin
-      if (state == CKPT_GATHER_STATES)
-        assembly[64 * landed[1:0] +: 64] <= land_data;
-      else
-        assembly[32 * landed[2:0] +: 32] <= land_data[31:0];
+      if (state == CKPT_GATHER_STATES) begin
+        for (int slot = 0; slot < 4; slot++)
+          if (landed[1:0] == 2'(slot))
+            assembly[64 * slot +: 64] <= land_data;
+      end else begin
+        for (int slot = 0; slot < 8; slot++)
+          if (landed[2:0] == 3'(slot))
+            assembly[32 * slot +: 32] <= land_data[31:0];
+      end
     end else if (r_taken) begin
-      assembly[128 * read_beats[0] +: 128] <= r_data;
+      for (int half = 0; half < 2; half++)
+        if (read_beats[0] == 1'(half))
+          assembly[128 * half +: 128] <= r_data;
     end else if (row_pending) begin
       assembly <= row_pending_source ? stage_rdata[1] : stage_rdata[0];
     end
