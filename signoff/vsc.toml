@@ -39,3 +39,24 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+
+# PORTS AND CLOCKS OUTSIDE THE LOCKED BUDGETS
+# The ring and test clocks carry the core clock's uncertainty.
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.010, 0.022]
+
+# In the shift modes every port is strobed by the tester at 100 MHz.
+[[timing.port]]
+name = "*"
+modes = ["shift_comp", "shift_bypass"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks, resets, straps and test controls.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
