@@ -326,8 +326,10 @@ it can also be low for flow control:
   can still produce
 
 ``prim_ready`` is low in the cycle after an end-of-pass primitive is
-transferred and stays low until a new pass opens, so no primitive of the next
-pass is transferred into a closing pass. Primitives transferred while
+transferred. If the primitive carries the expected index, it stays low until a
+new pass opens, so no primitive of the next pass is transferred into a closing
+pass. An end-of-pass primitive with a wrong index is discarded like any other
+(see `Pass control`_), and the link opens again. Primitives transferred while
 ``prim_ready`` falls for any other reason are held in the two-entry input
 buffer and are never lost.
 

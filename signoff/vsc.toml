@@ -60,3 +60,19 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# COVERAGE
+[[coverage.exclude]]
+module = "vsc_ckpt"
+text = ["if (wait_count != 4'd15)"]
+reason = "at 64 bins a bank has written its dump words and shows empty before the wait count reaches its limit, which only more bins per bank can reach"
+
+[[coverage.exclude]]
+module = "vsc_ckpt"
+text = ["default: begin"]
+reason = "the state register holds only the encoded states, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "vsc_input"
+text = ["if (transfer & (occupancy == 2'd2))"]
+reason = "prim_ready is registered and low whenever the buffer will hold two entries, so no transfer meets a full buffer; the arm is kept as a guard"

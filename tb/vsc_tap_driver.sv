@@ -89,8 +89,12 @@ module vsc_tap_driver
       step_only(1'b0);
   endtask
 
-  // Run-Test/Idle to Run-Test/Idle through the shift state
-  task automatic shift(bit instruction, int length, logic [63:0] data_in, output logic [63:0] data_out);
+  // Run-Test/Idle to Run-Test/Idle through the shift state. With pause_after
+  // set, the controller goes through Pause after that bit, and returns to
+  // Shift, or to Update after the last bit. A length of 0 goes from Capture
+  // straight to Exit1.
+  task automatic shift(bit instruction, int length, logic [63:0] data_in, output logic [63:0] data_out,
+                       input int pause_after = -1);
     logic out;
     data_out = '0;
     if (state == RESET)
@@ -99,25 +103,34 @@ module vsc_tap_driver
     if (instruction)
       step_only(1'b1);
     step_only(1'b0);
-    step_only(1'b0);
+    step_only(length == 0);
     for (int i = 0; i < length; i++) begin
-      step(i == length - 1, data_in[i], out);
+      step(i == length - 1 || i == pause_after, data_in[i], out);
       data_out[i] = out;
+      if (i == pause_after) begin
+        step_only(1'b0);
+        step_only(1'b0);
+        step_only(1'b0);
+        step_only(1'b1);
+        if (i != length - 1)
+          step_only(1'b0);
+      end
     end
     step_only(1'b1);
     step_only(1'b0);
   endtask
 
-  task automatic shift_ir(logic [3:0] instruction, output logic [3:0] captured);
+  task automatic shift_ir(logic [3:0] instruction, output logic [3:0] captured, input int pause_after = -1);
     logic [63:0] out;
-    shift(1'b1, 4, 64'(instruction), out);
+    shift(1'b1, 4, 64'(instruction), out, pause_after);
     captured = out[3:0];
     if (captured !== IR_CAPTURE)
       fail($sformatf("Capture-IR gave %b", captured));
   endtask
 
-  task automatic shift_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
-    shift(1'b0, length, data_in, data_out);
+  task automatic shift_dr(int length, logic [63:0] data_in, output logic [63:0] data_out,
+                          input int pause_after = -1);
+    shift(1'b0, length, data_in, data_out, pause_after);
   endtask
 
 endmodule

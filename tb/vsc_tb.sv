@@ -23,14 +23,17 @@ module vsc_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  real  ring_period = 5.0;
+  real  tck_period = 20.0;
+
   initial begin
     #1.37;
-    forever #2.5 ring_clk = ~ring_clk;
+    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
   end
 
   initial begin
     #3.71;
-    forever #10.0 tck = ~tck;
+    forever #(tck_period / 2.0) tck = ~tck;
   end
 
   // PORTS
@@ -231,6 +234,7 @@ module vsc_tb;
   longint cycle = 0;
   longint aw_rises[$];
   logic   awvalid_before = 0;
+  logic   end_transfer_before = 0;
   bit     resume_running = 0;
   int     resume_reads_before = 0;
   int     resume_accepted_mark = 0;
@@ -255,7 +259,10 @@ module vsc_tb;
                          memory.r_burst_count - resume_reads_before, 1 + 3 * bin_count / 16));
       end
     end
+    if (core_checks && end_transfer_before && prim_ready !== 1'b0)
+      fail("prim_ready high in the cycle after an end-of-pass transfer");
     awvalid_before <= axi_awvalid === 1'b1;
+    end_transfer_before <= prim_valid === 1'b1 && prim_ready === 1'b1 && prim_data[63] === 1'b1;
   end
 
   // WATCHDOG
@@ -359,11 +366,16 @@ module vsc_tb;
     note($sformatf("design has %0d bins", bin_count));
   endtask
 
+  // TRST is low from time zero and so has no falling edge. It is held over a
+  // rising edge of tck, because otherwise the TAP's asynchronous reset never
+  // acts and its state stays unknown in a four-state simulator.
   task automatic power_up();
     #5.3;
-    trst_n = 1;
     core_rst_n = 1;
     ring_rst_n = 1;
+    @(posedge tck);
+    @(negedge tck);
+    trst_n = 1;
     core_cycles(8);
     ring_cycles(4);
     core_checks = 1;
@@ -1062,8 +1074,23 @@ module vsc_tb;
     load(light, "latency");
     load(dense, "random_dense");
 
-    // ready held high
-    run_pass(light);
+    // ready held high, and an end of pass with a wrong index in mid-pass,
+    // which is discarded with its flag, so the pass goes on
+    start_pass(light);
+    feed(light, 0, 40);
+    wait_accepted(prim_base + 40, 2000, "before a false end of pass");
+    prim.check_index = 0;
+    prim.push({2'b10, light.prim[40][61:32], light.prim[40][31:0] + 32'd1000});
+    prim_base++;
+    wait_accepted(prim_base + 40, 200, "false end of pass");
+    finish_pass(light);
+    prim.check_index = 1;
+    if (prim.discarded != 1)
+      fail($sformatf("%0d primitives discarded, expected the false end of pass", prim.discarded));
+    read_status(status);
+    if (status[ST_INDEX_ERROR] !== 1'b1)
+      fail($sformatf("STATUS %h, false end of pass not reported", status));
+    clear_status(32'(1) << ST_INDEX_ERROR);
 
     // ready toggling at random, with checkpoints so that reads toggle too
     memory.aw_ready_percent = 45;
@@ -1136,6 +1163,84 @@ module vsc_tb;
     end
     clear_status(STATUS_STICKY);
     finish_pass(light);
+  endtask
+
+  // SCAN PORTS
+  // The chain lengths are not visible at the ports, so the chains are flushed
+  // with a constant pattern for a fixed number of shift cycles. At any chain
+  // length the compactor then gives 0, because each output sees every odd
+  // subset of the inputs once, and the bypass chains give scan_in itself.
+  // Every clock shifts at the core period, and 6,000 cycles exceed a bypass
+  // chain of eight chains of about 560 flops.
+  localparam int COMPRESSED_FLUSH_CYCLES = 1000;
+  localparam int BYPASS_FLUSH_CYCLES = 6000;
+
+  task automatic scan_flush(logic bypass, logic [3:0] pattern);
+    logic [3:0] expected = bypass ? pattern : 4'b0000;
+    test_bypass = bypass;
+    scan_in = pattern;
+    core_cycles(bypass ? BYPASS_FLUSH_CYCLES : COMPRESSED_FLUSH_CYCLES);
+    repeat (16) begin
+      @(posedge core_clk);
+      if (scan_out !== expected) begin
+        fail($sformatf("%s shift with scan_in %b: scan_out %b, expected %b",
+                       bypass ? "bypass" : "compressed", pattern, scan_out, expected));
+        break;
+      end
+    end
+  endtask
+
+  // Every domain is held in reset while the chains shift, so that no
+  // handshake output moves. The functional state is lost, and the block is
+  // reset once more in functional mode afterwards.
+  task automatic test_scan_ports();
+    logic [31:0] value;
+    logic [63:0] out;
+    core_checks = 0;
+    ring_checks = 0;
+    tap_checks = 0;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    trst_n = 0;
+    test_mode = 1;
+    scan_en = 1;
+    ring_period = core_period;
+    tck_period = core_period;
+
+    scan_flush(1'b0, 4'b1011);
+    scan_flush(1'b0, 4'b0100);
+    scan_flush(1'b1, 4'b0110);
+    scan_flush(1'b1, 4'b1001);
+
+    scan_en = 0;
+    test_bypass = 0;
+    test_mode = 0;
+    scan_in = 4'b0;
+    ring_period = 5.0;
+    tck_period = 20.0;
+    repeat (3)
+      @(posedge tck);
+    @(negedge tck);
+    core_rst_n = 1;
+    ring_rst_n = 1;
+    trst_n = 1;
+    core_cycles(8);
+    ring_cycles(4);
+    core_checks = 1;
+    ring_checks = 1;
+    tap_checks = 1;
+    ring_cycles(STATUS_LAG);
+    check_id();
+    read_status(value);
+    if (value !== 32'b0)
+      fail($sformatf("STATUS %h after test mode and reset", value));
+    tap.idle(2);
+    tap.shift_dr(32, 64'h0, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %h after test mode and reset", out[31:0]));
+    mbist_status(out[23:0]);
+    if (out[23:0] !== 24'h0)
+      fail($sformatf("MBIST status %h after test mode and reset", out[23:0]));
   endtask
 
   // RING AND TAP
@@ -1230,7 +1335,24 @@ module vsc_tb;
     if (out[31:0] !== IDCODE_VALUE)
       fail($sformatf("IDCODE %h after TMS reset", out[31:0]));
 
-    // MBIST status before any run
+    // shifts through the pause states, and Capture to Exit1 with no shift
+    tap.shift_ir(IR_IDCODE, captured, 1);
+    tap.shift_dr(32, 64'h0, out, 13);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %h across a pause", out[31:0]));
+    tap.shift_ir(IR_BYPASS, captured, 3);
+    tap.shift_dr(16, 64'h0000_0000_0000_B3C5, out, 15);
+    if (out[15:0] !== 16'h678A)
+      fail($sformatf("BYPASS shifted %h across a pause", out[15:0]));
+    tap.shift_ir(IR_MBIST_START, captured);
+    tap.shift_dr(0, 64'h0, out);
+    tap.shift(1'b1, 0, 64'h0, out);
+    tap.shift_dr(16, 64'h0000_0000_0000_B3C5, out);
+    if (out[15:0] !== 16'h678A)
+      fail($sformatf("instruction %b from Capture-IR shifted %h, expected a one-bit bypass", IR_CAPTURE, out[15:0]));
+
+    // MBIST status before any run, which also shows that an MBIST_START
+    // update without a shift started nothing
     mbist_status(out[23:0]);
     if (out[23:0] !== 24'h0)
       fail($sformatf("MBIST status %h before any run", out[23:0]));
@@ -1253,6 +1375,8 @@ module vsc_tb;
     if (out[31:0] !== IDCODE_VALUE)
       fail($sformatf("IDCODE %h after TRST", out[31:0]));
     core_cycles(20);
+
+    test_scan_ports();
   endtask
 
   // MBIST
