@@ -42,7 +42,9 @@ if {$units} {
 }
 
 # DESIGN
-read_rtl -top vsc_top -parameter BINS=$::env(SYNTH_BINS) {*}$::env(SYNTH_RTL)
+set parameters {}
+foreach assignment $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $assignment }
+read_rtl -top vsc_top {*}$parameters {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Clock gates that are always enabled in some mode are kept too. The query
