@@ -11,6 +11,7 @@ set_case_analysis 0 [get_ports test_bypass]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source constraints/environment.sdc
+source constraints/drivers.sdc
 source /opt/signoff/sdc.tcl
 source constraints/core_ports.sdc
 source constraints/ring_ports.sdc
@@ -22,6 +23,7 @@ source constraints/scan_ports_idle.sdc
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 source constraints/crossings.sdc
+source constraints/resets.sdc
 
 # Test mode takes the ring reset past its synchronizer to the core end of the
 # ring handshake, a crossing that is bounded like the others.

@@ -11,9 +11,11 @@ set_case_analysis 0 [get_ports test_bypass]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source constraints/environment.sdc
+source constraints/drivers.sdc
 source /opt/signoff/sdc.tcl
 source constraints/core_ports.sdc
 source constraints/ring_ports.sdc
 source constraints/tap_ports.sdc
 source constraints/scan_ports_idle.sdc
 source constraints/crossings.sdc
+source constraints/resets.sdc

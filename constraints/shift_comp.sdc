@@ -9,5 +9,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_bypass]
 
 source constraints/environment.sdc
+source constraints/drivers.sdc
 source /opt/signoff/sdc.tcl
 source constraints/shift_ports.sdc

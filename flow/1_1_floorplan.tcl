@@ -17,8 +17,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double([microns 1])**2}]
 }
 set core_area [expr {$cell_area / $core_utilization}]
-set core_height [expr {$row_height * ceil(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+set core_height [expr {$macro_grid_y * round(sqrt($core_area / $aspect_ratio) / $macro_grid_y)}]
+set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
 puts [format "floorplan: cells and macros %.0f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -46,14 +46,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 # V8 cuts at the default pitch break the wire rules of the GDS.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM GRID
+# SRAM GRIDS
 # The SRAMs' supply pins are M4 bars across the macro, reached by their own
-# M5 straps.
-define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeregfile_128x64 fakeram7_128x64 fakeram7_64x256} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# M5 straps. The straps stay clear of both vertical edges, because the signal
+# pins of an SRAM lie on one of them, R0 or mirrored, and a strap over them
+# leaves their wires no V4 to climb to M5.
+foreach master {fakeregfile_128x64 fakeram7_128x64 fakeram7_64x256} {
+  set width [expr {[[[ord::get_db] findMaster $master] getWidth] / double([microns 1])}]
+  set pair [expr {2 * $sram_strap_width + $sram_strap_spacing}]
+  set straps [expr {int(floor(($width - 2 * $sram_strap_edge - $pair) / $sram_strap_pitch)) + 1}]
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo {0.5 0.5 0.5 0.5}
+  add_pdn_stripe -grid $master -layer M5 -width $sram_strap_width -spacing $sram_strap_spacing \
+    -pitch $sram_strap_pitch -offset $sram_strap_edge -number_of_straps $straps
+  add_pdn_connect -grid $master -layers {M4 M5}
+  add_pdn_connect -grid $master -layers {M5 M6}
+}
 
 pdngen
 

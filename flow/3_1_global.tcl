@@ -4,7 +4,17 @@ source flow/timing_setup.tcl
 set block [ord::get_db_block]
 
 # PORT BUFFERS
+# Every switching port keeps a buffer of its own, so the buffers are kept from
+# later repair, which would otherwise take some of them out again.
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 buffer_ports
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} { lappend port_buffers [$inst getName] }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers] kept"
 
 # PLACEMENT AND PINS
 # A quick placement without pins gives the pins their order along each edge.

@@ -29,3 +29,33 @@ proc report_worst_by_unit {file {count 2000}} {
   puts $out [join $lines \n]
   close $out
 }
+
+# Worst setup and hold slack at each corner, total negative slack, cells and
+# utilization, one line each, for the run table.
+proc corner_slack {corner side} {
+  set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} { return "none" }
+  format %.1f [expr {[$path slack] * 1e12}]
+}
+
+proc report_stage_summary {file stage} {
+  set out [open $file w]
+  foreach corner {slow fast} {
+    puts $out "$stage $corner setup_wns [corner_slack $corner max] hold_wns [corner_slack $corner min]"
+  }
+  puts $out "$stage setup_tns [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
+  puts $out "$stage hold_tns [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]"
+  set cells 0
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} { incr buffers }
+  }
+  puts $out "$stage cells $cells buffers $buffers"
+  close $out
+  set in [open $file]
+  puts -nonewline [read $in]
+  close $in
+}

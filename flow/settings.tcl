@@ -4,6 +4,13 @@ set aspect_ratio 1.6           ;# width over height
 set core_margin 2.16           ;# die edge to core, eight rows
 set site_width 0.054
 set row_height 0.270
+# The SRAM pins are M4 bars at multiples of 0.048 um from the macro origin,
+# and reach the router only on M4 tracks. Rows and tracks coincide every
+# 2.16 um, so the core height and every macro's y keep to that grid.
+set macro_grid_y 2.16
+set track_period 0.144         ;# M3 and M5 tracks repeat
+set bank_pin_offset 0.090      ;# west edge of an R0 bank SRAM against them
+set bank_mirror_pin_offset 0.126 ;# pin column of a mirrored bank SRAM
 
 # MACROS
 # Row pieces under 14 um beside a macro get no tap cell, so every channel
@@ -11,9 +18,13 @@ set row_height 0.270
 set axi_strip 15.0             ;# east strip kept free of macros
 set table_channel 15.0         ;# between the offset tables and the staging SRAMs
 set macro_halo 1.08
+set sram_pin_keepout 3.24      ;# no cells this far off an SRAM's pin edge
 
 # ROUTING
+# Signals stay on M2 to M7. M1 carries only the cells' own pins and rails.
 set signal_layers M2-M7
+set clock_layers M2-M7
+set route_adjustment 0.25      ;# capacity kept back on every routing layer
 set m7_reserve_pitch 12.0      ;# one channel a pitch for the GPU's buses
 set m7_reserve_width 4.0       ;# a third of each pitch
 
@@ -27,6 +38,10 @@ set m9_pairs 3                 ;# VDD and VSS pairs under each pad
 set m9_pitch 25.0              ;# half the bump pitch
 set m8_pitch 12.5              ;# a quarter of the bump pitch
 set m7_width 1.0
+set sram_strap_width 0.12      ;# M5 straps over each SRAM
+set sram_strap_spacing 0.072
+set sram_strap_pitch 1.08
+set sram_strap_edge 0.6        ;# kept clear along the macro's pin edges
 
 # SCAN
 set scan_chains 32
@@ -34,3 +49,30 @@ set plain_flop_instances {u_tap.*}
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+# BUFx12-type buffers on M5. The targets are per clock: skew between any two
+# registers of the clock and mean insertion delay, at either corner.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_skew 30
+set clock_targets {
+  core_clk {skew 40 insertion 300}
+  ring_clk {skew 60 insertion 300}
+  tck      {skew 60 insertion 300}
+}
+set sram_clock_pins {clk rclk wclk}
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_levels 2        ;# tree levels above the leaf that drive an SRAM's buffer
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_balance_tolerance 10 ;# ring_clk and tck may end this far below core_clk
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 15
+set eco_hold_margin 5
+
+# FINISH
+# Each threshold voltage's implant needs fillers of its own.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,6 +1,7 @@
 # FLOW
 FLOW_DIR := $(BUILD)/flow
-FLOW_STAGES := 1_1_floorplan 1_2_macros 1_3_pins 1_4_reserve 2_1_taps 2_2_grid 2_3_scan 3_1_global 3_place
+FLOW_STAGES := 1_1_floorplan 1_2_macros 1_3_pins 1_4_reserve 2_1_taps 2_2_grid 2_3_scan 3_1_global 3_place \
+  4_cts 5_1_grt 5_2_route 5_3_eco 5_4_shift_comp 5_5_shift_bypass 6_final
 FLOW_COMMON := flow/stage.tcl flow/settings.tcl flow/libraries.tcl
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST)
 
@@ -10,32 +11,58 @@ flow_inputs_2_2_grid := flow/supply.tcl
 flow_inputs_2_3_scan := flow/supply.tcl flow/codec_nets.tcl
 flow_inputs_3_1_global := flow/timing_setup.tcl flow/pin_constraints.tcl flow/stitch.tcl flow/codec_nets.tcl flow/clock_root.tcl flow/supply.tcl $(wildcard constraints/*.sdc)
 flow_inputs_3_place := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
+flow_inputs_4_cts := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
+flow_inputs_5_1_grt := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
+flow_inputs_5_2_route := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
+# The ECO stage fixes what routing left on the routed database, first against
+# the layout's constraints, then against each shift mode's alone.
+flow_script_5_3_eco := flow/eco.tcl
+flow_inputs_5_3_eco := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
+flow_env_5_3_eco := ECO_FROM=5_2_route ECO_TO=5_3_eco
+flow_script_5_4_shift_comp := flow/eco.tcl
+flow_inputs_5_4_shift_comp := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
+flow_env_5_4_shift_comp := ECO_FROM=5_3_eco ECO_TO=5_4_shift_comp ECO_MODE=shift_comp
+flow_script_5_5_shift_bypass := flow/eco.tcl
+flow_inputs_5_5_shift_bypass := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
+flow_env_5_5_shift_bypass := ECO_FROM=5_4_shift_comp ECO_TO=5_5_shift_bypass ECO_MODE=shift_bypass
+flow_inputs_6_final := flow/timing_setup.tcl flow/report_worst.tcl flow/supply.tcl $(wildcard constraints/*.sdc)
 
 # A stage runs again only when the content of one of its inputs has changed:
 # each stage depends on a checksum file that is rewritten only on a change.
 define flow_stage
-$(FLOW_DIR)/stamps/$(1).sum: FORCE $(FLOW_COMMON) flow/$(1).tcl $(flow_inputs_$(1)) $(2)
+flow_script_$(1) ?= flow/$(1).tcl
+$(FLOW_DIR)/stamps/$(1).sum: FORCE $(FLOW_COMMON) $$(flow_script_$(1)) $(flow_inputs_$(1)) $(2)
 	@mkdir -p $$(@D)
-	@md5sum $(FLOW_COMMON) flow/$(1).tcl $(flow_inputs_$(1)) $(2) > $$@.new
+	@md5sum $(FLOW_COMMON) $$(flow_script_$(1)) $(flow_inputs_$(1)) $(2) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1).sum
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	$(FLOW_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	$(FLOW_ENV) $(flow_env_$(1)) $(RUN_TIME) -f "$(1): %e s, %M kB peak" -o $(FLOW_DIR)/reports/$(1).runtime.txt $(PNR_RUN) $$(flow_script_$(1)) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@cat $(FLOW_DIR)/reports/$(1).runtime.txt
 
 $(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).odb
 endef
 
+# Wall time and peak memory of each stage.
+RUN_TIME = /usr/bin/time
+
 flow_database = $(if $(filter x,$(1)),,$(FLOW_DIR)/$(1).odb)
 $(foreach index,$(shell seq $(words $(FLOW_STAGES))),$(eval $(call flow_stage,$(word $(index),$(FLOW_STAGES)),$(call flow_database,$(word $(index),x $(FLOW_STAGES))))))
 
-.PHONY: FORCE synth units modes floorplan place check-floorplan scan-wirelength pictures
+.PHONY: FORCE synth units modes floorplan place cts grt route eco final gds check-floorplan scan-wirelength clock-report clock-report-final pictures
 FORCE:
 
 synth: $(SYNTH_NETLIST)
 units: $(UNITS_DIR)/units.txt
 floorplan: $(FLOW_DIR)/2_3_scan.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 # CONSTRAINTS ON THE NETLIST
 # Each mode is read alone; a name that matches nothing or a check_setup finding
@@ -57,7 +84,47 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 scan-wirelength: $(FLOW_DIR)/3_place.def
 	DEF=$(FLOW_DIR)/3_place.def $(OPENROAD_RUN) scripts/scan_wirelength.tcl 2>&1 | grep -E '^(scan|links)'; exit $${PIPESTATUS[0]}
 
-pictures: $(FLOW_DIR)/reports/3_place.png
+# GDS
+# The SRAMs have no layout in the kit and stay empty cells.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/stream.py
+	$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$< -rd gds_file=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd allow_empty='fake.*' > $(FLOW_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_final_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/6_final_gds.log
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics and constraints, then a timing model for
+# each corner, each in a session of its own.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(VIEWS_DIR)/vsc.gds $(VIEWS_DIR)/vsc.lef $(VIEWS_DIR)/vsc.v $(VIEWS_DIR)/vsc.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vsc_$(corner).lib $(VIEWS_DIR)/vsc_$(corner).spef)
+.PHONY: views
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(VIEWS_DIR)/vsc.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/vsc.lef $(VIEWS_DIR)/vsc.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vsc_$(corner).spef) &: \
+    $(FLOW_DIR)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/handoff.log; exit 1; }
+
+$(VIEWS_DIR)/vsc_%.lib: $(VIEWS_DIR)/vsc_%.spef flow/timing_model.tcl constraints/views.sdc
+	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(PNR_RUN) flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/timing_model_$*.log; exit 1; }
+
+$(VIEWS_DIR)/vsc.sdc: $(VIEWS_DIR)/vsc_typical.lib
+
+# Skew and insertion delay of every clock against the targets in the settings,
+# on the tree stage or, with SPEF, on the final layout.
+clock-report: $(FLOW_DIR)/4_cts.def
+	DEF=$(FLOW_DIR)/4_cts.def $(OPENROAD_RUN) scripts/clock_report.tcl 2>&1 | grep -E '^(clock|core_clk|ring_clk|tck|FAIL)'; exit $${PIPESTATUS[0]}
+
+clock-report-final: $(FLOW_DIR)/6_final.def
+	DEF=$(FLOW_DIR)/6_final.def SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD_RUN) scripts/clock_report.tcl 2>&1 | grep -E '^(clock|core_clk|ring_clk|tck|FAIL)'; exit $${PIPESTATUS[0]}
+
+pictures: $(FLOW_DIR)/reports/3_place.png $(FLOW_DIR)/reports/6_final.png
 $(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.def flow/picture.tcl flow/views.tcl
 	DEF=$< PICTURE=$(abspath $@) $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/picture_$*.log 2>&1
 

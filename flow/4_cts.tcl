@@ -1,0 +1,185 @@
+source flow/stage.tcl
+load_stage 3_place
+source flow/timing_setup.tcl
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a tree of their own, clocked well
+# ahead of the flops, so their clock pins are taken off before the tree is
+# built and hung on the register tree after it.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins {}
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend pins $iterm
+    set net [$iterm getNet]
+    $iterm disconnect
+  }
+  if {[llength $pins]} { lappend srams [list $inst $pins $net] }
+}
+
+# TREES
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -tree_buf [lindex $clock_buffers end] -max_skew $clock_tree_skew
+
+# Leaf nets below a clock net: nets that reach flop clock pins through
+# buffers only, so that no gated branch is picked.
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend pending $out }
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        incr flops
+      }
+    }
+    if {$flops} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      return [list $x $y]
+    }
+  }
+  return {}
+}
+
+# Each SRAM gets a buffer of its own beside its clock pins, driven from the
+# tree a set number of levels above the nearest leaf net. The leaf net itself
+# would carry their 50 fF over a long wire. One level up, the SRAMs were
+# clocked about 40 ps after the flops, which cost hold buffers at their
+# inputs, so they are taken from two levels up.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set number 0
+foreach item $srams {
+  lassign $item inst pins net
+  lassign [[lindex $pins 0] getAvgXY] ok pin_x pin_y
+  set best ""
+  foreach leaf [leaf_nets $net] {
+    set xy [driver_xy $leaf]
+    if {![llength $xy]} continue
+    set distance [expr {abs([lindex $xy 0] - $pin_x) + abs([lindex $xy 1] - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set source $net
+  if {$best ne ""} { set source $best }
+  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set source [[$driver findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$number]
+  set output [odb::dbNet_create $block sram_clock_$number]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  foreach iterm $pins { $iterm connect $output }
+  set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
+  $buffer setLocation [expr {int($pin_x + $side * [microns 2.0])}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "sram clock: [$inst getName] on [$buffer getName] from [$source getName]"
+  incr number
+}
+
+# SMALL CLOCKS
+# The builder leaves a clock of ten registers or fewer without a tree. Such a
+# port net gets one buffer, so that every clock has a built tree.
+foreach clock_port {core_clk ring_clk tck} {
+  set net [[$block findBTerm $clock_port] getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm isInputSignal]} {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr direct }
+    }
+  }
+  if {$direct} {
+    insert_buffer -net [$net getName] -buffer_cell [lindex $clock_buffers 0] \
+      -buffer_name ${clock_port}_root_buffer -net_name ${clock_port}_root
+    puts "clock $clock_port: $direct sinks on the port net, root buffer added"
+  }
+}
+
+# SHIFT CLOCK BALANCE
+# In the shift modes one tester clock drives all three clock pins, so the
+# functional paths from ring_clk and tck registers into the core are timed
+# for hold against core_clk. Buffers at the roots of ring_clk and tck bring the
+# middle of their latency to that of core_clk at the slow corner.
+proc latency_middle {clock} {
+  sta::redirect_string_begin
+  report_clock_latency -clocks $clock -corner slow -digits 2
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^\s*([\d.]+)\s+([\d.]+)\s+latency\s*$} $line -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "clock balance: no latency for $clock"
+}
+
+estimate_parasitics -placement
+set target [latency_middle core_clk]
+foreach clock {ring_clk tck} {
+  set count 0
+  while {[latency_middle $clock] < $target - $clock_balance_tolerance && $count < 20} {
+    set net [[$block findBTerm $clock] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $clock_delay_buffer \
+      -buffer_name ${clock}_delay_$count -net_name ${clock}_delay_$count
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "clock balance: %s %d buffers, middle %.1f ps against %.1f" $clock $count [latency_middle $clock] $target]
+}
+detailed_placement
+
+# TIMING AFTER THE TREE
+# Port delays follow the tree's mean arrival once the constraints are read
+# again with the tree built.
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports/4_cts.skew_before_repair.txt
+report_worst_slack -max > $reports/4_cts.slack_before_repair.txt
+report_worst_slack -min >> $reports/4_cts.slack_before_repair.txt
+
+# REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+source flow/report_worst.tcl
+estimate_parasitics -placement
+report_worst_by_unit $reports/4_cts.worst.txt
+report_clock_skew > $reports/4_cts.skew.txt
+report_clock_latency >> $reports/4_cts.skew.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} > $reports/4_cts.paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins fanout} > $reports/4_cts.hold_paths.txt
+report_stage_summary $reports/4_cts.summary.txt 4_cts
+report_design_area >> $reports/4_cts.summary.txt
+report_cell_usage > $reports/4_cts.cells.txt
+
+save_stage 4_cts

@@ -1,0 +1,18 @@
+source flow/stage.tcl
+load_stage 6_final
+set views $::env(VIEWS_DIR)
+set corner $::env(VIEW_CORNER)
+
+# CONSTRAINTS
+# Functional mode without the input drivers, which would add the clock port's
+# driver to every arc of the model.
+set ::clock_tree_built 1
+read_sdc constraints/views.sdc
+set_propagated_clock [all_clocks]
+read_spef $views/vsc_$corner.spef
+if {$corner eq "typical"} {
+  write_sdc $views/vsc.sdc
+}
+
+# MODEL
+write_timing_model -corner $corner -library_name vsc_$corner -cell_name vsc_top $views/vsc_$corner.lib
