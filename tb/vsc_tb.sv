@@ -1166,27 +1166,90 @@ module vsc_tb;
   endtask
 
   // SCAN PORTS
-  // The chain lengths are not visible at the ports, so the chains are flushed
-  // with a constant pattern for a fixed number of shift cycles. At any chain
-  // length the compactor then gives 0, because each output sees every odd
-  // subset of the inputs once, and the bypass chains give scan_in itself.
-  // Every clock shifts at the core period, and 6,000 cycles exceed a bypass
-  // chain of eight chains of about 560 flops.
-  localparam int COMPRESSED_FLUSH_CYCLES = 1000;
-  localparam int BYPASS_FLUSH_CYCLES = 6000;
+  // The RTL has empty chains, while in the layout each chain inverts by the
+  // parity of its length and of any inverting link, and neither shows at the
+  // ports. The check therefore uses only what holds for every stitching:
+  // - every scan input feeds four chains of each group, so the settled
+  //   compressed outputs do not depend on scan_in
+  // - they equal the inversions of the bypass chains, which pass through the
+  //   same eight chains
+  // - a bypass chain passes a pulse to its own output alone, at its width
+  // - a bypass chain that answers in the same cycle holds no flops and must
+  //   not invert
+  // A chain is taken to hold at most 600 flops, a bypass chain at most 4,800.
+  // Inputs change and outputs are sampled on the falling core clock edge, away
+  // from the shift edges.
+  localparam int CHAIN_BOUND = 600;
+  localparam int BYPASS_BOUND = 8 * CHAIN_BOUND;
+  localparam int STEADY_CYCLES = 8;
 
-  task automatic scan_flush(logic bypass, logic [3:0] pattern);
-    logic [3:0] expected = bypass ? pattern : 4'b0000;
-    test_bypass = bypass;
+  task automatic scan_settle(logic [3:0] pattern, int cycles, string mode, output logic [3:0] settled);
     scan_in = pattern;
-    core_cycles(bypass ? BYPASS_FLUSH_CYCLES : COMPRESSED_FLUSH_CYCLES);
-    repeat (16) begin
-      @(posedge core_clk);
-      if (scan_out !== expected) begin
-        fail($sformatf("%s shift with scan_in %b: scan_out %b, expected %b",
-                       bypass ? "bypass" : "compressed", pattern, scan_out, expected));
+    repeat (cycles)
+      @(negedge core_clk);
+    settled = scan_out;
+    repeat (STEADY_CYCLES) begin
+      @(negedge core_clk);
+      if (scan_out !== settled) begin
+        fail($sformatf("%s shift with scan_in %b: scan_out %b after %0d cycles, then %b",
+                       mode, pattern, settled, cycles, scan_out));
         break;
       end
+    end
+  endtask
+
+  task automatic scan_codec_check();
+    logic [3:0] compressed;
+    logic [3:0] settled;
+    logic [3:0] bypassed;
+    logic [3:0] deviated;
+    logic [3:0] previous = 4'b0;
+    int         width[4] = '{0, 0, 0, 0};
+    int         pulses[4] = '{0, 0, 0, 0};
+    int         first[4] = '{-1, -1, -1, -1};
+
+    // compressed shift, one input toggled at a time
+    @(negedge core_clk);
+    test_bypass = 0;
+    scan_settle(4'b0000, CHAIN_BOUND, "compressed", compressed);
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] pattern = 4'((1 << (i + 1)) - 1);
+      scan_settle(pattern, CHAIN_BOUND, "compressed", settled);
+      if (settled !== compressed)
+        fail($sformatf("compressed shift: scan_out %b with scan_in %b, %b with scan_in 0000",
+                       settled, pattern, compressed));
+    end
+
+    // bypass shift, settled level
+    test_bypass = 1;
+    scan_settle(4'b0000, BYPASS_BOUND, "bypass", bypassed);
+    if (bypassed !== compressed)
+      fail($sformatf("bypass chains invert %b, compressed outputs settle at %b", bypassed, compressed));
+
+    // bypass pulses, j + 1 cycles wide on scan_in[j]
+    for (int step = 0; step < BYPASS_BOUND + 8; step++) begin
+      scan_in = step < 4 ? 4'b1111 << step : 4'b0000;
+      @(negedge core_clk);
+      for (int j = 0; j < 4; j++) begin
+        deviated[j] = scan_out[j] !== bypassed[j];
+        if (deviated[j]) begin
+          width[j]++;
+          if (!previous[j])
+            pulses[j]++;
+          if (first[j] < 0)
+            first[j] = step;
+        end
+      end
+      previous = deviated;
+    end
+    note($sformatf("scan outputs settle at %b, bypass pulses after %0d, %0d, %0d and %0d cycles",
+                   compressed, first[0], first[1], first[2], first[3]));
+    for (int j = 0; j < 4; j++) begin
+      if (pulses[j] != 1 || width[j] != j + 1)
+        fail($sformatf("bypass chain %0d: %0d pulses, %0d cycles in all, for one pulse of %0d cycles",
+                       j, pulses[j], width[j], j + 1));
+      else if (first[j] == 0 && bypassed[j] !== 1'b0)
+        fail($sformatf("bypass chain %0d answers in the same cycle but inverts", j));
     end
   endtask
 
@@ -1207,10 +1270,7 @@ module vsc_tb;
     ring_period = core_period;
     tck_period = core_period;
 
-    scan_flush(1'b0, 4'b1011);
-    scan_flush(1'b0, 4'b0100);
-    scan_flush(1'b1, 4'b0110);
-    scan_flush(1'b1, 4'b1001);
+    scan_codec_check();
 
     scan_en = 0;
     test_bypass = 0;
