@@ -66,13 +66,15 @@ gds: $(FLOW_DIR)/6_final.gds
 
 # CONSTRAINTS ON THE NETLIST
 # Each mode is read alone; a name that matches nothing or a check_setup finding
-# fails the target.
+# fails the target. The slow and fast libraries differ in a few arcs of the
+# adder cells, which the timer reports as a timing group not found; those
+# warnings are not about the constraints.
 FLOW_MODES := func shift_comp shift_bypass capture mbist
 modes: $(SYNTH_NETLIST)
 	@mkdir -p $(SYNTH_DIR)/modes
 	@for mode in $(FLOW_MODES); do \
 	  NETLIST=$(SYNTH_NETLIST) MODE=$$mode REPORT_DIR=$(SYNTH_DIR)/modes $(STA_RUN) flow/mode_timing.tcl > $(SYNTH_DIR)/modes/$$mode.log 2>&1 || exit 1; \
-	  if grep -qiE 'not found|^error' $(SYNTH_DIR)/modes/$$mode.log || [ -s $(SYNTH_DIR)/modes/$$mode.check_setup.txt ]; then \
+	  if grep -iE 'not found|^error' $(SYNTH_DIR)/modes/$$mode.log | grep -qv 'timing group' || [ -s $(SYNTH_DIR)/modes/$$mode.check_setup.txt ]; then \
 	    echo "$$mode: constraints do not read cleanly"; cat $(SYNTH_DIR)/modes/$$mode.check_setup.txt; exit 1; fi; \
 	  echo "$$mode: clean, $$(grep 'worst slack max' $(SYNTH_DIR)/modes/$$mode.timing.txt)"; \
 	done
