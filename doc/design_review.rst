@@ -88,7 +88,7 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
      - Four stacked bank SRAMs (134.4 um) do not fit a core of 129 to 147 um.
      - serious
      - Two rows of eight bank SRAMs in an 8 by 2 grid.
-     - floorplan check in CI (not built yet), ``make signoff``
+     - ``make check-floorplan`` in CI, ``make signoff``
    * - R10
      - ``tap_tdo`` launched on the falling edge cannot meet a 10 ns output delay
        against the next rising edge.
@@ -110,19 +110,19 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
      - serious
      - ``BINS`` is set from trial synthesis. The bank mapping now gives every
        bank exactly ``BINS/16`` bins.
-     - first synthesis run record (not built yet), ``make signoff`` size check
+     - run record *Trial synthesis and the choice of BINS*, ``make signoff`` size check
    * - R13
      - An estimated 45 to 65 mW on about 0.035 mm2 gives 2.5 to 3.5% drop on a
        stock mesh, worse with the bump grid shifted.
      - serious
      - The block origin is fixed on the bump grid, M8 and M9 are sized from an
        early drop analysis, and the 3% is split only after it.
-     - ``make signoff-early``, ``make signoff``, shifted-grid run (not built yet)
+     - ``make signoff-early``, ``make signoff`` (drop), ``BUMP_SHIFT=25 make ir`` for the shifted grid
    * - R14
      - ``ring_clk`` and ``ring_rst_n`` had no pins.
      - minor
      - Added on the north edge.
-     - pin-side check in CI (not built yet)
+     - ``make check-floorplan`` (pin sides) in CI
    * - R15
      - In ``capture`` a 4 ns output delay on ``scan_out`` against 740 ps fails.
      - minor
@@ -134,7 +134,7 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
      - minor
      - Internal flops reset synchronously. Only the reset synchronizers and the
        TAP keep asynchronous-reset flops, off the chains.
-     - first synthesis and scan insertion (not built yet)
+     - run record *Trial synthesis and the choice of BINS*, the flow's scan stage
    * - R17
      - Stitching in placement order can end a chain on a synchronizer's first
        stage.
@@ -169,14 +169,14 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        total.
      - minor
      - Measured first at placement.
-     - scan wirelength script (not built yet)
+     - ``make scan-wirelength`` in CI (missed, listed in ``signoff/pending``)
    * - R23
      - Four scan inputs give eight odd XOR combinations, so four chains load
        identical bits.
      - minor
      - Kept as compatible groups and documented with the spreader and
        compactor matrices.
-     - scan shift simulation in both shift modes (not built yet)
+     - ``make scan-shift`` in CI, both shift modes
    * - S1
      - Primitives 500 and 501 wait in the skid buffer when ``preempt_req``
        rises, the record saves next index 500, and the tester, which has

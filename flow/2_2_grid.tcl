@@ -22,17 +22,15 @@ set m7_free_middle [expr {$m7_reserve_width + ($m7_reserve_pitch - $m7_reserve_w
 set m7_offset [expr {fmod($m7_free_middle - $m7_width - $m7_spacing / 2 - $core_x0 + 10 * $m7_reserve_pitch, $m7_reserve_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_reserve_pitch -offset $m7_offset
 
-# M9 takes the bumps: pairs of VDD and VSS straps side by side under each
-# column's pads, repeated midway between columns so that a bump grid shifted
-# by half its pitch still lands on straps. M8 runs under every bump row and at a quarter of the bump
-# pitch between them, so that no M7 strap carries its current far.
+# M9 takes the bumps: VDD and VSS straps alternate across the whole block at
+# the least spacing, so that every pad, on the bump grid or shifted from it,
+# lands on three straps of its own net. M8 runs under every bump row and at a
+# quarter of the bump pitch between them, so that no M7 strap carries its
+# current far.
 set pair_width [expr {2 * $mesh_width + $mesh_spacing}]
-set span [expr {$m9_pairs * ($pair_width + $mesh_spacing) - $mesh_spacing}]
-for {set pair 0} {$pair < $m9_pairs} {incr pair} {
-  set x [expr {$bump_offset - $span / 2 + $pair * ($pair_width + $mesh_spacing) - $core_x0}]
-  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $m9_pitch \
-    -offset [expr {fmod($x + 10 * $bump_pitch, $m9_pitch)}]
-}
+set m9_pitch [expr {$pair_width + $mesh_spacing}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $m9_pitch \
+  -offset [expr {fmod($bump_offset - $pair_width / 2 - $core_x0 + 100 * $m9_pitch, $m9_pitch)}]
 set y [expr {$bump_offset - $pair_width / 2 - $core_y0}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch \
   -offset [expr {fmod($y + 10 * $m8_pitch, $m8_pitch)}]

@@ -32,10 +32,8 @@ set m7_reserve_width 4.0       ;# a third of each pitch
 set bump_pitch 50.0
 set bump_offset 25.0           ;# bump centres from the die origin
 set bump_pad 16.0
-set mesh_width 1.8             ;# M8 and M9 straps, three pairs under a pad
+set mesh_width 1.8             ;# M8 and M9 straps
 set mesh_spacing 1.0           ;# least spacing of straps over 1 um wide
-set m9_pairs 3                 ;# VDD and VSS pairs under each pad
-set m9_pitch 25.0              ;# half the bump pitch
 set m8_pitch 12.5              ;# a quarter of the bump pitch
 set m7_width 1.0
 set sram_strap_width 0.12      ;# M5 straps over each SRAM
