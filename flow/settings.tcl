@@ -35,7 +35,7 @@ set bump_pad 16.0
 set mesh_width 1.8             ;# M8 and M9 straps
 set mesh_spacing 1.0           ;# least spacing of straps over 1 um wide
 set m8_pitch 12.5              ;# a quarter of the bump pitch
-set m7_width 1.0
+set m7_width 0.544           ;# the widest M7 that the kit allows is 0.64 um
 set sram_strap_width 0.12      ;# M5 straps over each SRAM
 set sram_strap_spacing 0.072
 set sram_strap_pitch 1.08
