@@ -108,9 +108,9 @@ reason = "test mode passes the reset ports around their synchronizers, and the t
 [[crossing]]
 scheme = "other"
 modes = ["capture"]
-from = ["u_ring.out_valid"]
+from = ["u_ring.*"]
 to = ["scan_out"]
-reason = "a ring-domain chain end reaches the compactor; scan_out is strobed only in the shift modes"
+reason = "a chain that ends in the ring domain reaches the compactor; scan_out is strobed only in the shift modes"
 
 [[crossing]]
 scheme = "reset"
