@@ -80,7 +80,7 @@ var
   -- OWNERSHIP
   owner          : array [Index] of Owner;
 
--- HELPERS
+-- FUNCTIONS
 function ready_value() : boolean;
 begin
   return state = PS_OPEN & !eop_accepted & skid_count < 2;

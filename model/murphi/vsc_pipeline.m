@@ -72,7 +72,7 @@ var
   -- MEMORY
   memory    : array [Bin] of Word;      -- words of each stream in memory
 
--- HELPERS
+-- FUNCTIONS
 function bit(m : Mask; b : Bin) : boolean;
 var v : Mask;
 begin

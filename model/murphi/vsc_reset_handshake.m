@@ -98,7 +98,7 @@ var
   started            : boolean;      -- both ends have come up after power-on
   core_edges         : 0..RATIO;     -- since the last ring edge, saturating
 
--- HELPERS
+-- FUNCTIONS
 function other(d : Domain) : Domain;
 begin
   if d = RING then
