@@ -78,6 +78,8 @@ were not run again, because the RTL did not change):
      - not finished when this record was written
 
 The VSS drop still peaks at a bank SRAM (64.5 mV at bank 0), so the SRAMs'
-supply path below M5 is the next place to look. The DRC deck and the timing
+supply path below M5 is the next place to look. When this record was written
+the DRC deck had finished 18 of its 80 windows on the new layout, with no
+M7.W.2 marker among them; the check's verdict was not yet given. The DRC deck and the timing
 checks on the layout with narrower M7 straps are the first runs of the next
 round.
