@@ -525,10 +525,13 @@ from the origin in x and y. We model each bump as the M9 straps that cross its
 one analysis of our own with the worst shift (25 um in x and y).
 
 * M1 and M2 rails along the cell rows
-* M5 and M6 straps, with M5 straps over each SRAM to reach its M4 supply pins
-* M7 straps within the block's two thirds of M7
-* M8 and M9 meshes under the bump rows and columns, a VDD and a VSS strap
-  under every pad
+* M5 straps every 5.4 um and M6 straps every 2.7 um, with M5 straps over each
+  SRAM to reach its M4 supply pins
+* two pairs of M7 straps (0.544 um) in each 8 um band of M7 that the block
+  keeps, near the band's edges
+* M8 and M9 meshes of 1.8 um VDD and VSS straps that alternate at the least
+  spacing (1.0 um) over the whole block, so that any pad, wherever the bump
+  grid falls, lands on three straps of its own net in each direction
 
 We estimate 45 to 65 mW (1.3 to 1.9 W/mm2), taking 1.5 mW per two-port macro
 and 1.0 mW per single-port macro, which together are 28 mW. At that density a

@@ -8,32 +8,35 @@ set core_y0 [expr {[$core yMin] / double([microns 1])}]
 source flow/supply.tcl
 
 # CORE GRID
-# Offsets count from the core's corner. M7 straps sit in the middle of the
-# tracks left between the reserved channels, and the M8 and M9 meshes lie
-# under the bump rows and columns, a VDD and a VSS strap under every pad.
+# Offsets count from the core's corner.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# The reserved M7 channels leave most SRAMs without an M7 strap above them, so
+# the M6 straps, at twice the M5 density, carry each SRAM's current sideways to
+# the nearest M7 pair.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
+# Two pairs of M7 straps in each free band, near its edges.
 set m7_spacing 0.2
 set m7_free_middle [expr {$m7_reserve_width + ($m7_reserve_pitch - $m7_reserve_width) / 2}]
-set m7_offset [expr {fmod($m7_free_middle - $m7_width - $m7_spacing / 2 - $core_x0 + 10 * $m7_reserve_pitch, $m7_reserve_pitch)}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_reserve_pitch -offset $m7_offset
+foreach side {-1 1} {
+  set middle [expr {$m7_free_middle + $side * $m7_pair_offset}]
+  set m7_offset [expr {fmod($middle - $m7_width - $m7_spacing / 2 - $core_x0 + 10 * $m7_reserve_pitch, $m7_reserve_pitch)}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_reserve_pitch -offset $m7_offset
+}
 
-# M9 takes the bumps: VDD and VSS straps alternate across the whole block at
-# the least spacing, so that every pad, on the bump grid or shifted from it,
-# lands on three straps of its own net. M8 runs under every bump row and at a
-# quarter of the bump pitch between them, so that no M7 strap carries its
-# current far.
+# M8 and M9 take the bumps: VDD and VSS straps alternate across the whole
+# block at the least spacing, so that every pad, on the bump grid or shifted
+# from it, lands on three straps of its own net in each direction, and no
+# strap below carries its current far.
 set pair_width [expr {2 * $mesh_width + $mesh_spacing}]
-set m9_pitch [expr {$pair_width + $mesh_spacing}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $m9_pitch \
-  -offset [expr {fmod($bump_offset - $pair_width / 2 - $core_x0 + 100 * $m9_pitch, $m9_pitch)}]
-set y [expr {$bump_offset - $pair_width / 2 - $core_y0}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch \
-  -offset [expr {fmod($y + 10 * $m8_pitch, $m8_pitch)}]
+set mesh_pitch [expr {$pair_width + $mesh_spacing}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr {fmod($bump_offset - $pair_width / 2 - $core_x0 + 100 * $mesh_pitch, $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr {fmod($bump_offset - $pair_width / 2 - $core_y0 + 100 * $mesh_pitch, $mesh_pitch)}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,8 +1,16 @@
+# Power at the typical corner alone, as the sign-off drop check takes it.
+set ::env(VIEW_CORNER) typical
 source flow/stage.tcl
-load_stage 3_place
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "3_place"}]
+load_stage $stage
 source flow/timing_setup.tcl
 set block [ord::get_db_block]
 set reports $flow_dir/reports
+set shift [expr {[info exists ::env(BUMP_SHIFT)] ? $::env(BUMP_SHIFT) : 0.0}]
+set tag $stage.shift[expr {int($shift)}]
+if {[file exists $flow_dir/$stage.spef]} {
+  read_spef $flow_dir/$stage.spef
+}
 
 # LAYER RESISTANCE
 # The platform gives M8 and M9 none, which stops the analysis. Values per um
@@ -11,17 +19,27 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # POWER
-# Sustained workload, estimated: inputs toggle a fifth of the clocks and the
-# SRAMs draw their estimated share, 1.5 mW a two-port and 1.0 mW a single-port.
-set_power_activity -input -activity 0.2
+# Sustained workload, estimated: inputs toggle at ir_input_activity of the
+# clocks. Each SRAM draws its Liberty power plus the estimated share of the
+# specification, 1.5 mW a two-port and 1.0 mW a single-port, as the sign-off
+# drop analysis counts them.
+set_power_activity -input -activity $ir_input_activity
 set macro_power {fakeregfile_128x64 1.5e-3 fakeram7_128x64 1.0e-3 fakeram7_64x256 1.0e-3}
+set macro_total 0.0
+set macro_liberty 0.0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_power $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+    set liberty [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+    set power [expr {$liberty + [dict get $macro_power $master]}]
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
+    set macro_liberty [expr {$macro_liberty + $liberty}]
+    set macro_total [expr {$macro_total + $power}]
   }
 }
-report_power > $reports/ir.power.txt
+report_power > $reports/ir.$tag.power.txt
+set cells [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] - $macro_liberty}]
+puts [format "ir power: cells %.1f mW, SRAMs %.1f mW" [expr {1000 * $cells}] [expr {1000 * $macro_total}]]
 
 # SOURCES
 # One source a bump, as wide as its pad, on the bump grid from the die origin.
@@ -29,10 +47,9 @@ report_power > $reports/ir.power.txt
 set die [$block getDieArea]
 set die_x [expr {[$die xMax] / double([microns 1])}]
 set die_y [expr {[$die yMax] / double([microns 1])}]
-set shift [expr {[info exists ::env(BUMP_SHIFT)] ? $::env(BUMP_SHIFT) : 0.0}]
-set supply 0.63
+set supply 0.7
 foreach net {VDD VSS} parity {0 1} volts [list $supply 0.0] {
-  set file [open $reports/ir.$net.sources w]
+  set file [open $reports/ir.$tag.$net.sources w]
   set column 0
   for {set x [expr {$bump_offset + $shift}]} {$x < $die_x} {set x [expr {$x + $bump_pitch}]} {
     set row 0
@@ -49,5 +66,36 @@ foreach net {VDD VSS} parity {0 1} volts [list $supply 0.0] {
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -vsrc $reports/ir.$net.sources -voltage_file $reports/ir.$net.voltage.csv
+  analyze_power_grid -net $net -vsrc $reports/ir.$tag.$net.sources -voltage_file $reports/ir.$tag.$net.voltage.csv
 }
+
+# WORST DROP
+# From the voltage files just written. A limit is applied only where the make
+# target gives one.
+set failed 0
+foreach net {VDD VSS} {
+  set file [open $reports/ir.$tag.$net.voltage.csv]
+  gets $file
+  set worst -1.0
+  set where {}
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] inst pin layer x y volts
+    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    if {$drop > $worst} {
+      set worst $drop
+      set where "$inst ($x, $y)"
+    }
+  }
+  close $file
+  if {$worst < 0} {
+    puts "FAIL: no voltages for $net in $reports/ir.$tag.$net.voltage.csv"
+    exit 1
+  }
+  set percent [expr {100.0 * $worst / $supply}]
+  puts [format "ir %s shift %.1f um: worst drop %.1f mV (%.2f%%) at %s" $net $shift [expr {1000 * $worst}] $percent $where]
+  if {[info exists ::env(IR_LIMIT_PCT)] && $percent > $::env(IR_LIMIT_PCT)} {
+    puts "FAIL: $net drop above $::env(IR_LIMIT_PCT)%"
+    set failed 1
+  }
+}
+exit $failed

@@ -32,9 +32,10 @@ set m7_reserve_width 4.0       ;# a third of each pitch
 set bump_pitch 50.0
 set bump_offset 25.0           ;# bump centres from the die origin
 set bump_pad 16.0
+set ir_input_activity 0.1      ;# own drop runs; the workload's power is the sign-off figure
 set mesh_width 1.8             ;# M8 and M9 straps
 set mesh_spacing 1.0           ;# least spacing of straps over 1 um wide
-set m8_pitch 12.5              ;# a quarter of the bump pitch
+set m7_pair_offset 2.5         ;# two pairs of M7 straps in each free band
 set m7_width 0.544           ;# the widest M7 that the kit allows is 0.64 um
 set sram_strap_width 0.12      ;# M5 straps over each SRAM
 set sram_strap_spacing 0.072

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Write the supply feed points of the bump grid for the drop analysis.
 
-Each bump is modelled as the M9 straps of its own net that cross its pad.
+Each bump is modelled as the M9 straps of its own net that cross its pad,
+fed along the whole length under the pad.
 Bumps sit on a 50 um grid from the die origin, VDD and VSS alternating along
 rows and columns, so that the block origin is aligned with the bump grid.
 """
 import argparse
+import math
 import re
 import sys
 
@@ -19,6 +21,7 @@ def read_def(path):
     units = 1000.0
     die = None
     stripes = {"VDD": [], "VSS": []}
+    widths = {}
     net = None
     in_special = False
     with open(path) as handle:
@@ -36,16 +39,26 @@ def read_def(path):
                 start = re.match(r"\s*-\s+(\S+)", line)
                 if start:
                     net = start.group(1)
-                shape = re.search(r"\b" + LAYER + r"\s+\d+\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", line)
+                shape = re.search(r"\b" + LAYER + r"\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", line)
                 if shape and net in stripes:
-                    x1, y1 = float(shape.group(1)), float(shape.group(2))
-                    x2 = x1 if shape.group(3) == "*" else float(shape.group(3))
-                    y2 = y1 if shape.group(4) == "*" else float(shape.group(4))
+                    width = float(shape.group(1)) / units
+                    x1, y1 = float(shape.group(2)), float(shape.group(3))
+                    x2 = x1 if shape.group(4) == "*" else float(shape.group(4))
+                    y2 = y1 if shape.group(5) == "*" else float(shape.group(5))
                     if x1 == x2:
-                        stripes[net].append((x1 / units, min(y1, y2) / units, max(y1, y2) / units))
+                        stripes[net].append((x1 / units, min(y1, y2) / units, max(y1, y2) / units, width))
     if die is None:
         sys.exit(f"FAIL: no DIEAREA in {path}")
     return die, stripes
+
+
+def feed_points(strap_x, y, width, low, high):
+    # Square feed points, as wide as the strap, end to end under the pad.
+    count = math.ceil(PAD / width)
+    step = (PAD - width) / (count - 1)
+    first = y - PAD / 2 + width / 2
+    return [(strap_x, first + step * index) for index in range(count)
+            if low <= first + step * index <= high]
 
 
 def sources(die, stripes, shift):
@@ -57,9 +70,9 @@ def sources(die, stripes, shift):
         y = OFFSET + shift
         while y < die[1]:
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
-            for strap_x, low, high in stripes[net]:
+            for strap_x, low, high, width in stripes[net]:
                 if abs(strap_x - x) <= PAD / 2 and low <= y <= high:
-                    points[net].append((strap_x, y))
+                    points[net].extend(feed_points(strap_x, y, width, low, high))
             row += 1
             y += PITCH
         column += 1
