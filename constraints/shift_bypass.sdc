@@ -3,8 +3,11 @@ source constraints/clocks_shift.sdc
 # MODE
 # Shift: test mode on, which bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Shift: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Shift: scan_en is high, but it is not set as a case. The kit's clock-gate
+# cell has a rising clock arc without a condition beside falling arcs with
+# one, and a constant SE makes the timer drop the rising arc, which leaves
+# every gated flop without a clock. Left unknown, scan_en lets both the scan
+# and the functional inputs of each flop be timed.
 # Bypass shift: the chains are concatenated four by eight.
 set_case_analysis 1 [get_ports test_bypass]
 
