@@ -4,6 +4,13 @@ source flow/timing_setup.tcl
 source flow/report_worst.tcl
 set reports $flow_dir/reports
 
+# SCAN ORDER
+# The chains are ordered again on legal places, before repair buffers any of
+# their nets.
+detailed_placement
+optimize_mirroring
+source flow/stitch.tcl
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
@@ -15,6 +22,7 @@ report_worst_by_unit $reports/3_place.worst_before_repair.txt
 repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
+mirror_scan_flops
 check_placement -verbose
 
 # REPORTS

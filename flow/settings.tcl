@@ -45,6 +45,8 @@ set sram_strap_edge 0.6        ;# kept clear along the macro's pin edges
 # SCAN
 set scan_chains 32
 set plain_flop_instances {u_tap.*}
+set scan_grid 3.0              ;# bin size of the chain order's neighbour search
+set scan_neighbours 10         ;# nearest units tried as a unit's successor
 
 # PLACEMENT
 set place_density 0.70

@@ -3,7 +3,15 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 source scripts/scan_trace.tcl
 set unit [expr {double([$block getDefUnits])}]
-set limit 0.03                 ;# of the estimated wirelength
+set limit 0.03                 ;# of the total wirelength
+
+# A placed layout is measured by bounding boxes against the estimated total,
+# a routed one by the length of its wires.
+set measure [expr {[info exists ::env(MEASURE)] ? $::env(MEASURE) : "placement"}]
+if {$measure ni {placement routed}} {
+  puts "FAIL: unknown measure $measure"
+  exit 1
+}
 
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] ok x y
@@ -27,6 +35,32 @@ proc hpwl {net} {
   expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
+# The centre lines of a net's wire, point to point along each path.
+set decoder [odb::dbWireDecoder]
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set decoder $::decoder
+  $decoder begin $wire
+  set length 0
+  set last {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[llength $last]} { incr length [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}] }
+      set last [list $x $y]
+    } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    }
+  }
+  return $length
+}
+
+proc net_length {net} {
+  if {$::measure eq "routed"} { return [wire_length $net] }
+  hpwl $net
+}
+
 # The nets behind a driver, through buffers and inverters, and their last loads.
 proc net_tree {net} {
   set nets [list $net]
@@ -46,10 +80,19 @@ proc net_tree {net} {
 }
 
 # TOTAL
+# On a routed layout every signal net with two pins or more must have a wire.
 set total 0
+set unrouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  incr total [hpwl $net]
+  if {$measure eq "routed" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+  incr total [net_length $net]
+}
+if {[llength $unrouted] || $total == 0} {
+  puts "FAIL: [llength $unrouted] signal nets without wires ([lrange $unrouted 0 4]), total $total"
+  exit 1
 }
 
 # SCAN LINKS
@@ -83,6 +126,7 @@ proc scan_pin {iterm} {
 
 set whole 0
 set on_logic 0
+set logic_links 0
 set counted {}
 foreach chain $chains {
   set tail [[$block findInst [dict get $chain tail]] findITerm QN]
@@ -102,24 +146,27 @@ foreach link $links {
     foreach net $nets {
       if {[dict exists $counted [$net getId]]} continue
       dict set counted [$net getId] 1
-      incr whole [hpwl $net]
+      incr whole [net_length $net]
     }
   } else {
     lassign [pin_xy $driver] x0 y0
     lassign [pin_xy $load] x1 y1
     incr on_logic [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    incr logic_links
   }
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enable 0
 if {$scan_enable ne "NULL"} {
-  foreach net [lindex [net_tree $scan_enable] 0] { incr enable [hpwl $net] }
+  foreach net [lindex [net_tree $scan_enable] 0] { incr enable [net_length $net] }
 }
 
 set share [expr {($whole + $on_logic) / double($total)}]
-puts [format "scan wirelength: total %.0f um, scan-only nets %.0f um, links on logic nets %.0f um, share %.2f%% (limit %.0f%%)" \
-  [expr {$total / $unit}] [expr {$whole / $unit}] [expr {$on_logic / $unit}] [expr {100 * $share}] [expr {100 * $limit}]]
+puts [format "scan wirelength, %s: total %.0f um, scan-only nets %.0f um, links on logic nets %.0f um, share %.2f%% (limit %.0f%%)" \
+  $measure [expr {$total / $unit}] [expr {$whole / $unit}] [expr {$on_logic / $unit}] [expr {100 * $share}] [expr {100 * $limit}]]
 puts [format "scan enable tree, not counted: %.0f um" [expr {$enable / $unit}]]
-puts "links: [llength $links] in [llength $chains] chains"
+puts [format "links: %d in %d chains, %d on logic nets at %.2f um each" [llength $links] [llength $chains] $logic_links \
+  [expr {$logic_links ? $on_logic / $unit / $logic_links : 0}]]
+if {[llength $chains] == 0} { puts "FAIL: no scan chain found" }
 exit [expr {$share > $limit || [llength $chains] == 0}]
