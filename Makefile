@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/vsc.toml
 # miss stands in signoff/pending under the target's name is reported as a
 # listed miss; anything else that fails fails make test.
 TEST_STEPS ?= model-test signoff-function synth modes place check-floorplan scan-wirelength \
-	final clock-report-final scan-shift four-state mbist-netlist signoff-early
+	final check-route modes-final equiv clock-report-final ir-shifted scan-shift four-state mbist-netlist signoff-early
 
 .PHONY: test
 test:
@@ -53,7 +53,7 @@ signoff-early: $(BUILD)/flow/3_place.def
 
 # The whole sign-off: every stage to GDS, ECO rounds included, the project's
 # own checks, then the sign-off command on the final layout.
-SIGNOFF_OWN := clock-report-final scan-wirelength scan-shift four-state mbist-netlist ir
+SIGNOFF_OWN := clock-report-final scan-wirelength scan-shift four-state mbist-netlist ir ir-shifted equiv
 
 signoff: gds views
 	@for step in $(SIGNOFF_OWN); do \

@@ -10,7 +10,7 @@ flow_inputs_1_3_pins := flow/pin_constraints.tcl
 flow_inputs_2_2_grid := flow/supply.tcl
 flow_inputs_2_3_scan := flow/supply.tcl flow/codec_nets.tcl
 flow_inputs_3_1_global := flow/timing_setup.tcl flow/pin_constraints.tcl flow/stitch.tcl flow/codec_nets.tcl flow/clock_root.tcl flow/supply.tcl $(wildcard constraints/*.sdc)
-flow_inputs_3_place := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
+flow_inputs_3_place := flow/timing_setup.tcl flow/report_worst.tcl flow/stitch.tcl flow/codec_nets.tcl flow/clock_root.tcl $(wildcard constraints/*.sdc)
 flow_inputs_4_cts := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
 flow_inputs_5_1_grt := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
 flow_inputs_5_2_route := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
@@ -50,7 +50,7 @@ RUN_TIME = /usr/bin/time
 flow_database = $(if $(filter x,$(1)),,$(FLOW_DIR)/$(1).odb)
 $(foreach index,$(shell seq $(words $(FLOW_STAGES))),$(eval $(call flow_stage,$(word $(index),$(FLOW_STAGES)),$(call flow_database,$(word $(index),x $(FLOW_STAGES))))))
 
-.PHONY: FORCE synth units modes floorplan place cts grt route eco final gds check-floorplan scan-wirelength clock-report clock-report-final pictures
+.PHONY: FORCE synth units modes modes-final check-route floorplan place cts grt route eco final gds check-floorplan scan-wirelength scan-wirelength-final clock-report clock-report-final pictures
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -70,21 +70,38 @@ gds: $(FLOW_DIR)/6_final.gds
 # adder cells, which the timer reports as a timing group not found; those
 # warnings are not about the constraints.
 FLOW_MODES := func shift_comp shift_bypass capture mbist
-modes: $(SYNTH_NETLIST)
-	@mkdir -p $(SYNTH_DIR)/modes
+define read_modes
+	@mkdir -p $(2)
 	@for mode in $(FLOW_MODES); do \
-	  NETLIST=$(SYNTH_NETLIST) MODE=$$mode REPORT_DIR=$(SYNTH_DIR)/modes $(STA_RUN) flow/mode_timing.tcl > $(SYNTH_DIR)/modes/$$mode.log 2>&1 || exit 1; \
-	  if grep -iE 'not found|^error' $(SYNTH_DIR)/modes/$$mode.log | grep -qv 'timing group' || [ -s $(SYNTH_DIR)/modes/$$mode.check_setup.txt ]; then \
-	    echo "$$mode: constraints do not read cleanly"; cat $(SYNTH_DIR)/modes/$$mode.check_setup.txt; exit 1; fi; \
-	  echo "$$mode: clean, $$(grep 'worst slack max' $(SYNTH_DIR)/modes/$$mode.timing.txt)"; \
+	  NETLIST=$(1) MODE=$$mode REPORT_DIR=$(2) $(STA_RUN) flow/mode_timing.tcl > $(2)/$$mode.log 2>&1 || exit 1; \
+	  if grep -iE 'not found|^error' $(2)/$$mode.log | grep -qv 'timing group' || [ -s $(2)/$$mode.check_setup.txt ]; then \
+	    echo "$$mode: constraints do not read cleanly"; cat $(2)/$$mode.check_setup.txt; exit 1; fi; \
+	  echo "$$mode: clean, $$(grep 'worst slack max' $(2)/$$mode.timing.txt)"; \
 	done
+endef
+
+modes: $(SYNTH_NETLIST)
+	$(call read_modes,$(SYNTH_NETLIST),$(SYNTH_DIR)/modes)
+
+# The same on the routed netlist, with the router's own check of the layout:
+# violations, unrouted nets, supply pins, macros and slack at both corners.
+modes-final: $(FLOW_DIR)/6_final.odb
+	$(call read_modes,$(FLOW_DIR)/6_final.v,$(FLOW_DIR)/modes)
+
+check-route: $(FLOW_DIR)/6_final.odb scripts/check_route.tcl
+	$(FLOW_ENV) $(PNR_RUN) scripts/check_route.tcl 2>&1 | grep -E '^(pass|FAIL|route check)'; exit $${PIPESTATUS[0]}
 
 # CHECKS AND PICTURES
 check-floorplan: $(FLOW_DIR)/3_place.def
 	DEF=$(FLOW_DIR)/3_place.def $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | grep -E '^(pass|FAIL|note|floorplan)'; exit $${PIPESTATUS[0]}
 
+# Scan-path wirelength: an estimate at placement, the measure on the routed
+# layout.
 scan-wirelength: $(FLOW_DIR)/3_place.def
-	DEF=$(FLOW_DIR)/3_place.def $(OPENROAD_RUN) scripts/scan_wirelength.tcl 2>&1 | grep -E '^(scan|links)'; exit $${PIPESTATUS[0]}
+	DEF=$(FLOW_DIR)/3_place.def $(OPENROAD_RUN) scripts/scan_wirelength.tcl 2>&1 | grep -E '^(scan|links|FAIL|Error)'; exit $${PIPESTATUS[0]}
+
+scan-wirelength-final: $(FLOW_DIR)/6_final.def
+	MEASURE=routed DEF=$(FLOW_DIR)/6_final.def $(OPENROAD_RUN) scripts/scan_wirelength.tcl 2>&1 | grep -E '^(scan|links|FAIL|Error)'; exit $${PIPESTATUS[0]}
 
 # GDS
 # The SRAMs have no layout in the kit and stay empty cells.
@@ -131,9 +148,20 @@ $(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.def flow/picture.tcl flow/views.tcl
 	DEF=$< PICTURE=$(abspath $@) $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/picture_$*.log 2>&1
 
 # ANALYSIS
-.PHONY: ir
+# The early drop on the placed design, and the drop on the routed layout with
+# the bump grid shifted by half its pitch in x and y, the worst alignment.
+IR_SHIFT_LIMIT_PCT ?= 3
+
+.PHONY: ir ir-shifted
 ir: $(FLOW_DIR)/reports/ir.txt
 $(FLOW_DIR)/reports/ir.txt: $(FLOW_DIR)/3_place.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
 	$(FLOW_ENV) $(PNR_RUN) flow/ir_drop.tcl > $(FLOW_DIR)/logs/ir_drop.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/ir_drop.log; exit 1; }
 	sed -n '/IR report/,/^#####*$$/p' $(FLOW_DIR)/logs/ir_drop.log > $@
 	@grep -E 'Net|Total power|Worstcase IR|Percentage' $@
+
+ir-shifted: $(FLOW_DIR)/6_final.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
+	$(FLOW_ENV) IR_STAGE=6_final BUMP_SHIFT=25 IR_LIMIT_PCT=$(IR_SHIFT_LIMIT_PCT) $(PNR_RUN) flow/ir_drop.tcl \
+	  > $(FLOW_DIR)/logs/ir_shifted.log 2>&1; status=$$?; \
+	  grep -E '^(ir |FAIL)' $(FLOW_DIR)/logs/ir_shifted.log; grep -m1 '^Total' $(FLOW_DIR)/reports/ir.6_final.shift25.power.txt; \
+	  grep -q '^ir VSS' $(FLOW_DIR)/logs/ir_shifted.log || { tail -20 $(FLOW_DIR)/logs/ir_shifted.log; exit 1; }; \
+	  exit $$status
