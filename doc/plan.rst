@@ -416,6 +416,14 @@ keep-outs, pin sides, macro orientation and routing layers against it.
 At the minimum pin spacing of 0.192 um (four M4 tracks) the 394 AXI pins take
 about 76 um, half of the east edge, so pin count does not size the die.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 27cabad. The frozen floorplan has a die of
+242.784 x 153.36 um and a core of 238.46 x 149.04 um, with 64.1% utilization
+of cells, taps and macros after placement. After the freeze an RTL change
+needs a reason from a report, a review or a failing test.
+
 Routing
 -------
 

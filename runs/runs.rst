@@ -83,3 +83,12 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,674
      - *First whole sign-off run*
+   * - supply grid, shift-mode clocks, scan order (27cabad)
+     - GDS; sign-off slack, ir, power, electrical
+     - +18.8; sign-off 111 of 112 (stale row)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 104,999
+     - *Supply grid, shift-mode clocks and scan order*
