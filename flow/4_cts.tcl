@@ -60,13 +60,12 @@ proc driver_xy {net} {
   return {}
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, driven from the
-# tree a set number of levels above the nearest leaf net. The leaf net itself
-# would carry their 50 fF over a long wire. One level up, the SRAMs were
-# clocked about 40 ps after the flops, which cost hold buffers at their
-# inputs, so they are taken from two levels up.
+# Each SRAM gets a buffer of its own beside its clock pins, first driven from
+# the tree a set number of levels above the nearest leaf net; the taps below
+# then move it. A leaf net itself would carry their 50 fF over a long wire.
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set number 0
+set sram_taps {}
 foreach item $srams {
   lassign $item inst pins net
   lassign [[lindex $pins 0] getAvgXY] ok pin_x pin_y
@@ -80,16 +79,21 @@ foreach item $srams {
       set best_distance $distance
     }
   }
-  set source $net
-  if {$best ne ""} { set source $best }
-  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+  # The nets from the nearest leaf up to the root, each fed by a buffer of
+  # the tree, are the taps this SRAM may take.
+  set chain {}
+  set tap $net
+  if {$best ne ""} { set tap $best }
+  while {$tap ne "NULL" && $tap ne ""} {
+    lappend chain $tap
     set driver ""
-    foreach iterm [$source getITerms] {
+    foreach iterm [$tap getITerms] {
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set driver [$iterm getInst] }
     }
     if {$driver eq ""} break
-    set source [[$driver findITerm A] getNet]
+    set tap [[$driver findITerm A] getNet]
   }
+  set source [lindex $chain [expr {min($sram_clock_levels, [llength $chain] - 1)}]]
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$number]
   set output [odb::dbNet_create $block sram_clock_$number]
   $output setSigType CLOCK
@@ -100,7 +104,81 @@ foreach item $srams {
   $buffer setLocation [expr {int($pin_x + $side * [microns 2.0])}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
   puts "sram clock: [$inst getName] on [$buffer getName] from [$source getName]"
+  lappend sram_taps [list $inst [[[lindex $pins 0] getMTerm] getName] $buffer $chain]
   incr number
+}
+
+# SRAM CLOCK TAPS
+# A set number of levels up, the tree's branches differ in delay, and on the
+# routed layout of commit 27cabad the SRAMs' clock pins spread from 250 to
+# 304 ps at SS around flops at 260 to 295 ps. Each SRAM's buffer is now moved
+# to the tap that brings the arrival at its clock pin nearest the median
+# arrival at the flops of its clock, at the slow corner with estimated wires.
+# The taps tried are the nets from its nearest leaf up to the root and every
+# net of the ungated tree driven within sram_tap_radius of its clock pins.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set flop_arrivals {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock==1"] {
+  if {[[[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]] isBlock]} continue
+  set names {}
+  foreach clock [get_property $pin clocks] { lappend names [get_name $clock] }
+  if {$names ne "core_clk"} continue
+  lappend flop_arrivals [get_property $pin arrival_max_rise]
+}
+if {![llength $flop_arrivals]} { error "sram clock taps: no core_clk flops" }
+set flop_arrivals [lsort -real $flop_arrivals]
+set sram_target [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
+puts [format "sram clock taps: median core_clk flop arrival %.1f ps over %d flops" $sram_target [llength $flop_arrivals]]
+
+# The ungated tree: nets reached from the port through the tree's buffers.
+set tree_nets {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[string match sram_clock_* [$net getName]]} continue
+  set xy [driver_xy $net]
+  if {[llength $xy]} { lappend tree_nets [list $net {*}$xy] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} { lappend pending $out }
+  }
+}
+puts "sram clock taps: [llength $tree_nets] nets in the ungated core_clk tree"
+
+proc sram_arrival {inst pin} {
+  return [get_property [[sta::find_instance [$inst getName]] find_pin $pin] arrival_max_rise]
+}
+foreach item $sram_taps {
+  lassign $item inst pin buffer chain
+  lassign [[$inst findITerm $pin] getAvgXY] ok pin_x pin_y
+  set taps $chain
+  foreach entry $tree_nets {
+    lassign $entry net x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= [microns $sram_tap_radius] && [lsearch -exact $taps $net] < 0} {
+      lappend taps $net
+    }
+  }
+  set input [$buffer findITerm A]
+  set best ""
+  foreach tap $taps {
+    $input disconnect
+    $input connect $tap
+    estimate_parasitics -placement
+    set arrival [sram_arrival $inst $pin]
+    if {$best eq "" || abs($arrival - $sram_target) < abs($best_arrival - $sram_target)} {
+      set best $tap
+      set best_arrival $arrival
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  puts [format "sram clock tap: %s from %s of %d taps, %.1f ps" [$inst getName] [$best getName] \
+    [llength $taps] [sram_arrival $inst $pin]]
 }
 
 # SMALL CLOCKS
@@ -142,12 +220,27 @@ estimate_parasitics -placement
 set target [latency_middle core_clk]
 foreach clock {ring_clk tck} {
   set count 0
-  while {[latency_middle $clock] < $target - $clock_balance_tolerance && $count < 20} {
+  set before [latency_middle $clock]
+  while {$before < $target - $clock_balance_tolerance && $count < 20} {
     set net [[$block findBTerm $clock] getNet]
     insert_buffer -net [$net getName] -buffer_cell $clock_delay_buffer \
       -buffer_name ${clock}_delay_$count -net_name ${clock}_delay_$count
     incr count
     estimate_parasitics -placement
+    set after [latency_middle $clock]
+    # The last buffer stays only where it brings the middle nearer the target.
+    if {$after - $target > $target - $before} {
+      # The buffer just inserted is the one that the port now drives.
+      incr count -1
+      set loads [[[$block findBTerm $clock] getNet] getITerms]
+      if {[llength $loads] != 1} { error "clock balance: $clock port drives [llength $loads] pins" }
+      set last [[lindex $loads 0] getInst]
+      if {![string match ${clock}_delay_* [$last getName]]} { error "clock balance: $clock port drives [$last getName]" }
+      remove_buffers [$last getName]
+      estimate_parasitics -placement
+      break
+    }
+    set before $after
   }
   puts [format "clock balance: %s %d buffers, middle %.1f ps against %.1f" $clock $count [latency_middle $clock] $target]
 }
@@ -165,8 +258,10 @@ report_worst_slack -max > $reports/4_cts.slack_before_repair.txt
 report_worst_slack -min >> $reports/4_cts.slack_before_repair.txt
 
 # REPAIR
+# Hold repair keeps the setup margin: without it, hold buffers on the AXI read
+# data inputs took the slow corner's setup slack down to 1 ps at global routing.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

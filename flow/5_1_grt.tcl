@@ -18,7 +18,8 @@ estimate_parasitics -global_routing
 report_stage_summary $reports/5_1_grt.before_repair.txt 5_1_grt_before_repair
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair keeps the setup margin, as after the tree.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion_repair.rpt
 check_placement -verbose

@@ -64,7 +64,8 @@ set clock_targets {
 }
 set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
-set sram_clock_levels 2        ;# tree levels above the leaf that drive an SRAM's buffer
+set sram_clock_levels 2        ;# tree levels above the leaf that first drive an SRAM's buffer
+set sram_tap_radius 40         ;# um from an SRAM's clock pin to the taps tried for its buffer
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_balance_tolerance 10 ;# ring_clk and tck may end this far below core_clk
 
