@@ -484,6 +484,60 @@ Clock gates are wrapped in ``vsc_clock_gate`` around the kit's ``ICGx1``. The
 clock tree is built per domain from the north pins, and its skew and insertion
 delay are measured by our own scripts.
 
+Clock trees
+-----------
+
+The tree builder makes one tree per clock from its pin, of ``BUFx4``, ``BUFx8``
+and ``BUFx12f`` in LVT with a ``BUFx16f`` root and a skew goal of 30 ps, with
+the clock wires estimated on M5. Our targets, measured after routing on the
+extracted wires with the on-chip-variation derates taken off, over every
+register and macro clock pin of the clock, at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - Skew (ps)
+     - Insertion delay (ps)
+   * - ``core_clk``
+     - 40
+     - 300
+   * - ``ring_clk``
+     - 60
+     - 300
+   * - ``tck``
+     - 60
+     - 300
+
+Skew is the spread between the earliest and the latest arrival that the timer
+reports for the clock; insertion delay is the latest.
+
+* **SRAMs.** Left on the tree, the builder would give the 20 SRAM clock pins a
+  tree of their own, clocked well ahead of the flops. Their clock pins are
+  therefore taken off before the tree is built. Each SRAM then gets a
+  ``BUFx8`` beside its clock pins, fed from the tree net that brings the
+  arrival at its clock pin nearest the median arrival at the ``core_clk``
+  flops, at SS on estimated wires. The nets tried are those from its nearest
+  leaf up to the root and every net of the ungated tree driven within 40 um.
+* **Gated branches.** Each clock gate is a sink of the tree with its own
+  subtree below it, and the builder balances the gated against the free
+  branches. The gated branches set both ends of the ``core_clk`` range.
+* **Port registers.** Port delays are set against the mean arrival at each
+  clock's registers, read once the tree is built, so a port register's own
+  distance from the mean enters its budget, as the stage timing budget above
+  says.
+* **Shift modes.** One tester clock drives all three clock pins, so the
+  functional paths between domains are timed for hold. Delay buffers at the
+  roots of ``ring_clk`` and ``tck`` bring the middle of their latency near that
+  of ``core_clk`` at SS, at the count that comes nearest.
+* **Repair.** Setup and hold are repaired at both corners after the tree,
+  with the constraints read again, and at global routing. Hold repair keeps a
+  10 ps setup margin and aims at 15 ps of hold slack.
+
+The results after routing are in the run records; a miss stands in
+``signoff/pending``.
+
 Resets and crossings
 --------------------
 
