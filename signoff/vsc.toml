@@ -112,6 +112,15 @@ from = ["u_ring.*"]
 to = ["scan_out"]
 reason = "a chain that ends in the ring domain reaches the compactor; scan_out is strobed only in the shift modes"
 
+# In the shift modes one tester clock drives all three clock pins and strobes
+# the scan outputs.
+[[crossing]]
+scheme = "other"
+modes = ["shift_comp", "shift_bypass"]
+from = ["u_ring.*"]
+to = ["scan_out"]
+reason = "a chain that ends in the ring domain reaches the compactor; in the shift modes the tester's one clock drives ring_clk and core_clk, and the path is timed with both"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
