@@ -52,11 +52,14 @@ signoff-early: $(BUILD)/flow/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
 
 # The whole sign-off: every stage to GDS, ECO rounds included, the project's
-# own checks, then the sign-off command on the final layout.
+# own checks, then the sign-off command on the final layout, and last the
+# drop at both bump alignments on the power that it found.
 SIGNOFF_OWN := clock-report-final scan-wirelength scan-shift four-state mbist-netlist ir ir-shifted equiv
 
 signoff: gds views
 	@for step in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step: missed, see signoff/pending"; \
 	done
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/vsc
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/vsc; status=$$?; \
+	  $(MAKE) --no-print-directory ir-workload || echo "ir-workload: missed, see signoff/pending"; \
+	  exit $$status

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 set shift [expr {[info exists ::env(BUMP_SHIFT)] ? $::env(BUMP_SHIFT) : 0.0}]
 set tag $stage.shift[expr {int($shift)}]
+if {[info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} { append tag .workload }
 if {[file exists $flow_dir/$stage.spef]} {
   read_spef $flow_dir/$stage.spef
 }
@@ -19,26 +20,66 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # POWER
-# Sustained workload, estimated: inputs toggle at ir_input_activity of the
-# clocks. Each SRAM draws its Liberty power plus the estimated share of the
-# specification, 1.5 mW a two-port and 1.0 mW a single-port, as the sign-off
-# drop analysis counts them.
-set_power_activity -input -activity $ir_input_activity
+# Sustained workload. With IR_POWER_TABLE, each instance draws what the
+# sign-off power check found for it on the workload (its table of instances,
+# Liberty power with the simulated activity); otherwise the inputs toggle at
+# ir_input_activity of the clocks, an estimate. Each SRAM draws its Liberty
+# power plus the estimated share of the specification, 1.5 mW a two-port and
+# 1.0 mW a single-port, as the sign-off drop analysis counts them.
 set macro_power {fakeregfile_128x64 1.5e-3 fakeram7_128x64 1.0e-3 fakeram7_64x256 1.0e-3}
 set macro_total 0.0
-set macro_liberty 0.0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $macro_power $master]} {
-    set liberty [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
-    set power [expr {$liberty + [dict get $macro_power $master]}]
-    set_pdnsim_inst_power -inst [$inst getName] -power $power
-    set macro_liberty [expr {$macro_liberty + $liberty}]
-    set macro_total [expr {$macro_total + $power}]
+set cells 0.0
+if {[info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} {
+  set file [open $::env(IR_POWER_TABLE)]
+  gets $file header
+  if {[lrange [split $header \t] 0 5] ne {instance cell internal_w switching_w leakage_w total_w}} {
+    puts "FAIL: $::env(IR_POWER_TABLE) has an unknown header: $header"
+    exit 1
   }
+  set rows 0
+  set missing {}
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] name master internal switching leakage total
+    if {![string is double -strict $total]} {
+      puts "FAIL: unparsed line in $::env(IR_POWER_TABLE): $line"
+      exit 1
+    }
+    incr rows
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      lappend missing $name
+      continue
+    }
+    if {[dict exists $macro_power $master]} {
+      set total [expr {$total + [dict get $macro_power $master]}]
+      set macro_total [expr {$macro_total + $total}]
+    } else {
+      set cells [expr {$cells + $total}]
+    }
+    if {$total > 0} { set_pdnsim_inst_power -inst [$inst getName] -power $total }
+  }
+  close $file
+  if {[llength $missing]} {
+    puts "FAIL: [llength $missing] instances of the power table are not in $stage, such as [lindex $missing 0]"
+    exit 1
+  }
+  puts "ir power table: $rows instances from $::env(IR_POWER_TABLE)"
+} else {
+  set_power_activity -input -activity $ir_input_activity
+  set macro_liberty 0.0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macro_power $master]} {
+      set liberty [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+      set power [expr {$liberty + [dict get $macro_power $master]}]
+      set_pdnsim_inst_power -inst [$inst getName] -power $power
+      set macro_liberty [expr {$macro_liberty + $liberty}]
+      set macro_total [expr {$macro_total + $power}]
+    }
+  }
+  report_power > $reports/ir.$tag.power.txt
+  set cells [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] - $macro_liberty}]
 }
-report_power > $reports/ir.$tag.power.txt
-set cells [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] - $macro_liberty}]
 puts [format "ir power: cells %.1f mW, SRAMs %.1f mW" [expr {1000 * $cells}] [expr {1000 * $macro_total}]]
 
 # SOURCES

@@ -159,6 +159,21 @@ $(FLOW_DIR)/reports/ir.txt: $(FLOW_DIR)/3_place.odb flow/ir_drop.tcl flow/timing
 	sed -n '/IR report/,/^#####*$$/p' $(FLOW_DIR)/logs/ir_drop.log > $@
 	@grep -E 'Net|Total power|Worstcase IR|Percentage' $@
 
+# The same at both alignments on the workload's power: the table of
+# instances that the sign-off power check writes in a whole run on this
+# layout. Without a table newer than the layout it fails.
+IR_POWER_TABLE ?= $(BUILD)/signoff/vsc/power/instances.tsv
+.PHONY: ir-workload
+ir-workload: $(FLOW_DIR)/6_final.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
+	@test -f $(IR_POWER_TABLE) || { echo "FAIL: no power table $(IR_POWER_TABLE); run the whole sign-off first"; exit 1; }
+	@test $(IR_POWER_TABLE) -nt $(FLOW_DIR)/6_final.odb || { echo "FAIL: $(IR_POWER_TABLE) is older than the layout"; exit 1; }
+	@failed=0; for shift in 0 25; do \
+	  $(FLOW_ENV) IR_STAGE=6_final BUMP_SHIFT=$$shift IR_LIMIT_PCT=$(IR_SHIFT_LIMIT_PCT) IR_POWER_TABLE=$(IR_POWER_TABLE) \
+	    $(PNR_RUN) flow/ir_drop.tcl > $(FLOW_DIR)/logs/ir_workload_$$shift.log 2>&1 || failed=1; \
+	  grep -E '^(ir |FAIL)' $(FLOW_DIR)/logs/ir_workload_$$shift.log; \
+	  grep -q '^ir VSS' $(FLOW_DIR)/logs/ir_workload_$$shift.log || { tail -20 $(FLOW_DIR)/logs/ir_workload_$$shift.log; failed=1; }; \
+	done; exit $$failed
+
 ir-shifted: $(FLOW_DIR)/6_final.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
 	$(FLOW_ENV) IR_STAGE=6_final BUMP_SHIFT=25 IR_LIMIT_PCT=$(IR_SHIFT_LIMIT_PCT) $(PNR_RUN) flow/ir_drop.tcl \
 	  > $(FLOW_DIR)/logs/ir_shifted.log 2>&1; status=$$?; \
