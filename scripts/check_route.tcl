@@ -79,6 +79,27 @@ foreach inst [$block getInsts] {
 }
 result [expr {[llength $boxes] == 20 && [llength $illegal] == 0}] "macros: [llength $boxes], illegal: [llength $illegal] [lrange $illegal 0 2]"
 
+# SLVT SHARE
+# Of the standard cells that carry logic or buffer a signal or clock; fill,
+# tap and decap cells are left out. The target is at most 35%.
+set slvt_share_limit 35
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$master getName]
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $name]} continue
+  incr logic
+  if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+}
+if {$logic == 0} {
+  result 0 "SLVT share: no standard cells"
+} else {
+  set share [expr {100.0 * $slvt / $logic}]
+  result [expr {$share <= $slvt_share_limit}] [format "SLVT share: %.1f%% of %d cells (limit %s%%)" $share $logic $slvt_share_limit]
+}
+
 # SLACK
 # Extracted parasitics, both corners, the layout's own constraints. Each
 # sign-off mode's constraints are read on the final netlist by make
