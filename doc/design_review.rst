@@ -117,7 +117,9 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
      - serious
      - The block origin is fixed on the bump grid, M8 and M9 are sized from an
        early drop analysis, and the 3% is split only after it.
-     - ``make signoff-early``, ``make signoff`` (drop), ``BUMP_SHIFT=25 make ir`` for the shifted grid
+     - ``make signoff-early``, ``make signoff`` (drop); ``make ir-workload``
+       for both bump alignments on the workload's power, ``make ir-shifted``
+       for the shifted grid on estimated power in CI
    * - R14
      - ``ring_clk`` and ``ring_rst_n`` had no pins.
      - minor

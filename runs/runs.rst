@@ -92,3 +92,21 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,999
      - *Supply grid, shift-mode clocks and scan order*
+   * - whole sign-off, layout of 27cabad
+     - sign-off
+     - sign-off +19.8
+     - 0
+     - sign-off +7.4
+     - 0
+     - 0
+     - 104,999
+     - *Whole sign-off runs, shift-mode port clocks and SRAM clock taps*
+   * - SRAM clock taps, shift port clocks (75c3160); whole sign-off
+     - sign-off, SIGNOFF PASS
+     - +16.8; sign-off +17.1
+     - 0
+     - +12.5; sign-off +4.6
+     - 0
+     - 0
+     - 104,381
+     - *Whole sign-off runs, shift-mode port clocks and SRAM clock taps*

@@ -1,0 +1,22 @@
+name,figure,value
+vsc,bench_alternating_bound_ppc,0.4914
+vsc,bench_bits_per_primitive,45.77
+vsc,bench_cycles,4144
+vsc,bench_latency_cycles,5
+vsc,bench_throughput_ppc,0.9884
+vsc,bench_w_occupancy,0.3876
+vsc,bench_workload_end_ns,3412.6
+vsc,bench_workload_start_ns,346.1
+vsc,cell_area_um2,14979.5
+vsc,core_area_um2,35540.7
+vsc,die_area_um2,37233.4
+vsc,excepted_endpoints,53237
+vsc,exceptions,26
+vsc,hold_slack_ns,0.004551
+vsc,max_delays_ns,25.74
+vsc,period_ns,0.74
+vsc,power_mw,188.831
+vsc,setup_slack_ns,0.017137
+vsc,synth_cells,90475
+vsc,timed_endpoints,227262
+vsc,wire_length_um,734965
