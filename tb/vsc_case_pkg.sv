@@ -17,6 +17,9 @@ package vsc_case_pkg;
     int          ckpt_size[$];
     logic [39:0] ckpt_addr[$];
     logic [31:0] ckpt_data[$];
+    int          race_index[$];                  // primitive that completes two lines in one bank
+    logic [39:0] race_first[$];                  // line the round robin writes first
+    logic [39:0] race_second[$];
 
     function new(string name);
       this.name = name;
@@ -104,6 +107,22 @@ package vsc_case_pkg;
             ckpt_data.push_back(value[31:0]);
             ckpt_size[ckpt_size.size() - 1]++;
           end
+        end
+      end
+
+      lines.delete();
+      if (read_lines({prefix, ".race.hex"}, lines, comments) > 0) begin
+        foreach (lines[i]) begin
+          int          index;
+          logic [39:0] first;
+          logic [39:0] second;
+          if ($sscanf(lines[i], "%h %h %h", index, first, second) != 3) begin
+            fail($sformatf("case %s: race line '%s'", name, lines[i]));
+            return 0;
+          end
+          race_index.push_back(index);
+          race_first.push_back(first);
+          race_second.push_back(second);
         end
       end
 

@@ -233,6 +233,7 @@ module vsc_tb;
   // CORE MONITORS
   longint cycle = 0;
   longint aw_rises[$];
+  logic [39:0] aw_taken[$];
   logic   awvalid_before = 0;
   logic   end_transfer_before = 0;
   bit     resume_running = 0;
@@ -249,6 +250,8 @@ module vsc_tb;
         fail($sformatf("scan_out %b outside test mode", scan_out));
       if (axi_awvalid === 1'b1 && !awvalid_before)
         aw_rises.push_back(cycle);
+      if (axi_awvalid === 1'b1 && axi_awready === 1'b1)
+        aw_taken.push_back(axi_awaddr);
 
       // The record is read before the input opens again.
       if (resume_running && prim.accepted > resume_accepted_mark) begin
@@ -732,6 +735,50 @@ module vsc_tb;
       fail($sformatf("latency %0d cycles above %0d", worst - LINE_ISSUE_CYCLES, LATENCY_LIMIT));
     if (worst != PIPELINE_CYCLES + LINE_ISSUE_CYCLES)
       fail($sformatf("transfer to AWVALID %0d cycles, stated %0d", worst, PIPELINE_CYCLES + LINE_ISSUE_CYCLES));
+    finish_pass(image);
+  endtask
+
+  // BANK WRITER ORDER
+  // Each race primitive completes a line in two bins of one bank and is sent
+  // into an idle block. The writer takes them round robin from the slot after
+  // the one it served last, and the bank requests the first line before the
+  // second is written, so the lines reach AW in that order.
+  task automatic test_bank_order();
+    vsc_case image;
+    int in_order = 0;
+    load(image, "bank_order");
+    if (image.race_index.size() == 0)
+      fail("bank_order: the case lists no races");
+    start_pass(image);
+    foreach (image.race_index[i]) begin
+      int race = image.race_index[i];
+      int first_at = -1;
+      int second_at = -1;
+      feed(image, prim.accepted - prim_base + prim.pending(), race);
+      wait_accepted(prim_base + race, 20000, "bank order");
+      wait_memory_idle(24, 20000);
+      aw_taken.delete();
+      feed(image, race, race + 1);
+      wait_accepted(prim_base + race + 1, 2000, "bank order");
+      for (int waited = 0; waited < 400 && (first_at < 0 || second_at < 0); waited++) begin
+        @(posedge core_clk);
+        foreach (aw_taken[k]) begin
+          if (aw_taken[k] === image.race_first[i] && first_at < 0)
+            first_at = k;
+          if (aw_taken[k] === image.race_second[i] && second_at < 0)
+            second_at = k;
+        end
+      end
+      if (first_at < 0 || second_at < 0)
+        fail($sformatf("primitive %0d: lines %h and %h not both issued", race,
+                       image.race_first[i], image.race_second[i]));
+      else if (second_at < first_at)
+        fail($sformatf("primitive %0d: line %h issued before line %h, out of round-robin order", race,
+                       image.race_second[i], image.race_first[i]));
+      else
+        in_order++;
+    end
+    note($sformatf("bank_order: %0d of %0d races in round-robin order", in_order, image.race_index.size()));
     finish_pass(image);
   endtask
 
@@ -1530,6 +1577,7 @@ module vsc_tb;
     case (test)
       "workload":     test_workload();
       "latency":      test_latency();
+      "bank_order":   test_bank_order();
       "alternating":  test_alternating();
       "sync_burst":   test_sync_burst();
       "sync_spacing": test_sync_spacing();
