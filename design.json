@@ -82,7 +82,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=bank_order",
       "+test=alternating",
       "+test=sync_burst",
       "+test=sync_spacing",

@@ -666,10 +666,9 @@ word written to memory with the model. Its runs are selected by ``+test=NAME``.
    * - ``workload``
      - Sustained workload, prints throughput, bits per primitive and W beat occupancy
    * - ``latency``
-     - Fixed latency from transfer to partial word
-   * - ``bank_order``
-     - Two bins of one bank completing lines on the same primitive, written and
-       issued round robin from the slot after the one served last
+     - Fixed latency from transfer to partial word, and two bins of one bank
+       completing lines on the same primitive, written and issued round robin
+       from the slot after the one served last
    * - ``alternating``
      - Full-window alternation, about 0.25 primitives per cycle, streams equal to the model
    * - ``sync_burst``

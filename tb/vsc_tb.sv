@@ -1576,8 +1576,10 @@ module vsc_tb;
     power_up();
     case (test)
       "workload":     test_workload();
-      "latency":      test_latency();
-      "bank_order":   test_bank_order();
+      "latency": begin
+        test_latency();
+        test_bank_order();
+      end
       "alternating":  test_alternating();
       "sync_burst":   test_sync_burst();
       "sync_spacing": test_sync_spacing();
