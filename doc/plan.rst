@@ -701,3 +701,12 @@ during the restart the model shows a status snapshot taken twice. No functional
 mode runs the clocks that close (the ratio is 6.8), so this stays a listed
 weakness, covered at the real ratio by ``test=ring_reset`` and
 ``test=core_reset``.
+
+One mutant of the sign-off mutant check survives every run. It shortens the
+wait after a checkpoint's flush (``flush_age != 2'd3`` in ``vsc_ckpt`` read as
+``!= 2'd1``). A flush state is entered only with the input drained and every
+bank empty, so the idle flags can already be set two cycles into the state
+only when nothing is stored. The mutant then writes the checkpoint record and
+raises ``preempt_ack`` two cycles earlier, with the same transfers in the same
+order. The interface states no checkpoint latency, so no run can tell the two
+apart, and the mutant stays listed as a survivor.

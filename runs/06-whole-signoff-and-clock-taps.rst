@@ -152,3 +152,22 @@ the 1.0 um spacing that straps over 1 um wide need. The technology LEF allows
 M8 no more than 2 um, so M8 cannot widen by much; a wider M9 was not tried.
 
 Every miss stands in ``signoff/pending`` with its figure.
+
+After run B
+-----------
+
+``test=latency`` now also races two bins of every bank to complete lines on
+one primitive and checks that their lines leave in round-robin order. It
+catches the two survivors in ``vsc_bank`` (each reordered the line writes and
+left memory equal to the model). The function checks at commit 0e6aeb0
+(``make signoff-function``) then read:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 300 s
+            note: survivor 28 (all): rtl/vsc_ckpt.sv:431: bit 1 of a constant inverted
+              in 'flush_age != 2'd3', in the logic of u_ckpt.flush_settling
+
+that is 29 of 30 (20 of 20 in control). The last survivor only moves an
+empty checkpoint's record two cycles earlier, which the interface does not
+constrain (*Alkmaar-VSC specification*, section Verification).
