@@ -102,3 +102,7 @@ min = 0.9
 [[goal]]
 figure = "bench_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 37250
