@@ -334,40 +334,54 @@ Die and core
 ------------
 
 The core is a 1.6:1 rectangle sized for 62% utilization, counting macros and
-cells. The macros take ``16 * 280.9 + 2 * 361.2 + 2 * 1556.1 =
-8,329 um2``. Until the first synthesis we estimate the cell area from the cell
-count.
+cells. The floorplan stage derives it from the synthesized netlist of the
+frozen RTL at ``BINS`` = 64, with each flop counted at the area of the scan
+flop that replaces it. The macros take ``16 * 280.9 + 2 * 361.2 + 2 * 1556.1
+= 8,329 um2`` by their abstracts.
 
-.. list-table::
+.. list-table:: Frozen outline, from the synthesis of the frozen RTL
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 60 40
 
-   * - Estimate (128 bins, about 80,000 cells)
-     - Low
-     - High
-   * - Scan flops, about 21,500 at 0.3645 um2 (``SDFHx1``)
-     - 7,840 um2
-     - 7,840 um2
-   * - Other cells, about 58,500 at 0.09 to 0.19 um2
-     - 5,270 um2
-     - 11,110 um2
-   * - Cells
-     - 13,110 um2
-     - 18,950 um2
-   * - Core area at 62%, cells and macros
-     - 34,570 um2
-     - 44,000 um2
-   * - Core, 1.6:1
-     - 235 x 147 um
-     - 265 x 166 um
+   * - Item
+     - Value
+   * - Standard cells after synthesis
+     - 90,475, of them 17,742 flops
+   * - Cell area, flops as ``DFFHQNx1``
+     - 12,478 um2
+   * - Added by the scan flops (``SDFHx1``, 0.3645 against 0.2916 um2)
+     - 1,293 um2
+   * - Macros
+     - 8,329 um2
+   * - Cells and macros
+     - 22,100 um2
+   * - Core area at 62%
+     - 35,645 um2
+   * - Core height, ``sqrt(35,645 / 1.6)`` rounded to the 2.16 um macro grid
+     - 69 x 2.16 = 149.04 um
+   * - Core width, 1.6 x height rounded to the 0.054 um site
+     - 4,416 sites = 238.464 um
+   * - Core
+     - 238.464 x 149.04 um = 35,541 um2 (62.2%)
+   * - Die, core plus 2.16 um (eight rows) on every side
+     - 242.784 x 153.36 um = 37,233 um2
 
-The per-cell areas are the kit's (``NAND2xp5`` 0.058, ``AO22x1`` 0.131,
-``FAx1`` 0.204 um2), and the mean of 0.09 to 0.19 um2 is our estimate for the
-mix. The first synthesis replaces the whole table, and ``BINS`` is set from it
-to come nearest 80,000 placed cells within the sign-off machine's size. The die
-adds 2.16 um (eight rows) on every side for pin access and boundary cells. Core height
-scales with ``BINS``. At 64 bins it is about 129 um, which still holds two
-rows of bank SRAMs (33.6 um each) but not a stack of four.
+The die stays under the specification's outline of 37,250 um2. The 2.16 um
+grid keeps the macros' M4 pins on tracks (see Placement). Placement adds taps,
+tie cells, buffers and the clock trees, and the routed block holds about
+104,400 standard cells at 66% of the core.
+
+The planned size was about 80,000 cells at 128 bins, from an estimate of 450
+to 570 cells a bin. The first synthesis at three sizes (run record *Trial
+synthesis and the choice of BINS*) found 917 cells a bin, and 99,370 cells at
+``BINS`` = 64 with every unit kept as a module and before the TAP, the MBIST
+controller and the scan codec were connected. ``BINS`` = 64 is the smallest
+size that the requirements accept, so the block stays above the planned size.
+The frozen RTL with the test units gives 93,702 cells with every unit kept
+(``make units``) and 90,475 in the flat synthesis that the layout is built
+from, which optimizes across the unit boundaries. The 6,300 cells between the
+first count and today's count with units kept were not traced to a change.
+At 64 bins the core still holds two rows of bank SRAMs (33.6 um each) but not a stack of four.
 
 Placement
 ---------
