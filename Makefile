@@ -11,6 +11,7 @@ include $(sort $(wildcard mk/*.mk))
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/vsc.toml
+SIGNOFF_JOBS ?= 4
 
 # TEST
 # The checks that every landing runs, each a make target. A project check whose
@@ -60,6 +61,6 @@ signoff: gds views
 	@for step in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step: missed, see signoff/pending"; \
 	done
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/vsc; status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/vsc; status=$$?; \
 	  $(MAKE) --no-print-directory ir-workload || echo "ir-workload: missed, see signoff/pending"; \
 	  exit $$status
