@@ -180,3 +180,22 @@ ir-shifted: $(FLOW_DIR)/6_final.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLO
 	  grep -E '^(ir |FAIL)' $(FLOW_DIR)/logs/ir_shifted.log; grep -m1 '^Total' $(FLOW_DIR)/reports/ir.6_final.shift25.power.txt; \
 	  grep -q '^ir VSS' $(FLOW_DIR)/logs/ir_shifted.log || { tail -20 $(FLOW_DIR)/logs/ir_shifted.log; exit 1; }; \
 	  exit $$status
+
+# WORST PATHS
+# The five worst setup paths at SS in the at-speed modes and the five worst
+# hold paths at FF in the shift modes, on the final layout, each mode in a
+# session of its own.
+WORST_SETUP_MODES := func capture mbist
+WORST_HOLD_MODES := shift_comp shift_bypass
+.PHONY: worst-paths
+worst-paths: $(FLOW_DIR)/6_final.odb scripts/worst_paths.tcl scripts/worst_paths.py
+	@mkdir -p $(FLOW_DIR)/reports/worst
+	@failed=0; \
+	for item in $(WORST_SETUP_MODES:%=%:setup) $(WORST_HOLD_MODES:%=%:hold); do \
+	  mode=$${item%:*}; side=$${item#*:}; report=$(FLOW_DIR)/reports/worst/$$mode.$$side.rpt; rm -f $$report; \
+	  $(FLOW_ENV) MODE=$$mode SIDE=$$side OUT=$$report $(PNR_RUN) scripts/worst_paths.tcl \
+	    > $(FLOW_DIR)/logs/worst_$$mode.$$side.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/worst_$$mode.$$side.log; failed=1; }; \
+	done; \
+	$(PYTHON) scripts/worst_paths.py $(foreach mode,$(WORST_SETUP_MODES),$(FLOW_DIR)/reports/worst/$(mode).setup.rpt) \
+	  $(foreach mode,$(WORST_HOLD_MODES),$(FLOW_DIR)/reports/worst/$(mode).hold.rpt) | tee $(FLOW_DIR)/reports/worst/summary.txt; \
+	status=$${PIPESTATUS[0]}; [ $$failed -eq 0 ] && [ $$status -eq 0 ]
