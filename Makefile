@@ -20,25 +20,31 @@ SIGNOFF_JOBS ?= 4
 TEST_STEPS ?= model-test signoff-function synth modes place check-floorplan scan-wirelength \
 	final check-route modes-final equiv clock-report-final ir-shifted scan-shift four-state mbist-netlist signoff-early
 
+# Runs each step into its own log, and counts a step whose miss stands in
+# signoff/pending as a listed miss.
+define run_steps
+passed=0; failed=0; listed=0; \
+for step in $(1); do \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then \
+    passed=$$((passed + 1)); result=PASS; \
+  elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
+    passed=$$((passed + 1)); listed=$$((listed + 1)); result="PASS (listed miss)"; \
+  else \
+    failed=$$((failed + 1)); result=FAIL; \
+  fi; \
+  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
+  tail -n 12 $(2)/$$step.log | sed 's/^/    /'; \
+done; \
+echo "listed misses: $$listed"; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 .PHONY: test
 test:
 	@mkdir -p $(BUILD)/test
-	@passed=0; failed=0; listed=0; \
-	for step in $(TEST_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD)/test/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); result=PASS; \
-	  elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
-	    passed=$$((passed + 1)); listed=$$((listed + 1)); result="PASS (listed miss)"; \
-	  else \
-	    failed=$$((failed + 1)); result=FAIL; \
-	  fi; \
-	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
-	  tail -n 12 $(BUILD)/test/$$step.log | sed 's/^/    /'; \
-	done; \
-	echo "listed misses: $$listed"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,$(TEST_STEPS),$(BUILD)/test)
 
 # SIGN-OFF
 .PHONY: signoff-lock signoff-function signoff-early signoff
@@ -54,13 +60,18 @@ signoff-early: $(BUILD)/flow/3_place.def
 
 # The whole sign-off: every stage to GDS, ECO rounds included, the project's
 # own checks, then the sign-off command on the final layout, and last the
-# drop at both bump alignments on the power that it found.
-SIGNOFF_OWN := clock-report-final scan-wirelength scan-shift four-state mbist-netlist ir ir-shifted equiv
+# drop at both bump alignments on the power that it found. Each own check's
+# log and the summary stay in $(BUILD)/signoff/own.
+SIGNOFF_OWN := check-route modes-final equiv clock-report-final scan-wirelength scan-wirelength-final \
+	scan-shift four-state mbist-netlist ir ir-shifted worst-paths
 
 signoff: gds views
-	@for step in $(SIGNOFF_OWN); do \
-	  $(MAKE) --no-print-directory $$step || echo "$$step: missed, see signoff/pending"; \
-	done
+	@mkdir -p $(BUILD)/signoff/own
+	@$(call run_steps,$(SIGNOFF_OWN),$(BUILD)/signoff/own) | tee $(BUILD)/signoff/own/summary.txt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/vsc; status=$$?; \
-	  $(MAKE) --no-print-directory ir-workload || echo "ir-workload: missed, see signoff/pending"; \
-	  exit $$status
+	  $(MAKE) --no-print-directory ir-workload > $(BUILD)/signoff/own/ir-workload.log 2>&1; workload=$$?; \
+	  cat $(BUILD)/signoff/own/ir-workload.log; \
+	  if [ $$workload -eq 0 ]; then echo "PASS ir-workload"; \
+	  elif grep -q "^ir-workload[[:space:]]" signoff/pending; then echo "PASS (listed miss) ir-workload"; \
+	  else echo "FAIL ir-workload"; fi | tee -a $(BUILD)/signoff/own/summary.txt; \
+	  ! grep -q "^FAIL" $(BUILD)/signoff/own/summary.txt && exit $$status
