@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/vsc.toml
 # miss stands in signoff/pending under the target's name is reported as a
 # listed miss; anything else that fails fails make test.
 TEST_STEPS ?= model-test signoff-function synth modes place check-floorplan scan-wirelength \
-	final check-route modes-final equiv clock-report-final ir-shifted scan-shift four-state mbist-netlist signoff-early
+	final check-route modes-final equiv clock-report-final ir-shifted scan-shift check-chain-table four-state mbist-netlist signoff-early
 
 .PHONY: test
 test:
