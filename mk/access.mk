@@ -16,3 +16,24 @@ chain-table:
 check-chain-table:
 	@[ -s $(CHAIN_NETLIST) ] || { echo "FAIL: no routed netlist $(CHAIN_NETLIST)"; echo "0 passed, 1 failed"; exit 1; }
 	@NETLIST=$(CHAIN_NETLIST) TABLE=$(CHAIN_TABLE) SUMMARY=$(CHAIN_SUMMARY) $(CHAIN_OPENROAD) scripts/check_chain_table.tcl
+
+# MBIST CYCLES
+# The netlist MBIST bench on the RTL, with probes on the controller and the
+# TAP that count the cycles of a run started and read through the TAP.
+ACCESS_DIR := $(BUILD)/access
+
+.PHONY: mbist-cycles
+
+mbist-cycles:
+	@mkdir -p $(ACCESS_DIR)
+	@printf '%s\n' -v $(SIM_CELLS) $(RTL_FILES) $(SRAM_MODELS) $(NETLIST_TESTS)/vsc_mbist_netlist_tb.sv \
+	  $(NETLIST_TESTS)/vsc_mbist_cycles_tb.sv > $(ACCESS_DIR)/mbist_cycles.f
+	@failed=0; \
+	for fault in -1 $(MBIST_FAULT_MACRO); do \
+	  log=$(ACCESS_DIR)/mbist_cycles_$$fault.log; \
+	  timeout $(NETLIST_TIMEOUT) $(SIM_NETLIST) -f $(ACCESS_DIR)/mbist_cycles.f +incdir+$(NETLIST_TESTS) --top vsc_mbist_cycles_tb \
+	    +fault_macro=$$fault > $$log 2>&1 || failed=$$((failed + 1)); \
+	  echo "fault_macro $$fault:"; grep -E '^(PASS|FAIL|FIGURE)' $$log | sed 's/^/    /'; \
+	  grep -q '^6 passed, 0 failed' $$log || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
