@@ -167,7 +167,7 @@ close $order
 set text [open $out_dir/scan_chains.rst.new w]
 puts $text ".. $notice\n"
 set lengths [lmap {number row} $summary { lindex $row 0 }]
-puts $text "The routed netlist holds $scan_flops scan flops and $latches lockup latch[expr {$latches == 1 ? "" : "es"}]\
+puts $text "The routed netlist holds [thousands $scan_flops] scan flops and $latches lockup latch[expr {$latches == 1 ? "" : "es"}]\
 on 32 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops.\n"
 puts $text ".. csv-table:: Scan chains\n   :header: Chain, Spreader inputs, Output, Bypass input, Bypass offset, Length, Inversion, Clock segments, Lockup latches\n   :widths: 5, 20, 9, 9, 7, 6, 7, 20, 17\n"
 set offset 0
@@ -179,6 +179,7 @@ foreach {number row} $summary {
   incr offset $length
 }
 puts $text "\n.. csv-table:: Bypass chains\n   :header: Input, Chains, Output, Length, Inversion\n   :widths: 20, 20, 20, 20, 20\n"
+set bypass_lengths {}
 for {set port 0} {$port < 4} {incr port} {
   set length 0
   set parity 0
@@ -186,7 +187,15 @@ for {set port 0} {$port < 4} {incr port} {
     incr length [lindex [dict get $summary $number] 0]
     set parity [expr {$parity ^ [lindex [dict get $summary $number] 1]}]
   }
+  lappend bypass_lengths $length
   puts $text "   scan_in\[$port\], [expr {8 * $port}] to [expr {8 * $port + 7}], scan_out\[$port\], $length, $parity"
+}
+
+# A load runs as many shift cycles as the longest chain, here at the 10 ns
+# shift period.
+puts $text "\n.. csv-table:: Shift cycles\n   :header: Load and unload, Shift cycles, Time at 10 ns\n   :widths: 40, 30, 30\n"
+foreach {kind cycles} [list Compressed [tcl::mathfunc::max {*}$lengths] Bypass [tcl::mathfunc::max {*}$bypass_lengths]] {
+  puts $text "   $kind, $cycles, [format %.2f [expr {$cycles / 100.0}]] us"
 }
 close $text
 

@@ -81,6 +81,10 @@ proc cone {net {depth 0}} {
   return [lsort -unique $found]
 }
 
+proc thousands {number} {
+  regsub -all {\d(?=(\d{3})+$)} $number {&,}
+}
+
 # CODEC
 # Spreader row of chain 8j + i: the odd subsets of the four scan inputs.
 set spreader_rows {{0} {1} {2} {3} {0 1 2} {0 1 3} {0 2 3} {1 2 3}}

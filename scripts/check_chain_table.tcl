@@ -196,15 +196,20 @@ dict for {chain chain_rows} [lsort -stride 2 -integer $rows] {
 \"[join [lmap segment $segments { lassign $segment clock first last; string cat "$clock $first to $last" }] {, }]\",\
 \"[expr {[llength $lockups] ? [join $lockups {, }] : {none}}]\""
 }
+set bypass_lengths {}
 dict for {port members} $group {
   set length [tcl::mathop::+ 0 {*}[lmap member $members { lindex $member 0 }]]
   set parity [expr {[tcl::mathop::+ 0 {*}[lmap member $members { lindex $member 1 }]] % 2}]
+  lappend bypass_lengths $length
   lappend expected_lines "   scan_in\[$port\], [expr {8 * $port}] to [expr {8 * $port + 7}], scan_out\[$port\], $length, $parity"
 }
-set sentence "The routed netlist holds $flops scan flops and $latches lockup latch[expr {$latches == 1 ? "" : "es"}]\
+foreach {kind cycles} [list Compressed [tcl::mathfunc::max {*}$lengths] Bypass [tcl::mathfunc::max {*}$bypass_lengths]] {
+  lappend expected_lines "   $kind, $cycles, [format %.2f [expr {$cycles / 100.0}]] us"
+}
+set sentence "The routed netlist holds [thousands $flops] scan flops and $latches lockup latch[expr {$latches == 1 ? "" : "es"}]\
 on 32 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops."
 if {[lsearch -exact $summary $sentence] < 0} { differ "summary" "no line \"$sentence\"" }
-set table_lines [lsearch -all -inline -regexp $summary {^   (\d|scan_in)}]
+set table_lines [lsearch -all -inline -regexp $summary {^   (\d|scan_in|Compressed|Bypass)}]
 foreach have $table_lines want $expected_lines {
   if {$have ne $want} { differ "summary" "\"[string trim $have]\" where the order table gives \"[string trim $want]\"" }
 }
