@@ -5,19 +5,17 @@ Alkmaar-VSC test access
 Alkmaar-VSC is tested through three structures: 32 scan chains behind an XOR
 spreader and compactor with a bypass, a March C- memory BIST on all 20 SRAMs,
 and an IEEE 1149.1 TAP that starts the BIST and reads its results. These notes
-describe them as they stand in the routed netlist, for the SoC test team, and
-record the netlist simulations that we run on them. The port timing and the
-rules that the testbench checks are in *Alkmaar-VSC interface*, sections Scan,
-TAP and MBIST.
+give what a pattern writer needs from the routed netlist, and record the
+netlist simulations that we run on it. The port timing and the rules that the
+testbench checks are in *Alkmaar-VSC interface*, sections Scan, TAP and MBIST.
 
 Scan
 ====
 
-Every flop except the reset synchronizers and the TAP is an ``SDFH`` scan
-flop, 17,652 in the routed netlist. The scan flop has only a QN
-output, so every flop inverts the bit it shifts: a bit that enters a chain of
-L flops leaves it inverted when L is odd. The links carry no inverters in the
-current layout, so a chain's inversion is the parity of its length.
+Every flop except the reset synchronizers and the TAP is an ``SDFH`` scan flop.
+The scan flop has only a QN output, so each flop inverts the bit that it passes
+on. The chain tables below give the resulting inversion of every chain and
+every flop, counting any inverter that the flow puts on a link.
 
 .. list-table::
    :header-rows: 1
@@ -37,433 +35,509 @@ current layout, so a chain's inversion is the parity of its length.
      - 1
      - 1
      - 1
-     - Four chains of eight, for diagnosis
+     - Four concatenated chains, for diagnosis
    * - Capture
      - 1
      - 0
-     - x
+     - 0
      - At-speed capture on the core clock
 
 In the shift modes ``core_clk``, ``ring_clk`` and ``tck`` must come from one
-tester clock at up to 100 MHz. Test mode bypasses the reset synchronizers and
-forces SRAM read data to 0, so no unknown value reaches ``scan_out``. Our shift
-simulations hold ``core_rst_n``, ``ring_rst_n`` and ``trst_n`` high.
+tester clock at up to 100 MHz. We time the shift modes with the scan ports
+against that clock as follows:
+
+* the tester changes ``scan_in`` and the other inputs between the rising edge
+  and 4 ns after it
+* ``scan_out`` changes after the rising edge and is valid 4 ns before the next
+  one, so at 10 ns it is strobed from 6 ns after the edge
+* ``scan_en``, ``test_mode`` and ``test_bypass`` are constants of each mode and
+  must change only while the clocks are stopped
+
+Test mode bypasses the reset synchronizers, so ``core_rst_n`` and
+``ring_rst_n`` act on the flops directly as synchronous resets. Test mode also
+forces SRAM read data to 0, so no unknown value from a macro reaches a scan
+flop or ``scan_out``. The macros are therefore not tested by scan, only by
+MBIST. Our shift simulations hold the three reset ports high.
+
+The TAP's flops are not on the chains. With ``trst_n`` held low in test mode
+every TAP flop sits at its reset value from the first ``tck`` edge, because the
+TAP's reset synchronizer then passes ``trst_n`` straight through. The TAP then
+presents known values to the core end of the MBIST handshake at capture. No
+capture with ``trst_n`` low has been simulated.
 
 Spreader
 --------
 
-Chain ``8j + i`` loads the XOR of the scan inputs marked in row ``i``. The
-eight rows are the eight odd subsets of four inputs, so chains 0, 8, 16 and 24
-load the same bits, and so on for every row. This is the compatible-group
-scheme of *An Innovative Test Data Compression Method Using Scan Chain
-Compaction*, and ATPG must treat the four chains of a row as one group.
+The codec drives the head of chain ``c`` with ``chain_si[c]`` and takes its
+tail as ``chain_so[c]``. In compressed shift chain ``8j + i`` is loaded from
+row ``i`` of the spreader, for ``j`` = 0 to 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 10 25 65
 
    * - Row ``i``
-     - ``scan_in[0]``
-     - ``scan_in[1]``
-     - ``scan_in[2]``
-     - ``scan_in[3]``
+     - Chains
+     - ``chain_si[8j + i]``
    * - 0
-     - 1
-     - 0
-     - 0
-     - 0
+     - 0, 8, 16, 24
+     - ``scan_in[0]``
    * - 1
-     - 0
-     - 1
-     - 0
-     - 0
+     - 1, 9, 17, 25
+     - ``scan_in[1]``
    * - 2
-     - 0
-     - 0
-     - 1
-     - 0
+     - 2, 10, 18, 26
+     - ``scan_in[2]``
    * - 3
-     - 0
-     - 0
-     - 0
-     - 1
+     - 3, 11, 19, 27
+     - ``scan_in[3]``
    * - 4
-     - 1
-     - 1
-     - 1
-     - 0
+     - 4, 12, 20, 28
+     - ``scan_in[0] ^ scan_in[1] ^ scan_in[2]``
    * - 5
-     - 1
-     - 1
-     - 0
-     - 1
+     - 5, 13, 21, 29
+     - ``scan_in[0] ^ scan_in[1] ^ scan_in[3]``
    * - 6
-     - 1
-     - 0
-     - 1
-     - 1
+     - 6, 14, 22, 30
+     - ``scan_in[0] ^ scan_in[2] ^ scan_in[3]``
    * - 7
-     - 0
-     - 1
-     - 1
-     - 1
+     - 7, 15, 23, 31
+     - ``scan_in[1] ^ scan_in[2] ^ scan_in[3]``
+
+The eight rows are the eight odd subsets of the four inputs, so the four chains
+of a row load the same bits. This is the compatible-group scheme of *An
+Innovative Test Data Compression Method Using Scan Chain Compaction*. ATPG must
+treat the four chains of a row as one group, in which the flops at the same
+position from the head take the same bit before their load inversions.
 
 Compactor
 ---------
 
-``scan_out[j]`` is the XOR of the tails of chains ``8j`` to ``8j + 7``, one
-chain of each spreader row. An error in any one chain therefore always reaches
-its output.
+In compressed shift
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+``scan_out[j] = chain_so[8j] ^ chain_so[8j+1] ^ ... ^ chain_so[8j+7]``
 
-   * - Output
-     - Chains XORed
-   * - ``scan_out[0]``
-     - 0, 1, 2, 3, 4, 5, 6, 7
-   * - ``scan_out[1]``
-     - 8, 9, 10, 11, 12, 13, 14, 15
-   * - ``scan_out[2]``
-     - 16, 17, 18, 19, 20, 21, 22, 23
-   * - ``scan_out[3]``
-     - 24, 25, 26, 27, 28, 29, 30, 31
+so each output folds one chain of every spreader row, and an error in any one
+chain always reaches its output. With ``test_mode`` low ``scan_out`` is 0.
 
 Bypass
 ------
 
-With ``test_bypass`` high the codec joins the chains in numerical order within
-each group: ``scan_in[j]`` feeds the head of chain ``8j``, the tail of chain
-``8j + i`` feeds the head of chain ``8j + i + 1``, and the tail of chain
-``8j + 7`` drives ``scan_out[j]``. Each bypass chain is 4,413 flops long in the
-routed netlist and, with an odd total length, inverts the bits it carries.
+With ``test_bypass`` high the codec joins the chains of each output in
+numerical order:
+
+* ``chain_si[8j] = scan_in[j]``
+* ``chain_si[8j + i] = chain_so[8j + i - 1]`` for ``i`` = 1 to 7
+* ``scan_out[j] = chain_so[8j + 7]``
+
+The codec adds no inversion and no flop. The length of each bypass chain is the
+sum of its eight chains, given with its inversion in the table Bypass chains
+below.
 
 Chains
 ------
 
-The chains are stitched after placement in placement order, and each is 551 or
-552 flops long. Chain 31 is the only one that changes clock. It starts with 125
-``core_clk`` flops and ends with 427 ``ring_clk`` flops, and a lockup latch
-(``scan_lockup_0``, ``DLLx1``) sits between them. The latch is clocked by the
-launching ``core_clk`` and is transparent while it is low, so it holds the bit
-for half a cycle and adds no shift cycle. The table below lists the first flop
-(next to the spreader) and the last flop (into the compactor) of each chain.
+The chains are stitched after placement in placement order. Where a chain
+changes clock, a lockup latch (``DLLx1``) clocked by the launching clock sits
+between the two segments. It is transparent while that clock is low, so it
+holds the bit for half a cycle and adds no shift cycle. The tables below are
+generated from the routed netlist and give, for each chain:
 
-Generated by ``scripts/scan_chain_table.tcl`` (``make scan-shift``) from ``6_final.v``.
+* the spreader row that loads it, its output and its place in the bypass
+  (Bypass offset is the number of flops between ``scan_in[j]`` and the chain's
+  head in bypass shift)
+* its length and its inversion (1 when a bit leaves ``chain_so`` inverted with
+  respect to how it entered at ``chain_si``)
+* each clock segment by flop position, counted from 0 at the head
+* each lockup latch with its clock and the positions on either side
+
+.. include:: scan_chains.rst
+
+The order of every flop is in ``scan_chains.csv`` beside this document,
+generated with these tables. Its first line is a comment that names the
+generator, and its columns are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 6 8 22 8 25 25
+   :widths: 22 78
 
-   * - Chain
-     - Output
-     - Length
+   * - Column
+     - Content
+   * - ``chain``
+     - Chain number, as in the codec
+   * - ``position``
+     - Flop position, 0 at ``chain_si`` and length - 1 at ``chain_so``, empty for a lockup latch
+   * - ``element``
+     - ``flop`` or ``lockup``, in shift order
+   * - ``instance``
+     - Instance name in the routed netlist (the register's name with the suffix that synthesis adds)
+   * - ``clock``
+     - Clock port that reaches the element's clock pin
+   * - ``load_inversion``
+     - 1 when the value held is the inverse of the bit that entered at ``chain_si``
+   * - ``unload_inversion``
+     - 1 when the bit that reaches ``chain_so`` is the inverse of the value held
+
+The value held by a flop is the value of the register bit in its name, because
+synthesis kept every register in its own polarity and the routed netlist is
+proven equal to the RTL. ``make chain-table`` writes both files from the routed
+netlist (``6_final.v``), and ``make check-chain-table``, which runs in
+``make test``, walks the netlist along the order table and fails on any
+difference (see `Netlist checks`_).
+
+Load, unload and capture
+------------------------
+
+A compressed load takes ``N`` shift cycles, where ``N`` is the length of the
+longest chain. The shift cycles are counted from 1 at the first rising edge
+with ``scan_en`` high.
+
+* Flop ``p`` of chain ``c`` takes ``chain_si[c]`` of shift cycle ``N - p``,
+  inverted when its ``load_inversion`` is 1. A chain shorter than ``N`` passes
+  the bits of the first ``N - L`` cycles through to its tail, where ``L`` is
+  its length.
+* ``scan_out`` is strobed before each rising edge. Strobe ``s`` is taken before
+  shift cycle ``s``, so strobe 1 shows the captured state.
+* At strobe ``s`` chain ``c`` presents the captured value of flop ``L - s``,
+  inverted when that flop's ``unload_inversion`` is 1. For ``s`` greater than
+  ``L`` it presents ``chain_si[c]`` of shift cycle ``s - L`` of the new load,
+  inverted when the chain's inversion is 1. ``scan_out[j]`` is the XOR of its
+  eight chains, so the expected response includes these load bits.
+* Unload overlaps the next load. The first load after power-up unloads unknown
+  state and is not strobed.
+
+A bypass load takes as many shift cycles as the longest bypass chain. In
+bypass, flop ``p`` of chain ``c`` sits at position Bypass offset + ``p`` of the
+bypass chain of ``scan_in[c / 8]``. Its load inversion is its own
+``load_inversion`` XOR the inversions of the chains ahead of it in that bypass
+chain, and its unload inversion is its own ``unload_inversion`` XOR the
+inversions of the chains after it. The same rules as above then apply with the
+bypass chain's length.
+
+For capture, with the clocks stopped after the last shift edge:
+
+#. ``scan_en`` falls, and is given one shift period (10 ns) before the next
+   clock edge.
+#. Capture pulses are applied with ``scan_in`` held. A stuck-at pattern takes
+   one pulse. A transition pattern takes two ``core_clk`` pulses 740 ps apart,
+   the period at which the capture mode is timed. ``ring_clk`` and ``tck`` are
+   timed at 5 ns and 20 ns in that mode.
+#. ``scan_en`` rises, again one shift period before the first shift edge.
+
+Paths between clock domains are timed only as asynchronous crossings, so a
+capture window pulses one clock domain. ``scan_out`` is not strobed during
+capture.
+
+.. list-table:: Sequences
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Sequence
      - Clocks
-     - Latches
-     - First flop (scan-in side)
-     - Last flop (scan-out side)
-   * - 0
-     - ``scan_out[0]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[0].u_group.g_bin[3].g_used.u_encoder.code[20]$_SDFFE_PP0P_``
-     - ``g_group[0].u_group.g_bin[2].g_used.u_packer.head_word[19]$_DFF_P_``
-   * - 1
-     - ``scan_out[0]``
-     - 551
-     - core_clk
-     - 0
-     - ``g_group[0].u_group.g_bin[2].g_used.u_packer.partial[10]$_SDFF_PP0_``
-     - ``g_group[2].u_group.g_bin[1].g_used.u_packer.level[0]$_SDFF_PP0_``
-   * - 2
-     - ``scan_out[0]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[2].u_group.g_bin[1].g_used.u_packer.level[1]$_SDFF_PP0_``
-     - ``g_group[2].u_group.g_bin[3].g_used.u_packer.partial[21]$_SDFF_PP0_``
-   * - 3
-     - ``scan_out[0]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[2].u_group.g_bin[3].g_used.u_packer.partial[11]$_SDFF_PP0_``
-     - ``g_group[5].u_group.g_bin[0].g_used.u_packer.fill[0]$_SDFF_PP0_``
-   * - 4
-     - ``scan_out[0]``
-     - 551
-     - core_clk
-     - 0
-     - ``g_group[5].u_group.g_bin[0].g_used.u_packer.fill[1]$_SDFF_PP0_``
-     - ``g_group[15].u_group.u_bank.read_data[23]$_SDFF_PP0_``
-   * - 5
-     - ``scan_out[0]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[15].u_group.u_bank.read_data[16]$_SDFF_PP0_``
-     - ``g_group[9].u_group.u_bank.request[19]$_SDFFE_PP0P_``
-   * - 6
-     - ``scan_out[0]``
-     - 551
-     - core_clk
-     - 0
-     - ``g_group[9].u_group.u_bank.request[7]$_SDFFE_PP0P_``
-     - ``u_arbiter.g_reader[1].u_reader.tag_first[0]$_SDFF_PP0_``
-   * - 7
-     - ``scan_out[0]``
-     - 552
-     - core_clk
-     - 0
-     - ``u_arbiter.g_reader[1].u_reader.tag_third[3]$_SDFF_PP0_``
-     - ``u_input.head[34]$_DFFE_PP_``
-   * - 8
-     - ``scan_out[1]``
-     - 552
-     - core_clk
-     - 0
-     - ``u_input.second[36]$_DFFE_PP_``
-     - ``g_group[10].u_group.u_bank.read_data[9]$_SDFF_PP0_``
-   * - 9
-     - ``scan_out[1]``
-     - 551
-     - core_clk
-     - 0
-     - ``g_group[10].u_group.u_bank.read_data[10]$_SDFF_PP0_``
-     - ``g_group[9].u_group.u_bank.pointer[1]$_SDFFE_PP0P_``
-   * - 10
-     - ``scan_out[1]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[9].u_group.g_bin[1].g_used.u_encoder.code[18]$_SDFFE_PP0P_``
-     - ``g_group[9].u_group.g_bin[0].g_used.u_packer.fill[2]$_SDFF_PP0_``
-   * - 11
-     - ``scan_out[1]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[9].u_group.g_bin[0].g_used.u_encoder.code_length[0]$_SDFFE_PP0P_``
-     - ``g_group[1].u_group.g_bin[3].g_used.u_encoder.code[1]$_SDFFE_PP0P_``
-   * - 12
-     - ``scan_out[1]``
-     - 551
-     - core_clk
-     - 0
-     - ``g_group[1].u_group.group_end_of_pass$_SDFF_PP0_``
-     - ``g_group[8].u_group.g_bin[3].g_used.u_packer.partial[20]$_SDFF_PP0_``
-   * - 13
-     - ``scan_out[1]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[8].u_group.g_bin[3].g_used.u_packer.head_word[1]$_DFF_P_``
-     - ``g_group[10].u_group.g_bin[1].g_used.u_packer.head_mark$_DFF_P_``
-   * - 14
-     - ``scan_out[1]``
-     - 551
-     - core_clk
-     - 0
-     - ``g_group[10].u_group.g_bin[2].g_used.u_encoder.length[12]$_SDFFE_PP0P_``
-     - ``g_group[12].u_group.g_bin[2].g_used.u_packer.head_word[19]$_DFF_P_``
-   * - 15
-     - ``scan_out[1]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[12].u_group.g_bin[2].g_used.u_packer.head_word[20]$_DFF_P_``
-     - ``g_group[12].u_group.g_bin[2].g_used.u_packer.partial[14]$_SDFF_PP0_``
-   * - 16
-     - ``scan_out[2]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[12].u_group.g_bin[2].g_used.u_packer.partial[9]$_SDFF_PP0_``
-     - ``g_group[13].u_group.g_bin[2].g_used.u_packer.second_queued[5]$_DFF_P_``
-   * - 17
-     - ``scan_out[2]``
-     - 551
-     - core_clk
-     - 0
-     - ``g_group[13].u_group.g_bin[2].g_used.u_packer.second_queued[15]$_DFF_P_``
-     - ``g_group[15].u_group.g_bin[2].g_used.u_packer.second_queued_mark$_SDFF_PP0_``
-   * - 18
-     - ``scan_out[2]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[15].u_group.g_bin[3].g_used.u_packer.second_queued[19]$_DFF_P_``
-     - ``g_group[15].u_group.g_bin[2].g_used.u_packer.partial[17]$_SDFF_PP0_``
-   * - 19
-     - ``scan_out[2]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[15].u_group.g_bin[2].g_used.u_packer.second_queued[3]$_DFF_P_``
-     - ``u_ckpt.sync_base[15]$_SDFFE_PP0P_``
-   * - 20
-     - ``scan_out[2]``
-     - 551
-     - core_clk
-     - 0
-     - ``u_ckpt.sync_base[13]$_SDFFE_PP0P_``
-     - ``u_arbiter.record_words[0][26]$_DFFE_PP_``
-   * - 21
-     - ``scan_out[2]``
-     - 552
-     - core_clk
-     - 0
-     - ``u_arbiter.record_words[0][21]$_DFFE_PP_``
-     - ``u_arbiter.g_reader[1].u_reader.buffer[4][57]$_DFFE_PP_``
-   * - 22
-     - ``scan_out[2]``
-     - 551
-     - core_clk
-     - 0
-     - ``u_arbiter.g_reader[1].u_reader.buffer[7][32]$_DFFE_PP_``
-     - ``u_input.head[17]$_DFFE_PP_``
-   * - 23
-     - ``scan_out[2]``
-     - 552
-     - core_clk
-     - 0
-     - ``u_input.second[7]$_DFFE_PP_``
-     - ``g_group[14].u_group.g_bin[2].g_used.u_packer.partial[21]$_SDFF_PP0_``
-   * - 24
-     - ``scan_out[3]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[14].u_group.g_bin[2].g_used.u_packer.partial[11]$_SDFF_PP0_``
-     - ``g_group[6].u_group.u_bank.position[1][4]$_SDFFE_PP0P_``
-   * - 25
-     - ``scan_out[3]``
-     - 551
-     - core_clk
-     - 0
-     - ``g_group[6].u_group.u_bank.position[1][1]$_SDFFE_PP0P_``
-     - ``u_ckpt.wait_count[3]$_SDFFE_PP0P_``
-   * - 26
-     - ``scan_out[3]``
-     - 552
-     - core_clk
-     - 0
-     - ``u_ckpt.row_write_address[1]$_SDFFE_PP0P_``
-     - ``g_group[6].u_group.g_bin[0].g_used.u_packer.partial[5]$_SDFF_PP0_``
-   * - 27
-     - ``scan_out[3]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[6].u_group.g_bin[0].g_used.u_packer.partial[16]$_SDFF_PP0_``
-     - ``g_group[5].u_group.g_bin[0].g_used.u_encoder.code[0]$_SDFFE_PP0P_``
-   * - 28
-     - ``scan_out[3]``
-     - 551
-     - core_clk
-     - 0
-     - ``g_group[5].u_group.g_bin[0].g_used.u_encoder.code[23]$_SDFFE_PP0P_``
-     - ``g_group[7].u_group.g_bin[1].g_used.u_packer.head_word[23]$_DFF_P_``
-   * - 29
-     - ``scan_out[3]``
-     - 552
-     - core_clk
-     - 0
-     - ``g_group[7].u_group.g_bin[1].g_used.u_packer.second_queued[30]$_DFF_P_``
-     - ``u_arbiter.g_reader[0].u_reader.buffer[6][47]$_DFFE_PP_``
-   * - 30
-     - ``scan_out[3]``
-     - 551
-     - core_clk
-     - 0
-     - ``u_arbiter.g_reader[0].u_reader.buffer[3][24]$_DFFE_PP_``
-     - ``u_arbiter.u_w_buffer.entry[0][135]$_DFFE_PP_``
-   * - 31
-     - ``scan_out[3]``
-     - 552
-     - core_clk to ring_clk
-     - 1
-     - ``u_arbiter.g_reader[1].u_reader.buffer[4][17]$_DFFE_PP_``
-     - ``u_ring.u_ring_link.u_acknowledge_sync.later_stages[0]$_SDFF_PP0_``
+     - Cycles
+   * - Compressed load and unload
+     - all three from the tester clock, 10 ns
+     - Compressed in the table Shift cycles
+   * - Bypass load and unload
+     - all three from the tester clock, 10 ns
+     - Bypass in the table Shift cycles
+   * - Capture, stuck-at
+     - one domain
+     - 1 pulse, with 10 ns of ``scan_en`` settling before and after
+   * - Capture, transition
+     - ``core_clk``
+     - 2 pulses 740 ps apart, with 10 ns of ``scan_en`` settling before and after
+   * - MBIST run read through the TAP
+     - ``tck`` 20 ns, ``core_clk`` 740 ps
+     - 145 TCK, see `MBIST`_
 
 TAP
 ===
 
-The TAP has a 4-bit instruction register that captures ``0101`` and is loaded
-with IDCODE after ``trst_n`` or Test-Logic-Reset. Data registers shift least
-significant bit first. ``tap_tdo`` changes on the falling edge of ``tck`` and is
-low outside Shift-IR and Shift-DR. The TAP has no boundary-scan register.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
+``0101``, so Shift-IR presents 1, 0, 1, 0 on ``tap_tdo``. After ``trst_n`` or
+Test-Logic-Reset the instruction is IDCODE. Instructions and data registers
+shift least significant bit first, with ``tap_tdi`` entering at the top bit.
+``tap_tdo`` changes on the falling edge of ``tck`` and is low outside Shift-IR
+and Shift-DR, because the block has no output enable. The TAP has no
+boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided and code
+``0000`` selects BYPASS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 10 60
+   :widths: 16 14 10 22 38
 
    * - Instruction
      - Code
      - DR bits
-     - Data register
+     - Captured
+     - Update-DR
    * - IDCODE
      - ``0001``
      - 32
-     - ``0x10A7C001``, the same in both instances
+     - ``0x10A7C001``
+     - No action
    * - MBIST_START
      - ``1000``
      - 1
-     - Captures 0. Update-DR with a 1 starts MBIST.
+     - 0
+     - Starts MBIST when the bit is 1
    * - MBIST_STATUS
      - ``1001``
      - 24
-     - Status below, capture only
+     - Status, see `MBIST`_
+     - No action, shifted-in bits are ignored
    * - BYPASS
-     - ``1111`` and every unused code
+     - ``1111`` and every other code
      - 1
-     - Captures 0
+     - 0
+     - No action
 
-.. list-table:: MBIST_STATUS
+.. list-table:: IDCODE
    :header-rows: 1
-   :widths: 15 20 65
+   :widths: 15 35 50
 
    * - Bits
      - Field
-     - Meaning
+     - Value
+   * - 31:28
+     - Version
+     - ``0x1``
+   * - 27:12
+     - Part number
+     - ``0x0A7C``
+   * - 11:1
+     - Manufacturer identity
+     - ``0x000``, no code assigned
+   * - 0
+     - Fixed by IEEE 1149.1
+     - 1
+
+The IDCODE is fixed at hardening, so both instances in the GPU report the same
+value. On a shared TAP chain they are told apart by their place in the chain
+(*Alkmaar-VSC integration notes*, section Test).
+
+From Run-Test/Idle back to Run-Test/Idle, an instruction scan takes 10 TCK
+(TMS 1, 1, 0, 0, then 0, 0, 0, 1 while the four bits shift, then 1, 0) and a
+data scan of ``n`` bits takes ``n + 5`` TCK (TMS 1, 0, 0, then ``n`` bits with
+TMS 1 on the last, then 1, 0). Entering Test-Logic-Reset through ``tap_tms``
+resets the controller and the instruction only, and does not stop a running
+MBIST.
+
+MBIST
+=====
+
+MBIST runs March C- on all 20 macros in parallel, at the core clock, one
+operation per cycle on every macro:
+
+``up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)``
+
+The march runs over addresses 0 to 127, first with a solid background and then
+with a checkerboard, in which bit ``b`` of word ``a`` is the marched value XOR
+the parity of ``a + b``. The two-port macros are written through the write port
+and read through the read port. The 64-word staging macros take part only in
+addresses 0 to 63 and are idle in the upper half. A run is therefore
+2 x (128 + 4 x 256 + 128) = 2,560 operation cycles, and done rises 2,562 core
+cycles after the start edge, as ``make mbist-cycles`` counts (see `Results`_).
+A run overwrites every macro.
+
+MBIST_STATUS holds busy, done and refused in bits 0 to 2, 0 in bit 3, and the
+fail bit of each macro in bits 4 to 23. A macro passes when done is 1 and its
+fail bit is 0.
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+   :widths: 10 12 34 22 22
+
+   * - Bit
+     - Field
+     - Macro instance
+     - Kit cell
+     - Memory
    * - 0
      - busy
+     - 
+     - 
      - MBIST is running
    * - 1
      - done
-     - The last run has finished, and the fail bits are valid
+     - 
+     - 
+     - The last run has finished
    * - 2
      - refused
-     - The last start was refused because a pass, checkpoint or resume was open
+     - 
+     - 
+     - The last start was refused (pass, checkpoint or resume open)
    * - 3
-     - (0)
-     -
-   * - 4 to 19
-     - fail, banks 0 to 15
-     - Bank SRAM of bank 0 to 15 (``fakeregfile_128x64``) failed
-   * - 20, 21
-     - fail, tables
-     - Live and snapshot offset table (``fakeram7_128x64``) failed
-   * - 22, 23
-     - fail, staging
-     - Staging SRAM for encoder states and for offsets (``fakeram7_64x256``) failed
+     - 0
+     - 
+     - 
+     - 
+   * - 4
+     - fail 0
+     - ``g_group[0].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 0
+   * - 5
+     - fail 1
+     - ``g_group[1].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 1
+   * - 6
+     - fail 2
+     - ``g_group[2].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 2
+   * - 7
+     - fail 3
+     - ``g_group[3].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 3
+   * - 8
+     - fail 4
+     - ``g_group[4].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 4
+   * - 9
+     - fail 5
+     - ``g_group[5].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 5
+   * - 10
+     - fail 6
+     - ``g_group[6].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 6
+   * - 11
+     - fail 7
+     - ``g_group[7].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 7
+   * - 12
+     - fail 8
+     - ``g_group[8].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 8
+   * - 13
+     - fail 9
+     - ``g_group[9].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 9
+   * - 14
+     - fail 10
+     - ``g_group[10].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 10
+   * - 15
+     - fail 11
+     - ``g_group[11].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 11
+   * - 16
+     - fail 12
+     - ``g_group[12].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 12
+   * - 17
+     - fail 13
+     - ``g_group[13].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 13
+   * - 18
+     - fail 14
+     - ``g_group[14].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 14
+   * - 19
+     - fail 15
+     - ``g_group[15].u_group.u_bank.u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - Bank SRAM 15
+   * - 20
+     - fail 16
+     - ``u_arbiter.u_live.g_128x64.u_macro``
+     - ``fakeram7_128x64``
+     - Live offset table
+   * - 21
+     - fail 17
+     - ``u_arbiter.u_snapshot.g_128x64.u_macro``
+     - ``fakeram7_128x64``
+     - Snapshot offset table
+   * - 22
+     - fail 18
+     - ``u_ckpt.g_stage[0].u_stage.g_64x256.u_macro``
+     - ``fakeram7_64x256``
+     - Staging SRAM for encoder states
+   * - 23
+     - fail 19
+     - ``u_ckpt.g_stage[1].u_stage.g_64x256.u_macro``
+     - ``fakeram7_64x256``
+     - Staging SRAM for offsets
 
-A test program starts MBIST with the core and ring out of reset and no pass
-open. It shifts IR MBIST_START, then a DR of one bit with the value 1, and
-polls MBIST_STATUS until done is set. A run takes 2,560 core cycles (1.9 us at
-1.35 GHz) and always ends within 8,192.
+A start clears done, refused and every fail bit. It is refused while a pass is
+open or a checkpoint or resume runs, and ignored while MBIST runs. While busy
+is set ``prim_ready`` stays low and the ring refuses START and RESUME. The
+start and the results cross between ``tck`` and ``core_clk`` through
+synchronizers, so the counts in TCK below hold for a 20 ns ``tck`` and a 740 ps
+``core_clk`` (the ``mbist`` mode), with ``test_mode`` and ``scan_en`` low.
+
+.. list-table:: MBIST run read through the TAP
+   :header-rows: 1
+   :widths: 6 44 30 20
+
+   * - Step
+     - Action
+     - TMS and TDI
+     - TCK
+   * - 1
+     - ``trst_n``, ``core_rst_n`` and ``ring_rst_n`` low, then high, with every clock running
+     -
+     -
+   * - 2
+     - Wait in Test-Logic-Reset or Run-Test/Idle until both ends of the MBIST handshake are out of reset (7 TCK in our run)
+     - TMS 0
+     - 10 or more
+   * - 3
+     - Instruction scan of MBIST_START
+     - TDI 0, 0, 0, 1
+     - 10
+   * - 4
+     - Data scan of one bit. The edge that leaves Update-DR starts the run.
+     - TDI 1
+     - 6
+   * - 5
+     - Run-Test/Idle while MBIST runs
+     - TMS 0
+     - 90 or more
+   * - 6
+     - Instruction scan of MBIST_STATUS
+     - TDI 1, 0, 0, 1
+     - 10
+   * - 7
+     - Data scan of 24 bits. Expect busy 0, done 1, refused 0, then the fail bits.
+     - TDI don't care
+     - 29
+
+Steps 3 to 7 take 145 TCK, or 2.9 us at 20 ns. In our run the core started 5
+core edges after the Update-DR edge, done reached the TAP 96 TCK after it and
+the TAP took the fail bits one TCK later. The fail bits enter MBIST_STATUS one
+TCK after done, so a Capture-DR in that TCK shows done with every fail bit 0.
+Step 5 keeps the Capture-DR of step 7 at least 103 TCK after Update-DR, clear
+of that window. A test program that polls MBIST_STATUS instead must read it
+once more after the first read that shows done, and take the fail bits from
+that second read. A start given before step 2 has finished is lost.
 
 Netlist checks
 ==============
 
-Three make targets simulate the netlists. Each prints one line per check, ends
-with a count of passed and failed checks, and fails when a check fails or
+Five make targets check the test structures. Each prints one line per check,
+ends with a count of passed and failed checks, and fails when a check fails or
 cannot run (no netlist, a tool error, or a time-out of ``NETLIST_TIMEOUT``,
-600 s). Without ``NETLIST=path`` they take the newest layout in ``build/flow``
-(``6_final``, ``5_3_eco``, ``5_2_route``, then ``3_place``), write its
-netlist from the DEF, and say which one they used.
+600 s). The three simulations of the layout take the newest layout in
+``build/flow`` unless ``NETLIST=path`` names one (``6_final``, ``5_3_eco``,
+``5_2_route``, then ``3_place``), write its netlist from the DEF, and say which
+one they used.
 
 * ``make scan-shift`` traces every chain in the netlist from SI to QN through
   buffers, inverters and lockup latches, and orders the chains by the codec's
@@ -475,6 +549,15 @@ netlist from the DEF, and say which one they used.
   ``scan_out`` bit against the traced lengths and inversions. In compressed
   mode each chain's own stream must also contain both values and transitions,
   so that a stuck, shifted or inverted chain shows at its output.
+* ``make check-chain-table`` reads the order table and the chain tables of
+  this document and walks the routed netlist (``6_final.v``) along them. Every
+  element must be the listed kind of cell on the listed clock, feed exactly the
+  next element with the listed inversions, and the last must feed no other.
+  Every scan flop must be listed once. The head of each chain must see its
+  spreader inputs and, in bypass, its predecessor's tail, and each
+  ``scan_out`` the tails of its eight chains. The chain, bypass and shift cycle
+  tables are then formed again from the checked order and compared line by
+  line.
 * ``make four-state`` starts the synthesized netlist and the newest layout
   netlist from unknown state, with every input known, applies the three
   resets for 100 ns, and then samples every control
@@ -487,9 +570,13 @@ netlist from the DEF, and say which one they used.
   fail bits. A second run injects a stuck bit in macro ``MBIST_FAULT_MACRO`` (7)
   through the fault package of the SRAM models and expects exactly that fail
   bit.
+* ``make mbist-cycles`` runs the same testbench, both runs, on the RTL, with
+  probes on the MBIST controller and the TAP that count the cycles of the run
+  and print them as ``FIGURE`` lines. A run passes when the testbench passes
+  and all seven counts were taken.
 
-All three run in the four-state simulator (``SIM`` in ``tools/tools.mk``), so
-an unknown value at a chain tail, at ``scan_out`` or in the MBIST status also
+The simulations run in the four-state simulator (``SIM`` in ``tools/tools.mk``),
+so an unknown value at a chain tail, at ``scan_out`` or in the MBIST status also
 fails a check. The cell models are the kit's Verilog, read in place. The kit
 has models for its RVT cells only, so ``scripts/vt_cells.tcl`` writes, into the
 build folder, a module for every LVT and SLVT cell that the netlist uses, which
@@ -501,10 +588,12 @@ at the clock period, not a timing check.
 Results
 -------
 
-Run on the final netlist written from ``build/flow/6_final.def`` (492,884
-instances, of which 382,608 are fillers and 5,621 tap cells), with the layout of
-commit 6201b2b and uncommitted changes to the flow, and on the synthesized
-netlist ``build/synth/vsc.v``. Times include writing the netlist from the DEF.
+Run on the routed layout of commit 75c3160, with ``scan-shift``,
+``four-state`` and ``mbist-netlist`` at commit 0dad3cd and
+``check-chain-table`` and ``mbist-cycles`` at commit fdf7676. The layout
+simulations read the netlist written from ``build/flow/6_final.def``, the chain
+table check reads the flow's ``6_final.v``, ``four-state`` also reads the
+synthesized netlist ``build/synth/vsc.v``, and ``mbist-cycles`` reads the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +608,12 @@ netlist ``build/synth/vsc.v``. Times include writing the netlist from the DEF.
      - ``6_final``
      - Chain trace against the chain list, 32 chains and 4 outputs in compressed shift, 32 chains and 4 bypass chains
      - 73 passed, 0 failed
-     - 30 s
+     - 21 s
+   * - ``check-chain-table``
+     - ``6_final``
+     - Header, rows, elements, clocks, links, codec, summary tables
+     - 7 passed, 0 failed
+     - 11 s
    * - ``four-state``
      - synthesized and ``6_final``
      - 13 control outputs each
@@ -527,13 +621,38 @@ netlist ``build/synth/vsc.v``. Times include writing the netlist from the DEF.
      - 7 s
    * - ``mbist-netlist``
      - ``6_final``
-     - IDCODE, start, busy, done in 2,660 ns, not refused, fail bits, without and with a fault in macro 7
+     - IDCODE, start, busy, done within 2,660 ns, not refused, fail bits, without and with a fault in macro 7
      - 12 passed, 0 failed
-     - 7 s
+     - 6 s
+   * - ``mbist-cycles``
+     - RTL
+     - The same two runs, with the counts below
+     - 2 passed, 0 failed
+     - 2 s
+
+.. list-table:: MBIST counts from ``make mbist-cycles``
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Interval
+     - Count
+   * - Reset release to the TAP end of the handshake out of reset
+     - 7 TCK
+   * - Update-DR of MBIST_START to the start edge
+     - 5 core edges (4.3 core periods)
+   * - Operation cycles
+     - 2,560
+   * - Start edge to done
+     - 2,562 core cycles (1,896 ns)
+   * - Update-DR to done seen at the TAP
+     - 96 TCK
+   * - Update-DR to the fail bits taken by the TAP
+     - 97 TCK
 
 Each check was seen to fail on a bad input. The bad netlists were edited copies
-of a ``5_2_route`` netlist of an earlier flow run of the same commit, checked
-against that run's chain list, and were kept in the build folder only.
+of a ``5_2_route`` netlist of an earlier flow run, checked against that run's
+chain list, and the bad chain tables edited copies of the generated ones. All
+were kept in the build folder only.
 
 .. list-table::
    :header-rows: 1
@@ -551,6 +670,24 @@ against that run's chain list, and were kept in the build folder only.
    * - ``scan-shift``
      - Last XNOR of the ``scan_out[1]`` compactor tree replaced by an XOR
      - The trace passed and ``scan_out[1]`` failed on all 1,105 bits in compressed shift
+   * - ``check-chain-table``
+     - Order table with flops 10 and 11 of chain 5 swapped
+     - Links failed with 3 differences, 6 passed, 1 failed
+   * - ``check-chain-table``
+     - Order table without the lockup latch of chain 31
+     - Links and summary failed, 5 passed, 2 failed
+   * - ``check-chain-table``
+     - Chain table with the length of chain 17 changed from 550 to 551
+     - Summary failed with 1 difference, 6 passed, 1 failed
+   * - ``check-chain-table``
+     - Order table missing
+     - Failed without checking, 0 passed, 1 failed
+   * - ``mbist-cycles``
+     - Copy of the MBIST controller that never starts
+     - Done never came, 4 of 7 counts were negative, both runs failed
+   * - ``mbist-cycles``
+     - Time-out of 0.3 s
+     - No counts, both runs failed
    * - ``four-state``
      - ``core_rst_n`` disconnected inside the netlist
      - The 7 core outputs were unknown from the end of reset
@@ -566,6 +703,12 @@ Not checked here
 
 * Timing of shift, capture and MBIST, because the simulations have zero delay.
   Shift-mode hold across the lockup latch rests on sign-off timing.
-* Capture mode and ATPG patterns. The shift checks use random data only.
+* Capture mode and ATPG patterns. The shift checks use random data only, with
+  the three reset ports high.
+* The settling time of ``scan_en`` between shift and capture, which no mode
+  times. The 10 ns that we give it was not measured against its buffer tree.
 * The TAP's flops and the reset synchronizers, which are not on chains. The
   TAP is covered by the IDCODE and MBIST reads.
+* The read of MBIST_STATUS in the TCK after done reaches the TAP, which by the
+  RTL shows done with the fail bits still 0. No run has captured status in that
+  TCK.
