@@ -36,10 +36,10 @@ mbist-cycles:
 	    +fault_macro=$$fault > $$log 2>&1; status=$$?; \
 	  echo "fault_macro $$fault:"; grep -E '^(PASS|FAIL|FIGURE)' $$log | sed 's/^/    /'; \
 	  counts=$$(grep -c '^FIGURE mbist_[a-z_]* [0-9.]*$$' $$log); \
-	  if [ $$status -eq 0 ] && grep -q '^6 passed, 0 failed' $$log && [ $$counts -eq 7 ]; then \
+	  if [ $$status -eq 0 ] && grep -q '^6 passed, 0 failed' $$log && [ $$counts -eq 8 ]; then \
 	    passed=$$((passed + 1)); echo "PASS run with fault_macro $$fault"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL run with fault_macro $$fault (exit $$status, $$counts of 7 counts)"; \
+	    failed=$$((failed + 1)); echo "FAIL run with fault_macro $$fault (exit $$status, $$counts of 8 counts)"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

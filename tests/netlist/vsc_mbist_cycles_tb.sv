@@ -16,6 +16,7 @@ module vsc_mbist_cycles_tb;
   int running_cycles = 0;
   int core_cycles = 0;
   int tck_cycles = 0;
+  int stale_fail_cycles = 0;                // done seen, fail bits not yet taken
 
   always @(posedge u_bench.trst_n) reset_released = $realtime;
 
@@ -36,6 +37,8 @@ module vsc_mbist_cycles_tb;
     if (toggled < 0 && u_bench.u_dut.u_tap.start_toggle === 1'b1) toggled = $realtime;
     if (done_seen < 0 && toggled >= 0 && u_bench.u_dut.u_tap.done_seen === 1'b1) done_seen = $realtime;
     if (fails_held < 0 && toggled >= 0 && u_bench.u_dut.u_tap.done_seen_before === 1'b1) fails_held = $realtime;
+    if (u_bench.u_dut.u_tap.done_seen === 1'b1 && u_bench.u_dut.u_tap.fail_held !== u_bench.u_dut.u_mbist.fail)
+      stale_fail_cycles++;
   end
 
   final begin
@@ -50,6 +53,7 @@ module vsc_mbist_cycles_tb;
     $display("FIGURE mbist_start_to_done_core_cycles %0d", core_cycles);
     $display("FIGURE mbist_done_seen_tck %0.0f", (done_seen - toggled) / tck_period);
     $display("FIGURE mbist_fails_held_tck %0.0f", (fails_held - toggled) / tck_period);
+    $display("FIGURE mbist_stale_fail_tck %0d", stale_fail_cycles);
   end
 
 endmodule
