@@ -523,6 +523,8 @@ Steps 3 to 7 take 145 TCK, or 2.9 us at 20 ns. In our run the core started 5
 core edges after the Update-DR edge, done reached the TAP 96 TCK after it and
 the TAP took the fail bits one TCK later. The fail bits enter MBIST_STATUS one
 TCK after done, so a Capture-DR in that TCK shows done with every fail bit 0.
+The probe of our run with a fault in macro 7 saw that TCK, in which fail bit 7
+was still 0.
 Step 5 keeps the Capture-DR of step 7 at least 103 TCK after Update-DR, clear
 of that window. A test program that polls MBIST_STATUS instead must read it
 once more after the first read that shows done, and take the fail bits from
@@ -573,7 +575,7 @@ one they used.
 * ``make mbist-cycles`` runs the same testbench, both runs, on the RTL, with
   probes on the MBIST controller and the TAP that count the cycles of the run
   and print them as ``FIGURE`` lines. A run passes when the testbench passes
-  and all seven counts were taken.
+  and all eight counts were taken.
 
 The simulations run in the four-state simulator (``SIM`` in ``tools/tools.mk``),
 so an unknown value at a chain tail, at ``scan_out`` or in the MBIST status also
@@ -590,7 +592,7 @@ Results
 
 Run on the routed layout of commit 75c3160, with ``scan-shift``,
 ``four-state`` and ``mbist-netlist`` at commit 0dad3cd and
-``check-chain-table`` and ``mbist-cycles`` at commit fdf7676. The layout
+``check-chain-table`` at commit fdf7676 and ``mbist-cycles`` at commit c77b0f9. The layout
 simulations read the netlist written from ``build/flow/6_final.def``, the chain
 table check reads the flow's ``6_final.v``, ``four-state`` also reads the
 synthesized netlist ``build/synth/vsc.v``, and ``mbist-cycles`` reads the RTL.
@@ -648,6 +650,8 @@ synthesized netlist ``build/synth/vsc.v``, and ``mbist-cycles`` reads the RTL.
      - 96 TCK
    * - Update-DR to the fail bits taken by the TAP
      - 97 TCK
+   * - TCK cycles with done seen and the fail bits not yet taken, with the fault in macro 7
+     - 1
 
 Each check was seen to fail on a bad input. The bad netlists were edited copies
 of a ``5_2_route`` netlist of an earlier flow run, checked against that run's
@@ -684,7 +688,7 @@ were kept in the build folder only.
      - Failed without checking, 0 passed, 1 failed
    * - ``mbist-cycles``
      - Copy of the MBIST controller that never starts
-     - Done never came, 4 of 7 counts were negative, both runs failed
+     - Done never came, 3 of 8 counts were negative, both runs failed
    * - ``mbist-cycles``
      - Time-out of 0.3 s
      - No counts, both runs failed
@@ -709,6 +713,6 @@ Not checked here
   times. The 10 ns that we give it was not measured against its buffer tree.
 * The TAP's flops and the reset synchronizers, which are not on chains. The
   TAP is covered by the IDCODE and MBIST reads.
-* The read of MBIST_STATUS in the TCK after done reaches the TAP, which by the
-  RTL shows done with the fail bits still 0. No run has captured status in that
-  TCK.
+* A read of MBIST_STATUS in the TCK after done reaches the TAP. The probe saw
+  the status register's inputs show done with fail bit 7 still 0 in that TCK,
+  but no run has captured the status through the TAP pins there.
