@@ -590,12 +590,12 @@ at the clock period, not a timing check.
 Results
 -------
 
-Run on the routed layout of commit 75c3160, with ``scan-shift``,
-``four-state`` and ``mbist-netlist`` at commit 0dad3cd and
-``check-chain-table`` at commit fdf7676 and ``mbist-cycles`` at commit c77b0f9. The layout
-simulations read the netlist written from ``build/flow/6_final.def``, the chain
-table check reads the flow's ``6_final.v``, ``four-state`` also reads the
-synthesized netlist ``build/synth/vsc.v``, and ``mbist-cycles`` reads the RTL.
+Run on the routed layout of commit 75c3160, with ``scan-shift``, ``four-state``
+and ``mbist-netlist`` at commit 0dad3cd and ``check-chain-table`` at commit
+fdf7676 and ``mbist-cycles`` at commit c77b0f9. The layout simulations read the
+netlist written from ``build/flow/6_final.def``, the chain table check reads
+the flow's ``6_final.v``, ``four-state`` also reads the synthesized netlist
+``build/synth/vsc.v``, and ``mbist-cycles`` reads the RTL.
 
 .. list-table::
    :header-rows: 1
