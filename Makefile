@@ -18,7 +18,7 @@ SIGNOFF_JOBS ?= 4
 # miss stands in signoff/pending under the target's name is reported as a
 # listed miss; anything else that fails fails make test.
 TEST_STEPS ?= model-test signoff-function synth modes place check-floorplan scan-wirelength \
-	final check-route modes-final equiv clock-report-final ir-shifted scan-shift four-state mbist-netlist signoff-early
+	final check-route modes-final equiv clock-report-final ir-shifted scan-shift check-chain-table four-state mbist-netlist signoff-early
 
 # Runs each step into its own log, and counts a step whose miss stands in
 # signoff/pending as a listed miss.
