@@ -111,13 +111,16 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/stream.py
 	@tail -1 $(FLOW_DIR)/logs/6_final_gds.log
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, parasitics and constraints, then a timing model for
-# each corner, each in a session of its own.
+# GDS, abstract, netlist and parasitics from the final layout, then a timing
+# model for each corner and the constraints of each mode, each in a session of
+# its own.
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-VIEW_FILES := $(VIEWS_DIR)/vsc.gds $(VIEWS_DIR)/vsc.lef $(VIEWS_DIR)/vsc.v $(VIEWS_DIR)/vsc.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vsc_$(corner).lib $(VIEWS_DIR)/vsc_$(corner).spef)
-.PHONY: views
+VIEW_MODES := $(FLOW_MODES)
+VIEW_FILES := $(VIEWS_DIR)/vsc.gds $(VIEWS_DIR)/vsc.lef $(VIEWS_DIR)/vsc.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vsc_$(corner).lib $(VIEWS_DIR)/vsc_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/vsc_$(mode).sdc)
+.PHONY: views check-views
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
@@ -133,7 +136,12 @@ $(VIEWS_DIR)/vsc.lef $(VIEWS_DIR)/vsc.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS
 $(VIEWS_DIR)/vsc_%.lib: $(VIEWS_DIR)/vsc_%.spef flow/timing_model.tcl constraints/views.sdc
 	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(PNR_RUN) flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/timing_model_$*.log; exit 1; }
 
-$(VIEWS_DIR)/vsc.sdc: $(VIEWS_DIR)/vsc_typical.lib
+$(VIEWS_DIR)/vsc_%.sdc: $(VIEWS_DIR)/vsc_slow.spef $(VIEWS_DIR)/vsc_fast.spef flow/view_constraints.tcl $(wildcard constraints/*.sdc)
+	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) MODE=$* $(PNR_RUN) flow/view_constraints.tcl > $(FLOW_DIR)/logs/view_constraints_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/view_constraints_$*.log; exit 1; }
+
+# Each view read back by the open tools, its pins compared with the GDS.
+check-views: $(VIEW_FILES) scripts/check_views.py scripts/read_views.tcl
+	VIEWS_DIR=$(VIEWS_DIR) OPENROAD_CMD="$(OPENROAD_RUN)" STA_CMD="$(STA_RUN)" $(PYTHON) scripts/check_views.py
 
 # Skew and insertion delay of every clock against the targets in the settings,
 # on the tree stage or, with SPEF, on the final layout.
