@@ -5,37 +5,78 @@ Alkmaar-VSC integration notes
 Alkmaar-VSC is handed over as one hardened block (``vsc``, top module
 ``vsc_top``) that the GPU instantiates twice, once per geometry front end. Both
 instances use the same GDS and views. What the block does at its ports and
-registers is specified in *Alkmaar-VSC interface*. These notes list what the
+registers is specified in *Alkmaar-VSC interface*. These notes give what the
 GPU top must provide and what it can rely on.
+
+Unless a figure names another run, it comes from the layout of commit 75c3160
+and from run B of the run record *Whole sign-off runs, shift-mode port clocks
+and SRAM clock taps*, the whole sign-off run on that layout that gave SIGNOFF
+PASS. The supply grid is being reworked, so the drop and power figures below
+will change with the next layout.
 
 Hand-off views
 ==============
 
-The block is handed over with the views below.
+``make views`` writes the views to ``build/views/`` from the final layout, and
+``make check-views`` reads each one back with the open tools (OpenROAD,
+OpenSTA and KLayout). It fails on a view that does not load, or whose pins or
+pin directions differ from the GDS and the netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 26 16 36
 
    * - View
+     - File
+     - Corner and mode
      - Contents
    * - GDS
-     - Final layout with the kit's cells and SRAM macros merged
+     - ``vsc.gds``
+     - all
+     - Final layout with the kit's cells merged. The kit has no layout for
+       the SRAMs, so the 20 macros are empty cells named after their kit cell.
    * - LEF abstract
-     - Outline, pins, routing blockages (the reserved M7 channels included) and the M8 and M9 supply mesh
+     - ``vsc.lef``
+     - all
+     - Outline, signal pins on M4 and M5, ``VDD`` and ``VSS`` as the M9
+       straps, and obstructions where the block has metal. The reserved M7
+       channels are left open.
    * - Liberty timing model
-     - One per sign-off corner (SS and FF), from the routed block
+     - ``vsc_slow.lib``, ``vsc_typical.lib``, ``vsc_fast.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C); ``func``
+     - One model a corner, each written in a session with that corner alone,
+       from the ``func`` constraints without input drivers.
    * - Netlist
-     - Routed Verilog netlist with scan chains stitched
+     - ``vsc.v``
+     - all
+     - Routed Verilog netlist with the scan chains stitched, without fill and
+       tap cells and without supply ports
    * - SPEF
-     - Extracted parasitics of the routed block
+     - ``vsc_slow.spef``, ``vsc_typical.spef``, ``vsc_fast.spef``
+     - SS, TT, FF
+     - Parasitics of the routed block. The kit has one set of extraction
+       rules, so the three files are the same extraction, as at sign-off.
    * - SDC
-     - One per mode (``func``, ``shift_comp``, ``shift_bypass``, ``capture``, ``mbist``)
+     - ``vsc_func.sdc``, ``vsc_capture.sdc``, ``vsc_mbist.sdc``,
+       ``vsc_shift_comp.sdc``, ``vsc_shift_bypass.sdc``
+     - one per mode, SS and FF
+     - The sign-off constraints of each mode, written by the timer on the
+       final layout. Each file stands alone, in ps and fF.
    * - Test descriptions
-     - Scan chains, TAP and MBIST registers, in *Alkmaar-VSC interface*, sections Scan, TAP and MBIST
+     - *Alkmaar-VSC test access*; *Alkmaar-VSC interface*, sections Scan,
+       TAP and MBIST
+     -
+     - Scan chains, TAP and MBIST registers
 
-The SRAM macros have typical-only Liberty, so the timing model carries a 10%
-derate on their arcs, and every figure that rests on them is an estimate.
+The models' arcs through the SRAMs rest on the kit's typical-only SRAM
+Liberty, with a 10% derate at every corner, so those arcs are estimates at SS
+and FF. The other arcs come from the kit's SS, TT and FF cell libraries.
+
+Port delays in the SDC files count from the clock arrival at one register,
+named by ``-reference_pin``, which lies near the mean arrival at SS and at FF
+together. Sign-off reads the project's own constraints one corner at a time
+and may pick another register of the same clock, near that corner's mean. We
+have not measured how far the two registers' arrivals differ.
 
 Clocks
 ======
@@ -63,23 +104,257 @@ run at 100 MHz from one tester clock and are timed together from the block's
 pins, so the GPU must deliver them from one source there. Hold between domains
 in shift rests on the lockup latches in the chains.
 
+Floorplan
+=========
+
+The outline is 242.784 by 153.36 um. Both instances must be placed without
+mirroring or rotation, because a mirrored instance would not meet the bump
+alignment below.
+
+Pin map
+-------
+
+Pins lie on the block's edge, on M4 on the west and east edges and on M5 on
+the north edge. No pin is on the south edge. The positions below are the pin
+centres in the LEF abstract, from the block's origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 44 36
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position
+   * - west
+     - M4
+     - ``prim_valid``, ``prim_ready``, ``prim_data[63:0]``, ``preempt_req``,
+       ``preempt_ack``
+     - y = 85.4 to 98.3 um
+   * - east
+     - M4
+     - ``axi_*`` (AW and AR between y = 84.1 and 110.6 um, W from 39.7 um up)
+     - y = 0.7 to 114.8 um
+   * - north
+     - M5
+     - ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - x = 47.8 to 48.5 um
+   * - north
+     - M5
+     - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``test_mode``,
+       ``test_bypass``
+     - x = 95.0 to 96.9 um
+   * - north
+     - M5
+     - ``core_clk``, ``core_rst_n``
+     - x = 125.9 to 126.1 um
+   * - north
+     - M5
+     - ``ring_node_id[5:0]``
+     - x = 149.5 to 150.5 um
+   * - north
+     - M5
+     - ``ring_clk``, ``ring_rst_n``
+     - x = 155.1 to 155.3 um
+   * - north
+     - M5
+     - ``ring_in_valid``, ``ring_in_data[47:0]``, ``ring_out_valid``,
+       ``ring_out_data[47:0]``
+     - x = 156.3 to 223.3 um
+
+The pin placer is given a region of each edge for each group, so a later
+layout can move pins within these groups but not between edges.
+
+M7 reservation
+--------------
+
+The block routes its signals on M2 to M7 and uses M8 and M9 for supply only. A
+third of the M7 tracks over the block is left to the GPU's own buses, as 20
+vertical channels 4 um wide, at x = 12k to 12k + 4 um (k = 0 to 19) from the
+block's origin, over its full height. The block has no wire or strap in them,
+and the LEF abstract has no M7 obstruction there, which ``make check-views``
+checks. The GPU's M7 wires over the block must stay inside the channels.
+
+Supply
+======
+
+Bump alignment
+--------------
+
+The GPU feeds the block from bumps on a 50 um grid, alternating VDD and VSS.
+The block's origin must be placed so that bump centres fall at
+``(25 + 50i, 25 + 50j)`` um in block coordinates, with VDD where ``i + j`` is
+even (at 25, 25 um) and VSS where it is odd. That gives 8 VDD and 7 VSS bumps
+over the die. Sign-off models each bump as the M9 straps that cross its 16 um
+pad at this alignment. The M8 and M9 meshes carry VDD and VSS straps under
+every pad, so a block placed off the alignment still connects. Its drop is
+then known only for the 25 um shift measured below, at which VSS misses.
+
+Static drop
+-----------
+
+The specification limits the block's static drop to 3% of the supply per rail
+(19 mV at 0.63 V) at the sustained workload. Each figure below rests on the
+workload power of 188.8 mW (see Power), so each is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 14 34
+
+   * - Alignment
+     - VDD
+     - VSS
+     - Run
+   * - Stated alignment, sign-off
+     - 2.19%
+     - 1.84%
+     - sign-off ``ir``, run B
+   * - Stated alignment, own analysis
+     - 2.24%
+     - 1.99%
+     - ``make ir-workload`` with run B's power table
+   * - Bump grid shifted 25 um in x and y, own analysis
+     - 2.57%
+     - 3.56%
+     - as above
+
+The block's share of the drop budget is the specification's 3% per rail, from
+the bump pads down to the cells. At the stated alignment it takes 73% of that
+share on VDD and 61% on VSS at sign-off. With the grid shifted by half its
+pitch the VSS drop exceeds the share. The worst point is then the SRAM of
+``g_group[0]`` at the south-west corner, 75 um from the nearest VSS bump, and
+the miss stands in ``signoff/pending``. The block therefore needs the stated
+alignment.
+
+The drops of the package, the bumps and anything of the GPU's above the pads
+add to the block's. The GPU's grid must deliver the supply at every bump over
+the block within its own share, which is its total limit less the block's 3%.
+We suggest budgeting against the full 3% rather than the measured figures,
+because the block's grid is still being reworked.
+
+Power
+=====
+
+The standard cells of each instance draw 27.3 mW at the sustained workload.
+What the SRAMs add depends on the figure taken for them, and each source is
+an estimate. The kit's SRAM Liberty is typical only and is
+not characterized for this use, and the specification gives an assumed SRAM
+draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Figure, per instance
+     - Power
+     - Source
+   * - Standard cells at the workload
+     - 27.3 mW
+     - sign-off ``power``, run B, TT, activity from the testbench's sustained
+       workload
+   * - SRAMs, the kit's Liberty at the workload
+     - 133.5 mW (estimate)
+     - as above: 118.4 mW in the 16 two-port and 15.1 mW in the 4
+       single-port macros
+   * - SRAMs, the specification's draw
+     - 28 mW (estimate)
+     - 1.5 mW for each two-port and 1.0 mW for each single-port macro
+   * - Sign-off total
+     - 188.8 mW (estimate)
+     - run B: cells plus both SRAM figures, because the sign-off command adds
+       the specification's draw to each macro's Liberty power
+   * - Cells and the specification's draw
+     - 55.3 mW (estimate)
+     - cells from run B plus 28 mW
+   * - Plan estimate
+     - 45 to 65 mW (estimate)
+     - *Alkmaar-VSC specification*, section Power grid, from the
+       specification's draw and the expected clock power of the scan flops,
+       before synthesis
+
+The plan's range and the 55.3 mW figure take the specification's draw as the
+whole SRAM power, and agree. The sign-off total counts both SRAM figures, the
+specification's draw on top of the kit's Liberty power, so it is the largest
+of the three. The drop figures above rest on it. For the GPU's own power
+budget we suggest the sign-off total until the SRAMs are characterized.
+
 Resets
 ======
 
-``core_rst_n``, ``ring_rst_n`` and ``trst_n`` are active low. They can be
-asserted asynchronously and each can be asserted alone. The block synchronizes
-their release in each domain.
+``core_rst_n``, ``ring_rst_n`` and ``trst_n`` are active low. Each can be
+asserted asynchronously and alone. Each is released through a two-flop
+synchronizer, so the logic behind a port leaves reset at the second rising
+edge of its clock after the reset port rises (the third when the release
+misses setup). Every handshake output is gated by the raw reset of its
+domain. It falls as soon as the reset is asserted and rises no earlier than
+the first edge at which the logic behind it is out of reset, so no port
+accepts or completes a transfer while that logic is in reset.
 
-``core_rst_n`` is also the reset of the AXI interface. The L2 port that the
-block's AXI master connects to must be reset together with it, because the
-block forgets every outstanding burst at a core reset and a response that
-arrives afterwards would be taken for a new one. While any reset is asserted
-the handshake outputs of its domain are low, so no transfer completes.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
 
-What a reset of one domain alone does is given in *Alkmaar-VSC interface*,
-section Resets. In short, a ring reset leaves a running pass alone, a TAP reset
-leaves a running MBIST alone, and a core reset closes the pass and drops any
-ring command in flight.
+   * - Interface
+     - Reset
+     - Rule at the port
+   * - Primitive link
+     - ``core_rst_n``
+     - ``prim_ready`` is low during reset and stays low after it until a
+       START or RESUME opens a pass. ``prim_valid`` may stay high.
+   * - Preemption
+     - ``core_rst_n``
+     - ``preempt_ack`` is low during reset. If ``preempt_req`` is still high
+       after the release, ``preempt_ack`` rises with nothing_to_resume set, so
+       the requester must accept an acknowledge with nothing to resume.
+   * - AXI master
+     - ``core_rst_n``
+     - ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and
+       ``axi_rready`` are low during reset, also in the middle of a burst, and
+       every outstanding burst is forgotten. The L2 port must be reset with
+       ``core_rst_n``, so that no response to an earlier burst arrives after
+       the reset.
+   * - Register ring
+     - ``ring_rst_n``
+     - ``ring_out_valid`` is low during reset, and every packet that arrives
+       is lost, those for other nodes included. A ring reset of one instance
+       therefore breaks the ring for the nodes behind it, and the GPU should
+       reset the ring's nodes together or send nothing while one is in reset.
+   * - TAP
+     - ``trst_n``
+     - The TAP goes to Test-Logic-Reset as IEEE 1149.1 requires. A running
+       MBIST carries on and keeps its results.
+
+What a reset of one domain alone does inside the block is given in
+*Alkmaar-VSC interface*, section Resets. In short, a ring reset leaves a
+running pass alone, a TAP reset leaves a running MBIST alone, and a core reset
+closes the pass and drops any ring command in flight.
+
+AXI master
+==========
+
+The master has no ID, cache, protection, lock, QoS, region or user signals,
+and uses one ID, which the interconnect must supply. The GPU's L2 port and
+interconnect must provide for the following.
+
+* Every burst is INCR, four 16-byte beats, aligned to 64 bytes, in a 40-bit
+  address space whose stream, sync and checkpoint areas are set by ring
+  registers.
+* Write strobes enable whole 32-bit words. A beat with no enabled word is still
+  sent, with ``axi_wstrb`` zero.
+* W beats can come before, with or after their AW transfer, within AXI4 rules.
+* The block does not limit the number of outstanding bursts. The L2 port
+  limits it with ``axi_awready`` and ``axi_arready``.
+* Responses must return in order, as AXI4 requires for one ID.
+* ``axi_bready`` and ``axi_rready`` are high whenever the core is out of reset.
+* Reads are issued only when a pass is resumed, as ``1 + 3*BINS/16`` bursts (13
+  at 64 bins). The block takes four beats per burst, whatever ``axi_rlast``
+  says.
+* A SLVERR or DECERR response is never retried. It sets a STATUS bit, and a
+  failed read ends the resume.
+* 400 ps of the 740 ps cycle is spent outside the block. Every AXI output
+  leaves a flop, at most through one 2:1 multiplexer, and each ready input
+  drives only the select flop and the full flags of its channel's two-entry
+  output buffer.
 
 Static inputs
 =============
@@ -95,17 +370,27 @@ Static inputs
    * - ``scan_in[3:0]``
      - Tied low, or driven by the chip's test controller
    * - ``ring_node_id[5:0]``
-     - Strapped to a different ring node number in each instance, unique on the ring
+     - Strapped to a different ring node number in each instance, unique on
+       the ring, and never changed while the ring runs
 
-AXI master
-==========
+Two instances
+=============
 
-The master uses one ID and has no ID, cache, protection, lock, QoS, region or
-user signals. The interconnect must tie them for the block. Bursts are INCR,
-four 16-byte beats, 64-byte aligned. Writes can have partial strobes in whole
-32-bit words, and reads are issued only when a pass is resumed. The number of
-outstanding bursts is not limited by the block, and responses must return in
-order as AXI4 requires for one ID.
+The two instances are built from the same GDS, netlist and views. The only
+difference is the ``ring_node_id[5:0]`` strap. Each instance answers the ring
+requests whose node number (packet bits 47:42) equals its own strap and passes
+every other packet on, so the two straps must differ from each other and from
+every other node on the ring.
+
+The IDCODE is fixed at hardening, so both instances report ``0x10A7C001``. On a
+TAP chain that holds both, IDCODE tells that two such blocks are present but
+not which is which. The test program must therefore name each instance by its
+place in the chain, and its chain description lists both with the same
+IDCODE. Each TAP adds a 4-bit instruction register (Capture-IR loads ``0101``)
+and a 1-bit bypass register to the chain. An MBIST start is shifted into each
+instance's own MBIST_START, so the two run together or one at a time as the
+test program chooses, and each instance's results are read at its own place in
+the chain.
 
 Port budgets
 ============
@@ -142,57 +427,18 @@ flop that drives it, so we read the TAP budget for TDO as TCK falling to TDO
 valid within 10 ns. This reading is an open question for the owner of the
 requirements and is not yet confirmed as a met target.
 
-Floorplan and supply
-====================
-
-Bump grid
----------
-
-The GPU feeds the block from bumps on a 50 um grid, alternating VDD and VSS.
-The block's origin (the lower-left corner of its outline) must be placed so
-that bump centres fall 25 um from it in x and y, that is, at
-``(25 + 50i, 25 + 50j)`` um in block coordinates. Sign-off models each bump as
-the M9 straps that cross its 16 um pad at this alignment. The M8 and M9 meshes
-carry a VDD and a VSS strap under every pad, so the block does not depend on
-which bump carries which rail. A drop analysis with the grid shifted by 25 um in
-x and y is planned and is not yet recorded, so until then only the aligned
-placement is covered.
-
-The block's static drop limit of 3% per rail covers the block's own grid from
-the bumps down. The drops of the package and bumps add to it and must be
-budgeted at the GPU level.
-
-Routing layers
---------------
-
-The block routes its signals on M1 to M7 and uses M8 and M9 for supply only. A
-third of the M7 tracks over the block is left to the GPU's own buses, as
-vertical channels 4 um wide every 12 um, starting at the block's origin and
-running over its full height. They are routing blockages in the LEF abstract.
-The block's M7 wires and straps stay outside them.
-
-Power
-=====
-
-We estimate 45 to 65 mW per instance at the sustained workload. The estimate
-takes 1.5 mW for each of the 16 two-port macros and 1.0 mW for each of the
-4 single-port macros, which is an assumed SRAM draw, not a characterized one.
-Every power and IR drop figure that rests on it is an estimate, including the
-sign-off figures.
-
 Test
 ====
 
 * Scan: four scan inputs and four scan outputs reach 32 chains through an XOR
   spreader and compactor, or four concatenated chains when ``test_bypass`` is
   high. Shift runs at 100 MHz and capture at 1.35 GHz on ``core_clk``. The
-  matrices and the chain order are in *Alkmaar-VSC interface*, section Scan,
-  and the chain lengths in the scan insertion report of the final run.
+  matrices are in *Alkmaar-VSC interface*, section Scan, and the chains in
+  *Alkmaar-VSC test access*.
 * MBIST: shift a 1 into MBIST_START through the TAP, then read MBIST_STATUS
   until done is set. Busy, done, refused and one fail bit per macro are
   described in *Alkmaar-VSC interface*, sections TAP and MBIST. A start is
   refused while a pass is open.
 * TAP: 4-bit instruction register, IDCODE ``0x10A7C001`` after reset, and
-  BYPASS. The IDCODE is fixed at hardening, so both instances report the same
-  value. The TAP has no boundary-scan register and no output enable on
+  BYPASS. The TAP has no boundary-scan register and no output enable on
   ``tap_tdo``, which is low outside the shift states.
