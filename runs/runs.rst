@@ -110,3 +110,12 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,381
      - *Whole sign-off runs, shift-mode port clocks and SRAM clock taps*
+   * - hand-off views on the layout of 75c3160
+     - views, read back by the open tools
+     -
+     -
+     -
+     -
+     -
+     - 104,381
+     - *Hand-off views and their read-back*

@@ -191,7 +191,7 @@ if outline is not None:
         for left, right in channels:
             if x0 < right and x1 > left:
                 fail("lef", f"M7 obstruction ({x0}, {y0}) to ({x1}, {y1}) enters the channel at {left} um")
-    print(f"lef: {len(m7_obstructions)} M7 obstructions, {len(channels)} reserved M7 channels open")
+    print(f"lef: {len(m7_obstructions)} M7 obstructions checked against {len(channels)} reserved channels")
 
 checked = len(expected) + 1
 failed = len(set(failures))
