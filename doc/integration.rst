@@ -75,8 +75,12 @@ and FF. The other arcs come from the kit's SS, TT and FF cell libraries.
 Port delays in the SDC files count from the clock arrival at one register,
 named by ``-reference_pin``, which lies near the mean arrival at SS and at FF
 together. Sign-off reads the project's own constraints one corner at a time
-and may pick another register of the same clock, near that corner's mean. We
-have not measured how far the two registers' arrivals differ.
+and picks the register nearest that corner's mean. On this layout the SDC
+views' register of ``core_clk`` arrives 2.9 ps later at SS and 0.8 ps earlier
+at FF than those, so the views are slightly stricter on input ports at SS. With
+OpenSTA on the views, the worst ``func`` setup slack at SS (an input path)
+is +16.1 ps with ``vsc_func.sdc`` against +18.9 ps with the project's
+constraints read at SS alone, and the worst hold slack is the same.
 
 Clocks
 ======

@@ -40,7 +40,14 @@ Causes and fixes
     views: 14 checked, 586 signal pins, 0 failed
 
 The slack lines are OpenSTA's on the views alone and only show that the
-constraints time the netlist. They are not sign-off figures.
+constraints time the netlist. They are not sign-off figures. Each SDC view
+takes its port delays from one register chosen with SS and FF loaded together,
+while sign-off picks one a corner. Read the same way, the project's own
+``func`` constraints at SS alone give +18.93 ps of setup, because their
+register of ``core_clk`` arrives 2.87 ps earlier at SS (586.69 against
+589.56 ps at the input delay of ``prim_valid``). At FF the views' register is
+0.81 ps earlier. Hold is the same in every mode (+32.19 ps at SS in ``func``,
+``capture`` and ``mbist``, +5.87 ps at FF in both shift modes).
 
 Bad inputs
 ----------
