@@ -62,7 +62,7 @@ signoff-early: $(BUILD)/flow/3_place.def
 # own checks, then the sign-off command on the final layout, and last the
 # drop at both bump alignments on the power that it found. Each own check's
 # log and the summary stay in $(BUILD)/signoff/own.
-SIGNOFF_OWN := check-route modes-final equiv clock-report-final scan-wirelength scan-wirelength-final \
+SIGNOFF_OWN := check-views check-route modes-final equiv clock-report-final scan-wirelength scan-wirelength-final \
 	scan-shift four-state mbist-netlist ir ir-shifted worst-paths
 
 signoff: gds views
