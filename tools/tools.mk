@@ -53,3 +53,4 @@ NETLIST_SEED ?= 1
 SIM_NETLIST ?= $(SIM) --timescale 1ns/1ps -nospecify --threads $(NETLIST_THREADS) --seed $(NETLIST_SEED)
 
 include tools/equiv.mk
+include tools/timing.mk

@@ -1,0 +1,62 @@
+lassign $argv label log report from exempt
+
+# ANNOTATION
+# The simulator prints one summary line for each SDF file that it read. Every
+# cell, delay, interconnect and check of the file must have been applied.
+set summary ""
+if {[file readable $log]} {
+  set file [open $log]
+  while {[gets $file line] >= 0} {
+    if {[string match {\[sdf\] *} $line]} { set summary $line }
+  }
+  close $file
+}
+set annotated 0
+if {[regexp {cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\); IOPATH (\d+) \((\d+) applied\); INTERCONNECT/PORT (\d+) \((\d+) applied, (\d+) unresolved\); TIMINGCHECK (\d+) \((\d+) applied\).*parse errors (\d+)} \
+       $summary -> matched cells missing mismatched paths paths_applied wires wires_applied unresolved checks checks_applied errors]} {
+  set annotated [expr {$cells > 0 && $matched == $cells && $missing == 0 && $mismatched == 0 && $paths_applied == $paths
+                       && $wires_applied == $wires && $unresolved == 0 && $checks_applied == $checks && $errors == 0}]
+  set text "$matched of $cells cells, $paths_applied of $paths paths, $wires_applied of $wires interconnects, $checks_applied of $checks checks, $errors parse errors"
+} else {
+  set text "no annotation summary in $log"
+}
+puts "[expr {$annotated ? {PASS} : {FAIL}}] $label SDF annotated  $text"
+
+# TIMING CHECKS
+# Violations before the testbench's start time, or at an instance that
+# matches the exempt pattern, are counted apart and do not fail the run.
+set counted {}
+set early 0
+set exempted 0
+set rows 0
+set readable [file readable $report]
+if {$readable} {
+  set file [open $report]
+  gets $file header
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] time instance cell check
+    if {![string is integer -strict $time]} {
+      set readable 0
+      break
+    }
+    incr rows
+    if {$time < $from} {
+      incr early
+    } elseif {[string match $exempt $instance]} {
+      incr exempted
+    } else {
+      lappend counted [list $time $instance $cell $check]
+    }
+  }
+  close $file
+}
+if {!$readable} {
+  puts "FAIL $label timing checks  no readable violation report $report"
+} else {
+  puts "[expr {[llength $counted] == 0 ? {PASS} : {FAIL}}] $label timing checks from $from ps  [llength $counted] violations ($exempted at synchronizer first stages, $early before $from ps)"
+  foreach row [lrange $counted 0 9] {
+    lassign $row time instance cell check
+    puts "  $check at $time ps  $instance ($cell)"
+  }
+}
+exit 0
