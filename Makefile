@@ -54,7 +54,7 @@ signoff-early: $(BUILD)/flow/3_place.def
 # The whole sign-off: every stage to GDS, ECO rounds included, the project's
 # own checks, then the sign-off command on the final layout, and last the
 # drop at both bump alignments on the power that it found.
-SIGNOFF_OWN := clock-report-final scan-wirelength scan-shift four-state mbist-netlist ir ir-shifted equiv
+SIGNOFF_OWN := clock-report-final scan-wirelength scan-shift four-state mbist-netlist mbist-timing scan-timing ir ir-shifted equiv
 
 signoff: gds views
 	@for step in $(SIGNOFF_OWN); do \

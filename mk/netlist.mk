@@ -124,3 +124,128 @@ mbist-netlist:
 	echo "mbist-netlist: $$(( $$(date +%s) - start )) s, zero-delay cell models at a 740 ps core clock (no SDF), a functional check"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# TIMING SIMULATION
+# MBIST and scan shift on the newest layout netlist, with delays from the
+# extracted layout at SS (the SDF maximum, for setup) and at FF (the SDF
+# minimum, for hold). The SRAM Liberty is typical only, so the macros keep
+# their typical delays and checks at both corners.
+TIMING_CORNERS ?= slow fast
+MBIST_PERIOD_NS ?= 0.74
+MBIST_STUCK_PASS ?=
+SCAN_CUT_CHAIN ?=
+SPEF_AGE_LIMIT := 300
+
+# The first stage of every synchronizer samples a signal of another clock, so
+# its setup and hold violations are expected and counted apart.
+TIMING_EXEMPT := *.first_stage*
+
+.PHONY: mbist-timing scan-timing
+
+# Runs after resolve_netlist. Writes the LVT and SLVT cell models and the SDF
+# of each corner into the work folder, from the layout's own parasitics.
+define resolve_delays
+	[ -z "$(NETLIST)" ] || { echo "FAIL: delays need a layout, NETLIST=$(NETLIST) has none"; echo "0 passed, 1 failed"; exit 1; }; \
+	spef=$(FLOW_DIR)/$$stage.spef; [ -s $$spef ] || spef=$(FLOW_DIR)/$$stage.routed.spef; \
+	[ -s $$spef ] || { echo "FAIL: no parasitics of $$stage in $(FLOW_DIR)"; echo "0 passed, 1 failed"; exit 1; }; \
+	[ $$(( $$(stat -c %Y $$def) - $$(stat -c %Y $$spef) )) -le $(SPEF_AGE_LIMIT) ] || \
+	  { echo "FAIL: $$spef is older than $$def"; echo "0 passed, 1 failed"; exit 1; }; \
+	$(TCLSH) scripts/timing_cells.tcl $$netlist $$work/timing_cells.v $(KIT_MODELS) > $$work/timing_cells.log || \
+	  { cat $$work/timing_cells.log; echo "0 passed, 1 failed"; exit 1; }; \
+	for corner in $(TIMING_CORNERS); do \
+	  sdf=$$work/$$corner.sdf; \
+	  if [ ! -s $$sdf ] || [ $$work/$$stage.def -nt $$sdf ] || [ $$spef -nt $$sdf ] || [ scripts/write_sdf.tcl -nt $$sdf ]; then \
+	    rm -f $$sdf; \
+	    VIEW_CORNER=$$corner DEF=$$work/$$stage.def SPEF=$$spef SDF_OUT=$$sdf $(SDF_WRITE) scripts/write_sdf.tcl \
+	      > $$work/sdf_$$corner.log 2>&1 || \
+	      { tail -5 $$work/sdf_$$corner.log; echo "FAIL: no $$corner SDF from $$spef"; echo "0 passed, 1 failed"; exit 1; }; \
+	  fi; \
+	  echo "sdf $$sdf (from $$spef, $$(date -r $$spef '+%F %T'))"; \
+	done
+endef
+
+# File list for a timed run: kit cells as libraries, full LVT and SLVT copies,
+# SRAM models, the netlist and one testbench.
+define timing_files
+	printf '%s\n' $(addprefix -v ,$(KIT_MODELS)) $(2)/timing_cells.v $(SRAM_MODELS) $(1) $(3) > $(2)/$(4)
+endef
+
+# Corner, SDF value and run label
+sdf_value = $$([ $$corner = slow ] && echo max || echo min)
+corner_name = $$([ $$corner = slow ] && echo ss || echo ff)
+
+# Adds a run's own lines, its timing check lines and its end to the counts.
+define count_timing_run
+	grep -E '^(PASS|FAIL|  scan_out)' $(1).log | sed "s/^\(PASS\|FAIL\) /\1 $(2) /"; \
+	from=$$(sed -n 's/^timing checks from \([0-9]*\) ps$$/\1/p' $(1).log | head -1); \
+	$(TIMING_CHECKS) "$(2)" $(1).log $(1).violations $${from:-0} '$(TIMING_EXEMPT)' > $(1).checks; \
+	cat $(1).checks; \
+	passed=$$((passed + $$(grep -c '^PASS' $(1).log) + $$(grep -c '^PASS' $(1).checks))); \
+	failed=$$((failed + $$(grep -c '^FAIL' $(1).log) + $$(grep -c '^FAIL' $(1).checks))); \
+	grep -q '^[0-9]* passed, [0-9]* failed' $(1).log || \
+	  { echo "FAIL $(2) simulation did not finish (see $(1).log)"; failed=$$((failed + 1)); }
+endef
+
+# MBIST WITH DELAYS
+# Started and read through the TAP at 740 ps, without a fault and with one in
+# MBIST_FAULT_MACRO. MBIST_STUCK_PASS=N holds macro N's fail flop at pass, a
+# bad input that must fail the fault run.
+mbist-timing:
+	@$(resolve_netlist); $(resolve_delays); \
+	start=$$(date +%s); passed=0; failed=0; defines=""; \
+	$(call timing_files,$$netlist,$$work,$(NETLIST_TESTS)/vsc_mbist_netlist_tb.sv,mbist_timing.f); \
+	rm -f $$work/forces.svh; \
+	if [ -n "$(MBIST_STUCK_PASS)" ]; then \
+	  flop=$$(grep -o '\\u_mbist\.fail\[$(MBIST_STUCK_PASS)\]\$$[^ ]*' $$netlist | head -1); \
+	  [ -n "$$flop" ] || { echo "FAIL: no fail flop of macro $(MBIST_STUCK_PASS) in $$netlist"; echo "0 passed, 1 failed"; exit 1; }; \
+	  echo "initial force u_dut.$$flop .D = 1'b0;" > $$work/forces.svh; defines=+define+FORCES; \
+	  echo "bad input: $$(cat $$work/forces.svh)"; \
+	fi; \
+	for corner in $(TIMING_CORNERS); do \
+	  for fault in -1 $(MBIST_FAULT_MACRO); do \
+	    run=$(corner_name)_$$([ $$fault -lt 0 ] && echo clean || echo fault_$$fault); \
+	    rm -f $$work/mbist_$$run.log $$work/mbist_$$run.violations; \
+	    timeout $(NETLIST_TIMEOUT) $(SIM_TIMING) \
+	      $(call sdf_options,$(sdf_value),vsc_mbist_netlist_tb.u_dut,$$work/$$corner.sdf,$$work/mbist_$$run.violations) \
+	      -f $$work/mbist_timing.f +incdir+$(NETLIST_TESTS) +incdir+$$work $$defines --top vsc_mbist_netlist_tb \
+	      +fault_macro=$$fault +core_period_ns=$(MBIST_PERIOD_NS) > $$work/mbist_$$run.log 2>&1; \
+	    $(call count_timing_run,$$work/mbist_$$run,$$run); \
+	  done; \
+	done; \
+	echo "mbist-timing: $$(( $$(date +%s) - start )) s, SDF delays at a $(MBIST_PERIOD_NS) ns core clock"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# SCAN SHIFT WITH DELAYS
+# Both shift modes at 10 ns through every chain, with the chain table of the
+# zero-delay check. SCAN_CUT_CHAIN=N ties the scan input of chain N's last
+# flop low, a bad input that must fail that chain.
+scan-timing:
+	@$(resolve_netlist); $(resolve_delays); \
+	start=$$(date +%s); passed=0; failed=0; defines=""; \
+	if [ ! -s $$work/chains.mem ] || [ ! -s $$work/scan_tails.svh ] || [ $$netlist -nt $$work/chains.mem ]; then \
+	  NETLIST=$$netlist OUT_DIR=$$work CHAIN_LIST=$(CHAIN_LIST) timeout $(NETLIST_TIMEOUT) $(DFT_OPENROAD) scripts/scan_chain_table.tcl \
+	    > $$work/chain_table.log 2>&1; \
+	fi; \
+	[ -s $$work/chains.mem ] && [ -s $$work/scan_tails.svh ] && [ ! $$netlist -nt $$work/chains.mem ] || \
+	  { grep -E '^FAIL' $$work/chain_table.log | head; echo "FAIL: no chain table for $$netlist"; echo "0 passed, 1 failed"; exit 1; }; \
+	$(call timing_files,$$netlist,$$work,$(NETLIST_TESTS)/vsc_scan_shift_tb.sv,scan_timing.f); \
+	rm -f $$work/forces.svh; \
+	if [ -n "$(SCAN_CUT_CHAIN)" ]; then \
+	  flop=$$(awk '$$1 == "$(SCAN_CUT_CHAIN)" && NF > 3 { print $$NF }' $$work/chains.txt); \
+	  [ -n "$$flop" ] || { echo "FAIL: no chain $(SCAN_CUT_CHAIN) in $$work/chains.txt"; echo "0 passed, 1 failed"; exit 1; }; \
+	  echo "initial force u_dut.\\$$flop .SI = 1'b0;" > $$work/forces.svh; defines=+define+FORCES; \
+	  echo "bad input: $$(cat $$work/forces.svh)"; \
+	fi; \
+	for corner in $(TIMING_CORNERS); do \
+	  run=$(corner_name)_shift; \
+	  rm -f $$work/scan_$$run.log $$work/scan_$$run.violations; \
+	  timeout $(NETLIST_TIMEOUT) $(SIM_TIMING) \
+	    $(call sdf_options,$(sdf_value),vsc_scan_shift_tb.u_dut,$$work/$$corner.sdf,$$work/scan_$$run.violations) \
+	    -f $$work/scan_timing.f +incdir+$(NETLIST_TESTS) +incdir+$$work $$defines --top vsc_scan_shift_tb \
+	    +chains=$$work/chains.mem +seed=$(NETLIST_SEED) > $$work/scan_$$run.log 2>&1; \
+	  $(call count_timing_run,$$work/scan_$$run,$$run); \
+	done; \
+	echo "scan-timing: $$(( $$(date +%s) - start )) s, SDF delays, 10 ns shift clock"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

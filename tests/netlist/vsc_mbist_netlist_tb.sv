@@ -13,6 +13,12 @@ module vsc_mbist_netlist_tb;
 
   vsc_top u_dut (.*);
 
+  // FORCED PINS
+  // A bad input for the check itself, written by make on request.
+`ifdef FORCES
+  `include "forces.svh"
+`endif
+
   // CLOCKS
   real core_period = 0.74;
   real ring_period = 5.0;
@@ -150,6 +156,7 @@ module vsc_mbist_netlist_tb;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     trst_n     = 1'b1;
+    $display("timing checks from %0d ps", longint'($realtime * 1000.0));
     repeat (4) @(posedge tck);
     tap_move(1'b0);
 

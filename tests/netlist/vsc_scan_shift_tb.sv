@@ -47,6 +47,12 @@ module vsc_scan_shift_tb;
 
   vsc_top u_dut (.*);
 
+  // FORCED PINS
+  // A bad input for the check itself, written by make on request.
+`ifdef FORCES
+  `include "forces.svh"
+`endif
+
   // CHAIN TAILS
   wire [CHAINS-1:0] chain_tail;
   `include "scan_tails.svh"
