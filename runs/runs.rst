@@ -110,3 +110,12 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,381
      - *Whole sign-off runs, shift-mode port clocks and SRAM clock taps*
+   * - MBIST and scan shift with SDF at SS and FF (75c3160)
+     - timing simulation, pass
+     -
+     -
+     -
+     -
+     -
+     - 104,402 SDF cells annotated
+     - *Timing simulation of the test modes*
