@@ -143,10 +143,12 @@ Not checked
 -----------
 
 - The SDF carries no on-chip variation derate, and the simulator's negative
-  limits are approximate (it reports 17,652 check pairs with no delay that
-  meets both limits and shares one delayed signal between checks). Setup and
-  hold margins stay with the sign-off timer; these runs show that the test
-  modes work with the layout's delays.
+  limits are approximate (its summary counts 17,652 infeasible checks, and
+  86,198 check offsets looser than their own limit because one delayed signal
+  serves several checks). Setup and hold margins stay with the sign-off
+  timer, and these runs show that the test modes work with the layout's
+  delays. Both kinds of check do act: the start state gives 2,884 setup and
+  172 hold violations before reset at SS, and 261 and 6 at FF.
 - The SRAM delays rest on the typical-only Liberty at both corners.
 - A violation does not corrupt state, so a failure that depends on a corrupted
   flop is seen only through the violation count, not through the test's
