@@ -144,7 +144,7 @@ Not checked
 
 - The SDF carries no on-chip variation derate, and the simulator's negative
   limits are approximate (its summary counts 17,652 infeasible checks, and
-  86,198 check offsets looser than their own limit because one delayed signal
+  86,198 check offsets at SS looser than their own limit because one delayed signal
   serves several checks). Setup and hold margins stay with the sign-off
   timer, and these runs show that the test modes work with the layout's
   delays. Both kinds of check do act: the start state gives 2,884 setup and
