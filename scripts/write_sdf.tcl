@@ -10,7 +10,7 @@ read_spef $::env(SPEF)
 
 # DELAYS
 # No clock is defined, so every net, the clock trees included, is timed with
-# the slews that its drivers give. Arcs that a case analysis would disable are
-# written too, because the test modes use them.
+# the slews that its drivers give. Arcs that the timer's own paths leave
+# unused get values too, since the simulation can take any of them.
 write_sdf -corner $corner -divider / -digits 2 -compute_unused_arcs $::env(SDF_OUT)
 puts "sdf: corner $corner, [llength [[ord::get_db_block] getInsts]] instances, $::env(SDF_OUT)"
