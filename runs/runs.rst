@@ -119,3 +119,12 @@ shift modes*) are left out, because their routed timing had no wires.
      -
      - 104,381
      - *Hand-off views and their read-back*
+   * - MBIST and scan shift with SDF at SS and FF (75c3160)
+     - timing simulation, pass
+     -
+     -
+     -
+     -
+     -
+     - 104,402 SDF cells annotated
+     - *Timing simulation of the test modes*
