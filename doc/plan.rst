@@ -624,10 +624,35 @@ eight for diagnosis, about 5,400 flops each. At 100 MHz a compressed load takes
 about 6.7 us and a bypass load about 54 us.
 
 Test mode masks the SRAM outputs to 0 and bypasses the reset synchronizers, so
-the compactor sees no unknown value. Scan-path wirelength is held within 3% of
-the routed total. Because the ASAP7 scan flop has only QN, every link shares a
-net with the functional fanout, and the plan review's estimate (about 24 mm) is
-close to the limit, so our script measures it first at placement.
+the compactor sees no unknown value.
+
+Scan-path wirelength is held within 3% of the routed total. We take the scan
+path as the wire that shift data crosses from the ``scan_in`` ports to the
+``scan_out`` ports in either shift mode, as follows.
+
+* A net whose loads, through buffers and inverters, all lie on the path counts
+  whole. These are the scan port nets, the codec's own nets (spreader,
+  compactor, bypass multiplexers and output gating), the nets from the codec to
+  the chain heads, the lockup latch outputs and any net that repair buffered
+  on them.
+* Because the ASAP7 scan flop has only QN, nearly every link shares a net with
+  the flop's functional fanout. Such a net counts, for each load on the path
+  (the next SI pin, a lockup latch D pin or a codec pin), the Manhattan
+  distance from its driver pin to that load, and nothing of the wire that
+  serves the logic. That is the wire a dedicated scan output would need, and
+  an upper bound on what the scan load adds to the net. The chain tails'
+  links into the compactor and into the next chain's bypass multiplexer are
+  counted this way.
+* ``scan_en``, ``test_mode``, ``test_bypass`` and the clocks are controls,
+  not path, and are left out. The script reports the ``scan_en`` tree beside
+  the share.
+
+The total is the wirelength of every signal net, clocks and scan included.
+On the routed layout both the total and the whole nets are the routed wire.
+At placement they are bounding boxes, which is an estimate only, and the
+shared links are pin to pin at both stages. The script fails unless it traces
+exactly 32 chains that start and end at the codec and together hold every scan
+flop, so a cut chain fails rather than shortening the figure.
 
 MBIST
 -----

@@ -1,4 +1,5 @@
 source flow/views.tcl
+source flow/settings.tcl
 read_def $::env(DEF)
 set block [ord::get_db_block]
 source scripts/scan_trace.tcl
@@ -17,6 +18,12 @@ proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] ok x y
   if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
   list $x $y
+}
+
+proc distance {from to} {
+  lassign [pin_xy $from] x0 y0
+  lassign [pin_xy $to] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
 
 proc hpwl {net} {
@@ -61,24 +68,6 @@ proc net_length {net} {
   hpwl $net
 }
 
-# The nets behind a driver, through buffers and inverters, and their last loads.
-proc net_tree {net} {
-  set nets [list $net]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      lassign [net_tree [[$inst findITerm Y] getNet]] more_nets more_loads
-      set nets [concat $nets $more_nets]
-      set loads [concat $loads $more_loads]
-    } else {
-      lappend loads $iterm
-    }
-  }
-  list $nets $loads
-}
-
 # TOTAL
 # On a routed layout every signal net with two pins or more must have a wire.
 set total 0
@@ -95,78 +84,160 @@ if {[llength $unrouted] || $total == 0} {
   exit 1
 }
 
-# SCAN LINKS
-# Nets that serve only the scan path count whole. A link on a net that logic
-# shares counts as the distance from its driver to the SI pin.
+# CHAINS
+# The measure is only taken on complete chains: each one starts at a codec
+# pin and ends at one, and together they hold every scan flop.
+set failed 0
+proc fail {message} {
+  puts "FAIL: $message"
+  set ::failed 1
+}
+
+set codec u_scan_codec
+proc in_codec {inst} { string match $::codec/* [$inst getName] }
+
+proc net_tree {net} {
+  set nets [list $net]
+  set loads {}
+  set ports {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && ![in_codec $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lassign [net_tree $output] more_nets more_loads more_ports
+      lappend nets {*}$more_nets
+      lappend loads {*}$more_loads
+      lappend ports {*}$more_ports
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend ports $bterm }
+  }
+  list $nets $loads $ports
+}
+
+# A chain head is driven by a codec gate or, where the codec has no gate
+# of its own for it, straight from a scan_in port, through buffers.
+proc from_codec {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_in* [$bterm getName]]} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    if {[in_codec $driver]} { return 1 }
+    if {![is_buffer $driver]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set chains [trace_chains]
-set links {}
-foreach chain $chains {
-  set head [$block findInst [dict get $chain head]]
-  set head_si [$head findITerm SI]
-  foreach iterm [[$head_si getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { lappend links [list $iterm $head_si] }
-  }
-  set links [concat $links [dict get $chain links]]
-}
-
-# The codec is the one module that stays a level of hierarchy.
-set codec ""
+set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string first / [$inst getName]] > 0} {
-    set codec [file dirname [$inst getName]]
-    break
-  }
+  if {[is_scan_flop $inst]} { incr scan_flops }
 }
+set traced 0
+foreach chain $chains {
+  incr traced [dict get $chain length]
+  set head [[$block findInst [dict get $chain head]] findITerm SI]
+  if {![from_codec [$head getNet]]} { fail "chain at [dict get $chain head] is not driven from the codec" }
+  set tail [[$block findInst [dict get $chain tail]] findITerm QN]
+  set to_codec 0
+  foreach load [lindex [net_tree [$tail getNet]] 1] {
+    if {[in_codec [$load getInst]]} { set to_codec 1 }
+  }
+  if {!$to_codec} { fail "chain ending at [dict get $chain tail] does not reach the codec" }
+}
+if {[llength $chains] != $scan_chains} { fail "[llength $chains] chains traced, $scan_chains expected" }
+if {$traced != $scan_flops} { fail "$traced of $scan_flops scan flops on the chains" }
 
-proc scan_pin {iterm} {
+# SCAN PATH
+# The path runs from the scan_in ports through the codec and the chains to the
+# scan_out ports. It is followed forward from each driver, through buffers and
+# inverters, to its loads. A driver whose loads are all on the path counts its
+# nets whole. A driver that also feeds logic (a scan flop's QN) counts only the
+# distance from its pin to each load on the path.
+proc on_path {iterm} {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
-  expr {([is_scan_flop $inst] && $pin eq "SI") || ([is_lockup $inst] && $pin eq "D") || [string match $::codec/* [$inst getName]]}
+  expr {([is_scan_flop $inst] && $pin eq "SI") || ([is_lockup $inst] && $pin eq "D") || [in_codec $inst]}
 }
 
-set whole 0
-set on_logic 0
-set logic_links 0
-set counted {}
-foreach chain $chains {
-  set tail [[$block findInst [dict get $chain tail]] findITerm QN]
-  lassign [net_tree [$tail getNet]] nets loads
-  foreach load $loads {
-    if {[string match $codec/* [[$load getInst] getName]]} { lappend links [list $tail $load] }
-  }
+set drivers {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]]} { lappend drivers [$bterm getNet] }
 }
-foreach link $links {
-  lassign $link driver load
-  lassign [net_tree [$driver getNet]] nets loads
-  set only_scan 1
-  foreach other $loads {
-    if {![scan_pin $other]} { set only_scan 0 }
+foreach chain $chains {
+  foreach link [dict get $chain links] { lappend drivers [[lindex $link 0] getNet] }
+  lappend drivers [[[$block findInst [dict get $chain tail]] findITerm QN] getNet]
+}
+
+array set length {chain 0 codec 0}
+set shared_links 0
+set shared_length 0
+set whole_nets 0
+set seen {}
+for {set index 0} {$index < [llength $drivers]} {incr index} {
+  set net [lindex $drivers $index]
+  if {[dict exists $seen [$net getId]]} continue
+  dict set seen [$net getId] 1
+  lassign [net_tree $net] nets loads ports
+  set path_loads {}
+  set only_path 1
+  foreach load $loads {
+    if {[on_path $load]} { lappend path_loads $load } else { set only_path 0 }
   }
-  if {$only_scan} {
-    foreach net $nets {
-      if {[dict exists $counted [$net getId]]} continue
-      dict set counted [$net getId] 1
-      incr whole [net_length $net]
-    }
+  foreach port $ports {
+    if {![string match scan_out* [$port getName]]} { set only_path 0 }
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  set kind codec
+  if {$driver ne "" && ![in_codec [$driver getInst]]} { set kind chain }
+  foreach load $path_loads {
+    if {![in_codec [$load getInst]]} { set kind chain }
+  }
+  if {$only_path || $driver eq ""} {
+    foreach part $nets { incr length($kind) [net_length $part] }
+    incr whole_nets
   } else {
-    lassign [pin_xy $driver] x0 y0
-    lassign [pin_xy $load] x1 y1
-    incr on_logic [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    incr logic_links
+    foreach load $path_loads {
+      incr length($kind) [distance $driver $load]
+      incr shared_links
+      incr shared_length [distance $driver $load]
+    }
+  }
+
+  # Codec gates lead the path on to their outputs.
+  foreach load $path_loads {
+    set inst [$load getInst]
+    if {![in_codec $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend drivers [$iterm getNet] }
+    }
   }
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enable 0
-if {$scan_enable ne "NULL"} {
-  foreach net [lindex [net_tree $scan_enable] 0] { incr enable [net_length $net] }
-}
+foreach net [lindex [net_tree $scan_enable] 0] { incr enable [net_length $net] }
 
-set share [expr {($whole + $on_logic) / double($total)}]
-puts [format "scan wirelength, %s: total %.0f um, scan-only nets %.0f um, links on logic nets %.0f um, share %.2f%% (limit %.0f%%)" \
-  $measure [expr {$total / $unit}] [expr {$whole / $unit}] [expr {$on_logic / $unit}] [expr {100 * $share}] [expr {100 * $limit}]]
+set scan [expr {$length(chain) + $length(codec)}]
+set share [expr {$scan / double($total)}]
+puts [format "scan wirelength, %s: total %.0f um, scan path %.0f um (chains %.0f, codec and ports %.0f), share %.2f%% (limit %.0f%%)" \
+  $measure [expr {$total / $unit}] [expr {$scan / $unit}] [expr {$length(chain) / $unit}] [expr {$length(codec) / $unit}] \
+  [expr {100 * $share}] [expr {100 * $limit}]]
+puts [format "links: %d chains, %d scan flops, %d nets whole, %d links on logic nets at %.2f um each" \
+  [llength $chains] $traced $whole_nets $shared_links [expr {$shared_links ? $shared_length / $unit / $shared_links : 0}]]
 puts [format "scan enable tree, not counted: %.0f um" [expr {$enable / $unit}]]
-puts [format "links: %d in %d chains, %d on logic nets at %.2f um each" [llength $links] [llength $chains] $logic_links \
-  [expr {$logic_links ? $on_logic / $unit / $logic_links : 0}]]
-if {[llength $chains] == 0} { puts "FAIL: no scan chain found" }
-exit [expr {$share > $limit || [llength $chains] == 0}]
+exit [expr {$failed || $share > $limit}]
