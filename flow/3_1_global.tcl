@@ -29,6 +29,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # the chain ends.
 file mkdir $flow_dir/reports
 source flow/stitch.tcl
+file copy -force $flow_dir/reports/scan_chains.txt $flow_dir/reports/3_1_global.scan_chains.txt
 global_placement -incremental -timing_driven -density $place_density
 
 save_stage 3_1_global

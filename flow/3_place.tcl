@@ -6,7 +6,9 @@ set reports $flow_dir/reports
 
 # SCAN ORDER
 # The chains are ordered again on legal places, before repair buffers any of
-# their nets.
+# their nets. The reorder rewrites the chain list, so it starts from the one
+# that the stitch left.
+file copy -force $reports/3_1_global.scan_chains.txt $reports/scan_chains.txt
 detailed_placement
 optimize_mirroring
 source flow/stitch.tcl
@@ -19,6 +21,12 @@ repair_design
 report_worst_by_unit $reports/3_place.worst_before_repair.txt
 
 # TIMING REPAIR AND LEGALIZATION
+# The chains are ordered once more before the last legalization, so that it
+# and the mirroring see the final links. Each link loads a functional QN net,
+# so timing is repaired again on the new links.
+repair_timing -setup -setup_margin 0
+source flow/stitch.tcl
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring

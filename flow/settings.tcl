@@ -47,6 +47,7 @@ set scan_chains 32
 set plain_flop_instances {u_tap.*}
 set scan_grid 3.0              ;# bin size of the chain order's neighbour search
 set scan_neighbours 10         ;# nearest units tried as a unit's successor
+set scan_reverse_span 40       ;# longest piece of a chain that 2-opt reverses
 
 # PLACEMENT
 set place_density 0.70

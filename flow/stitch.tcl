@@ -133,14 +133,38 @@ proc link_length {from to} {
   expr {abs($out_x($from) - $in_x($to)) + abs($out_y($from) - $in_y($to))}
 }
 
-# Or-opt: a run of one to three units moves to the place between two linked
-# units where it shortens the path most. Only places beside the run's nearest
-# neighbours are tried, and a unit is looked at again only once a link next
-# to it has changed. Stops (the ends of chains and runs) never move, and a
+# Or-opt and 2-opt. A run of one to three units moves, either way round, to
+# the place between two linked units where it shortens the path most, and a
+# piece of the path is reversed where that links a unit to one of its nearest
+# successors. Only places beside the nearest neighbours are tried, and a unit
+# is looked at again only once a link next to it has changed. Stops (the ends
+# of chains and runs) never move and are never inside a reversed piece, and a
 # unit that moves to another chain must leave both chains within the length
 # window.
-proc improve_path {path} {
-  global path_next path_previous successors predecessors stop unit_chain unit_size chain_flops shortest_chain longest_chain
+proc relink {from to} {
+  global path_next path_previous
+  set path_next($from) $to
+  set path_previous($to) $from
+}
+
+# The units from first to last, in reverse order between left and right.
+proc reverse_between {left first last right} {
+  global path_next
+  set ids {}
+  for {set id $first} {1} {set id $path_next($id)} {
+    lappend ids $id
+    if {$id == $last} break
+  }
+  set previous $left
+  foreach id [lreverse $ids] {
+    relink $previous $id
+    set previous $id
+  }
+  relink $previous $right
+}
+
+proc improve_path {path {reverse 1}} {
+  global path_next path_previous successors predecessors stop unit_chain unit_size chain_flops shortest_chain longest_chain scan_reverse_span
   array unset path_next
   array unset path_previous
   set last -1
@@ -162,50 +186,101 @@ proc improve_path {path} {
     set first [lindex $queue $head]
     unset waiting($first)
     set best_gain 0
+
+    # Runs of one to three units, moved as they are or reversed.
     set segment {}
     set size 0
+    set forward 0
+    set backward 0
     set last $first
     while {[llength $segment] < 3 && $last >= 0 && ![info exists stop($last)]} {
+      if {[llength $segment]} {
+        incr forward [link_length [lindex $segment end] $last]
+        incr backward [link_length $last [lindex $segment end]]
+      }
       lappend segment $last
       incr size $unit_size($last)
       set before $path_previous($first)
       set after $path_next($last)
       set removed [expr {[link_length $before $first] + [link_length $last $after] - [link_length $before $after]}]
       set places {}
-      foreach left [concat $predecessors($first) -1] { lappend places $left $path_next($left) }
-      foreach right [concat $successors($last) -1] { lappend places $path_previous($right) $right }
-      foreach {left right} $places {
+      foreach left [concat $predecessors($first) -1] { lappend places $left $path_next($left) 0 }
+      foreach right [concat $successors($last) -1] { lappend places $path_previous($right) $right 0 }
+      if {$reverse && [llength $segment] > 1} {
+        foreach left [concat $predecessors($last) -1] { lappend places $left $path_next($left) 1 }
+        foreach right [concat $successors($first) -1] { lappend places $path_previous($right) $right 1 }
+      }
+      foreach {left right reversed} $places {
         if {$left in $segment || $right in $segment} continue
         set from $unit_chain($first)
         set to $unit_chain($left)
         if {$from != $to && ($chain_flops($from) - $size < $shortest_chain || $chain_flops($to) + $size > $longest_chain)} continue
-        set gain [expr {$removed - [link_length $left $first] - [link_length $last $right] + [link_length $left $right]}]
+        if {$reversed} {
+          set gain [expr {$removed + $forward - $backward - [link_length $left $last] - [link_length $first $right] + [link_length $left $right]}]
+        } else {
+          set gain [expr {$removed - [link_length $left $first] - [link_length $last $right] + [link_length $left $right]}]
+        }
         if {$gain > $best_gain} {
           set best_gain $gain
-          set best_move [list $last $left $size]
+          set best_move [list move $segment $left $right $size $reversed]
         }
       }
       set last $path_next($last)
     }
+
+    # A piece that starts after the unit and ends on one of its nearest
+    # successors is reversed, so that the unit links to that successor.
+    set forward 0
+    set backward 0
+    set start $path_next($first)
+    set previous -1
+    set steps [expr {$reverse ? 0 : $scan_reverse_span}]
+    for {set id $start} {$id >= 0 && ![info exists stop($id)] && $steps < $scan_reverse_span} {set id $path_next($id)} {
+      if {$previous >= 0} {
+        incr forward [link_length $previous $id]
+        incr backward [link_length $id $previous]
+      }
+      set reach($id) [list $forward $backward]
+      set previous $id
+      incr steps
+    }
+    foreach target $successors($first) {
+      if {$target == $start || ![info exists reach($target)]} continue
+      lassign $reach($target) forward backward
+      set after $path_next($target)
+      set gain [expr {[link_length $first $start] + [link_length $target $after] + $forward \
+        - [link_length $first $target] - [link_length $start $after] - $backward}]
+      if {$gain > $best_gain} {
+        set best_gain $gain
+        set best_move [list reverse $start $target $after]
+      }
+    }
+    array unset reach
     if {$best_gain == 0} continue
 
-    lassign $best_move last left size
-    set before $path_previous($first)
-    set after $path_next($last)
-    set path_next($before) $after
-    set path_previous($after) $before
-    set right $path_next($left)
-    set path_next($left) $first
-    set path_previous($first) $left
-    set path_next($last) $right
-    set path_previous($right) $last
-    incr chain_flops($unit_chain($first)) -$size
-    incr chain_flops($unit_chain($left)) $size
-    for {set id $first} {1} {set id $path_next($id)} {
-      set unit_chain($id) $unit_chain($left)
-      if {$id == $last} break
+    if {[lindex $best_move 0] eq "reverse"} {
+      lassign $best_move kind start target after
+      reverse_between $first $start $target $after
+      set touched [list $first $start $target $after]
+    } else {
+      lassign $best_move kind segment left right size reversed
+      set first_unit [lindex $segment 0]
+      set last_unit [lindex $segment end]
+      set before $path_previous($first_unit)
+      set after $path_next($last_unit)
+      relink $before $after
+      if {$reversed} {
+        reverse_between $left $first_unit $last_unit $right
+      } else {
+        relink $left $first_unit
+        relink $last_unit $right
+      }
+      incr chain_flops($unit_chain($first_unit)) -$size
+      incr chain_flops($unit_chain($left)) $size
+      foreach id $segment { set unit_chain($id) $unit_chain($left) }
+      set touched [list $before $after $left $right $first_unit $last_unit]
     }
-    foreach id [list $before $after $left $right $first $last] {
+    foreach id $touched {
       if {$id >= 0 && ![info exists stop($id)] && ![info exists waiting($id)]} {
         set waiting($id) 1
         lappend queue $id
@@ -555,7 +630,9 @@ if {$stitched} {
 # FIRST ORDER
 # Chains are first ordered on the global placement. Within one clock the
 # units form a single path, and the clocks are taken last first, so that each
-# clock's path can end beside the first unit of the next.
+# clock's path can end beside the first unit of the next. Runs are only moved
+# here, not reversed: with reversals the incremental placement that follows
+# came out 13 ps worse in setup.
 set domain_units {}
 set units {}
 foreach inst [$block getInsts] {
@@ -591,7 +668,7 @@ foreach domain [lreverse $domains] {
     set unit_size($id) [llength $unit_members($id)]
   }
   find_neighbours $ids
-  set path [improve_path [nearest_path $ids]]
+  set path [improve_path [nearest_path $ids] 0]
   set ordered [concat $path $ordered]
   set path_end [list $in_x([lindex $path 0]) $in_y([lindex $path 0])]
 }
