@@ -690,91 +690,11 @@ foreach id $ordered {
   }
   incr link_total [link_length $previous_unit $id]
   foreach inst $unit_members($id) { lappend chain_links($chain) [list $inst $unit_domain($id)] }
-  if {![info exists head_x($chain)]} { lassign [list $in_x($id) $in_y($id)] head_x($chain) head_y($chain) }
-  lassign [list $out_x($id) $out_y($id)] tail_x($chain) tail_y($chain)
   incr filled [llength $unit_members($id)]
   set previous_unit $id
 }
-
-# CHAIN NUMBERS
-# Every run can take any chain number, so the numbers are chosen to keep the
-# codec's nets short. The heads of chains that share a spreader output (equal
-# numbers modulo 8) should lie together, as should the tails of chains that
-# share a compactor output (the same group of 8), and in bypass each head
-# takes the tail of the chain numbered one lower. Numbers are swapped in pairs
-# while that shortens the sum of those spans, from two starts: runs numbered
-# in path order, which keeps the bypass links short, and runs numbered across
-# the groups of 8, which keeps each spreader output's heads together.
-set port_chains 8
-proc span {points} {
-  set xs {}
-  set ys {}
-  foreach {x y} $points {
-    lappend xs $x
-    lappend ys $y
-  }
-  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
-
-proc codec_span {runs} {
-  global head_x head_y tail_x tail_y port_chains
-  set length 0
-  for {set offset 0} {$offset < $port_chains} {incr offset} {
-    set points {}
-    for {set chain $offset} {$chain < [llength $runs]} {incr chain $port_chains} {
-      set run [lindex $runs $chain]
-      lappend points $head_x($run) $head_y($run)
-    }
-    incr length [span $points]
-  }
-  for {set first 0} {$first < [llength $runs]} {incr first $port_chains} {
-    set points {}
-    foreach run [lrange $runs $first [expr {$first + $port_chains - 1}]] { lappend points $tail_x($run) $tail_y($run) }
-    incr length [span $points]
-  }
-  for {set chain 1} {$chain < [llength $runs]} {incr chain} {
-    if {$chain % $port_chains == 0} continue
-    set from [lindex $runs $chain-1]
-    set to [lindex $runs $chain]
-    incr length [expr {abs($tail_x($from) - $head_x($to)) + abs($tail_y($from) - $head_y($to))}]
-  }
-  return $length
-}
-
-set in_order {}
-set across {}
-set groups [expr {$scan_chains / $port_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lappend in_order $chain
-  lappend across [expr {($chain % $port_chains) * $groups + $chain / $port_chains}]
-}
-set span_before [codec_span $in_order]
-set best -1
-foreach start [list $in_order $across] {
-  set start_length [codec_span $start]
-  set improved 1
-  while {$improved} {
-    set improved 0
-    for {set a 0} {$a < $scan_chains} {incr a} {
-      for {set b [expr {$a + 1}]} {$b < $scan_chains} {incr b} {
-        set trial [lreplace [lreplace $start $a $a [lindex $start $b]] $b $b [lindex $start $a]]
-        set length [codec_span $trial]
-        if {$length < $start_length} {
-          set start_length $length
-          set start $trial
-          set improved 1
-        }
-      }
-    }
-  }
-  if {$best < 0 || $start_length < $best} {
-    set best $start_length
-    set runs $start
-  }
-}
-puts [format "stitch: chain numbers chosen for the codec, spans %.0f um before and %.0f um after" \
-  [expr {$span_before / double([$block getDefUnits])}] [expr {$best / double([$block getDefUnits])}]]
-set chains [lmap run $runs { set chain_links($run) }]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend chains $chain_links($chain) }
 
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
