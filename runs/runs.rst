@@ -110,3 +110,30 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,381
      - *Whole sign-off runs, shift-mode port clocks and SRAM clock taps*
+   * - scan order by Or-opt either way round and 2-opt at both orders (not kept)
+     - final route
+     - +1.4
+     - 0
+     - +12.4
+     -
+     - 0
+     - 105,107
+     - *Scan-path measure and a tour heuristic for the chain order*
+   * - scan order on the final places
+     - final route
+     - +17.7
+     - 0
+     - +11.6
+     -
+     - 0
+     - 103,822
+     - *Scan order on the final places*
+   * - chain numbers for the codec (layout unchanged)
+     - placement
+     - +18.2 at placement
+     - 0
+     - +4.5 at placement
+     -
+     -
+     -
+     - *Chain numbers for the codec*
