@@ -56,6 +56,18 @@ Fix
      - 104,381 / 9,867
      - 103,822 / 9,582
 
+On this layout, from make at four threads, ``check-floorplan`` passes (32
+chains of 550 to 554 flops, no clock change without a lockup latch, no chain
+ending on a synchronizer's first stage), ``check-route`` passes (0 router
+violations, 0 unrouted nets, setup +17.7 / +157.7 ps and hold +31.4 / +11.6 ps
+at SS / FF), ``modes-final`` reads every mode clean, ``scan-shift`` passes 73
+of 73 and ``equiv`` is EQUIVALENT. Shift-mode hold after repair is +5.0 ps at
+FF in both modes, as before. ``scan-wirelength`` and ``scan-wirelength-final``
+fail on the limit. The stages took 406 s in all, against 327 s for the layout
+of 75c3160 rebuilt the same way. 3_place took 55 s against 35 s, for the
+second order and repair, and 4_cts 122 s against 81 s. The sign-off command was
+not run on this layout.
+
 The layout is kept. The limit was missed at both stages. The links now average
 1.22 um at placement, against 0.65 um from each QN pin to its nearest SI pin,
 and a further order alone is not expected to close the remaining 0.79 points.
