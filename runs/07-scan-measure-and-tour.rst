@@ -11,10 +11,11 @@ The script counted the chain links but not the codec's own nets, the scan port
 nets or the net from the codec to the head of chain 0, which synthesis drives
 straight from the ``scan_in[0]`` buffer. It also took any set of chains it
 could trace, so a cut link gave a shorter figure and still passed the chain
-count. The measure now follows the shift data from the ``scan_in`` ports to the
-``scan_out`` ports, as the plan's section Test, Scan, states, and fails unless
-32 chains start and end at the codec and hold every scan flop. It was fixed in
-74a0279 before any of the attempts below and was not changed after.
+count. The measure now follows the shift data from the ``scan_in`` ports to
+the ``scan_out`` ports, as *Alkmaar-VSC specification*, section Scan, states,
+and fails unless 32 chains start and end at the codec and hold every scan
+flop. It was fixed in 74a0279 before any of the attempts below and was not
+changed after.
 
 On copies of the placed layout of 75c3160 it was seen to fail and to move as
 it should:
