@@ -625,8 +625,8 @@ Scan
 
 Every flop except the reset synchronizers and the TAP is a scan flop. The flow
 stitches 32 chains after placement, in placement order, balanced within 4
-flops, with a lockup latch wherever a chain changes clock. With about 21,500
-flops (estimate) a chain is about 670 flops long.
+flops, with a lockup latch wherever a chain changes clock. The routed block
+has 17,652 scan flops, so a chain holds 550 to 554 of them.
 
 Four scan inputs reach the chains through an XOR spreader and four scan outputs
 through an XOR compactor, as *An Innovative Test Data Compression Method Using
@@ -634,8 +634,9 @@ Scan Chain Compaction* describes. Four inputs give eight odd XOR combinations,
 so four chains load the same bits (a compatible group in that paper's terms),
 and ATPG must treat them as one. The matrices are in *Alkmaar-VSC interface*,
 section Scan. ``test_bypass`` concatenates the chains into four chains of
-eight for diagnosis, about 5,400 flops each. At 100 MHz a compressed load takes
-about 6.7 us and a bypass load about 54 us.
+eight for diagnosis, 4,407 to 4,418 flops each. At 100 MHz a compressed load
+of 554 shifts takes 5.5 us and a bypass load of 4,418 shifts 44 us
+(*Alkmaar-VSC test access*).
 
 Test mode masks the SRAM outputs to 0 and bypasses the reset synchronizers, so
 the compactor sees no unknown value.
