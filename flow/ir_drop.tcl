@@ -25,8 +25,20 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Liberty power with the simulated activity); otherwise the inputs toggle at
 # ir_input_activity of the clocks, an estimate. Each SRAM draws its Liberty
 # power plus the estimated share of the specification, 1.5 mW a two-port and
-# 1.0 mW a single-port, as the sign-off drop analysis counts them.
+# 1.0 mW a single-port, as the sign-off drop analysis counts them. With
+# IR_SRAM_POWER=specification an SRAM draws the specification's figure alone.
 set macro_power {fakeregfile_128x64 1.5e-3 fakeram7_128x64 1.0e-3 fakeram7_64x256 1.0e-3}
+set sram_basis [expr {[info exists ::env(IR_SRAM_POWER)] ? $::env(IR_SRAM_POWER) : "liberty"}]
+if {$sram_basis ni {liberty specification}} {
+  puts "FAIL: IR_SRAM_POWER must be liberty or specification, not $sram_basis"
+  exit 1
+}
+if {$sram_basis eq "specification"} { append tag .specsram }
+
+# A table from another layout of the same netlist, or a stage before the clock
+# tree and repair, misses some instances. IR_TABLE_MATCH=partial leaves those
+# out and counts them, instead of failing.
+set partial [expr {[info exists ::env(IR_TABLE_MATCH)] && $::env(IR_TABLE_MATCH) eq "partial"}]
 set macro_total 0.0
 set cells 0.0
 if {[info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} {
@@ -38,6 +50,8 @@ if {[info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} {
   }
   set rows 0
   set missing {}
+  set missing_power 0.0
+  set missing_drawing 0
   while {[gets $file line] >= 0} {
     lassign [split $line \t] name master internal switching leakage total
     if {![string is double -strict $total]} {
@@ -48,10 +62,17 @@ if {[info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} {
       lappend missing $name
+      if {$total > 0} { incr missing_drawing }
+      set missing_power [expr {$missing_power + $total}]
       continue
     }
+    set listed([$inst getName]) 1
     if {[dict exists $macro_power $master]} {
-      set total [expr {$total + [dict get $macro_power $master]}]
+      if {$sram_basis eq "specification"} {
+        set total [dict get $macro_power $master]
+      } else {
+        set total [expr {$total + [dict get $macro_power $master]}]
+      }
       set macro_total [expr {$macro_total + $total}]
     } else {
       set cells [expr {$cells + $total}]
@@ -59,11 +80,19 @@ if {[info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} {
     if {$total > 0} { set_pdnsim_inst_power -inst [$inst getName] -power $total }
   }
   close $file
-  if {[llength $missing]} {
+  set unlisted 0
+  foreach inst [$block getInsts] {
+    if {![info exists listed([$inst getName])] && ![[$inst getMaster] isFiller]} { incr unlisted }
+  }
+  if {[llength $missing] && !$partial} {
     puts "FAIL: [llength $missing] instances of the power table are not in $stage, such as [lindex $missing 0]"
     exit 1
   }
   puts "ir power table: $rows instances from $::env(IR_POWER_TABLE)"
+  if {$partial} {
+    puts [format "ir power table partial: %d of its instances not in %s, %d of them drawing %.2f mW, left out; %d instances of %s not in it, drawing nothing" \
+      [llength $missing] $stage $missing_drawing [expr {1000 * $missing_power}] $unlisted $stage]
+  }
 } else {
   set_power_activity -input -activity $ir_input_activity
   set macro_liberty 0.0
@@ -71,7 +100,8 @@ if {[info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} {
     set master [[$inst getMaster] getName]
     if {[dict exists $macro_power $master]} {
       set liberty [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
-      set power [expr {$liberty + [dict get $macro_power $master]}]
+      set power [dict get $macro_power $master]
+      if {$sram_basis eq "liberty"} { set power [expr {$power + $liberty}] }
       set_pdnsim_inst_power -inst [$inst getName] -power $power
       set macro_liberty [expr {$macro_liberty + $liberty}]
       set macro_total [expr {$macro_total + $power}]
@@ -80,7 +110,8 @@ if {[info exists ::env(IR_POWER_TABLE)] && $::env(IR_POWER_TABLE) ne ""} {
   report_power > $reports/ir.$tag.power.txt
   set cells [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] - $macro_liberty}]
 }
-puts [format "ir power: cells %.1f mW, SRAMs %.1f mW" [expr {1000 * $cells}] [expr {1000 * $macro_total}]]
+puts [format "ir power: cells %.1f mW, SRAMs %.1f mW (%s)" [expr {1000 * $cells}] [expr {1000 * $macro_total}] \
+  [expr {$sram_basis eq "liberty" ? "Liberty power and the specification's draw" : "the specification's draw alone"}]]
 
 # SOURCES
 # One source a bump, as wide as its pad, on the bump grid from the die origin.

@@ -166,13 +166,24 @@ IR_POWER_TABLE ?= $(BUILD)/signoff/vsc/power/instances.tsv
 .PHONY: ir-workload
 ir-workload: $(FLOW_DIR)/6_final.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
 	@test -f $(IR_POWER_TABLE) || { echo "FAIL: no power table $(IR_POWER_TABLE); run the whole sign-off first"; exit 1; }
-	@test $(IR_POWER_TABLE) -nt $(FLOW_DIR)/6_final.odb || { echo "FAIL: $(IR_POWER_TABLE) is older than the layout"; exit 1; }
+	@test "$(IR_TABLE_MATCH)" = partial || test $(IR_POWER_TABLE) -nt $(FLOW_DIR)/6_final.odb || { echo "FAIL: $(IR_POWER_TABLE) is older than the layout"; exit 1; }
+	$(call ir_table_drop,6_final,ir_workload)
+
+# The same on the placed design, to judge a grid before routing. The table's
+# clock tree and repair buffers are not placed yet and are left out.
+.PHONY: ir-place
+ir-place: $(FLOW_DIR)/3_place.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
+	@test -f $(IR_POWER_TABLE) || { echo "FAIL: no power table $(IR_POWER_TABLE); run the whole sign-off first"; exit 1; }
+	$(call ir_table_drop,3_place,ir_place,IR_TABLE_MATCH=partial)
+
+define ir_table_drop
 	@failed=0; for shift in 0 25; do \
-	  $(FLOW_ENV) IR_STAGE=6_final BUMP_SHIFT=$$shift IR_LIMIT_PCT=$(IR_SHIFT_LIMIT_PCT) IR_POWER_TABLE=$(IR_POWER_TABLE) \
-	    $(PNR_RUN) flow/ir_drop.tcl > $(FLOW_DIR)/logs/ir_workload_$$shift.log 2>&1 || failed=1; \
-	  grep -E '^(ir |FAIL)' $(FLOW_DIR)/logs/ir_workload_$$shift.log; \
-	  grep -q '^ir VSS' $(FLOW_DIR)/logs/ir_workload_$$shift.log || { tail -20 $(FLOW_DIR)/logs/ir_workload_$$shift.log; failed=1; }; \
+	  $(FLOW_ENV) IR_STAGE=$(1) BUMP_SHIFT=$$shift IR_LIMIT_PCT=$(IR_SHIFT_LIMIT_PCT) IR_POWER_TABLE=$(IR_POWER_TABLE) $(3) \
+	    $(PNR_RUN) flow/ir_drop.tcl > $(FLOW_DIR)/logs/$(2)_$$shift.log 2>&1 || failed=1; \
+	  grep -E '^(ir |FAIL)' $(FLOW_DIR)/logs/$(2)_$$shift.log; \
+	  grep -q '^ir VSS' $(FLOW_DIR)/logs/$(2)_$$shift.log || { tail -20 $(FLOW_DIR)/logs/$(2)_$$shift.log; failed=1; }; \
 	done; exit $$failed
+endef
 
 ir-shifted: $(FLOW_DIR)/6_final.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
 	$(FLOW_ENV) IR_STAGE=6_final BUMP_SHIFT=25 IR_LIMIT_PCT=$(IR_SHIFT_LIMIT_PCT) $(PNR_RUN) flow/ir_drop.tcl \
