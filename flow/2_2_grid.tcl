@@ -18,25 +18,27 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
-# Two pairs of M7 straps in each free band, near its edges.
+# Three pairs of M7 straps in each free band, which routing uses for about a
+# quarter of its tracks. They carry the current of the SRAMs and of the corners
+# that lie far from a bump of either net.
 set m7_spacing 0.2
 set m7_free_middle [expr {$m7_reserve_width + ($m7_reserve_pitch - $m7_reserve_width) / 2}]
-foreach side {-1 1} {
-  set middle [expr {$m7_free_middle + $side * $m7_pair_offset}]
+foreach pair_offset $m7_pair_offsets {
+  set middle [expr {$m7_free_middle + $pair_offset}]
   set m7_offset [expr {fmod($middle - $m7_width - $m7_spacing / 2 - $core_x0 + 10 * $m7_reserve_pitch, $m7_reserve_pitch)}]
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_reserve_pitch -offset $m7_offset
 }
 
 # M8 and M9 take the bumps: VDD and VSS straps alternate across the whole
 # block at the least spacing, so that every pad, on the bump grid or shifted
-# from it, lands on three straps of its own net in each direction, and no
-# strap below carries its current far.
-set pair_width [expr {2 * $mesh_width + $mesh_spacing}]
-set mesh_pitch [expr {$pair_width + $mesh_spacing}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [expr {fmod($bump_offset - $pair_width / 2 - $core_x0 + 100 * $mesh_pitch, $mesh_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [expr {fmod($bump_offset - $pair_width / 2 - $core_y0 + 100 * $mesh_pitch, $mesh_pitch)}]
+# from it, lands on straps of its own net in each direction. M8 and M9 have
+# about the sheet resistance of M5, so they are made as wide as the rules allow.
+foreach layer {M9 M8} width [list $m9_width $m8_width] origin [list $core_x0 $core_y0] {
+  set pair_width [expr {2 * $width + $mesh_spacing}]
+  set pitch [expr {$pair_width + $mesh_spacing}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $mesh_spacing -pitch $pitch \
+    -offset [expr {fmod($bump_offset - $pair_width / 2 - $origin + 100 * $pitch, $pitch)}]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
