@@ -110,3 +110,12 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,381
      - *Whole sign-off runs, shift-mode port clocks and SRAM clock taps*
+   * - supply grid: 3 um M9, 2 um M8, third M7 pair, 0.216 um SRAM straps
+     - GDS; drop at both alignments
+     - +7.9
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 105,209
+     - *Supply grid: wide M8 and M9, a third M7 pair, wider SRAM straps*
