@@ -33,15 +33,15 @@ set bump_pitch 50.0
 set bump_offset 25.0           ;# bump centres from the die origin
 set bump_pad 16.0
 set ir_input_activity 0.1      ;# own drop runs; the workload's power is the sign-off figure
-# M8 is held to 2 um by the kit. M9 straps of 3 um repeat every 8 um per net,
-# so that two straps of each net lie under every 16 um pad, wherever the bump
-# grid falls.
+# M8 is held to 2 um by the kit. M9 straps of 3.4 um repeat every 8.8 um per
+# net, so that one or two straps of each net lie under every 16 um pad,
+# wherever the bump grid falls.
 set m8_width 2.0
-set m9_width 3.0
+set m9_width 3.4
 set mesh_spacing 1.0           ;# least spacing of straps over 1 um wide
 set m7_pair_offsets {-2.5 0 2.5} ;# pairs of M7 straps from the middle of each free band
 set m7_width 0.544           ;# the widest M7 that the kit allows is 0.64 um
-set sram_strap_width 0.216     ;# M5 straps over each SRAM
+set sram_strap_width 0.12      ;# M5 straps over each SRAM
 set sram_strap_spacing 0.072
 set sram_strap_pitch 1.08
 set sram_strap_edge 0.6        ;# kept clear along the macro's pin edges
