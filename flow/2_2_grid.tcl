@@ -18,8 +18,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
-# Two pairs of M7 straps in each free band, near its edges. Any change to the
-# straps below M8 changes the routing capacity that placement sees.
+# Three pairs of M7 straps in each free band, which routing uses for about a
+# quarter of its tracks. They carry the current of the SRAMs and of the corners
+# that lie far from a bump of either net.
 set m7_spacing 0.2
 set m7_free_middle [expr {$m7_reserve_width + ($m7_reserve_pitch - $m7_reserve_width) / 2}]
 foreach pair_offset $m7_pair_offsets {

@@ -39,7 +39,7 @@ set ir_input_activity 0.1      ;# own drop runs; the workload's power is the sig
 set m8_width 2.0
 set m9_width 3.4
 set mesh_spacing 1.0           ;# least spacing of straps over 1 um wide
-set m7_pair_offsets {-2.5 2.5}  ;# pairs of M7 straps from the middle of each free band
+set m7_pair_offsets {-2.5 0 2.5} ;# pairs of M7 straps from the middle of each free band
 set m7_width 0.544           ;# the widest M7 that the kit allows is 0.64 um
 set sram_strap_width 0.12      ;# M5 straps over each SRAM
 set sram_strap_spacing 0.072
