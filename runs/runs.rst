@@ -117,5 +117,23 @@ shift modes*) are left out, because their routed timing had no wires.
      - +11.8
      - 0
      - 0
-     - 105,209
+     - 105,173
      - *Supply grid: wide M8 and M9, a third M7 pair, wider SRAM straps*
+   * - supply grid: 3.4 um M9, 2 um M8, third M7 pair (final layout)
+     - GDS; drop at both alignments
+     - +13.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 104,642
+     - *Supply grid: 3.4 um M9 with the SRAM straps as before*
+   * - supply grid: M8 and M9 alone
+     - GDS; drop at both alignments
+     - +6.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 104,335
+     - *Supply grid: M8 and M9 alone*

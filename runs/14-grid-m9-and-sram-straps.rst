@@ -1,0 +1,87 @@
+Supply grid: 3.4 um M9 with the SRAM straps as before
+=====================================================
+
+The first grid change (run record *Supply grid: wide M8 and M9, a third M7
+pair, wider SRAM straps*) met the shifted drop on the workload's power but
+lost 8.9 ps of setup through a different placement. This run takes the M5
+straps over the SRAMs back to 0.12 um, because they were the change that took
+signal tracks beside the bank logic, and widens M9 instead, which no signal
+uses.
+
+Fix
+---
+
+- M9 straps 3.4 um every 8.8 um per net (one or two of each net under every
+  16 um pad).
+- M8 2.0 um and three M7 pairs per free band, as in the first change.
+- SRAM M5 straps 0.12 um, as on 75c3160.
+
+Before the run, we set this grid on the routed layout of 75c3160 and ran the
+drop there (VSS 2.79% shifted), and then judged it on the placed design. The
+placed routability estimate was 713.8 mm of wire (708.8 on 75c3160, 716.7 in
+the first change) and the placed slack +20.1 ps (+26.7, +6.9).
+
+Results
+-------
+
+Workload figures again take the sign-off power table of 75c3160, matched by
+name on the new layout (0.92 mW of buffers left out, 7,621 new instances
+drawing nothing).
+
+::
+
+    ir VDD shift 25.0 um: worst drop 16.0 mV (2.29%) at sram_clock_buffer_9 (74.6280, 53.7300)
+    ir VSS shift 25.0 um: worst drop 20.6 mV (2.94%) at g_group\[0\].u_group.u_bank.u_sram.u_macro (24.7180, 38.1600)
+    pass: slow setup worst slack 13.6 ps, u_arbiter.job_a[21]$_SDFF_PP0_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 75c3160
+     - First change
+     - This run
+   * - Workload, placed, VDD / VSS, shifted 25 um
+     - 2.07% / 3.47%
+     - 1.68% / 2.79%
+     - 1.91% / 2.77%
+   * - Workload, routed, VDD / VSS, aligned
+     - 2.24% / 1.99%
+     - 2.04% / 1.81%
+     - 2.26% / 1.86%
+   * - Workload, routed, VDD / VSS, shifted 25 um
+     - 2.57% / 3.56%
+     - 2.11% / 2.94%
+     - 2.29% / 2.94%
+   * - Workload, SRAMs at the specification's draw, VDD / VSS, shifted
+     - 1.35% / 1.47%
+     - 1.34% / 1.43%
+     - 1.54% / 1.46%
+   * - Estimate, routed, VDD / VSS, aligned
+     - 3.30% / 2.85%
+     -
+     - 2.94% / 2.40%
+   * - Estimate (``ir-shifted``), VDD / VSS
+     - 3.74% / 5.34%
+     - 3.28% / 4.38%
+     - 3.40% / 4.42%
+   * - Setup SS / hold FF, flow's own
+     - +16.8 / +12.5 ps
+     - +7.9 / +11.8 ps
+     - +13.6 / +11.9 ps
+   * - Standard cells, SLVT share
+     - 104,416, 10.1%
+     - 105,209, 11.2%
+     - 104,678, 9.9%
+
+What failed
+-----------
+
+Setup is still 3.2 ps short of 75c3160. The worst path is a different one
+(``u_arbiter.job_a[21]``), so the loss comes from the changed placement and
+not from a path near the grid. With the SRAM straps narrow again, a scaled
+analysis (M5 resistance times 0.7) lowered the shifted VSS drop from 2.94% to
+2.84%, so the SRAM pin connection is now the next lever after M8 and M9. The
+aligned VDD drop rose from 2.04% to 2.26%, at ``sram_clock_buffer_2``
+between the SRAM columns, which was not analysed further. No DRC was run on
+this layout.
