@@ -115,11 +115,15 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
      - An estimated 45 to 65 mW on about 0.035 mm2 gives 2.5 to 3.5% drop on a
        stock mesh, worse with the bump grid shifted.
      - serious
-     - The block origin is fixed on the bump grid, M8 and M9 are sized from an
-       early drop analysis, and the 3% is split only after it.
+     - The block origin is fixed on the bump grid. M8 (2.0 um) and M9 (3.4 um)
+       are as wide as the rules and the pad coverage allow, and each free M7
+       band carries three strap pairs. The shifted VSS drop on the workload's
+       power fell from 3.56% to 2.94% (run record *Supply grid: 3.4 um M9
+       with the SRAM straps as before*).
      - ``make signoff-early``, ``make signoff`` (drop); ``make ir-workload``
-       for both bump alignments on the workload's power, ``make ir-shifted``
-       for the shifted grid on estimated power in CI
+       for both bump alignments on the workload's power, ``make ir-place``
+       for the same on the placed design, ``make ir-shifted`` for the shifted
+       grid on estimated power in CI
    * - R14
      - ``ring_clk`` and ``ring_rst_n`` had no pins.
      - minor

@@ -582,26 +582,104 @@ Power grid
 The GPU feeds the block from bumps on a 50 um grid, alternating VDD and VSS, so
 each rail has one bump per 5,000 um2, about seven per rail over the die. The
 integration notes fix the block's origin on that grid, with bump centres 25 um
-from the origin in x and y. We model each bump as the M9 straps that cross its
-16 um pad, sign off with that alignment, and run
-one analysis of our own with the worst shift (25 um in x and y).
+from the origin in x and y. We model each bump as the M9 straps whose centres
+lie under its 16 um pad, sign off with that alignment, and run our own analysis
+at both that alignment and the worst shift (25 um in x and y).
 
 * M1 and M2 rails along the cell rows
-* M5 straps every 5.4 um and M6 straps every 2.7 um, with M5 straps over each
-  SRAM to reach its M4 supply pins
-* two pairs of M7 straps (0.544 um) in each 8 um band of M7 that the block
-  keeps, near the band's edges
-* M8 and M9 meshes of 1.8 um VDD and VSS straps that alternate at the least
-  spacing (1.0 um) over the whole block, so that any pad, wherever the bump
-  grid falls, lands on three straps of its own net in each direction
+* M5 straps every 5.4 um and M6 straps every 2.7 um, with 0.12 um M5 straps
+  every 1.08 um over each SRAM to reach its M4 supply pins
+* three pairs of M7 straps (0.544 um) in each 8 um band of M7 that the block
+  keeps, one in the middle of the band and one near each edge
+* M8 straps of 2.0 um, the widest that the kit allows, and M9 straps of
+  3.4 um, VDD and VSS alternating at the least spacing (1.0 um) over the whole
+  block, so that any pad, wherever the bump grid falls, lands on one or two
+  M9 straps of its own net
 
-We estimate 45 to 65 mW (1.3 to 1.9 W/mm2), taking 1.5 mW per two-port macro
-and 1.0 mW per single-port macro, which together are 28 mW. At that density a
-stock-width mesh gives about 2.5 to 3.5% drop, against the specification's 3%
-per rail (19 mV at 0.63 V). The M8 and M9 widths are therefore sized from an
-early drop analysis of the first placed netlist, before routing, and the 3% is
-split between bumps to M7 and the layers below only from that result. Every
-power figure that rests on the assumed SRAM draw is an estimate.
+In ASAP7, M8 and M9 have about the sheet resistance of M5. With the bump grid
+shifted, the nearest VSS bumps are 67 and 76 um from the SRAM in the
+south-west corner, and most of the drop is the sideways spread through M8 and
+M9 (run record *Supply grid: wide M8 and M9, a third M7 pair, wider SRAM
+straps*). Every strap change, even on M8 and M9 alone, moved placement and
+with it setup by several picoseconds, so the grid was judged on the placed
+drop and then on the routed timing.
+
+Power behind each figure
+------------------------
+
+The specification fixes the SRAM draw at 1.5 mW per two-port and 1.0 mW per
+single-port macro, 28 mW in all. The sign-off command adds these figures to
+each macro's Liberty power, which gives 161.5 mW of SRAM power (8.9 mW per
+regfile). Both the SRAM models and the specification's figure are assumptions,
+so every figure below that rests on them is an estimate. The 3% target per
+rail is held on the sign-off command's power, the larger one. Percentages are
+of the 0.7 V typical supply at which both analyses run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 24 30
+
+   * - Figure
+     - Cells
+     - SRAMs
+     - Use
+   * - sign-off ``power`` and ``ir``
+     - workload activity, 27.3 mW on 75c3160
+     - Liberty and the specification's draw, 161.5 mW
+     - sign-off, aligned bumps; target
+   * - ``make ir-workload``
+     - the sign-off power table
+     - as sign-off
+     - both alignments; target
+   * - ``make ir-workload IR_SRAM_POWER=specification``
+     - the sign-off power table
+     - the specification's draw alone, 28 mW
+     - both alignments; estimate, beside the target figure
+   * - ``make ir-shifted`` (CI)
+     - 0.1 input activity, about 155 mW
+     - Liberty and the specification's draw, 162 mW
+     - shifted bumps, limit 3%; estimate
+   * - ``make ir`` (CI)
+     - 0.1 input activity on the placed design, about 114 mW
+     - as ``ir-shifted``
+     - aligned bumps, no limit; estimate
+   * - ``make ir-place``
+     - the sign-off power table, less the clock tree and repair buffers
+     - as sign-off
+     - both alignments on the placed design, to judge a grid change
+   * - integration notes
+     - 45 to 65 mW in all
+     -
+     - the early estimate behind the grid
+
+Results on the layout of run record *Supply grid: 3.4 um M9 with the SRAM
+straps as before*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Aligned, VDD / VSS
+     - Shifted 25 um, VDD / VSS
+   * - Workload (table of 75c3160 matched by name)
+     - 2.26% / 1.86%
+     - 2.29% / 2.94%
+   * - Workload, SRAMs at the specification's draw (estimate)
+     - 1.54% / 1.27%
+     - 1.54% / 1.46%
+   * - ``ir-shifted`` estimate
+     -
+     - 3.40% / 4.42%
+   * - ``ir`` estimate, placed
+     - 2.37% / 2.02%
+     -
+
+The CI estimate misses only because of its power. It takes 155 mW of cell
+power against 26 mW on the workload, and on the same layout the workload's
+cells with the same SRAM power give 2.94%, while the estimate's cells with the
+SRAMs at the specification's draw give 2.61%. Our figures cover the block from
+the bump down. The share of the limit left to the GPU's own grid is for the
+integration to set.
 
 Test
 ====
