@@ -36,7 +36,7 @@ Results
 -------
 
 Flow at four threads. The layout of 75c3160 was rebuilt at four threads
-beside it and gave the same timing as the lead's build (+16.8 ps setup).
+beside it and gave the timing of its own run record (+16.8 ps setup).
 Workload figures take the sign-off power table of 75c3160. On the new layout
 they are matched by instance name (``IR_TABLE_MATCH=partial``), which leaves
 out 1.05 mW of buffers that the new layout no longer has, and gives nothing to
