@@ -624,7 +624,7 @@ of the 0.7 V typical supply at which both analyses run.
      - SRAMs
      - Use
    * - sign-off ``power`` and ``ir``
-     - workload activity, 27.3 mW on 75c3160
+     - workload activity, 28.1 mW
      - Liberty and the specification's draw, 161.5 mW
      - sign-off, aligned bumps; target
    * - ``make ir-workload``
@@ -652,8 +652,9 @@ of the 0.7 V typical supply at which both analyses run.
      -
      - the early estimate behind the grid
 
-Results on the layout of run record *Supply grid: 3.4 um M9 with the SRAM
-straps as before*:
+Results on the final layout (run record *Supply grid: 3.4 um M9 with the
+SRAM straps as before*), on that layout's own sign-off power table (cells
+28.1 mW, SRAMs 161.5 mW):
 
 .. list-table::
    :header-rows: 1
@@ -661,23 +662,26 @@ straps as before*:
    * - Figure
      - Aligned, VDD / VSS
      - Shifted 25 um, VDD / VSS
-   * - Workload (table of 75c3160 matched by name)
-     - 2.26% / 1.86%
-     - 2.29% / 2.94%
-   * - Workload, SRAMs at the specification's draw (estimate)
-     - 1.54% / 1.27%
-     - 1.54% / 1.46%
-   * - ``ir-shifted`` estimate
+   * - sign-off ``ir`` (``--only drc,ir,lvs``)
+     - 2.01% / 1.67%
+     -
+   * - ``make ir-workload``
+     - 1.97% / 1.80%
+     - 2.19% / 2.80%
+   * - ``make ir-workload``, SRAMs at the specification's draw (estimate)
+     - 1.25% / 1.20%
+     - 1.33% / 1.31%
+   * - ``make ir-shifted`` (estimate)
      -
      - 3.40% / 4.42%
-   * - ``ir`` estimate, placed
+   * - ``make ir``, placed (estimate)
      - 2.37% / 2.02%
      -
 
 The CI estimate misses only because of its power. It takes 155 mW of cell
-power against 26 mW on the workload, and on the same layout the workload's
-cells with the same SRAM power give 2.94%, while the estimate's cells with the
-SRAMs at the specification's draw give 2.61%. Our figures cover the block from
+power against 28 mW on the workload. On the same layout the workload's cells
+with the same SRAM power give 2.80%, and the estimate's cells with the SRAMs
+at the specification's draw give 2.61%. Our figures cover the block from
 the bump down. The share of the limit left to the GPU's own grid is for the
 integration to set.
 
