@@ -626,23 +626,23 @@ of the 0.7 V typical supply at which both analyses run.
    * - sign-off ``power`` and ``ir``
      - workload activity, 28.1 mW
      - Liberty and the specification's draw, 161.5 mW
-     - sign-off, aligned bumps; target
+     - sign-off at aligned bumps, the target
    * - ``make ir-workload``
      - the sign-off power table
      - as sign-off
-     - both alignments; target
+     - both alignments, the target
    * - ``make ir-workload IR_SRAM_POWER=specification``
      - the sign-off power table
      - the specification's draw alone, 28 mW
-     - both alignments; estimate, beside the target figure
+     - both alignments, an estimate beside the target figure
    * - ``make ir-shifted`` (CI)
      - 0.1 input activity, about 155 mW
      - Liberty and the specification's draw, 162 mW
-     - shifted bumps, limit 3%; estimate
-   * - ``make ir`` (CI)
+     - shifted bumps, limit 3%, an estimate
+   * - ``make ir`` (in ``make signoff``)
      - 0.1 input activity on the placed design, about 114 mW
      - as ``ir-shifted``
-     - aligned bumps, no limit; estimate
+     - aligned bumps, no limit, an estimate
    * - ``make ir-place``
      - the sign-off power table, less the clock tree and repair buffers
      - as sign-off
