@@ -18,9 +18,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
-# Three pairs of M7 straps in each free band, which routing uses for about a
-# quarter of its tracks. They carry the current of the SRAMs and of the corners
-# that lie far from a bump of either net.
+# Three pairs of M7 straps in each free band, one in the middle and one near
+# each edge. Routing uses about a fifth of the M7 tracks that remain.
 set m7_spacing 0.2
 set m7_free_middle [expr {$m7_reserve_width + ($m7_reserve_pitch - $m7_reserve_width) / 2}]
 foreach pair_offset $m7_pair_offsets {

@@ -78,7 +78,9 @@ Sign-off checks on this layout
 ------------------------------
 
 This is the final layout (commit 3744502). The sign-off command ran
-``--only drc,ir,lvs`` on it, which also wrote its power table. On that table
+``--only drc,ir,lvs`` on it, which also wrote its power table. The kit's rule
+deck passes on the 2 um M8 and 3.4 um M9 straps in the 80 windows that it
+drew, and the other 320 windows were not checked. On that table
 (cells 28.1 mW, SRAMs 161.5 mW) ``make ir-workload`` passes at both
 alignments.
 
@@ -86,6 +88,9 @@ alignments.
 
     PASS  lvs          7 of 7 items passed, 206 s
     PASS  ir           2 of 2 items passed, 1059 s
+    PASS  drc          3 of 3 items passed, 1989 s
+            note: the deck ran on 80 of the die's 400 windows; --seed draws others
+            note: 180410 markers lie in 17 rules that stock blocks break too, and are not judged
     ir VDD shift 0.0 um: worst drop 13.8 mV (1.97%) at sram_clock_buffer_2 (74.6280, 129.3300)
     ir VSS shift 0.0 um: worst drop 12.6 mV (1.80%) at sram_clock_buffer_1 (53.8920, 129.0600)
     ir VDD shift 25.0 um: worst drop 15.3 mV (2.19%) at sram_clock_buffer_9 (74.6280, 53.7300)
@@ -124,5 +129,5 @@ not from a path near the grid. With the SRAM straps narrow again, a scaled
 analysis (M5 resistance times 0.7) lowered the shifted VSS drop from 2.94% to
 2.84%, so the SRAM pin connection is now the next lever after M8 and M9. The
 aligned VDD drop rose from 2.04% to 2.26%, at ``sram_clock_buffer_2``
-between the SRAM columns, which was not analysed further. DRC is in the
-sign-off run above.
+between the SRAM columns, which was not analysed further. DRC covered a
+fifth of the die, as above.
