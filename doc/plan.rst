@@ -489,9 +489,8 @@ Clock trees
 
 The tree builder makes one tree per clock from its pin, of ``BUFx4``, ``BUFx8``
 and ``BUFx12f`` in LVT with a ``BUFx16f`` root and a skew goal of 30 ps, with
-the clock wires estimated on M5. Our targets, measured after routing on the
-extracted wires with the on-chip-variation derates taken off, over every
-register and macro clock pin of the clock, at SS and FF:
+the clock wires estimated on M5. Our targets hold at SS and at FF alike,
+after routing on the extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -509,9 +508,6 @@ register and macro clock pin of the clock, at SS and FF:
    * - ``tck``
      - 60
      - 300
-
-Skew is the spread between the earliest and the latest arrival that the timer
-reports for the clock; insertion delay is the latest.
 
 * **SRAMs.** Left on the tree, the builder would give the 20 SRAM clock pins a
   tree of their own, clocked well ahead of the flops. Their clock pins are
@@ -534,6 +530,30 @@ reports for the clock; insertion delay is the latest.
 * **Repair.** Setup and hold are repaired at both corners after the tree,
   with the constraints read again, and at global routing. Hold repair keeps a
   10 ps setup margin and aims at 15 ps of hold slack.
+
+We measure skew in two ways, each at one corner at a time
+(``make clock-report`` on the tree stage, ``make clock-report-final`` after
+routing):
+
+* **Spread.** The latest minus the earliest rising arrival over every
+  register and macro clock pin of the clock, with the on-chip-variation
+  derates off. The timer's early and late arrivals at one pin differ even
+  without derates (by up to 24 ps at SS on the layout of commit 75c3160), so
+  the late arrival stands for every pin. A pin behind an inverter counts
+  from the falling edge at the port. The skew targets above apply to the
+  spread, and insertion delay is the latest arrival.
+* **Worst pair.** The largest skew between the launch and the capture clock
+  pin of one timing path, with the constraints' 5% derates and the common
+  path's pessimism removed, taken both ways (launch later, and capture
+  later), without uncertainty. The enable checks of the clock gates are left
+  out, because a gate sits above its own registers in the tree. This figure
+  carries no target, since setup and hold slack judge every pair, and it is
+  reported beside the spread.
+
+An earlier report took the earliest early arrival against the latest late
+one. That counted the derate and the early-to-late difference at one pin as
+skew, and read 52.7 ps at SS on the layout of commit 75c3160, where the
+spread is 39.0 ps.
 
 The results after routing are in the run records; a miss stands in
 ``signoff/pending``.

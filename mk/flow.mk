@@ -136,12 +136,17 @@ $(VIEWS_DIR)/vsc_%.lib: $(VIEWS_DIR)/vsc_%.spef flow/timing_model.tcl constraint
 $(VIEWS_DIR)/vsc.sdc: $(VIEWS_DIR)/vsc_typical.lib
 
 # Skew and insertion delay of every clock against the targets in the settings,
-# on the tree stage or, with SPEF, on the final layout.
+# on the tree stage or, with SPEF, on the final layout, one corner a session.
+CLOCK_REPORT = status=0; for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD_RUN) scripts/clock_report.tcl 2>&1 | grep -E '^(clock|core_clk|ring_clk|tck|FAIL|Error)'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
+
 clock-report: $(FLOW_DIR)/4_cts.def
-	DEF=$(FLOW_DIR)/4_cts.def $(OPENROAD_RUN) scripts/clock_report.tcl 2>&1 | grep -E '^(clock|core_clk|ring_clk|tck|FAIL)'; exit $${PIPESTATUS[0]}
+	export DEF=$(FLOW_DIR)/4_cts.def; $(CLOCK_REPORT)
 
 clock-report-final: $(FLOW_DIR)/6_final.def
-	DEF=$(FLOW_DIR)/6_final.def SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD_RUN) scripts/clock_report.tcl 2>&1 | grep -E '^(clock|core_clk|ring_clk|tck|FAIL)'; exit $${PIPESTATUS[0]}
+	export DEF=$(FLOW_DIR)/6_final.def SPEF=$(FLOW_DIR)/6_final.spef; $(CLOCK_REPORT)
 
 pictures: $(FLOW_DIR)/reports/3_place.png $(FLOW_DIR)/reports/6_final.png
 $(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.def flow/picture.tcl flow/views.tcl
