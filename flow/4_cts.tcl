@@ -181,6 +181,178 @@ foreach item $sram_taps {
     [llength $taps] [sram_arrival $inst $pin]]
 }
 
+# BRANCH TAPS
+# The builder hangs clock gates and some leaf buffers on the tree at a coarse
+# level. On the routed layout of commit 75c3160 the gates' clock pins lay from
+# 155 to 212 ps at SS while every gated branch added about 76 ps below its
+# gate, so gated flops ended from 264 to 291 ps, and one leaf of five flops in
+# g_group[15] ended at 296 ps. Each gate or ungated leaf buffer whose flops lie
+# off the median arrival is tried on the nets of the ungated tree near it, and
+# keeps the one that brings the mean arrival at its flops nearest the median,
+# at SS with estimated wires.
+proc pin_arrival {iterm} {
+  set pin [[sta::find_instance [[$iterm getInst] getName]] find_pin [[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc is_flop_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![$master isBlock]
+                && ![string match ICG* [$master getName]]}]
+}
+
+proc flop_clock_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set out [[[$iterm getInst] findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend pending $out }
+      } elseif {[is_flop_clock $iterm]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach iterm $pins { set sum [expr {$sum + [pin_arrival $iterm]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc arrival_summary {} {
+  set arrivals {}
+  foreach iterm [flop_clock_pins [[[ord::get_db_block] findBTerm core_clk] getNet]] { lappend arrivals [pin_arrival $iterm] }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# Ungated tree: each net reached from the port through buffers, whether it
+# drives flops, and the branches on it. A branch is the clock pin of a gate,
+# with the flops below the gate, or the input of a buffer that drives flops.
+proc ungated_tree {} {
+  set nets {}
+  set branches {}
+  set pending [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_flop_clock $iterm]} {
+        set leaf 1
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend branches [list $iterm [flop_clock_pins [[$inst findITerm GCLK] getNet]]]
+      } elseif {[string match BUF* $master] && ![string match sram_clock_* [$inst getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        set flops 0
+        foreach load [$out getITerms] { if {[is_flop_clock $load]} { incr flops } }
+        if {$flops} { lappend branches [list $iterm [flop_clock_pins $out]] }
+        lappend pending $out
+      }
+    }
+    lappend nets [list $net $leaf]
+  }
+  return [list $nets $branches]
+}
+
+proc nets_below {iterm} {
+  set below {}
+  if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return $below }
+  set pending [list [[[$iterm getInst] findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend below $net
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+        lappend pending [[[$load getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $below
+}
+
+proc move_branches {target tolerance radius tries} {
+  lassign [ungated_tree] nets branches
+  # Taps are nets that drive no flop, so that their own drivers never move.
+  set taps {}
+  foreach item $nets {
+    lassign $item net leaf
+    if {$leaf} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend taps [list $net $x $y [pin_arrival $iterm]]
+    }
+  }
+  set off {}
+  foreach branch $branches {
+    lassign $branch input flops
+    if {![llength $flops]} continue
+    set error [expr {[mean_arrival $flops] - $target}]
+    if {abs($error) > $tolerance} { lappend off [list [expr {abs($error)}] $input $flops] }
+  }
+  set moved 0
+  foreach item [lsort -real -decreasing -index 0 $off] {
+    lassign $item error input flops
+    set mean [mean_arrival $flops]
+    set need [expr {$target - ($mean - [pin_arrival $input])}]
+    lassign [$input getAvgXY] ok x y
+    set below [nets_below $input]
+    set own [$input getNet]
+    # The nets whose nearest load pin arrives nearest the need are tried.
+    set nearest {}
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y arrival
+      if {abs($tap_x - $x) + abs($tap_y - $y) > $radius || $net eq $own || [lsearch -exact $below $net] >= 0} continue
+      set gap [expr {abs($arrival - $need)}]
+      if {![dict exists $nearest $net] || $gap < [dict get $nearest $net]} { dict set nearest $net $gap }
+    }
+    set candidates {}
+    dict for {net gap} $nearest { lappend candidates [list $gap $net] }
+    set best $own
+    set best_error [expr {abs($mean - $target)}]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tries - 1}]] {
+      set net [lindex $candidate 1]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set trial [expr {abs([mean_arrival $flops] - $target)}]
+      if {$trial < $best_error - 1.0} {
+        set best $net
+        set best_error $trial
+      }
+    }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    if {$best ne $own} {
+      incr moved
+      puts [format "branch tap: %s from %s to %s, %.1f to %.1f ps off" [[$input getInst] getName] \
+        [$own getName] [$best getName] $error $best_error]
+    }
+  }
+  return $moved
+}
+
+set branch_tap_tries 4
+set branch_tap_tolerance 10
+lassign [arrival_summary] median first last
+puts [format "branch taps: before, ungated flops from %.1f to %.1f ps, median %.1f" $first $last $median]
+set target $median
+foreach pass {1 2} {
+  set moved [move_branches $target $branch_tap_tolerance [microns $branch_tap_radius] $branch_tap_tries]
+  lassign [arrival_summary] median first last
+  puts [format "branch taps: pass %d moved %d, ungated flops from %.1f to %.1f ps, median %.1f" $pass $moved $first $last $median]
+}
+
 # SMALL CLOCKS
 # The builder leaves a clock of ten registers or fewer without a tree. Such a
 # port net gets one buffer, so that every clock has a built tree.
