@@ -66,8 +66,6 @@ set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_levels 2        ;# tree levels above the leaf that first drive an SRAM's buffer
 set sram_tap_radius 40         ;# um from an SRAM's clock pin to the taps tried for its buffer
-set branch_tap_tolerance 4     ;# ps off the median flop arrival that a gated branch or leaf may end
-set branch_tap_radius 30       ;# um from a branch's clock input to the taps tried for it
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_balance_tolerance 10 ;# ring_clk and tck may end this far below core_clk
 
