@@ -244,6 +244,80 @@ foreach clock {ring_clk tck} {
   }
   puts [format "clock balance: %s %d buffers, middle %.1f ps against %.1f" $clock $count [latency_middle $clock] $target]
 }
+
+# INVERTED REGISTERS
+# A register behind an inverter (tdo, on the falling edge of tck) is clocked
+# an inverter later than the rest of its clock, and with the delay buffers
+# above it ended 26 ps over the 300 ps insertion target at SS on the layout
+# of commit 75c3160. Its inverter takes the net, among those from its own up
+# to the port, that brings it nearest the latest of the other registers
+# without passing it. Its paths start and end half a cycle away.
+source flow/clock_root.tcl
+proc clock_latency {iterm clock} {
+  set pin [[sta::find_instance [[$iterm getInst] getName]] find_pin [[$iterm getMTerm] getName]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[clock_root [$iterm getNet]] eq "$clock~"} {
+    set arrival [expr {$arrival - [get_property [get_clocks $clock] period] / 2.0}]
+  }
+  return $arrival
+}
+
+foreach clock {core_clk ring_clk tck} {
+  set inverted {}
+  set latest ""
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    set cut [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]] }
+    if {$inst eq "NULL"} { error "inverted registers: no instance for $name" }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {[clock_root [$iterm getNet]] eq "$clock~"} {
+      lappend inverted $iterm
+    } else {
+      set arrival [clock_latency $iterm $clock]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+  }
+  foreach iterm $inverted {
+    set inverter ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^(INV|CKINV)} [[[$driver getInst] getMaster] getName]]} { set inverter [$driver getInst] }
+    }
+    if {$inverter eq ""} continue
+    set input [$inverter findITerm A]
+    set nets {}
+    set net [$input getNet]
+    while {$net ne "NULL"} {
+      lappend nets $net
+      set next "NULL"
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          set next [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+      set net $next
+    }
+    set best [$input getNet]
+    set before [clock_latency $iterm $clock]
+    set best_gap ""
+    foreach net $nets {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set gap [expr {$latest - [clock_latency $iterm $clock]}]
+      if {$gap >= 0 && ($best_gap eq "" || $gap < $best_gap)} {
+        set best $net
+        set best_gap $gap
+      }
+    }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    puts [format "inverted register: %s from %.1f to %.1f ps on %s, latest other register %.1f ps" \
+      [[$iterm getInst] getName] $before [clock_latency $iterm $clock] [$best getName] $latest]
+  }
+}
 detailed_placement
 
 # TIMING AFTER THE TREE
