@@ -518,7 +518,12 @@ after routing on the extracted wires:
   leaf up to the root and every net of the ungated tree driven within 40 um.
 * **Gated branches.** Each clock gate is a sink of the tree with its own
   subtree below it, and the builder balances the gated against the free
-  branches. The gated branches set both ends of the ``core_clk`` range.
+  branches. A gated branch ends where the builder hung its gate, and on the
+  layout of commit 75c3160 the medians of the gated branches spread over
+  24 ps at SS. Moving gates to other tree nets on estimated wires did not
+  narrow the routed spread, because the gap between routed and estimated
+  arrivals varies by 10 to 18 ps from branch to branch (run records *Clock
+  gate taps by predicted arrival* and *Branch taps by trial*).
 * **Port registers.** Port delays are set against the mean arrival at each
   clock's registers, read once the tree is built, so a port register's own
   distance from the mean enters its budget, as the stage timing budget above
@@ -527,6 +532,11 @@ after routing on the extracted wires:
   functional paths between domains are timed for hold. Delay buffers at the
   roots of ``ring_clk`` and ``tck`` bring the middle of their latency near that
   of ``core_clk`` at SS, at the count that comes nearest.
+* **Falling-edge registers.** ``tdo`` is clocked through an inverter on the
+  falling edge of ``tck`` and would end an inverter later than the other
+  ``tck`` registers, past the insertion target. Its inverter takes the net,
+  from its own up to the port, that brings it nearest the latest other
+  register of the clock without passing it.
 * **Repair.** Setup and hold are repaired at both corners after the tree,
   with the constraints read again, and at global routing. Hold repair keeps a
   10 ps setup margin and aims at 15 ps of hold slack.
@@ -553,7 +563,8 @@ routing):
 An earlier report took the earliest early arrival against the latest late
 one. That counted the derate and the early-to-late difference at one pin as
 skew, and read 52.7 ps at SS on the layout of commit 75c3160, where the
-spread is 39.0 ps.
+spread is 39.0 ps (run record *Clock skew definition and the TAP's
+falling-edge register*).
 
 The results after routing are in the run records; a miss stands in
 ``signoff/pending``.

@@ -110,3 +110,30 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,381
      - *Whole sign-off runs, shift-mode port clocks and SRAM clock taps*
+   * - clock gate taps by predicted arrival
+     - tree stage (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Clock gate taps by predicted arrival*
+   * - branch taps by trial (8071a96)
+     - final stage
+     - +2.5
+     - 0
+     - +11.1
+     - not read
+     - not checked
+     - 104,739
+     - *Branch taps by trial*
+   * - skew report per corner, tdo clock (bb983c3)
+     - final stage; check-route, modes-final
+     - +16.1
+     - 0
+     - +10.3
+     - not read
+     - 0
+     - 104,133
+     - *Clock skew definition and the TAP's falling-edge register*
