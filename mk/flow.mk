@@ -11,7 +11,7 @@ flow_inputs_2_2_grid := flow/supply.tcl
 flow_inputs_2_3_scan := flow/supply.tcl flow/codec_nets.tcl
 flow_inputs_3_1_global := flow/timing_setup.tcl flow/pin_constraints.tcl flow/stitch.tcl flow/codec_nets.tcl flow/clock_root.tcl flow/supply.tcl $(wildcard constraints/*.sdc)
 flow_inputs_3_place := flow/timing_setup.tcl flow/report_worst.tcl flow/stitch.tcl flow/codec_nets.tcl flow/clock_root.tcl $(wildcard constraints/*.sdc)
-flow_inputs_4_cts := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
+flow_inputs_4_cts := flow/timing_setup.tcl flow/report_worst.tcl flow/clock_root.tcl $(wildcard constraints/*.sdc)
 flow_inputs_5_1_grt := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
 flow_inputs_5_2_route := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
 # The ECO stage fixes what routing left on the routed database, first against
