@@ -11,7 +11,7 @@ flow_inputs_2_2_grid := flow/supply.tcl
 flow_inputs_2_3_scan := flow/supply.tcl flow/codec_nets.tcl
 flow_inputs_3_1_global := flow/timing_setup.tcl flow/pin_constraints.tcl flow/stitch.tcl flow/codec_nets.tcl flow/clock_root.tcl flow/supply.tcl $(wildcard constraints/*.sdc)
 flow_inputs_3_place := flow/timing_setup.tcl flow/report_worst.tcl flow/stitch.tcl flow/codec_nets.tcl flow/clock_root.tcl $(wildcard constraints/*.sdc)
-flow_inputs_4_cts := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
+flow_inputs_4_cts := flow/timing_setup.tcl flow/report_worst.tcl flow/clock_root.tcl $(wildcard constraints/*.sdc)
 flow_inputs_5_1_grt := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
 flow_inputs_5_2_route := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
 # The ECO stage fixes what routing left on the routed database, first against
@@ -144,12 +144,17 @@ check-views: $(VIEW_FILES) scripts/check_views.py scripts/read_views.tcl
 	VIEWS_DIR=$(VIEWS_DIR) OPENROAD_CMD="$(OPENROAD_RUN)" STA_CMD="$(STA_RUN)" $(PYTHON) scripts/check_views.py
 
 # Skew and insertion delay of every clock against the targets in the settings,
-# on the tree stage or, with SPEF, on the final layout.
+# on the tree stage or, with SPEF, on the final layout, one corner a session.
+CLOCK_REPORT = status=0; for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD_RUN) scripts/clock_report.tcl 2>&1 | grep -E '^(clock|core_clk|ring_clk|tck|FAIL|Error)'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
+
 clock-report: $(FLOW_DIR)/4_cts.def
-	DEF=$(FLOW_DIR)/4_cts.def $(OPENROAD_RUN) scripts/clock_report.tcl 2>&1 | grep -E '^(clock|core_clk|ring_clk|tck|FAIL)'; exit $${PIPESTATUS[0]}
+	export DEF=$(FLOW_DIR)/4_cts.def; $(CLOCK_REPORT)
 
 clock-report-final: $(FLOW_DIR)/6_final.def
-	DEF=$(FLOW_DIR)/6_final.def SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD_RUN) scripts/clock_report.tcl 2>&1 | grep -E '^(clock|core_clk|ring_clk|tck|FAIL)'; exit $${PIPESTATUS[0]}
+	export DEF=$(FLOW_DIR)/6_final.def SPEF=$(FLOW_DIR)/6_final.spef; $(CLOCK_REPORT)
 
 pictures: $(FLOW_DIR)/reports/3_place.png $(FLOW_DIR)/reports/6_final.png
 $(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.def flow/picture.tcl flow/views.tcl
