@@ -52,7 +52,10 @@ puts "eco: [llength $violating] nets in the router's violations"
 # In a shift mode, ends within 5 ps of a miss count too, the gap seen
 # between this timing and sign-off's.
 set hold_target [expr {$mode eq "flow" ? 0 : 5}]
-if {$setup_slack >= 0 && $hold_slack >= $hold_target * 1e-12 && ![llength $violating]} {
+# Setup is repaired to 5 ps, the gap seen between this timing and sign-off's
+# on one layout, so that a path at +0.1 ps here does not miss there.
+set eco_setup_margin [expr {$mode eq "flow" ? 5 : -1e6}]
+if {$setup_slack >= $eco_setup_margin * 1e-12 && $hold_slack >= $hold_target * 1e-12 && ![llength $violating]} {
   puts "eco: nothing to repair"
   save_stage $to
   report_stage_summary $reports/$to.summary.txt $to
@@ -72,17 +75,32 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 read_spef $flow_dir/$to.routed.spef
 if {$mode eq "flow"} {
-  if {$setup_slack < 0} { repair_timing -setup -setup_margin 0 }
+  if {$setup_slack < $eco_setup_margin * 1e-12} { repair_timing -setup -setup_margin $eco_setup_margin }
   if {$hold_slack < 0} { repair_timing -hold -hold_margin $eco_hold_margin }
 } elseif {$hold_slack < $hold_target * 1e-12} {
-  # Delay buffers go right before each pin that misses, so that no shared
-  # net (a reset's trunk, say) is slowed for the functional modes.
+  # Delay buffers go on the input of the gate that drives each pin that
+  # misses, on the side of the missing path, so that neither a shared net (a
+  # reset's trunk, say) nor the gate's other inputs, which carry the
+  # functional paths into an enabled register, are slowed for the functional
+  # modes. Where the endpoint is driven by a register or a port, the buffer
+  # goes right before the endpoint.
   set hold_buffer BUFx2_ASAP7_75t_R
   set number 0
   for {set round 0} {$round < 6} {incr round} {
     set pins {}
-    foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
-      lappend pins [$path endpoint]
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [$path_end endpoint]
+      set path_pins [[$path_end path] pins]
+      if {[llength $path_pins] > 2} {
+        set driver [[lindex $path_pins 1] instance]
+        set side [lindex $path_pins 2]
+        if {$driver ne "NULL" && [$side instance] eq $driver && [get_property $side direction] eq "input"
+            && ![get_property [$driver liberty_cell] is_sequential]
+            && [llength [get_pins -of_objects $driver -filter "direction==input"]] > 1} {
+          set pin $side
+        }
+      }
+      if {[get_full_name $pin] ni [lmap item $pins {get_full_name $item}]} { lappend pins $pin }
     }
     if {![llength $pins]} break
     foreach pin $pins {
