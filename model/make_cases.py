@@ -305,7 +305,85 @@ def bank_order(config, warm_up=116):
         race(bank, 2, 3, 1)
     rectangles.append(empty)
     check_races(config, sequence(rectangles, syncs=set()), races)
-    return sequence(rectangles, syncs=set()), races
+    return sequence(rectangles, syncs=set()), {"races": races}
+
+
+def checkpoint_flush(config, tail=3):
+    """Checkpoints at which the drain's flush has partial lines to write.
+
+    For each bank in turn, one of its bins is covered on every other
+    primitive until it completes a word, and a checkpoint follows the
+    primitive that completes it. Every other bin then has all its words in
+    memory, so the flush must issue exactly that word, which reaches its bank
+    as the input drains. Four more checkpoints follow: one with a partial line
+    in every slot of one bank, one with a partial line in one bin of every
+    bank, one with nothing taken since the resume, and one on the primitive
+    that completes the first line of a bin whose first word was flushed.
+    Returns the primitives and the checkpoint counts, under the key
+    checkpoints.
+    """
+    model = PassModel(config)
+    rectangles = []
+    checkpoints = []
+    empty = outside(config)
+    slots = config.bins // 16
+    offsets = [0] * config.bins
+
+    def step(rectangle):
+        primitive = Primitive(len(rectangles), *rectangle)
+        rectangles.append(rectangle)
+        model.step(primitive)
+
+    def single(number):
+        column = config.window_x0 + number % 16
+        row = config.window_y0 + number // 16
+        return (column, column, row, row)
+
+    def bin_in(bank, slot):
+        for number in range(config.bins):
+            if bank_of(number) == (bank, slot):
+                return number
+        raise ValueError(f"bank {bank} has no slot {slot} at {config.bins} bins")
+
+    # Covered and uncovered in turn, ending on the primitive that completes the word
+    def pump(number, words=1):
+        encoder = model.encoders[number]
+        target = encoder.offset + words
+        covered = True
+        while encoder.offset < target:
+            step(single(number) if covered else empty)
+            covered = not covered
+
+    # Only the named bins may have written since the last checkpoint.
+    def checkpoint(writers):
+        changed = [number for number in range(config.bins) if model.encoders[number].offset != offsets[number]]
+        if changed != sorted(writers):
+            raise ValueError(f"checkpoint after {len(rectangles)}: bins {changed} wrote, expected {sorted(writers)}")
+        offsets[:] = [encoder.offset for encoder in model.encoders]
+        checkpoints.append(len(rectangles))
+
+    for bank in range(16):
+        number = bin_in(bank, bank % slots)
+        pump(number)
+        if model.encoders[number].offset % LINE_WORDS == 0:
+            raise ValueError(f"bin {number} completed a line")
+        checkpoint([number])
+
+    # The bin that wrote last has the word completed by the last primitive.
+    for group in ([bin_in(5, slot) for slot in range(slots)],
+                  [bin_in(bank, (bank + 1) % slots) for bank in range(16)]):
+        for number in group:
+            pump(number)
+        checkpoint(group)
+    checkpoint([])
+
+    number = bin_in(0, 0)
+    pump(number, LINE_WORDS - model.encoders[number].offset % LINE_WORDS)
+    checkpoint([number])
+
+    for _ in range(tail):
+        step(empty)
+    return sequence(rectangles, syncs=set()), {"checkpoints": checkpoints}
 
 
 def check_races(config, primitives, races):
@@ -437,6 +515,7 @@ def cases(bins):
     yield "random_edge", config(0x06_0000_0000, 0x1000, 248, 128 - bins // 32), random_edge, ()
     yield "random_index", config(0x07_0000_0000, 0x1000, 5, 5), random_index, ()
     yield "bank_order", config(0x08_0000_0000, 0x1000, 0, 0), bank_order, ()
+    yield "checkpoint_flush", config(0x09_0000_0000, 0x1000, 32, 16), checkpoint_flush, ()
 
 
 def main():
@@ -455,7 +534,9 @@ def main():
         primitives = build(config)
         races = ()
         if isinstance(primitives, tuple):
-            primitives, races = primitives
+            primitives, found = primitives
+            races = found.get("races", ())
+            checkpoints = found.get("checkpoints", checkpoints)
         statistics = make_case(arguments.out, name, config, primitives, checkpoints, races)
         print(f"{name:16} {statistics['primitives']:6} {statistics['stream_words'] + statistics['record_words']:7} "
               f"{statistics['bits_per_primitive']:9.2f} {statistics['w_beats_per_primitive']:10.3f} "
