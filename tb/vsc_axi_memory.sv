@@ -48,6 +48,7 @@ module vsc_axi_memory
   bit          ckpt_open     = 0;
   logic [39:0] ckpt_low      = '0;
   logic [39:0] ckpt_high     = '0;
+  bit          ckpt_started  = 0;               // first record burst of this checkpoint taken
 
   // STORAGE
   logic [31:0] memory   [logic [37:0]];
@@ -131,6 +132,7 @@ module vsc_axi_memory
     ckpt_low = low;
     ckpt_high = high;
     ckpt_open = allowed;
+    ckpt_started = 0;
     ckpt_written.delete();
   endfunction
 
@@ -141,6 +143,21 @@ module vsc_axi_memory
   function automatic bit idle();
     return aw_queue.size() == 0 && w_data_queue.size() == 0 && b_queue.size() == 0 && !bvalid
         && ar_queue.size() == 0 && !rvalid && aw_count == b_count;
+  endfunction
+
+  // The record of a checkpoint goes out only after every earlier write has
+  // its response, and no stream or sync record line follows it.
+  function automatic void record_order(logic [39:0] address);
+    bit in_record = address >= ckpt_low && address < ckpt_high;
+    if (!ckpt_open)
+      return;
+    if (in_record && !ckpt_started) begin
+      ckpt_started = 1;
+      if (aw_count != b_count)
+        fail($sformatf("checkpoint record issued with %0d earlier writes unanswered", aw_count - b_count));
+    end else if (!in_record && ckpt_started) begin
+      fail($sformatf("line %h issued after the checkpoint record began", address));
+    end
   endfunction
 
   // WORD WRITE
@@ -186,6 +203,7 @@ module vsc_axi_memory
       read_beat = 0;
       w_handshake_beats = 0;
       b_count = aw_count;
+      ckpt_started = 0;
       bvalid <= 0;
       bresp <= 2'b00;
       rvalid <= 0;
@@ -198,6 +216,7 @@ module vsc_axi_memory
 
       // accepted transfers
       if (awvalid && awready) begin
+        record_order(awaddr);
         aw_queue.push_back(awaddr);
         aw_count++;
         last_activity_cycle = cycle;

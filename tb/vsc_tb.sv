@@ -388,6 +388,8 @@ module vsc_tb;
     check_id();
   endtask
 
+  int ack_cycles = 0;                            // request to acknowledge, last preemption
+
   // PASS CONTROL
   task automatic command(logic [31:0] code, bit must_take = 1);
     logic [31:0] status;
@@ -506,6 +508,9 @@ module vsc_tb;
     end
     if (preempt_ack !== 1'b1)
       fail($sformatf("%s: no preempt_ack within %0d cycles", image.name, limit));
+    else if (record_due)
+      check_in_memory(image);
+    ack_cycles = waited;
     prim.hold = 1;
     last_link_count = prim.accepted - prim_base;
     @(posedge core_clk);
@@ -528,6 +533,28 @@ module vsc_tb;
       check_record(image, last_link_count);
     else if (memory.ckpt_words_written() != 0)
       fail($sformatf("%s: checkpoint record written with nothing to resume", image.name));
+  endtask
+
+  // At the acknowledge every word that the record counts as in memory must be
+  // there, the partial lines of the drain included.
+  task automatic check_in_memory(vsc_case image);
+    logic [39:0] base = image.ckpt_base();
+    logic [39:0] stream = {image.register_value(REG_STREAM_BASE_HI)[7:0], image.register_value(REG_STREAM_BASE_LO)};
+    logic [39:0] stride = 40'(image.register_value(REG_BIN_STRIDE));
+    int missing = 0;
+    for (int b = 0; b < bin_count; b++) begin
+      logic [31:0] offset = memory.read_word(base + 40'(64 + 8 * bin_count + 4 * b));
+      if ($isunknown(offset)) begin
+        fail($sformatf("%s: record holds no offset for bin %0d at the acknowledge", image.name, b));
+        continue;
+      end
+      for (int w = 0; w < int'(offset); w++)
+        if (!memory.was_written(stream + 40'(b) * stride + 40'(4 * w))) begin
+          missing++;
+          if (missing <= 4)
+            fail($sformatf("%s: bin %0d word %0d of %0d not in memory at the acknowledge", image.name, b, w, offset));
+        end
+    end
   endtask
 
   task automatic check_record(vsc_case image, int count);
@@ -930,6 +957,34 @@ module vsc_tb;
       if (memory.aw_count != writes)
         fail("preemption with no pass open wrote to memory");
     end
+  endtask
+
+  // FLUSH AT A CHECKPOINT
+  // At each checkpoint of the case a single bin has words that only the drain
+  // writes, one partial line completed by the last primitive taken. Two bins
+  // of one bank have one each at one checkpoint, none has any at another, and
+  // at the last the final primitive completes a line instead.
+  task automatic test_checkpoint_flush();
+    vsc_case image;
+    load(image, "checkpoint_flush");
+    if (image.ckpt_count.size() == 0)
+      fail("checkpoint_flush: the case lists no checkpoints");
+    start_pass(image);
+    foreach (image.ckpt_count[i]) begin
+      int waited = 0;
+      preempt_after(image, image.ckpt_count[i]);
+      note($sformatf("checkpoint_flush: acknowledge %0d cycles after the request", ack_cycles));
+      resume_pass(image);
+
+      // The next request then meets an open input rather than the resume.
+      while (prim_ready !== 1'b1 && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (prim_ready !== 1'b1)
+        fail("checkpoint_flush: input not open after the resume");
+    end
+    finish_pass(image);
   endtask
 
   // CORE RESET ALONE
@@ -1583,7 +1638,10 @@ module vsc_tb;
       "alternating":  test_alternating();
       "sync_burst":   test_sync_burst();
       "sync_spacing": test_sync_spacing();
-      "checkpoint":   test_checkpoint();
+      "checkpoint": begin
+        test_checkpoint();
+        test_checkpoint_flush();
+      end
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();
       "axi":          test_axi();
