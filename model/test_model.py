@@ -171,6 +171,26 @@ class PassTest(unittest.TestCase):
                 combined.update(resumed.memory())
                 self.assertEqual(combined, memory)
 
+    def test_flush_checkpoints(self):
+        for bins in (64, 128):
+            config = PassConfig(bins=bins)
+            primitives, found = make_cases.checkpoint_flush(config)
+            counts = found["checkpoints"]
+            self.assertEqual(len(counts), 20)
+            memory = PassModel(config).run(primitives).memory()
+            # Each checkpoint with new words follows the primitive that completes one.
+            before = [0] * bins
+            for count in counts:
+                partial = PassModel(config).run(primitives[:count])
+                offsets = [encoder.offset for encoder in partial.encoders]
+                last = [encoder.offset for encoder in PassModel(config).run(primitives[:count - 1]).encoders]
+                if offsets != before:
+                    self.assertNotEqual(offsets, last)
+                before = offsets
+                combined = partial.memory()
+                combined.update(PassModel.resume(config, partial.checkpoint()).run(primitives[count:]).memory())
+                self.assertEqual(combined, memory)
+
     def test_primitive_packing(self):
         generator = random.Random(9)
         for _ in range(100):
