@@ -273,7 +273,11 @@ runs one state machine.
      - The input buffer and a held sync are issued, open sync records finish,
        partial lines are flushed with strobes and every response is awaited.
        An end of pass issued from the buffer turns this into the end of the
-       pass.
+       pass. The flush reaches the bank request registers two cycles after it
+       is raised and the idle flags lag the banks by two registers, so the
+       flags are read only from the fifth cycle of the flush on, when they
+       show the requests that the flush formed. The same wait applies to
+       END_FLUSH.
    * - CKPT_DUMP
      - Clears the code registers and rewinds the bank positions, then every
        packer queues its partial word and its state word (kind, length, fill),

@@ -676,7 +676,8 @@ word written to memory with the model. Its runs are selected by ``+test=NAME``.
    * - ``sync_spacing``
      - Sync record offsets, sync and end of pass close together, checkpoints after a sync
    * - ``checkpoint``
-     - Checkpoint and resume, another pass and MBIST between them, preemption at end of pass and with no pass
+     - Checkpoint and resume, another pass and MBIST between them, preemption at end of pass and with no pass,
+       and checkpoints at which the flush writes only the partial lines of the last primitive
    * - ``core_reset``
      - Core reset alone in mid-traffic and the first access after it
    * - ``ring_reset``
@@ -702,11 +703,30 @@ mode runs the clocks that close (the ratio is 6.8), so this stays a listed
 weakness, covered at the real ratio by ``test=ring_reset`` and
 ``test=core_reset``.
 
-One mutant of the sign-off mutant check survives every run. It shortens the
-wait after a checkpoint's flush (``flush_age != 2'd3`` in ``vsc_ckpt`` read as
-``!= 2'd1``). A flush state is entered only with the input drained and every
-bank empty, so the idle flags can already be set two cycles into the state
-only when nothing is stored. The mutant then writes the checkpoint record and
-raises ``preempt_ack`` two cycles earlier, with the same transfers in the same
-order. The interface states no checkpoint latency, so no run can tell the two
-apart, and the mutant stays listed as a survivor.
+The drain's flush is tested on its own by the case ``checkpoint_flush`` in
+``test=checkpoint``. At each of its checkpoints the last primitive taken
+completes the only words that the flush must write: one partial line in one
+bank, for each bank in turn, then a partial line in every slot of one bank, one
+in a bin of every bank, none at all, and last a completed line instead. At
+every checkpoint of every run the testbench fails a record issued before every
+earlier write has its response, a stream or sync record line issued after the
+record began, and a word that the record counts but memory lacks at the
+acknowledge. Each of the three checks was seen to fail on a bad input: a copy
+of the design that writes partial lines with zero strobes, a copy that gathers
+without waiting for responses (with the responses held back), and addresses
+fed to the check directly.
+
+One mutant of the sign-off mutant check survives. It shortens the wait after
+a flush (``flush_age != 2'd3`` in ``vsc_ckpt`` read as ``!= 2'd1``). The wait
+keeps the idle flags from ending the flush before they show the requests that
+the flush formed (*Core microarchitecture*, section Pass control and
+checkpoint). A bank's idle flag also stays low while any of its bins has a word
+not yet issued, so the flags cannot end a flush early even without the wait.
+With the mutant ``test=checkpoint`` passes, and every checkpoint of
+``checkpoint_flush`` is acknowledged after the same number of cycles except
+the one with nothing to write, which ends two cycles sooner (291 cycles from
+request to acknowledge instead of 293, in Verilator). In a copy of the design whose idle flags ignore unissued
+words, the two-cycle wait alone passes ``test=checkpoint``, and with the
+mutant added the partial lines of the bank with one in every slot are lost.
+The interface states no checkpoint latency, so no run can tell the mutant
+from the design, and it stays listed as a survivor.
