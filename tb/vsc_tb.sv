@@ -544,8 +544,8 @@ module vsc_tb;
     int missing = 0;
     for (int b = 0; b < bin_count; b++) begin
       logic [31:0] offset = memory.read_word(base + 40'(64 + 8 * bin_count + 4 * b));
-      if ($isunknown(offset)) begin
-        fail($sformatf("%s: record holds no offset for bin %0d at the acknowledge", image.name, b));
+      if ($isunknown(offset) || 40'(offset) * 40'd4 > stride) begin
+        fail($sformatf("%s: record offset of bin %0d is %h at the acknowledge", image.name, b, offset));
         continue;
       end
       for (int w = 0; w < int'(offset); w++)
