@@ -67,7 +67,7 @@ SIGNOFF_OWN := check-views check-route modes-final equiv clock-report-final scan
 
 signoff: gds views
 	@mkdir -p $(BUILD)/signoff/own
-	@$(call run_steps,$(SIGNOFF_OWN),$(BUILD)/signoff/own) | tee $(BUILD)/signoff/own/summary.txt
+	@{ $(call run_steps,$(SIGNOFF_OWN),$(BUILD)/signoff/own); } | tee $(BUILD)/signoff/own/summary.txt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/vsc; status=$$?; \
 	  $(MAKE) --no-print-directory ir-workload > $(BUILD)/signoff/own/ir-workload.log 2>&1; workload=$$?; \
 	  cat $(BUILD)/signoff/own/ir-workload.log; \
