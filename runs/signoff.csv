@@ -12,11 +12,11 @@ vsc,core_area_um2,35540.7
 vsc,die_area_um2,37233.4
 vsc,excepted_endpoints,53237
 vsc,exceptions,26
-vsc,hold_slack_ns,0.004551
+vsc,hold_slack_ns,0.002506
 vsc,max_delays_ns,25.74
 vsc,period_ns,0.74
-vsc,power_mw,188.831
-vsc,setup_slack_ns,0.017137
+vsc,power_mw,189.903
+vsc,setup_slack_ns,0.006761
 vsc,synth_cells,90475
 vsc,timed_endpoints,227262
-vsc,wire_length_um,734965
+vsc,wire_length_um,746917
