@@ -118,8 +118,10 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
      - The block origin is fixed on the bump grid. M8 (2.0 um) and M9 (3.4 um)
        are as wide as the rules and the pad coverage allow, and each free M7
        band carries three strap pairs. The shifted VSS drop on the workload's
-       power fell from 3.56% to 2.94% (run record *Supply grid: 3.4 um M9
-       with the SRAM straps as before*).
+       power fell from 3.56% to 2.80% on the released layout (run records
+       *Supply grid: 3.4 um M9 with the SRAM straps as before* and
+       *Integrated layout, worst paths and the whole run from a clean
+       checkout*).
      - ``make signoff-early``, ``make signoff`` (drop); ``make ir-workload``
        for both bump alignments on the workload's power, ``make ir-place``
        for the same on the placed design, ``make ir-shifted`` for the shifted
@@ -174,8 +176,14 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
      - Scan-path wirelength is estimated at about 24 mm, near 3% of the routed
        total.
      - minor
-     - Measured first at placement.
-     - ``make scan-wirelength`` in CI (missed, listed in ``signoff/pending``)
+     - Measured at placement and after routing over the whole scan path, port
+       to port. Three attempts at the chain order (run records *Scan-path
+       measure and a tour heuristic for the chain order*, *Scan order on the
+       final places*, *Chain numbers for the codec*) left it at 3.47% of the
+       routed wirelength, because every link shares a net with the QN-only
+       scan flop's logic fanout.
+     - ``make scan-wirelength`` in CI, ``make scan-wirelength-final`` in
+       ``make signoff`` (missed, listed in ``signoff/pending``)
    * - R23
      - Four scan inputs give eight odd XOR combinations, so four chains load
        identical bits.

@@ -8,11 +8,13 @@ instances use the same GDS and views. What the block does at its ports and
 registers is specified in *Alkmaar-VSC interface*. These notes give what the
 GPU top must provide and what it can rely on.
 
-Unless a figure names another run, it comes from the layout of commit 75c3160
-and from run B of the run record *Whole sign-off runs, shift-mode port clocks
-and SRAM clock taps*, the whole sign-off run on that layout that gave SIGNOFF
-PASS. The supply grid is being reworked, so the drop and power figures below
-will change with the next layout.
+The power and drop figures below come from the layout of commit 75c3160 and
+run B of the run record *Whole sign-off runs, shift-mode port clocks and SRAM
+clock taps*. The released layout (commit fe120e1, run record *Integrated
+layout, worst paths and the whole run from a clean checkout*) has a wider
+supply grid and gives 189.9 mW (cells 28.4 mW), a sign-off drop of VDD 2.07%
+and VSS 1.69%, and with the bump grid shifted 25 um VDD 2.18% and VSS 2.80%,
+so the shifted alignment now meets the 3% share as well.
 
 Hand-off views
 ==============

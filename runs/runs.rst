@@ -209,3 +209,12 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,133
      - *Clock skew definition and the TAP's falling-edge register*
+   * - integrated layout; whole run from a clean checkout, release run (fe120e1)
+     - sign-off, SIGNOFF PASS (whole and release)
+     - +5.2; sign-off +6.8
+     - 0
+     - +10.9; sign-off +2.5
+     - 0
+     - 0
+     - 104,669
+     - *Integrated layout, worst paths and the whole run from a clean checkout*

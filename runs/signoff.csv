@@ -7,7 +7,7 @@ vsc,bench_throughput_ppc,0.9884
 vsc,bench_w_occupancy,0.3876
 vsc,bench_workload_end_ns,3412.6
 vsc,bench_workload_start_ns,346.1
-vsc,cell_area_um2,14979.5
+vsc,cell_area_um2,15040.1
 vsc,core_area_um2,35540.7
 vsc,die_area_um2,37233.4
 vsc,excepted_endpoints,53237
