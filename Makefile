@@ -15,8 +15,9 @@ SIGNOFF_JOBS ?= 4
 
 # TEST
 # The checks that every landing runs, each a make target. A project check whose
-# miss stands in signoff/pending under the target's name is reported as a
-# listed miss; anything else that fails fails make test.
+# miss stands in signoff/pending under the target's name is reported and
+# counted as a listed miss, which does not fail make test; anything else that
+# fails does.
 TEST_STEPS ?= model-test signoff-function synth modes place check-floorplan scan-wirelength \
 	final check-route modes-final equiv clock-report-final ir-shifted scan-shift check-chain-table four-state mbist-netlist signoff-early
 
@@ -29,15 +30,14 @@ for step in $(1); do \
   if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then \
     passed=$$((passed + 1)); result=PASS; \
   elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
-    passed=$$((passed + 1)); listed=$$((listed + 1)); result="PASS (listed miss)"; \
+    listed=$$((listed + 1)); result="MISS (listed)"; \
   else \
     failed=$$((failed + 1)); result=FAIL; \
   fi; \
   echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
   tail -n 12 $(2)/$$step.log | sed 's/^/    /'; \
 done; \
-echo "listed misses: $$listed"; \
-echo "$$passed passed, $$failed failed"; \
+echo "$$passed passed, $$listed missed (listed), $$failed failed"; \
 test $$failed -eq 0
 endef
 
@@ -72,6 +72,6 @@ signoff: gds views
 	  $(MAKE) --no-print-directory ir-workload > $(BUILD)/signoff/own/ir-workload.log 2>&1; workload=$$?; \
 	  cat $(BUILD)/signoff/own/ir-workload.log; \
 	  if [ $$workload -eq 0 ]; then echo "PASS ir-workload"; \
-	  elif grep -q "^ir-workload[[:space:]]" signoff/pending; then echo "PASS (listed miss) ir-workload"; \
+	  elif grep -q "^ir-workload[[:space:]]" signoff/pending; then echo "MISS (listed) ir-workload"; \
 	  else echo "FAIL ir-workload"; fi | tee -a $(BUILD)/signoff/own/summary.txt; \
 	  ! grep -q "^FAIL" $(BUILD)/signoff/own/summary.txt && exit $$status
