@@ -1,4 +1,4 @@
-lassign $argv label log report from exempt
+lassign $argv label log report from exempt mode
 
 # ANNOTATION
 # The simulator prints one summary line for each SDF file that it read. Every
@@ -50,8 +50,21 @@ if {$readable} {
   }
   close $file
 }
+# In count mode the violations are listed with a count by check, and only a
+# missing or unreadable report fails.
 if {!$readable} {
   puts "FAIL $label timing checks  no readable violation report $report"
+} elseif {$mode eq "count"} {
+  set kinds [dict create]
+  foreach row $counted {
+    dict incr kinds [lindex $row 3]
+  }
+  set by_check [join [lmap {check count} [dict get $kinds] {string cat $count " " $check}] ", "]
+  puts "NOTE $label timing checks from $from ps  [llength $counted] violations, counted only ([expr {$by_check eq {} ? {none} : $by_check}]; $exempted at synchronizer first stages, $early before $from ps)"
+  foreach row [lrange $counted 0 9] {
+    lassign $row time instance cell check
+    puts "  $check at $time ps  $instance ($cell)"
+  }
 } else {
   puts "[expr {[llength $counted] == 0 ? {PASS} : {FAIL}}] $label timing checks from $from ps  [llength $counted] violations ($exempted at synchronizer first stages, $early before $from ps)"
   foreach row [lrange $counted 0 9] {
