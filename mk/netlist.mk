@@ -136,11 +136,20 @@ MBIST_STUCK_PASS ?=
 SCAN_CUT_CHAIN ?=
 SPEF_AGE_LIMIT := 300
 
+# Reset releases after a rising edge of each reset's own clock (ps), as the
+# test access notes state them. EDGE_EXPECT_INSTRUCTION gives the run with the
+# release on the tck edge a wrong reset value to expect, a bad input.
+TRST_RELEASE_PS ?= 5000
+CORE_RELEASE_PS ?= 530
+RING_RELEASE_PS ?= 2500
+EDGE_EXPECT_INSTRUCTION ?=
+RESET_RELEASES = +trst_release_ps=$(TRST_RELEASE_PS) +core_release_ps=$(CORE_RELEASE_PS) +ring_release_ps=$(RING_RELEASE_PS)
+
 # The first stage of every synchronizer samples a signal of another clock, so
 # its setup and hold violations are expected and counted apart.
 TIMING_EXEMPT := *.first_stage*
 
-.PHONY: mbist-timing scan-timing
+.PHONY: mbist-timing scan-timing reset-timing
 
 # Runs after resolve_netlist. Writes the LVT and SLVT cell models and the SDF
 # of each corner into the work folder, from the layout's own parasitics.
@@ -175,10 +184,11 @@ sdf_value = $$([ $$corner = slow ] && echo max || echo min)
 corner_name = $$([ $$corner = slow ] && echo ss || echo ff)
 
 # Adds a run's own lines, its timing check lines and its end to the counts.
+# With a third argument of count, violations are counted and listed only.
 define count_timing_run
 	grep -E '^(PASS|FAIL|  scan_out)' $(1).log | sed "s/^\(PASS\|FAIL\) /\1 $(2) /"; \
 	from=$$(sed -n 's/^timing checks from \([0-9]*\) ps$$/\1/p' $(1).log | head -1); \
-	$(TIMING_CHECKS) "$(2)" $(1).log $(1).violations $${from:-0} '$(TIMING_EXEMPT)' > $(1).checks; \
+	$(TIMING_CHECKS) "$(2)" $(1).log $(1).violations $${from:-0} '$(TIMING_EXEMPT)' $(3) > $(1).checks; \
 	cat $(1).checks; \
 	passed=$$((passed + $$(grep -c '^PASS' $(1).log) + $$(grep -c '^PASS' $(1).checks))); \
 	failed=$$((failed + $$(grep -c '^FAIL' $(1).log) + $$(grep -c '^FAIL' $(1).checks))); \
@@ -188,33 +198,59 @@ endef
 
 # MBIST WITH DELAYS
 # Started and read through the TAP at 740 ps, without a fault and with one in
-# MBIST_FAULT_MACRO. MBIST_STUCK_PASS=N holds macro N's fail flop at pass, a
+# MBIST_FAULT_MACRO, with the resets released as stated. A third run at each
+# corner releases them on a rising tck edge, inside the TAP flops' removal
+# window, and checks the TAP after five TCK with TMS high. Its violations are
+# counted, not failed. MBIST_STUCK_PASS=N holds macro N's fail flop at pass, a
 # bad input that must fail the fault run.
 mbist-timing:
 	@$(resolve_netlist); $(resolve_delays); \
-	start=$$(date +%s); passed=0; failed=0; defines=""; \
+	start=$$(date +%s); passed=0; failed=0; defines=+define+TAP_REGISTERS; \
+	$(PYTHON) scripts/tap_registers.py $$netlist $$work/tap_registers.svh || { echo "0 passed, 1 failed"; exit 1; }; \
 	$(call timing_files,$$netlist,$$work,$(NETLIST_TESTS)/vsc_mbist_netlist_tb.sv,mbist_timing.f); \
 	rm -f $$work/forces.svh; \
 	if [ -n "$(MBIST_STUCK_PASS)" ]; then \
 	  flop=$$(grep -o '\\u_mbist\.fail\[$(MBIST_STUCK_PASS)\]\$$[^ ]*' $$netlist | head -1); \
 	  [ -n "$$flop" ] || { echo "FAIL: no fail flop of macro $(MBIST_STUCK_PASS) in $$netlist"; echo "0 passed, 1 failed"; exit 1; }; \
-	  echo "initial force u_dut.$$flop .D = 1'b0;" > $$work/forces.svh; defines=+define+FORCES; \
+	  echo "initial force u_dut.$$flop .D = 1'b0;" > $$work/forces.svh; defines="$$defines +define+FORCES"; \
 	  echo "bad input: $$(cat $$work/forces.svh)"; \
 	fi; \
+	edge_options=$$([ -n "$(EDGE_EXPECT_INSTRUCTION)" ] && echo +expect_instruction=$(EDGE_EXPECT_INSTRUCTION)); \
+	[ -z "$$edge_options" ] || echo "bad input: $$edge_options in the runs with the release on the tck edge"; \
 	for corner in $(TIMING_CORNERS); do \
-	  for fault in -1 $(MBIST_FAULT_MACRO); do \
-	    run=$(corner_name)_$$([ $$fault -lt 0 ] && echo clean || echo fault_$$fault); \
+	  for case in clean fault edge; do \
+	    fault=$$([ $$case = fault ] && echo $(MBIST_FAULT_MACRO) || echo -1); \
+	    run=$(corner_name)_$$([ $$case = fault ] && echo fault_$$fault || echo $$case); \
+	    release=$$([ $$case = edge ] && echo "+reset_release=edge $$edge_options" || echo "$(RESET_RELEASES)"); \
+	    check=$$([ $$case = edge ] && echo count); \
 	    rm -f $$work/mbist_$$run.log $$work/mbist_$$run.violations; \
 	    timeout $(NETLIST_TIMEOUT) $(SIM_TIMING) \
 	      $(call sdf_options,$(sdf_value),vsc_mbist_netlist_tb.u_dut,$$work/$$corner.sdf,$$work/mbist_$$run.violations) \
 	      -f $$work/mbist_timing.f +incdir+$(NETLIST_TESTS) +incdir+$$work $$defines --top vsc_mbist_netlist_tb \
-	      +fault_macro=$$fault +core_period_ns=$(MBIST_PERIOD_NS) > $$work/mbist_$$run.log 2>&1; \
-	    $(call count_timing_run,$$work/mbist_$$run,$$run); \
+	      +fault_macro=$$fault +core_period_ns=$(MBIST_PERIOD_NS) $$release > $$work/mbist_$$run.log 2>&1; \
+	    grep -E '^[a-z_, ]+ released at' $$work/mbist_$$run.log | sed "s/^/$$run /"; \
+	    $(call count_timing_run,$$work/mbist_$$run,$$run,$$check); \
 	  done; \
 	done; \
 	echo "mbist-timing: $$(( $$(date +%s) - start )) s, SDF delays at a $(MBIST_PERIOD_NS) ns core clock"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# RESET RELEASE TIMING
+# The recovery and removal window of every flop with an asynchronous reset, from
+# each corner's SDF, against the clock edge at the port, and the stated
+# releases checked against it. The periods are those of the mbist mode.
+RESET_PERIODS = tck=20000 ring_clk=5000 core_clk=$$(awk 'BEGIN { print $(MBIST_PERIOD_NS) * 1000 }')
+
+reset-timing:
+	@$(resolve_netlist); $(resolve_delays); \
+	sdf=""; for corner in $(TIMING_CORNERS); do sdf="$$sdf --sdf $(corner_name)=$$work/$$corner.sdf"; done; \
+	periods=""; for period in $(RESET_PERIODS); do periods="$$periods --period $$period"; done; \
+	$(PYTHON) scripts/reset_timing.py --netlist $$netlist $$sdf $$periods \
+	  --release trst_n=tck:$(TRST_RELEASE_PS) --release core_rst_n=core_clk:$(CORE_RELEASE_PS) \
+	  --release ring_rst_n=ring_clk:$(RING_RELEASE_PS) | tee $$work/reset_timing.txt; status=$${PIPESTATUS[0]}; \
+	echo "$$(grep -c '^PASS' $$work/reset_timing.txt) passed, $$(grep -c '^FAIL' $$work/reset_timing.txt) failed"; \
+	[ $$status -eq 0 ] && ! grep -q '^FAIL' $$work/reset_timing.txt
 
 # SCAN SHIFT WITH DELAYS
 # Both shift modes at 10 ns through every chain, with the chain table of the

@@ -68,6 +68,59 @@ module vsc_mbist_netlist_tb;
     test_bypass   = 1'b0;
   end
 
+  // RESET RELEASE
+  // Each reset rises a set time after a rising edge of its own clock, clear of
+  // the recovery and removal window of the flops that it resets. With
+  // +reset_release=edge all three rise on a rising edge of tck instead.
+  real   trst_release_ps = 5000.0;
+  real   core_release_ps = 530.0;
+  real   ring_release_ps = 2500.0;
+  string reset_release   = "stated";
+
+  task automatic report_release(string port, string clock, real after_ps);
+    $display("%s released at %0d ps, %0.0f ps after %s rises", port, longint'($realtime * 1000.0), after_ps, clock);
+  endtask
+
+  // TAP REGISTERS
+  // Written by make from the netlist, for the case of the release on the edge.
+`ifdef TAP_REGISTERS
+  logic [3:0]  tap_state;
+  logic [3:0]  tap_instruction;
+  logic [3:0]  tap_instruction_shift;
+  logic [31:0] tap_data_shift;
+  logic [0:0]  tap_tdo_register;
+  logic [1:0]  tap_reset_stages;
+  logic [0:0]  tap_start_toggle;
+  logic [0:0]  tap_done_seen_before;
+  logic [19:0] tap_fail_held;
+  logic [2:0]  tap_status_first;
+  logic [2:0]  tap_status_later;
+
+  `include "tap_registers.svh"
+`endif
+
+  // CONTROL OUTPUTS
+  logic watch_controls = 1'b0;
+  int   control_samples = 0;
+  int   unknown_samples = 0;
+  real  first_unknown = 0.0;
+
+  function automatic logic [12:0] controls();
+    return {prim_ready, preempt_ack, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready,
+            ring_out_valid, tap_tdo, scan_out};
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (watch_controls) begin
+      control_samples++;
+      if ($isunknown(controls())) begin
+        if (unknown_samples == 0)
+          first_unknown = $realtime;
+        unknown_samples++;
+      end
+    end
+  end
+
   // RESULTS
   int passed = 0;
   int failed = 0;
@@ -129,6 +182,50 @@ module vsc_mbist_netlist_tb;
     status = out[23:0];
   endtask
 
+  // RELEASE ON THE TCK EDGE
+  // Five TCK with TMS high must leave the TAP in Test-Logic-Reset with every
+  // register at its reset value, whichever edge took the release. The
+  // handshake with the core takes longer than that, so the registers that it
+  // holds must still be clear.
+  logic [3:0] reset_instruction = IR_IDCODE;
+
+  task automatic release_on_edge();
+    logic [31:0] out;
+    void'($value$plusargs("expect_instruction=%b", reset_instruction));
+    watch_controls = 1'b1;
+    repeat (5) tap_move(1'b1);
+    @(negedge tck);
+    watch_controls = 1'b0;
+
+`ifdef TAP_REGISTERS
+    result(tap_state === 4'h0, $sformatf("TAP state after 5 TCK with TMS high  %b, 0000 (Test-Logic-Reset) expected", tap_state));
+    result(tap_instruction === reset_instruction,
+           $sformatf("instruction register  %b, %b expected", tap_instruction, reset_instruction));
+    result(tap_instruction_shift === 4'h0, $sformatf("instruction shift register  %b, 0000 expected", tap_instruction_shift));
+    result(tap_data_shift === 32'h0, $sformatf("data shift register  %h, 00000000 expected", tap_data_shift));
+    result(tap_tdo_register === 1'b0 && tap_tdo === 1'b0,
+           $sformatf("TDO register %b and tap_tdo %b, 0 expected", tap_tdo_register, tap_tdo));
+    result(tap_reset_stages === 2'b11, $sformatf("TAP reset synchronizer  %b, 11 expected", tap_reset_stages));
+    result({tap_start_toggle, tap_done_seen_before, tap_fail_held, tap_status_first, tap_status_later} === '0,
+           $sformatf("start toggle %b, done seen %b, fail bits %h, status synchronizer %b %b, all 0 expected",
+                     tap_start_toggle, tap_done_seen_before, tap_fail_held, tap_status_first, tap_status_later));
+`else
+    result(1'b0, "TAP registers not mapped (TAP_REGISTERS not defined), release on the edge not checked");
+`endif
+    result(control_samples > 0 && unknown_samples == 0,
+           $sformatf("13 control outputs known in %0d core cycles from the release  %0d unknown%s", control_samples,
+                     unknown_samples, unknown_samples > 0 ? $sformatf(", first at %0.3f ns", first_unknown) : ""));
+
+    tap_move(1'b0);
+    tap_shift(1'b0, 32, 32'h0, out);
+    result(out === IDCODE, $sformatf("IDCODE after the release  %h, %h expected", out, IDCODE));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "the release on the tck edge left the TAP in a wrong state");
+    $finish;
+  endtask
+
   // SEQUENCE
   initial begin
     int          fault_macro;
@@ -150,13 +247,41 @@ module vsc_mbist_netlist_tb;
     end
     expected = fault_macro >= 0 ? 20'(1) << fault_macro : 20'h0;
 
+    void'($value$plusargs("reset_release=%s", reset_release));
+    void'($value$plusargs("trst_release_ps=%f", trst_release_ps));
+    void'($value$plusargs("core_release_ps=%f", core_release_ps));
+    void'($value$plusargs("ring_release_ps=%f", ring_release_ps));
+
     // TRST is held over a rising edge of tck, so that the TAP's asynchronous
     // reset acts even though the port starts low.
     repeat (4) @(posedge tck);
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    trst_n     = 1'b1;
     $display("timing checks from %0d ps", longint'($realtime * 1000.0));
+
+    if (reset_release == "edge") begin
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      trst_n     = 1'b1;
+      report_release("trst_n, core_rst_n and ring_rst_n", "tck", 0.0);
+      release_on_edge();
+    end
+
+    fork
+      begin
+        @(posedge tck);
+        #(trst_release_ps / 1000.0) trst_n = 1'b1;
+        report_release("trst_n", "tck", trst_release_ps);
+      end
+      begin
+        @(posedge core_clk);
+        #(core_release_ps / 1000.0) core_rst_n = 1'b1;
+        report_release("core_rst_n", "core_clk", core_release_ps);
+      end
+      begin
+        @(posedge ring_clk);
+        #(ring_release_ps / 1000.0) ring_rst_n = 1'b1;
+        report_release("ring_rst_n", "ring_clk", ring_release_ps);
+      end
+    join
     repeat (4) @(posedge tck);
     tap_move(1'b0);
 
