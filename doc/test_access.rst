@@ -491,11 +491,11 @@ synchronizers, so the counts in TCK below hold for a 20 ns ``tck`` and a 740 ps
      - TMS and TDI
      - TCK
    * - 1
-     - ``trst_n``, ``core_rst_n`` and ``ring_rst_n`` low, then high, with every clock running
-     -
+     - ``trst_n``, ``core_rst_n`` and ``ring_rst_n`` low, then released as `Reset release`_ gives, with every clock running
+     - TMS 1
      -
    * - 2
-     - Wait in Test-Logic-Reset or Run-Test/Idle until both ends of the MBIST handshake are out of reset (7 TCK in our run)
+     - Wait in Test-Logic-Reset or Run-Test/Idle until both ends of the MBIST handshake are out of reset (8 TCK in our run)
      - TMS 0
      - 10 or more
    * - 3
@@ -530,10 +530,187 @@ of that window. A test program that polls MBIST_STATUS instead must read it
 once more after the first read that shows done, and take the fail bits from
 that second read. A start given before step 2 has finished is lost.
 
+Reset release
+=============
+
+The three resets are asserted asynchronously and released on their own
+clocks. ``core_rst_n`` and ``ring_rst_n`` reach only the two flops of their
+domain's reset synchronizer. ``trst_n`` reaches 46 TAP flops on the rising edge
+of ``tck`` (the state, instruction and shift registers and the TAP's reset
+synchronizer) and the TDO register on the falling edge. Every other flop takes
+a synchronous reset from a synchronizer.
+
+A release that reaches one of these flops inside its recovery and removal
+window around a clock edge may or may not be taken by that edge. We state the
+release of each reset against its own clock at the block's ports so that it
+stays clear of that window at both corners:
+
+.. list-table:: Stated release, in the ``mbist`` mode
+   :header-rows: 1
+   :widths: 16 18 22 44
+
+   * - Reset
+     - After a rising edge of
+     - Release at the port
+     - Keep-out around the clock edge at the port, SS and FF together
+   * - ``trst_n``
+     - ``tck``
+     - 5 ns, with TMS high
+     - -24 ps to +51 ps of a rising edge, 0 to +31 ps of a falling edge
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 530 ps
+     - +110 ps to +207 ps of a rising edge
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 2.5 ns
+     - +115 ps to +222 ps of a rising edge
+
+The release of ``core_rst_n`` keeps at least 320 ps to the keep-out on either
+side at both corners, and the other two keep more than 2 ns. The keep-out
+windows come from the SDF of each corner, as the table below gives them.
+Where the tester cannot place a reset against its clock, for example because
+``core_clk`` comes from a source that is not locked to the tester, the
+synchronizer takes the release one cycle early or late, which step 2 of the
+MBIST run absorbs.
+
+A release of ``trst_n`` inside the window is harmless while TMS is high. In
+Test-Logic-Reset with TMS high, every TAP flop that ``trst_n`` resets loads its
+own reset value at the next edge, so the edge that takes the release changes
+no state. Only the TAP's reset synchronizer may leave reset one TCK earlier.
+This is read from the RTL. The simulation of a release on the rising edge
+(see `Timing simulation`_) shows the same outcome, but the simulator reports
+a violation without corrupting the flop, so it does not model a flop that
+resolves late.
+
+``make reset-timing`` traces every flop with an asynchronous set or reset pin
+in the routed netlist back to its reset port and its clock port, through
+buffers, inverters and clock gates, and sums the SDF delays of each corner
+(the minimum and maximum of each entry). It then takes the REMOVAL and
+RECOVERY entries of the flop's reset pin against its clock pin. A release at
+the port at time ``t`` from the clock edge at the port falls inside a flop's
+window when
+
+``clock delay - reset delay - recovery < t < clock delay - reset delay + removal``
+
+and the table gives the union over the flops of each row as *early* and
+*late*. The target also checks each stated release against every row at both
+corners, and fails when one falls inside a window. The periods are those of
+the ``mbist`` mode (``core_clk`` 740 ps, ``ring_clk`` 5 ns, ``tck`` 20 ns).
+
+.. list-table:: Recovery and removal at the reset flops, ps (``make reset-timing`` at commit 7c3bb2a, layout of commit fe120e1)
+   :header-rows: 1
+   :widths: 12 10 8 7 7 12 12 8 8 8 8
+
+   * - Reset
+     - Clock
+     - Edge
+     - Corner
+     - Flops
+     - Reset delay
+     - Clock delay
+     - Removal
+     - Recovery
+     - Early
+     - Late
+   * - ``trst_n``
+     - ``tck``
+     - rise
+     - SS
+     - 46
+     - 291.5 to 308.3
+     - 288.3 to 298.3
+     - 44.4
+     - 4.3
+     - -23.8
+     - 50.8
+   * - ``trst_n``
+     - ``tck``
+     - rise
+     - FF
+     - 46
+     - 147.7 to 157.7
+     - 161.9 to 168.1
+     - 24.5
+     - 1.4
+     - 3.3
+     - 43.9
+   * - ``trst_n``
+     - ``tck``
+     - fall
+     - SS
+     - 1
+     - 287.8 to 298.6
+     - 269.3 to 274.9
+     - 43.6
+     - -29.4
+     - 0.1
+     - 30.7
+   * - ``trst_n``
+     - ``tck``
+     - fall
+     - FF
+     - 1
+     - 143.7 to 147.8
+     - 135.5 to 139.3
+     - 23.7
+     - -18.5
+     - 6.3
+     - 19.3
+   * - ``core_rst_n``
+     - ``core_clk``
+     - rise
+     - SS
+     - 2
+     - 128.0 to 135.7
+     - 278.7 to 296.2
+     - 38.7
+     - -17.1
+     - 160.4
+     - 206.7
+   * - ``core_rst_n``
+     - ``core_clk``
+     - rise
+     - FF
+     - 2
+     - 70.7 to 74.8
+     - 174.8 to 184.2
+     - 22.1
+     - -9.6
+     - 110.0
+     - 135.3
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - rise
+     - SS
+     - 2
+     - 105.0 to 108.6
+     - 281.1 to 290.7
+     - 35.9
+     - -26.8
+     - 199.3
+     - 221.6
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - rise
+     - FF
+     - 2
+     - 54.9 to 56.6
+     - 159.5 to 164.2
+     - 20.9
+     - -11.9
+     - 114.9
+     - 130.2
+
+Removal and recovery are the largest of the row's flops. On this layout the
+reset and the clock of the TAP flops arrive within 20 ps of each other at SS,
+so a release of ``trst_n`` on a rising edge of ``tck`` falls inside the window
+at SS and 3.3 ps outside it at FF.
+
 Netlist checks
 ==============
 
-Five make targets check the test structures. Each prints one line per check,
+The make targets below check the test structures. Each prints one line per check,
 ends with a count of passed and failed checks, and fails when a check fails or
 cannot run (no netlist, a tool error, or a time-out of ``NETLIST_TIMEOUT``,
 600 s). The three simulations of the layout take the newest layout in
@@ -583,18 +760,48 @@ fails a check. The cell models are the kit's Verilog, read in place. The kit
 has models for its RVT cells only, so ``scripts/vt_cells.tcl`` writes, into the
 build folder, a module for every LVT and SLVT cell that the netlist uses, which
 instantiates the RVT cell of the same function. The SRAMs use the project's
-models in ``tb/models``. Every simulation has zero delay because there is no
-SDF flow. The MBIST run is therefore a functional check of the routed netlist
-at the clock period, not a timing check.
+models in ``tb/models``. These simulations have zero delay, so the MBIST run
+is a functional check of the routed netlist at the clock period. The timed run
+follows.
+
+Timing simulation
+-----------------
+
+``make mbist-timing`` runs the MBIST testbench on the routed netlist with SDF
+from the extracted layout, at SS (the SDF maximum) and at FF (the minimum),
+with a 740 ps core clock. A run fails on any cell, delay, interconnect or
+check that is not annotated, and on any timing violation from 70 ns on, except
+at the first stage of a data synchronizer. Three runs are made at each
+corner:
+
+* ``clean`` and ``fault_7`` release the resets as stated in `Reset release`_,
+  then make the same checks as ``mbist-netlist``, without a fault and with
+  one in macro 7.
+* ``edge`` releases all three resets at 70 ns, on a rising edge of ``tck``,
+  and gives five TCK with TMS high. It then expects Test-Logic-Reset, IDCODE
+  in the instruction register, 0 in the instruction and data shift registers
+  and in the TDO register, 11 in the TAP's reset synchronizer, and 0 in the
+  registers that the MBIST handshake holds (start toggle, done seen, fail bits
+  and the status synchronizer). No control output may be unknown at any
+  ``core_clk`` falling edge from the release, and IDCODE must then read
+  correctly. The violations of this run are counted and listed, but do not
+  fail it.
+
+The TAP registers are read by hierarchical reference in the netlist, through
+a map that ``scripts/tap_registers.py`` writes from it. Every register bit is
+the inverse of its flop's QN, because synthesis kept each register in its own
+polarity. ``make reset-timing`` is described in `Reset release`_.
 
 Results
 -------
 
-Run on the routed layout of commit 75c3160, with ``scan-shift``, ``four-state``
-and ``mbist-netlist`` at commit 0dad3cd and ``check-chain-table`` at commit
-fdf7676 and ``mbist-cycles`` at commit c77b0f9. The layout simulations read the
-netlist written from ``build/flow/6_final.def``, the chain table check reads
-the flow's ``6_final.v``, ``four-state`` also reads the synthesized netlist
+``scan-shift`` and ``four-state`` ran at commit 0dad3cd and
+``check-chain-table`` at commit fdf7676, on the routed layout of commit
+75c3160. ``mbist-netlist``, ``mbist-cycles``, ``mbist-timing`` and
+``reset-timing`` ran at commit 7c3bb2a, on the routed layout of commit
+fe120e1. The layout simulations read the netlist written from
+``build/flow/6_final.def``, the chain table check reads the flow's
+``6_final.v``, ``four-state`` also reads the synthesized netlist
 ``build/synth/vsc.v``, and ``mbist-cycles`` reads the RTL.
 
 .. list-table::
@@ -631,6 +838,41 @@ the flow's ``6_final.v``, ``four-state`` also reads the synthesized netlist
      - The same two runs, with the counts below
      - 2 passed, 0 failed
      - 2 s
+   * - ``mbist-timing``
+     - ``6_final`` with SDF at SS and FF
+     - The ``mbist-netlist`` checks with the stated release, without and with a fault in macro 7, and the release on the ``tck`` edge, each with annotation and timing checks
+     - 52 passed, 0 failed
+     - 68 s
+   * - ``reset-timing``
+     - ``6_final`` with SDF at SS and FF
+     - Windows of the 51 flops with an asynchronous reset, the three stated releases against each window at each corner
+     - 8 passed, 0 failed
+     - 13 s
+
+In ``mbist-timing`` the violations of the runs with the release on the
+``tck`` edge are counted, not failed:
+
+.. list-table:: Timing violations from 70 ns on, ``make mbist-timing`` at commit 7c3bb2a
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - SS
+     - FF
+   * - ``clean``, ``fault_7`` (stated release)
+     - 0, 0
+     - 0, 0
+   * - ``edge`` (release on the ``tck`` edge)
+     - 47 removal violations at the 46 rising-edge TAP flops, counted only
+     - 0
+   * - First stages of data synchronizers, not counted
+     - 8, 8, 2
+     - 4, 4, 0
+
+Every check of the ``edge`` runs passed at both corners: the TAP was in
+Test-Logic-Reset with every listed register at its reset value, no control
+output was unknown in the 149 ``core_clk`` cycles from the release, and IDCODE
+read ``0x10A7C001``.
 
 .. list-table:: MBIST counts from ``make mbist-cycles``
    :header-rows: 1
@@ -638,8 +880,8 @@ the flow's ``6_final.v``, ``four-state`` also reads the synthesized netlist
 
    * - Interval
      - Count
-   * - Reset release to the TAP end of the handshake out of reset
-     - 7 TCK
+   * - Release of ``trst_n`` to the TAP end of the handshake out of reset
+     - 8 TCK
    * - Update-DR of MBIST_START to the start edge
      - 5 core edges (4.3 core periods)
    * - Operation cycles
@@ -701,12 +943,40 @@ were kept in the build folder only.
    * - ``mbist-netlist``
      - Stuck bit in macro 7 (the second run of every call)
      - Exactly fail bit 7
+   * - ``mbist-timing``
+     - ``trst_n`` released 20 ps after a rising edge of ``tck`` (``TRST_RELEASE_PS=20``)
+     - The timing checks of the ``clean`` and ``fault_7`` runs failed, with 46 violations at SS and 47 at FF, all at the TAP flops
+   * - ``reset-timing``
+     - The same release
+     - Failed at both corners, 30.8 ps (SS) and 23.9 ps (FF) inside the window of the rising edge
+   * - ``mbist-timing``
+     - IDCODE expected in reset as ``0000`` in the ``edge`` runs (``EDGE_EXPECT_INSTRUCTION=0000``)
+     - The instruction register check failed at SS and FF
+   * - ``mbist-timing``, ``edge`` at FF, run by hand
+     - Copy of the register map that reads QN without inversion, and ``prim_ready`` forced unknown from 100 to 110 ns
+     - The seven register checks and the control output check failed (13 unknown samples, the first at 100.64 ns)
+   * - ``mbist-timing``, ``edge`` at FF, run by hand
+     - ``tap_tdo`` forced low from 185 ns
+     - IDCODE after the release failed
+   * - ``scripts/tap_registers.py``, which ``mbist-timing`` runs first
+     - Netlist copy without the flop of ``u_tap.state[2]``
+     - Failed, naming the missing bit, and wrote no map
 
 Not checked here
 ----------------
 
-* Timing of shift, capture and MBIST, because the simulations have zero delay.
-  Shift-mode hold across the lockup latch rests on sign-off timing.
+* Timing of capture, which no simulation covers. Shift and MBIST run with the
+  layout's delays in ``make scan-timing`` and ``make mbist-timing``, without an
+  on-chip variation derate and with the typical-only SRAM delays at both
+  corners, so setup and hold margins, and shift-mode hold across the lockup
+  latch, rest on sign-off timing.
+* A TAP flop that resolves late after a release of ``trst_n`` inside its
+  window. The simulator reports the violation and keeps the flop's value, so
+  the ``edge`` runs show one outcome of the race. That the race changes no
+  state with TMS high is read from the RTL.
+* Releases of ``core_rst_n`` and ``ring_rst_n`` at other phases of their
+  clocks, and any skew between the tester's clock and reset ports. The
+  simulations drive the ports with no skew.
 * Capture mode and ATPG patterns. The shift checks use random data only, with
   the three reset ports high.
 * The settling time of ``scan_en`` between shift and capture, which no mode

@@ -218,3 +218,12 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,669
      - *Integrated layout, worst paths and the whole run from a clean checkout*
+   * - reset release clear of the recovery and removal windows, MBIST with SDF (layout of fe120e1)
+     - timing simulation, pass at SS and FF
+     -
+     -
+     -
+     -
+     -
+     - 104,690 SDF cells annotated
+     - *Reset release timing in the MBIST timing simulation*
