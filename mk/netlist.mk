@@ -248,7 +248,9 @@ reset-timing:
 	periods=""; for period in $(RESET_PERIODS); do periods="$$periods --period $$period"; done; \
 	$(PYTHON) scripts/reset_timing.py --netlist $$netlist $$sdf $$periods \
 	  --release trst_n=tck:$(TRST_RELEASE_PS) --release core_rst_n=core_clk:$(CORE_RELEASE_PS) \
-	  --release ring_rst_n=ring_clk:$(RING_RELEASE_PS) | tee $$work/reset_timing.txt; status=$${PIPESTATUS[0]}; \
+	  --release ring_rst_n=ring_clk:$(RING_RELEASE_PS) > $$work/reset_timing.txt 2>&1; status=$$?; \
+	[ $$status -eq 0 ] || grep -q '^FAIL' $$work/reset_timing.txt || echo "FAIL reset window script ended with exit $$status" >> $$work/reset_timing.txt; \
+	cat $$work/reset_timing.txt; \
 	echo "$$(grep -c '^PASS' $$work/reset_timing.txt) passed, $$(grep -c '^FAIL' $$work/reset_timing.txt) failed"; \
 	[ $$status -eq 0 ] && ! grep -q '^FAIL' $$work/reset_timing.txt
 
