@@ -50,6 +50,11 @@ releases against every window. On this layout, at commit 7c3bb2a::
     PASS ff core_rst_n released 530 ps after core_clk rises: 394.8 ps after the window of the rise edge, 320.0 ps before the next one
     8 passed, 0 failed
 
+The windows agree with the simulation at the three releases of ``trst_n``
+that we ran. At 5 ns after the rising edge the release is clear of both, on the
+edge it is inside the SS window and 3.3 ps outside the FF one, and at 20 ps
+after the edge it is inside both (see Bad inputs).
+
 The testbench releases ``trst_n`` 5 ns after a rising edge of ``tck``,
 ``core_rst_n`` 530 ps after a rising edge of ``core_clk`` and ``ring_rst_n``
 2.5 ns after a rising edge of ``ring_clk``. The offsets are make variables that
