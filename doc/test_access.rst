@@ -538,7 +538,7 @@ clocks. ``core_rst_n`` and ``ring_rst_n`` reach only the two flops of their
 domain's reset synchronizer. ``trst_n`` reaches 46 TAP flops on the rising edge
 of ``tck`` (the state, instruction and shift registers and the TAP's reset
 synchronizer) and the TDO register on the falling edge. Every other flop takes
-a synchronous reset from a synchronizer.
+a synchronous reset from its domain's reset synchronizer.
 
 A release that reaches one of these flops inside its recovery and removal
 window around a clock edge may or may not be taken by that edge. We state the
