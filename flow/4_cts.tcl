@@ -26,6 +26,61 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -tree_buf [lindex $clock_buffers end] -max_skew $clock_tree_skew
 
+# ROOT AND TRUNK
+# The builder can leave the root buffer well away from its pin (25 um on the
+# layout of commit fe120e1), which delays every register of the clock. It is
+# put back under the pin.
+set core [$block getCoreArea]
+foreach clock $clock_trunk_clocks {
+  set port [$block findBTerm $clock]
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] != 1} { error "clock trunk: $clock port drives [llength $loads] pins" }
+  set root [[lindex $loads 0] getInst]
+  set master [$root getMaster]
+  set pin [$port getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+  $root setLocation $x [expr {[$core yMax] - [$master getHeight]}]
+  $root setPlacementStatus PLACED
+}
+detailed_placement
+
+# Every register passes exactly one cell of each level above the first level
+# that holds a clock gate or drives a sink, so those levels are swapped to the
+# faster threshold voltage as a whole. At SS a stronger buffer of the same
+# threshold gives no gain on these nets, and a swap of single branches would
+# unbalance the tree.
+foreach clock $clock_trunk_clocks {
+  set level [list [[$block findBTerm $clock] getNet]]
+  set trunk {}
+  while {[llength $level]} {
+    set cells {}
+    set next {}
+    set whole 1
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          set whole 0
+          continue
+        }
+        lappend cells $inst
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {!$whole} break
+    lappend trunk {*}$cells
+    set level $next
+  }
+  foreach inst $trunk {
+    set name [[$inst getMaster] getName]
+    set faster [[ord::get_db] findMaster [regsub {_75t_[A-Z]+$} $name "_75t_$clock_trunk_vt"]]
+    if {$faster eq "NULL"} { error "clock trunk: no $clock_trunk_vt cell for $name" }
+    $inst swapMaster $faster
+  }
+  puts "clock trunk: $clock root at the pin, [llength $trunk] trunk buffers in $clock_trunk_vt"
+}
+
 # Leaf nets below a clock net: nets that reach flop clock pins through
 # buffers only, so that no gated branch is picked.
 proc leaf_nets {net} {

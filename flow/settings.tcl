@@ -62,6 +62,8 @@ set place_density 0.70
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_tree_skew 30
+set clock_trunk_clocks {core_clk} ;# root under the pin, shared top levels in SLVT
+set clock_trunk_vt SL
 set clock_targets {
   core_clk {skew 40 insertion 300}
   ring_clk {skew 60 insertion 300}
