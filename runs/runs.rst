@@ -218,3 +218,12 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,669
      - *Integrated layout, worst paths and the whole run from a clean checkout*
+   * - ``core_clk`` root under its pin, SLVT trunk levels
+     - final stage; check-route, clock-report-final, sign-off slack and electrical
+     - +5.7; sign-off +4.0
+     - 0
+     - +9.2; sign-off +5.2
+     - 0
+     - 0
+     - 104,505
+     - *core_clk insertion delay: the root and the trunk*
