@@ -55,6 +55,7 @@ set scan_reverse_span 40       ;# longest piece of a chain that 2-opt reverses
 
 # PLACEMENT
 set place_density 0.70
+set scan_link_weight 8         ;# of each link net in the last global placement
 
 # CLOCK TREE
 # BUFx12-type buffers on M5. The targets are per clock: skew between any two
