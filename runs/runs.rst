@@ -218,3 +218,12 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,669
      - *Integrated layout, worst paths and the whole run from a clean checkout*
+   * - scan link nets in the last global placement (2764307)
+     - final route
+     - +6.2
+     - 0
+     - +11.6
+     - 27 tracks at global route, as before
+     - 0
+     - 104,947
+     - *Scan flops placed for their links*
