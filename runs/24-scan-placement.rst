@@ -225,6 +225,8 @@ On layout C, built by ``make final`` at eight threads:
 - ``check-route`` passes: 0 router violations, 0 unrouted nets, setup
   +6.2 / +160.9 ps and hold +24.8 / +11.6 ps at SS / FF.
 - ``scan-shift`` passes, 73 passed and 0 failed.
+- ``modes-final`` reads every mode clean, ``equiv`` is EQUIVALENT,
+  ``four-state`` passes 26 of 26 and ``mbist-netlist`` 12 of 12.
 - ``scan-wirelength-final`` passes at 2.93%. ``scan-wirelength`` fails at
   3.20%.
 - The committed flow was built again from the floorplan and gave a
@@ -243,5 +245,4 @@ because the clock pin of the staging SRAM ``u_ckpt.g_stage[1]`` now arrives
 first, at 250.5 ps. FF passes (spread 33.9 ps). The tree was not examined.
 
 Not run on this layout: the sign-off command's ``slack`` and ``electrical``
-checks, ``modes-final``, ``equiv``, ``four-state``, ``mbist-netlist``, the
-drop analyses and the GDS.
+checks, the drop analyses and the GDS.
