@@ -236,3 +236,12 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,505
      - *core_clk insertion delay: the root and the trunk*
+   * - scan link nets in the last global placement (2764307)
+     - final route
+     - +6.2
+     - 0
+     - +11.6
+     - 27 tracks at global route, as before
+     - 0
+     - 104,947
+     - *Scan flops placed for their links*
