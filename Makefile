@@ -63,7 +63,7 @@ signoff-early: $(BUILD)/flow/3_place.def
 # drop at both bump alignments on the power that it found. Each own check's
 # log and the summary stay in $(BUILD)/signoff/own.
 SIGNOFF_OWN := check-views check-route modes-final equiv clock-report-final scan-wirelength scan-wirelength-final \
-	scan-shift four-state mbist-netlist reset-timing mbist-timing scan-timing ir ir-shifted worst-paths
+	scan-shift four-state mbist-netlist reset-timing mbist-timing scan-timing scan-enable-delay shift-crossings ir ir-shifted worst-paths
 
 signoff: gds views
 	@mkdir -p $(BUILD)/signoff/own

@@ -7,7 +7,11 @@ set_case_analysis 1 [get_ports test_mode]
 # cell has a rising clock arc without a condition beside falling arcs with
 # one, and a constant SE makes the timer drop the rising arc, which leaves
 # every gated flop without a clock. Left unknown, scan_en lets both the scan
-# and the functional inputs of each flop be timed.
+# and the functional inputs of each flop be timed. A case on the scan flops'
+# SE pins alone leaves the functional inputs timed as well: the kit's scan
+# flop has, beside its D checks conditioned on SE low, an unconditioned D
+# check, which the timer still applies with SE held high (run
+# record *Shift modes: scan enable at the scan flops*).
 # Bypass shift: the chains are concatenated four by eight.
 set_case_analysis 1 [get_ports test_bypass]
 

@@ -110,6 +110,44 @@ run at 100 MHz from one tester clock and are timed together from the block's
 pins, so the GPU must deliver them from one source there. Hold between domains
 in shift rests on the lockup latches in the chains.
 
+The GPU's distribution puts a skew between the three clock pins. The worst
+slack of each path between two clocks in the shift modes, at FF, on the layout
+of release 1.1 (``make shift-crossings``, run record *Shift modes: scan enable
+at the scan flops*), gives how late one pin may come after another. Each
+figure already holds the 10 ps of hold uncertainty that sign-off adds; at SS
+each is larger.
+
+.. list-table:: Shift-mode skew between the clock pins, FF
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Pin that comes later
+     - At most
+     - Limited by
+   * - ``core_clk`` after ``ring_clk``
+     - 5.2 ps
+     - hold of functional D paths from the ring's configuration registers
+       into the core's scan flops
+   * - ``core_clk`` after ``tck``
+     - 7.2 ps
+     - hold of functional D paths from the TAP into the core's scan flops
+   * - ``tck`` after ``core_clk``
+     - 17.0 ps
+     - hold of the TAP's synchronizer first stages
+   * - ``ring_clk`` after ``core_clk``
+     - 20.9 ps
+     - hold of functional D paths into the ring's scan flops (21.2 ps at
+       its synchronizer first stages)
+
+These paths carry no shift data: with ``scan_en`` high each scan flop takes
+SI, and the synchronizers are not on a chain. The timer still checks them,
+because the kit's scan flop keeps a D check that does not depend on SE, so
+the figures above are what sign-off timing of the shift modes holds. The only
+shift data that crosses clocks passes the lockup latch from ``core_clk`` to
+``ring_clk``, with 5.0 ns of hold and 4.8 ns of setup slack at FF, so the
+shift itself tolerates about 4.8 ns of skew either way. No simulation has
+applied a skew between the pins.
+
 Floorplan
 =========
 

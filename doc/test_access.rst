@@ -217,12 +217,20 @@ bypass chain's length.
 For capture, with the clocks stopped after the last shift edge:
 
 #. ``scan_en`` falls, and is given one shift period (10 ns) before the next
-   clock edge.
+   clock edge. Its buffer tree (1,133 buffers and inverters, up to 18 in
+   series) reaches the last of its 17,892 loads, the SE pins of the scan
+   flops and clock gates, 1.46 ns after the pin at SS and 0.73 ns at FF
+   (``make scan-enable-delay`` on the layout of release 1.1, run record
+   *Shift modes: scan enable at the scan flops*). The tester's wait between
+   the last shift edge and the first capture pulse must therefore be at
+   least 1.46 ns plus the tester's own skew between ``scan_en`` and the
+   clock pins; the 10 ns period leaves 8.5 ns of that for the tester.
 #. Capture pulses are applied with ``scan_in`` held. A stuck-at pattern takes
    one pulse. A transition pattern takes two ``core_clk`` pulses 740 ps apart,
    the period at which the capture mode is timed. ``ring_clk`` and ``tck`` are
    timed at 5 ns and 20 ns in that mode.
-#. ``scan_en`` rises, again one shift period before the first shift edge.
+#. ``scan_en`` rises, again one shift period before the first shift edge,
+   with the same 1.46 ns of settling inside it.
 
 Paths between clock domains are timed only as asynchronous crossings, so a
 capture window pulses one clock domain. ``scan_out`` is not strobed during
@@ -979,8 +987,9 @@ Not checked here
   simulations drive the ports with no skew.
 * Capture mode and ATPG patterns. The shift checks use random data only, with
   the three reset ports high.
-* The settling time of ``scan_en`` between shift and capture, which no mode
-  times. The 10 ns that we give it was not measured against its buffer tree.
+* The settling time of ``scan_en`` between shift and capture is measured
+  (``make scan-enable-delay``) but timed in no mode and not simulated: the
+  timing simulations hold ``scan_en`` for a whole run.
 * The TAP's flops and the reset synchronizers, which are not on chains. The
   TAP is covered by the IDCODE and MBIST reads.
 * A read of MBIST_STATUS in the TCK after done reaches the TAP. The probe saw
