@@ -245,3 +245,21 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,947
      - *Scan flops placed for their links*
+   * - case on the scan flops' SE pins in the shift modes
+     - final stage, built with and without the case
+     - +8.4 both
+     - 0
+     - +11.4 both
+     - 0
+     - 0
+     - 104,327 (same DEF)
+     - *Shift modes: scan enable at the scan flops*
+   * - ``core_clk`` root and trunk with the scan link nets
+     - final stage; check-route, clock-report-final, scan wirelength, sign-off slack and electrical
+     - +8.4; sign-off +15.0
+     - 0
+     - +11.4; sign-off +5.2
+     - 0
+     - 0
+     - 104,327
+     - *Integrated layout for release 1.1: clock root and trunk with the scan link nets*
