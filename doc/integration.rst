@@ -8,13 +8,16 @@ instances use the same GDS and views. What the block does at its ports and
 registers is specified in *Alkmaar-VSC interface*. These notes give what the
 GPU top must provide and what it can rely on.
 
-The power and drop figures below come from the layout of commit 75c3160 and
-run B of the run record *Whole sign-off runs, shift-mode port clocks and SRAM
-clock taps*. The released layout (commit fe120e1, run record *Integrated
-layout, worst paths and the whole run from a clean checkout*) has a wider
-supply grid and gives 189.9 mW (cells 28.4 mW), a sign-off drop of VDD 2.07%
-and VSS 1.69%, and with the bump grid shifted 25 um VDD 2.18% and VSS 2.80%,
-so the shifted alignment now meets the 3% share as well.
+The block handed over is release 1.1 (commit df005f4). It is not signed off:
+the specification counts it as signed off only when one ``make signoff``
+gives SIGNOFF PASS and the project's own checks pass, and two own checks still
+miss. The sign-off command passes, in the whole run of ``make signoff`` from a
+clean checkout and in the release run on the same build. The own checks that
+miss are the scan-path wirelength estimated at placement (3.20% against 3%,
+2.92% routed) and the static drop with the bump grid shifted 25 um at the CI
+analysis's estimated power (VDD 3.14% and VSS 4.22%); the second is met on the
+workload's power, as `Static drop`_ gives. Every power, drop and timing figure
+below comes from that layout and run record *Release 1.1*.
 
 Hand-off views
 ==============
@@ -77,12 +80,15 @@ and FF. The other arcs come from the kit's SS, TT and FF cell libraries.
 Port delays in the SDC files count from the clock arrival at one register,
 named by ``-reference_pin``, which lies near the mean arrival at SS and at FF
 together. Sign-off reads the project's own constraints one corner at a time
-and picks the register nearest that corner's mean. On this layout the SDC
-views' register of ``core_clk`` arrives 2.9 ps later at SS and 0.8 ps earlier
-at FF than those, so the views are slightly stricter on input ports at SS. With
-OpenSTA on the views, the worst ``func`` setup slack at SS (an input path)
-is +16.1 ps with ``vsc_func.sdc`` against +18.9 ps with the project's
-constraints read at SS alone, and the worst hold slack is the same.
+and picks the register nearest that corner's mean. On the layout of commit
+75c3160 (run record *Hand-off views and their read-back*) the SDC views' register of ``core_clk``
+arrived 2.9 ps later at SS and 0.8 ps earlier at FF than those, so the views
+were slightly stricter on input ports at SS: with OpenSTA on the views, the
+worst ``func`` setup slack at SS was +16.1 ps with ``vsc_func.sdc`` against
++18.9 ps with the project's constraints read at SS alone. This comparison was
+not repeated on release 1.1, where ``make check-views`` reads the worst
+``func`` setup slack on the views as +9.5 ps at SS and the worst shift-mode
+hold as +5.9 ps at FF.
 
 Clocks
 ======
@@ -232,14 +238,14 @@ even (at 25, 25 um) and VSS where it is odd. That gives 8 VDD and 7 VSS bumps
 over the die. Sign-off models each bump as the M9 straps that cross its 16 um
 pad at this alignment. The M8 and M9 meshes carry VDD and VSS straps under
 every pad, so a block placed off the alignment still connects. Its drop is
-then known only for the 25 um shift measured below, at which VSS misses.
+then known only for the 25 um shift measured below.
 
 Static drop
 -----------
 
 The specification limits the block's static drop to 3% of the supply per rail
 (19 mV at 0.63 V) at the sustained workload. Each figure below rests on the
-workload power of 188.8 mW (see Power), so each is an estimate.
+workload power of 188.9 mW (see Power), so each is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -250,36 +256,37 @@ workload power of 188.8 mW (see Power), so each is an estimate.
      - VSS
      - Run
    * - Stated alignment, sign-off
-     - 2.19%
-     - 1.84%
-     - sign-off ``ir``, run B
+     - 2.01%
+     - 1.71%
+     - sign-off ``ir``, release run of 1.1
    * - Stated alignment, own analysis
-     - 2.24%
-     - 1.99%
-     - ``make ir-workload`` with run B's power table
+     - 1.97%
+     - 1.80%
+     - ``make ir-workload`` with the power table of the whole run of 1.1
    * - Bump grid shifted 25 um in x and y, own analysis
-     - 2.57%
-     - 3.56%
+     - 2.17%
+     - 2.80%
      - as above
 
 The block's share of the drop budget is the specification's 3% per rail, from
-the bump pads down to the cells. At the stated alignment it takes 73% of that
-share on VDD and 61% on VSS at sign-off. With the grid shifted by half its
-pitch the VSS drop exceeds the share. The worst point is then the SRAM of
-``g_group[0]`` at the south-west corner, 75 um from the nearest VSS bump, and
-the miss stands in ``signoff/pending``. The block therefore needs the stated
-alignment.
+the bump pads down to the cells. At the stated alignment it takes 67% of that
+share on VDD and 57% on VSS at sign-off. With the grid shifted by half its
+pitch VSS takes 93% of it. The worst point is then the SRAM of ``g_group[0]``
+near the south-west corner, far from the nearest VSS bump. The block is
+therefore best placed at the stated alignment. The CI analysis of the shifted
+grid, which takes about five times the workload's cell power, misses the
+share (VDD 3.14%, VSS 4.22%) and stands in ``signoff/pending``.
 
 The drops of the package, the bumps and anything of the GPU's above the pads
 add to the block's. The GPU's grid must deliver the supply at every bump over
 the block within its own share, which is its total limit less the block's 3%.
 We suggest budgeting against the full 3% rather than the measured figures,
-because the block's grid is still being reworked.
+because the SRAM power is an estimate.
 
 Power
 =====
 
-The standard cells of each instance draw 27.3 mW at the sustained workload.
+The standard cells of each instance draw 27.4 mW at the sustained workload.
 What the SRAMs add depends on the figure taken for them, and each source is
 an estimate. The kit's SRAM Liberty is typical only and is
 not characterized for this use, and the specification gives an assumed SRAM
@@ -293,30 +300,29 @@ draw.
      - Power
      - Source
    * - Standard cells at the workload
-     - 27.3 mW
-     - sign-off ``power``, run B, TT, activity from the testbench's sustained
-       workload
+     - 27.4 mW
+     - sign-off ``power``, release run of 1.1, TT, activity from the
+       testbench's sustained workload
    * - SRAMs, the kit's Liberty at the workload
      - 133.5 mW (estimate)
-     - as above: 118.4 mW in the 16 two-port and 15.1 mW in the 4
-       single-port macros
+     - as above
    * - SRAMs, the specification's draw
      - 28 mW (estimate)
      - 1.5 mW for each two-port and 1.0 mW for each single-port macro
    * - Sign-off total
-     - 188.8 mW (estimate)
-     - run B: cells plus both SRAM figures, because the sign-off command adds
-       the specification's draw to each macro's Liberty power
+     - 188.9 mW (estimate)
+     - release run of 1.1: cells plus both SRAM figures, because the sign-off
+       command adds the specification's draw to each macro's Liberty power
    * - Cells and the specification's draw
-     - 55.3 mW (estimate)
-     - cells from run B plus 28 mW
+     - 55.4 mW (estimate)
+     - cells from the release run plus 28 mW
    * - Plan estimate
      - 45 to 65 mW (estimate)
      - *Alkmaar-VSC specification*, section Power grid, from the
        specification's draw and the expected clock power of the scan flops,
        before synthesis
 
-The plan's range and the 55.3 mW figure take the specification's draw as the
+The plan's range and the 55.4 mW figure take the specification's draw as the
 whole SRAM power, and agree. The sign-off total counts both SRAM figures, the
 specification's draw on top of the kit's Liberty power, so it is the largest
 of the three. The drop figures above rest on it. For the GPU's own power

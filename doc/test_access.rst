@@ -564,17 +564,17 @@ stays clear of that window at both corners:
    * - ``trst_n``
      - ``tck``
      - 5 ns, with TMS high
-     - -24 ps to +51 ps of a rising edge, 0 to +31 ps of a falling edge
+     - -156 ps to +28 ps of a rising edge, -144 ps to -54 ps of a falling edge
    * - ``core_rst_n``
      - ``core_clk``
      - 530 ps
-     - +110 ps to +207 ps of a rising edge
+     - +85 ps to +168 ps of a rising edge
    * - ``ring_rst_n``
      - ``ring_clk``
      - 2.5 ns
-     - +115 ps to +222 ps of a rising edge
+     - +83 ps to +158 ps of a rising edge
 
-The release of ``core_rst_n`` keeps at least 320 ps to the keep-out on either
+The release of ``core_rst_n`` keeps at least 295 ps to the keep-out on either
 side at both corners, and the other two keep more than 2 ns. The keep-out
 windows come from the SDF of each corner, as the table below gives them.
 Where the tester cannot place a reset against its clock, for example because
@@ -606,7 +606,7 @@ and the table gives the union over the flops of each row as *early* and
 corners, and fails when one falls inside a window. The periods are those of
 the ``mbist`` mode (``core_clk`` 740 ps, ``ring_clk`` 5 ns, ``tck`` 20 ns).
 
-.. list-table:: Recovery and removal at the reset flops, ps (``make reset-timing`` at commit 7c3bb2a, layout of commit fe120e1)
+.. list-table:: Recovery and removal at the reset flops, ps (``make reset-timing`` in ``make signoff`` of release 1.1)
    :header-rows: 1
    :widths: 12 10 8 7 7 12 12 8 8 8 8
 
@@ -626,94 +626,95 @@ the ``mbist`` mode (``core_clk`` 740 ps, ``ring_clk`` 5 ns, ``tck`` 20 ns).
      - rise
      - SS
      - 46
-     - 291.5 to 308.3
-     - 288.3 to 298.3
-     - 44.4
-     - 4.3
-     - -23.8
-     - 50.8
+     - 273.7 to 410.3
+     - 255.7 to 265.2
+     - 47.2
+     - 4.6
+     - -155.9
+     - 26.8
    * - ``trst_n``
      - ``tck``
      - rise
      - FF
      - 46
-     - 147.7 to 157.7
-     - 161.9 to 168.1
-     - 24.5
-     - 1.4
-     - 3.3
-     - 43.9
+     - 140.9 to 209.9
+     - 142.8 to 149.3
+     - 25.7
+     - 1.0
+     - -64.7
+     - 27.7
    * - ``trst_n``
      - ``tck``
      - fall
      - SS
      - 1
-     - 287.8 to 298.6
-     - 269.3 to 274.9
-     - 43.6
+     - 391.5 to 409.2
+     - 235.6 to 241.1
+     - 44.9
      - -29.4
-     - 0.1
-     - 30.7
+     - -144.2
+     - -105.4
    * - ``trst_n``
      - ``tck``
      - fall
      - FF
      - 1
-     - 143.7 to 147.8
-     - 135.5 to 139.3
-     - 23.7
-     - -18.5
-     - 6.3
-     - 19.3
+     - 201.4 to 208.8
+     - 118.9 to 122.4
+     - 25.3
+     - -18.1
+     - -71.9
+     - -53.7
    * - ``core_rst_n``
      - ``core_clk``
      - rise
      - SS
      - 2
-     - 128.0 to 135.7
-     - 278.7 to 296.2
-     - 38.7
-     - -17.1
-     - 160.4
-     - 206.7
+     - 112.9 to 143.3
+     - 235.6 to 250.1
+     - 42.2
+     - -17.7
+     - 125.4
+     - 168.4
    * - ``core_rst_n``
      - ``core_clk``
      - rise
      - FF
      - 2
-     - 70.7 to 74.8
-     - 174.8 to 184.2
-     - 22.1
-     - -9.6
-     - 110.0
-     - 135.3
+     - 62.8 to 77.8
+     - 148.1 to 155.5
+     - 22.9
+     - -10.5
+     - 85.0
+     - 110.7
    * - ``ring_rst_n``
      - ``ring_clk``
      - rise
      - SS
      - 2
-     - 105.0 to 108.6
-     - 281.1 to 290.7
-     - 35.9
-     - -26.8
-     - 199.3
-     - 221.6
+     - 137.9 to 142.7
+     - 248.2 to 257.7
+     - 38.3
+     - -29.4
+     - 134.9
+     - 158.1
    * - ``ring_rst_n``
      - ``ring_clk``
      - rise
      - FF
      - 2
-     - 54.9 to 56.6
-     - 159.5 to 164.2
-     - 20.9
-     - -11.9
-     - 114.9
-     - 130.2
+     - 70.7 to 72.6
+     - 142.3 to 147.0
+     - 22.3
+     - -13.4
+     - 83.0
+     - 98.7
 
 Removal and recovery are the largest of the row's flops. On this layout the
-reset and the clock of the TAP flops arrive within 20 ps of each other at SS,
-so a release of ``trst_n`` on a rising edge of ``tck`` falls inside the window
-at SS and 3.3 ps outside it at FF.
+reset of the TAP flops arrives from 18 ps before to 155 ps after their clock
+at SS, so a release of ``trst_n`` on a rising edge of ``tck`` falls inside the
+window at both corners, and the stated release 5 ns after the edge clears it
+by about 4.97 ns.
 
 Netlist checks
 ==============
@@ -803,11 +804,11 @@ polarity. ``make reset-timing`` is described in `Reset release`_.
 Results
 -------
 
-``scan-shift`` and ``four-state`` ran at commit 0dad3cd and
-``check-chain-table`` at commit fdf7676, on the routed layout of commit
-75c3160. ``mbist-netlist``, ``mbist-cycles``, ``mbist-timing`` and
-``reset-timing`` ran at commit 7c3bb2a, on the routed layout of commit
-fe120e1. The layout simulations read the netlist written from
+``scan-shift``, ``four-state``, ``mbist-netlist``, ``reset-timing``,
+``mbist-timing`` and ``scan-timing`` ran in ``make signoff`` of release 1.1
+(commit df005f4) on its routed layout, and ``check-chain-table`` on the same
+layout at commit c4dfa0a. ``mbist-cycles`` ran at commit 7c3bb2a on the RTL,
+which is frozen. The layout simulations read the netlist written from
 ``build/flow/6_final.def``, the chain table check reads the flow's
 ``6_final.v``, ``four-state`` also reads the synthesized netlist
 ``build/synth/vsc.v``, and ``mbist-cycles`` reads the RTL.
@@ -825,7 +826,7 @@ fe120e1. The layout simulations read the netlist written from
      - ``6_final``
      - Chain trace against the chain list, 32 chains and 4 outputs in compressed shift, 32 chains and 4 bypass chains
      - 73 passed, 0 failed
-     - 21 s
+     - 24 s
    * - ``check-chain-table``
      - ``6_final``
      - Header, rows, elements, clocks, links, codec, summary tables
@@ -835,7 +836,7 @@ fe120e1. The layout simulations read the netlist written from
      - synthesized and ``6_final``
      - 13 control outputs each
      - 26 passed, 0 failed
-     - 7 s
+     - 6 s
    * - ``mbist-netlist``
      - ``6_final``
      - IDCODE, start, busy, done within 2,660 ns, not refused, fail bits, without and with a fault in macro 7
@@ -850,17 +851,22 @@ fe120e1. The layout simulations read the netlist written from
      - ``6_final`` with SDF at SS and FF
      - The ``mbist-netlist`` checks with the stated release, without and with a fault in macro 7, and the release on the ``tck`` edge, each with annotation and timing checks
      - 52 passed, 0 failed
-     - 68 s
+     - 55 s
    * - ``reset-timing``
      - ``6_final`` with SDF at SS and FF
      - Windows of the 51 flops with an asynchronous reset, the three stated releases against each window at each corner
      - 8 passed, 0 failed
-     - 13 s
+     - 16 s
+   * - ``scan-timing``
+     - ``6_final`` with SDF at SS and FF
+     - Compressed and bypass shift of every chain at 10 ns, with annotation and timing checks
+     - 148 passed, 0 failed
+     - 696 s
 
 In ``mbist-timing`` the violations of the runs with the release on the
 ``tck`` edge are counted, not failed:
 
-.. list-table:: Timing violations from 70 ns on, ``make mbist-timing`` at commit 7c3bb2a
+.. list-table:: Timing violations from 70 ns on, ``make mbist-timing`` in ``make signoff`` of release 1.1
    :header-rows: 1
    :widths: 40 30 30
 
@@ -871,11 +877,12 @@ In ``mbist-timing`` the violations of the runs with the release on the
      - 0, 0
      - 0, 0
    * - ``edge`` (release on the ``tck`` edge)
-     - 47 removal violations at the 46 rising-edge TAP flops, counted only
+     - 3 hold violations at the two stages of the TAP's reset synchronizer
+       (``u_tap.u_reset_sync``), counted only
      - 0
    * - First stages of data synchronizers, not counted
      - 8, 8, 2
-     - 4, 4, 0
+     - 8, 8, 2
 
 Every check of the ``edge`` runs passed at both corners: the TAP was in
 Test-Logic-Reset with every listed register at its reset value, no control

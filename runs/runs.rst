@@ -263,3 +263,12 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,327
      - *Integrated layout for release 1.1: clock root and trunk with the scan link nets*
+   * - release 1.1, clean checkout of df005f4
+     - whole sign-off run and release run
+     - +8.4; sign-off +15.0
+     - 0
+     - +11.4; sign-off +5.2
+     - 0
+     - 0
+     - 104,327
+     - *Release 1.1*

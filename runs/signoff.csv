@@ -7,16 +7,16 @@ vsc,bench_throughput_ppc,0.9884
 vsc,bench_w_occupancy,0.3876
 vsc,bench_workload_end_ns,3412.6
 vsc,bench_workload_start_ns,346.1
-vsc,cell_area_um2,15040.1
+vsc,cell_area_um2,15014.8
 vsc,core_area_um2,35540.7
 vsc,die_area_um2,37233.4
 vsc,excepted_endpoints,53237
 vsc,exceptions,26
-vsc,hold_slack_ns,0.002506
+vsc,hold_slack_ns,0.005226
 vsc,max_delays_ns,25.74
 vsc,period_ns,0.74
-vsc,power_mw,189.903
-vsc,setup_slack_ns,0.006761
+vsc,power_mw,188.856
+vsc,setup_slack_ns,0.014999
 vsc,synth_cells,90475
 vsc,timed_endpoints,227262
-vsc,wire_length_um,746917
+vsc,wire_length_um,754671
