@@ -1587,6 +1587,183 @@ module vsc_tb;
     finish_pass(light);
   endtask
 
+  // MBIST STATUS AROUND START AND DONE
+  localparam int MBIST_OPERATIONS    = 2560;   // operation cycles of a run
+  localparam int MBIST_DONE_CYCLES   = 2562;   // start edge to done
+  localparam int MBIST_START_CYCLES  = 6;      // Update-DR to the start edge, at most
+  localparam int STATUS_FIRST_OFFSET = 11;     // Update-DR of MBIST_START to the first Capture-DR of MBIST_STATUS
+  localparam int RACE_RUNS           = 11;
+  localparam int TRST_OFFSETS        = 8;
+
+  int race_running = 0;                        // captures around done by kind
+  int race_between = 0;
+  int race_ended = 0;
+
+  function automatic int tck_between(real from, real to);
+    return $rtoi((to - from) / tck_period + 0.5);
+  endfunction
+
+  // From Select-DR: Capture-DR two TCK later, then the 24 bits out, ending in
+  // Run-Test/Idle.
+  task automatic status_capture(output logic [23:0] status, output real captured_at);
+    logic out;
+    tap.step_only(1'b0);
+    tap.step_only(1'b0);
+    captured_at = $realtime;
+    for (int i = 0; i < 24; i++) begin
+      tap.step(i == 23, 1'b0, out);
+      status[i] = out;
+    end
+    tap.step_only(1'b1);
+    tap.step_only(1'b0);
+  endtask
+
+  // The start leaves Update-DR for Select-DR rather than Run-Test/Idle, so
+  // that the instruction scan after it reaches the earliest possible capture.
+  task automatic race_start(output real started_at);
+    logic [3:0] captured;
+    logic       out;
+    tap.shift_ir(IR_MBIST_START, captured);
+    tap.step_only(1'b1);
+    tap.step_only(1'b0);
+    tap.step_only(1'b0);
+    tap.step(1'b1, 1'b1, out);
+    if (out !== 1'b0)
+      fail("MBIST_START register did not capture 0");
+    tap.step_only(1'b1);
+    tap.step_only(1'b1);
+    started_at = $realtime;
+  endtask
+
+  // From Select-DR to Select-DR with MBIST_STATUS loaded, through Run-Test/Idle
+  // for wait_tck TCK, or straight from Update-IR when it is 0.
+  task automatic race_instruction(int wait_tck);
+    logic [3:0] captured;
+    logic       out;
+    tap.step_only(1'b1);
+    tap.step_only(1'b0);
+    tap.step_only(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap.step(i == 3, IR_MBIST_STATUS[i], out);
+      captured[i] = out;
+    end
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("Capture-IR gave %b", captured));
+    tap.step_only(1'b1);
+    if (wait_tck > 0) begin
+      tap.step_only(1'b0);
+      tap.idle(wait_tck - 1);
+    end
+    tap.step_only(1'b1);
+  endtask
+
+  // From Run-Test/Idle with MBIST_STATUS loaded: capture at the given TCK
+  // after from.
+  task automatic status_capture_at(real from, int offset, output logic [23:0] status, output real captured_at);
+    int now = tck_between(from, $realtime);
+    if (offset - 3 < now)
+      fail($sformatf("capture %0d TCK after the start asked for at %0d TCK", offset, now));
+    tap.idle(offset - 3 - now);
+    tap.step_only(1'b1);
+    status_capture(status, captured_at);
+  endtask
+
+  function automatic void race_check(logic [23:0] status, real started_at, real captured_at,
+                                     logic [19:0] fails_expected, bit around_done);
+    int  offset = tck_between(started_at, captured_at);
+    bit  early = captured_at - started_at < real'(MBIST_OPERATIONS) * core_period;
+    note($sformatf("capture %0d TCK after Update-DR: busy %b done %b refused %b fail %h",
+                   offset, status[0], status[1], status[2], status[23:4]));
+    if (status[3:2] !== 2'b00)
+      fail($sformatf("capture %0d TCK after the start: status %h, bits 2 and 3 must be 0", offset, status));
+    else if (early && status[1] === 1'b1)
+      fail($sformatf("capture %0d TCK after the start reads as a finished run (status %h)", offset, status));
+    else if (early && status !== 24'h000001)
+      fail($sformatf("capture %0d TCK after the start: status %h, only busy expected", offset, status));
+    else if (status[1] === 1'b1 && status !== {fails_expected, 4'b0010})
+      fail($sformatf("capture %0d TCK after the start shows done with fail bits %h, expected %h (status %h)",
+                     offset, status[23:4], fails_expected, status));
+    else if (status[1] !== 1'b1 && status !== 24'h000001 && status !== 24'h000000)
+      fail($sformatf("capture %0d TCK after the start: status %h before done", offset, status));
+    if (around_done) begin
+      if (status === 24'h000001)
+        race_running++;
+      else if (status === 24'h000000)
+        race_between++;
+      else if (status[1] === 1'b1)
+        race_ended++;
+    end
+  endfunction
+
+  task automatic race_fault(int macro);
+    vsc_sram_fault_pkg::fault_macro = macro;
+    vsc_sram_fault_pkg::fault_row = (macro * 37) % (macro >= 18 ? 64 : 128);
+    vsc_sram_fault_pkg::fault_bit = (macro * 13) % 64;
+    vsc_sram_fault_pkg::fault_value = macro % 2;
+  endtask
+
+  // Run n captures at 11 + n TCK after its Update-DR and at n TCK into a
+  // window around the TCK at which done is due at the TAP. The fault moves
+  // between two macros, so the last run's result differs from the next one's.
+  task automatic test_mbist_status_race();
+    int          macros[2] = '{7, 16};
+    int          runs = RACE_RUNS;
+    int          done_offset;
+    int          first;
+    logic [19:0] expected;
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    void'($value$plusargs("runs=%d", runs));
+    done_offset = $rtoi($ceil(real'(MBIST_DONE_CYCLES + MBIST_START_CYCLES) * core_period / tck_period)) + 2;
+    first = done_offset - runs / 2;
+    note($sformatf("done due at the TAP about %0d TCK after Update-DR", done_offset));
+
+    for (int run = 0; run < runs; run++) begin
+      race_fault(macros[run % 2]);
+      expected = 20'(1) << macros[run % 2];
+      race_start(started);
+      race_instruction(run);
+      status_capture(status, captured);
+      if (tck_between(started, captured) != STATUS_FIRST_OFFSET + run)
+        fail($sformatf("capture after the start at %0d TCK, not %0d", tck_between(started, captured),
+                       STATUS_FIRST_OFFSET + run));
+      race_check(status, started, captured, expected, 1'b0);
+      status_capture_at(started, first + run, status, captured);
+      race_check(status, started, captured, expected, 1'b1);
+      mbist_status(status);
+      if (status !== {expected, 4'b0010})
+        fail($sformatf("status %h after the run, expected fail bits %h", status, expected));
+    end
+    note($sformatf("around done: %0d running, %0d between busy and done, %0d done",
+                   race_running, race_between, race_ended));
+    if (race_running == 0 || race_ended == 0)
+      fail("the captures around done do not span the TCK at which done reaches the TAP");
+
+    // TRST alone after the last run, with the capture moved one TCK later
+    // after each release
+    for (int wait_tck = 0; wait_tck < TRST_OFFSETS; wait_tck++) begin
+      real released;
+      tap.idle(1);
+      #3.3;
+      trst_n = 0;
+      #13.1;
+      trst_n = 1;
+      released = $realtime;
+      tap.step_only(1'b0);
+      tap.step_only(1'b1);
+      race_instruction(wait_tck);
+      status_capture(status, captured);
+      note($sformatf("capture %0d TCK after TRST rises: status %h", $rtoi($ceil((captured - released) / tck_period)), status));
+      if (status !== 24'h000000 && status !== {expected, 4'b0010})
+        fail($sformatf("capture after TRST: status %h, expected 0 or done with fail bits %h", status, expected));
+    end
+    mbist_status(status);
+    if (status !== {expected, 4'b0010})
+      fail($sformatf("status %h after the TAP resets, expected fail bits %h", status, expected));
+    vsc_sram_fault_pkg::fault_macro = -1;
+  endtask
+
   // RANDOM TRAFFIC
   task automatic test_random();
     int seed = 1;
@@ -1647,6 +1824,7 @@ module vsc_tb;
       "axi":          test_axi();
       "ring_tap":     test_ring_tap();
       "mbist":        test_mbist();
+      "mbist_status_race": test_mbist_status_race();
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test));
     endcase
