@@ -886,6 +886,113 @@ outside the block is not touched, so a checkpoint record in memory survives it.
 The SRAM simulation models take a fault selection from a testbench package, so
 that a failure can be shown for each macro.
 
+MBIST_STATUS timing
+-------------------
+
+The start and the results cross between ``tck`` and ``core_clk``, so
+MBIST_STATUS follows the controller with a delay. The counts below hold in the
+``mbist`` mode (20 ns ``tck``, 740 ps ``core_clk``). They are counted in rising
+``tck`` edges from U, the edge that leaves Update-DR of MBIST_START with a 1
+shifted in. A capture at U + n is a Capture-DR whose rising edge is the n-th
+after U.
+
+The crossing has three parts.
+
+* The start. The toggle that changes at U passes a four-stage synchronizer and
+  an edge detector in the core. The controller's results change at the fifth
+  core edge after U, or the sixth when the first stage resolves late. That is
+  within 4.4 ns, before U + 1.
+* Busy, done and refused. Each bit has its own two-stage synchronizer into
+  ``tck``. A change is held in the TAP after the second or third rising edge
+  that follows it, and a capture shows it from the next edge. Two bits that
+  change on one core edge can therefore reach the TAP one TCK apart.
+* The fail bits. They are not synchronized. The controller sets them on the
+  core edge that raises done and keeps them until it accepts the next start.
+  The TAP takes them into a register of its own one TCK after done has passed
+  its synchronizer, when they have been stable for more than one TCK, and
+  clears that register one TCK after done has gone.
+
+The TAP captures done from the flop that follows its synchronizer by one TCK,
+which is the flop that decides when the fail bits are taken and cleared. Done
+and the fail bits therefore enter MBIST_STATUS on the same edge at the end of a
+run, and leave it on the same edge at the next start.
+
+In the table, D is the first capture at which done reads 1. The start is given
+while MBIST_STATUS reads busy 0 and is accepted.
+
+.. list-table:: MBIST_STATUS after an accepted start
+   :header-rows: 1
+   :widths: 28 12 12 12 36
+
+   * - Capture at
+     - busy
+     - done
+     - refused
+     - fail bits
+   * - U + 1 and U + 2
+     - as before the start
+     - as before the start
+     - as before the start
+     - as before the start
+   * - U + 3 and U + 4
+     - 0 or 1
+     - as before or 0
+     - as before or 0
+     - as before or 0, together with done
+   * - U + 5 to D - 3
+     - 1
+     - 0
+     - 0
+     - 0
+   * - D - 2 and D - 1
+     - 1 or 0
+     - 0
+     - 0
+     - 0
+   * - D until the next accepted start
+     - 0
+     - 1
+     - 0
+     - the run's
+
+Busy can read 0 in at most two captures before D, and in exactly one in
+simulation, where no synchronizer resolves late. A start that is refused reads
+busy 0, done 0, refused 1 and no fail bit from U + 5 on. A run has 2,560
+operation cycles (*Alkmaar-VSC test access*, section MBIST), so done cannot read
+1 earlier than 2,560 core cycles after U. In our simulation D is U + 98 (the
+testbench on the ECO copy of the RTL, ``make eco-sim`` at commit b12fcdd).
+
+No capture after a start can show the previous run's result. After U the
+controller must pass Select-DR, Select-IR, Capture-IR, four Shift-IR states,
+Exit1-IR, Update-IR, Select-DR and Capture-DR before it captures with the new
+instruction, so the first capture of MBIST_STATUS is at U + 11 or later. The
+previous status has gone by U + 5. This margin rests on the core answering
+within seven TCK, that is on six core periods being shorter than 140 ns. The
+``mbist`` mode meets that by a wide margin. With a slower or stopped core clock
+a capture after a start can still show the previous run.
+
+No capture shows done with fail bits that are not the finished run's, because
+done and the fail bits enter and leave MBIST_STATUS on the same edge.
+
+A test program reads the register by these rules.
+
+* A run has finished when a capture shows done 1. The fail bits of that capture
+  are the run's, and a macro passes when its fail bit is 0.
+* A capture with busy 0 and done 0 after a start shows a run that is ending.
+  The program reads again.
+* A start is given only after a capture that shows busy 0. A start given while
+  busy reads 1 is ignored if it reaches the controller before the run ends, and
+  starts a new run if it arrives after.
+* After a TAP reset alone MBIST_STATUS reads 0 until the handshake has
+  restarted (see `Reset of one domain alone`_). It then shows the core's
+  results, with done and the fail bits again entering on one edge.
+
+Release 1.0 captures done straight from its synchronizer. There done reads 1 one
+TCK earlier, at D - 1, with every fail bit 0, and at a start the fail bits leave
+one TCK after done. The first ECO of the next release corrects this, and test
+programs for release 1.0 follow the read rule in *Alkmaar-VSC test access*,
+section MBIST.
+
 Scan
 ====
 

@@ -521,14 +521,17 @@ synchronizers, so the counts in TCK below hold for a 20 ns ``tck`` and a 740 ps
 
 Steps 3 to 7 take 145 TCK, or 2.9 us at 20 ns. In our run the core started 5
 core edges after the Update-DR edge, done reached the TAP 96 TCK after it and
-the TAP took the fail bits one TCK later. The fail bits enter MBIST_STATUS one
-TCK after done, so a Capture-DR in that TCK shows done with every fail bit 0.
-The probe of our run with a fault in macro 7 saw that TCK, in which fail bit 7
-was still 0.
+the TAP took the fail bits one TCK later. In release 1.0 the fail bits enter
+MBIST_STATUS one TCK after done, so a Capture-DR in that TCK shows done with
+every fail bit 0. The probe of our run with a fault in macro 7 saw that TCK, in
+which fail bit 7 was still 0.
 Step 5 keeps the Capture-DR of step 7 at least 103 TCK after Update-DR, clear
-of that window. A test program that polls MBIST_STATUS instead must read it
-once more after the first read that shows done, and take the fail bits from
-that second read. A start given before step 2 has finished is lost.
+of that window. A test program for release 1.0 that polls MBIST_STATUS instead
+must read it once more after the first read that shows done, and take the fail
+bits from that second read. The first ECO of the next release shows done only
+from the edge that takes the fail bits, so every capture that shows done also
+shows the run's fail bits (*Alkmaar-VSC interface*, section MBIST, MBIST_STATUS
+timing). A start given before step 2 has finished is lost.
 
 Netlist checks
 ==============
@@ -713,6 +716,8 @@ Not checked here
   times. The 10 ns that we give it was not measured against its buffer tree.
 * The TAP's flops and the reset synchronizers, which are not on chains. The
   TAP is covered by the IDCODE and MBIST reads.
-* A read of MBIST_STATUS in the TCK after done reaches the TAP. The probe saw
-  the status register's inputs show done with fail bit 7 still 0 in that TCK,
-  but no run has captured the status through the TAP pins there.
+* A read of MBIST_STATUS in the TCK after done reaches the TAP, on the netlist.
+  The probe saw the status register's inputs show done with fail bit 7 still 0
+  in that TCK. The RTL testbench captures the status through the TAP pins in
+  every TCK around done, and on release 1.0 reads done with every fail bit 0
+  there. No netlist simulation has captured it, on release 1.0 or with the ECO.
