@@ -1702,6 +1702,140 @@ module vsc_tb;
     vsc_sram_fault_pkg::fault_value = macro % 2;
   endtask
 
+  // Scheduled core reset, so that the TAP can be stepped while it is low
+  real  core_reset_at = 0.0;
+  real  core_reset_low_ns = 9.3;
+  event core_reset_scheduled;
+
+  initial forever begin
+    @(core_reset_scheduled);
+    #(core_reset_at - $realtime);
+    core_rst_n = 0;
+    #(core_reset_low_ns);
+    core_rst_n = 1;
+  end
+
+  // Near a reset a capture may show a run going on, ending or cleared, and
+  // done only with the run's own fail bits.
+  function automatic void reset_check(logic [23:0] status, string when, logic [19:0] fails_expected,
+                                      inout int done_count);
+    note($sformatf("capture %s: busy %b done %b refused %b fail %h",
+                   when, status[0], status[1], status[2], status[23:4]));
+    if (status[1] === 1'b1) begin
+      done_count++;
+      if (status !== {fails_expected, 4'b0010})
+        fail($sformatf("capture %s shows done with fail bits %h, expected %h (status %h)",
+                       when, status[23:4], fails_expected, status));
+    end else if (status !== 24'h000001 && status !== 24'h000000) begin
+      fail($sformatf("capture %s: status %h", when, status));
+    end
+  endfunction
+
+  // Core reset alone, 5 ns after the TCK edge reset_offset after Update-DR of
+  // the start, with MBIST_STATUS captured capture_delay TCK after that edge.
+  // The core clears done and the fail bits at once, while the TAP sees the
+  // reset only through its synchronizers.
+  task automatic race_core_reset(int reset_offset, int capture_delay, logic [19:0] fails_expected,
+                                 inout int done_count);
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    race_check(status, started, captured, fails_expected, 1'b0);
+
+    core_reset_at = started + real'(reset_offset) * tck_period + 5.0;
+    -> core_reset_scheduled;
+    status_capture_at(started, reset_offset + capture_delay, status, captured);
+    reset_check(status, $sformatf("%0d TCK after Update-DR, %0d after the core reset", reset_offset + capture_delay,
+                                  capture_delay), fails_expected, done_count);
+
+    // results cleared once the handshake has restarted
+    tap.idle(20);
+    mbist_status(status);
+    if (status !== 24'h000000)
+      fail($sformatf("status %h after a core reset %0d TCK after Update-DR, expected 0", status, reset_offset));
+  endtask
+
+  // TAP reset in mid-run, by TRST or by five TCK with TMS high. The run goes
+  // on and ends with its own fail bits.
+  task automatic race_tap_reset(bit by_trst, int reset_offset, int done_offset, logic [19:0] fails_expected);
+    string       how = by_trst ? "TRST" : "TMS";
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    race_check(status, started, captured, fails_expected, 1'b0);
+    tap.idle(reset_offset - tck_between(started, $realtime));
+    if (by_trst) begin
+      #3.3;
+      trst_n = 0;
+      #13.1;
+      trst_n = 1;
+    end else begin
+      tap.reset_state();
+    end
+
+    mbist_status(status);
+    note($sformatf("after %s at %0d TCK: status %h", how, reset_offset, status));
+    if (status !== 24'h000001 && !(by_trst && status === 24'h000000))
+      fail($sformatf("status %h after %s in mid-run, expected busy", status, how));
+
+    status_capture_at(started, done_offset + 2, status, captured);
+    race_check(status, started, captured, fails_expected, 1'b0);
+    if (status !== {fails_expected, 4'b0010})
+      fail($sformatf("status %h at the end of a run with %s in mid-run, expected fail bits %h",
+                     status, how, fails_expected));
+  endtask
+
+  // A start while busy is ignored, and the run ends at its own time with its
+  // own fail bits.
+  task automatic race_ignored_start(int done_offset, logic [19:0] fails_expected);
+    logic [23:0] status;
+    real         started;
+    real         restarted;
+    real         captured;
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    race_check(status, started, captured, fails_expected, 1'b0);
+    race_start(restarted);
+    race_instruction(0);
+    status_capture(status, captured);
+    note($sformatf("capture 11 TCK after a start while busy: status %h", status));
+    if (status !== 24'h000001)
+      fail($sformatf("capture 11 TCK after a start while busy: status %h, only busy expected", status));
+
+    // read before a restarted run could end
+    mbist_status(status);
+    if (tck_between(restarted, $realtime) >= done_offset)
+      fail("the read after a start while busy came too late to tell a restarted run");
+    if (status !== {fails_expected, 4'b0010})
+      fail($sformatf("status %h at the end of a run with a start while busy, expected fail bits %h",
+                     status, fails_expected));
+  endtask
+
+  // A start with a pass open is refused, and clears the result of the run
+  // before it.
+  task automatic race_refused_start();
+    vsc_case     light;
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    load(light, "latency");
+    start_pass(light);
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    note($sformatf("capture 11 TCK after a start with a pass open: status %h", status));
+    if (status !== 24'h000004)
+      fail($sformatf("capture 11 TCK after a start with a pass open: status %h, only refused expected", status));
+    finish_pass(light);
+  endtask
+
   // Run n captures at 11 + n TCK after its Update-DR and at n TCK into a
   // window around the TCK at which done is due at the TAP. The fault moves
   // between two macros, so the last run's result differs from the next one's.
@@ -1761,6 +1895,32 @@ module vsc_tb;
     mbist_status(status);
     if (status !== {expected, 4'b0010})
       fail($sformatf("status %h after the TAP resets, expected fail bits %h", status, expected));
+
+    // TAP resets in mid-run, then a start while busy and one with a pass open
+    race_fault(macros[0]);
+    expected = 20'(1) << macros[0];
+    race_tap_reset(1'b1, done_offset / 2 - 5, done_offset, expected);
+    race_fault(macros[1]);
+    expected = 20'(1) << macros[1];
+    race_tap_reset(1'b0, done_offset / 2 - 5, done_offset, expected);
+    race_fault(macros[0]);
+    expected = 20'(1) << macros[0];
+    race_ignored_start(done_offset, expected);
+    race_refused_start();
+
+    // core reset alone in mid-run, then in each TCK around done
+    begin
+      int done_count = 0;
+      race_fault(macros[1]);
+      race_core_reset(done_offset / 2, 3, 20'(1) << macros[1], done_count);
+      for (int reset_offset = done_offset - 4; reset_offset <= done_offset + 1; reset_offset++)
+        for (int delay = 1; delay <= 3; delay++) begin
+          race_fault(macros[(reset_offset + delay) % 2]);
+          race_core_reset(reset_offset, delay, 20'(1) << macros[(reset_offset + delay) % 2], done_count);
+        end
+      if (done_count == 0)
+        fail("no capture near a core reset showed done");
+    end
     vsc_sram_fault_pkg::fault_macro = -1;
   endtask
 
