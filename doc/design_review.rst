@@ -224,3 +224,33 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
      - Each end stays in reset until the other end reports, through a
        synchronizer, that it has cleared.
      - ``test=ring_reset`` (core reset of two core cycles)
+   * - E1
+     - MBIST_STATUS ECO with done captured from ``done_seen_before``, at the
+       740 ps core clock and 20 ns TCK, U being the Update-DR edge of the
+       start. (a) A core reset alone 5 ns after U + 95 or U + 96, the first two
+       edges at which the TAP's synchronizer holds done, clears the fail bits
+       before the TAP takes them at U + 97. The captures at U + 98, and after
+       U + 96 also at U + 99, then read done with every fail bit 0 while macro 7
+       failed. The frozen RTL does the same at U + 97 and U + 98. (b) At a 40 ns
+       core clock, where six core periods exceed 140 ns, the capture at U + 12
+       reads busy, done and the previous run's fail bit 7, which the read rules
+       take as the new run's result. The frozen RTL reads done 0 there. (c)
+       *Alkmaar-VSC interface*, section MBIST_STATUS timing, keeps done and the
+       fail bits until the next accepted start, but a refused start clears them
+       (refused only at U + 11 after a run with fail bit 7), and so does a core
+       reset. After a core reset in mid-run the status stays 0, which the read
+       rules take for a run that is ending.
+     - serious
+     - (a) The TAP must show done, and the fail bits with it, only once a done
+       sample taken after the edge that loaded the fail bits still reads 1,
+       which moves D from U + 98 to U + 100. (b) The TAP must hide done and the
+       fail bits from the Update-DR of a start until busy or refused has been
+       seen with done low, or the specification must limit MBIST to core
+       periods under 23 ns. (c) The specification must say that a refused start
+       and a core reset clear the result, and that status 0 after a start means
+       that no run is going. A copy of the patched TAP with the changes of (a)
+       and (b), in the build folder only, passed the case at 740 ps and its
+       captures at U + 11 to U + 13 at 40 ns.
+     - ``test=mbist_status_race`` in ``make eco-sim`` (fails on (a) at U + 98,
+       and checks the refused start of (c)), the same case with
+       ``+period_ns=40 +runs=3`` for (b) (fails at U + 12)
