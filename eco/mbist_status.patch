@@ -1,29 +1,61 @@
 --- a/rtl/vsc_tap.sv
 +++ b/rtl/vsc_tap.sv
-@@ -115,12 +115,16 @@
-   logic [MACROS-1:0] fail_held;
+@@ -116,11 +116,12 @@
    logic              busy_seen;
    logic              done_seen;
-+  logic              done_seen_before;
    logic              refused_seen;
++  logic              done_shown;
  
-+  // Done is captured from done_seen_before, which rises on the edge that takes
-+  // the fail bits and falls on the edge that clears them, so no capture shows
-+  // done without its own fail bits.
    always_comb begin
      case (instruction)
        INSTRUCTION_IDCODE:       data_capture = IDCODE_VALUE;
 -      INSTRUCTION_MBIST_STATUS: data_capture = {8'b0, fail_held, 1'b0, refused_seen, done_seen, busy_seen};
-+      INSTRUCTION_MBIST_STATUS: data_capture = {8'b0, fail_held, 1'b0, refused_seen, done_seen_before, busy_seen};
++      INSTRUCTION_MBIST_STATUS: data_capture = {8'b0, fail_held & {MACROS{done_shown}}, 1'b0, refused_seen, done_shown, busy_seen};
        default:                  data_capture = '0;
      endcase
    end
-@@ -194,8 +198,6 @@
+@@ -213,8 +214,43 @@
+     end
    end
  
-   // MBIST RESULTS
--  logic done_seen_before;
--
-   vsc_sync #(
-     .WIDTH (3)
-   ) u_status_sync (
++  // STATUS SHOWN
++  // A core reset clears done and the fail bits together, but only done has a
++  // synchronizer. Done is therefore shown only once a done sample taken one
++  // TCK after the edge that loaded fail_held still reads 1, so the fail bits
++  // were stable when they were taken.
++  logic done_checked;
++  logic done_confirmed;
++  logic start_pending;
++
++  always_ff @(posedge tck) begin
++    if (tap_hold) begin
++      done_checked   <= 1'b0;
++      done_confirmed <= 1'b0;
++    end else begin
++      done_checked   <= done_seen && done_seen_before;
++      done_confirmed <= done_seen && done_checked;
++    end
++  end
++
++  // The previous result stays hidden from a start until the core's answer has
++  // been seen, because at a slow core clock that answer can reach the TAP after
++  // the first capture of MBIST_STATUS.
++  always_ff @(posedge tck) begin
++    if (tap_hold) begin
++      start_pending <= 1'b0;
++    end else if (state == UPDATE_DR && instruction == INSTRUCTION_MBIST_START && data_shift[0]) begin
++      start_pending <= 1'b1;
++    end else if ((busy_seen || refused_seen) && !done_seen) begin
++      start_pending <= 1'b0;
++    end
++  end
++
++  assign done_shown = done_seen && done_confirmed && !start_pending;
++
+   // The fail bits are taken once, when done is first seen. They have been stable
+-  // since done rose and stay so until the next start, which only this TAP can ask for.
++  // since done rose and stay so until the next start, which only this TAP can ask
++  // for, or a core reset.
+   always_ff @(posedge tck) begin
+     if (tap_hold || !done_seen) begin
+       fail_held <= '0;
