@@ -45,7 +45,9 @@ ECO_SIM_DESIGN = $(patsubst rtl/%,$(ECO_RTL)/%,$(SIM_DESIGN))
 ECO_SIM_SOURCES := $(wildcard tb/*.sv tb/models/*.sv)
 ECO_SIM_BINARY := $(ECO_SIM_DIR)/obj/vsc_tb
 ECO_SIM_RUNS := $(ECO_SIM_DIR)/runs.txt
-ECO_SIM_CASES := +test=mbist_status_race
+# The slow core clock puts the core's answer to a start after the first status
+# capture. Only the runs and the TAP resets after them fit the watchdog there.
+ECO_SIM_CASES := '+test=mbist_status_race' '+test=mbist_status_race +period_ns=40 +runs=3 +runs_only=1'
 
 $(ECO_SIM_DIR)/files.f: $(ECO_RTL_STAMP) design.json $(ECO_SIM_SOURCES)
 	@mkdir -p $(ECO_SIM_DIR)

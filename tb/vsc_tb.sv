@@ -1594,6 +1594,9 @@ module vsc_tb;
   localparam int STATUS_FIRST_OFFSET = 11;     // Update-DR of MBIST_START to the first Capture-DR of MBIST_STATUS
   localparam int RACE_RUNS           = 11;
   localparam int TRST_OFFSETS        = 8;
+  localparam int STATUS_SYNC_TCK     = 4;      // core change to the first capture that shows it, at most
+  localparam int DONE_GAP_CAPTURES   = 3;      // busy 0 and done 0 before done is shown, in simulation
+  localparam real SLOW_START_PERIOD  = 100.0;  // ns, core answers a start after about 30 TCK
 
   int race_running = 0;                        // captures around done by kind
   int race_between = 0;
@@ -1601,6 +1604,12 @@ module vsc_tb;
 
   function automatic int tck_between(real from, real to);
     return $rtoi((to - from) / tck_period + 0.5);
+  endfunction
+
+  // A capture this early may still show the state from before the start,
+  // without its done and fail bits, because the core has not answered yet.
+  function automatic bit unanswered(real started_at, real captured_at);
+    return captured_at - started_at < real'(MBIST_START_CYCLES) * core_period + real'(STATUS_SYNC_TCK) * tck_period;
   endfunction
 
   // From Select-DR: Capture-DR two TCK later, then the 24 bits out, ending in
@@ -1678,7 +1687,7 @@ module vsc_tb;
       fail($sformatf("capture %0d TCK after the start: status %h, bits 2 and 3 must be 0", offset, status));
     else if (early && status[1] === 1'b1)
       fail($sformatf("capture %0d TCK after the start reads as a finished run (status %h)", offset, status));
-    else if (early && status !== 24'h000001)
+    else if (early && status !== 24'h000001 && !(unanswered(started_at, captured_at) && status === 24'h000000))
       fail($sformatf("capture %0d TCK after the start: status %h, only busy expected", offset, status));
     else if (status[1] === 1'b1 && status !== {fails_expected, 4'b0010})
       fail($sformatf("capture %0d TCK after the start shows done with fail bits %h, expected %h (status %h)",
@@ -1784,7 +1793,7 @@ module vsc_tb;
     if (status !== 24'h000001 && !(by_trst && status === 24'h000000))
       fail($sformatf("status %h after %s in mid-run, expected busy", status, how));
 
-    status_capture_at(started, done_offset + 2, status, captured);
+    status_capture_at(started, done_offset + 4, status, captured);
     race_check(status, started, captured, fails_expected, 1'b0);
     if (status !== {fails_expected, 4'b0010})
       fail($sformatf("status %h at the end of a run with %s in mid-run, expected fail bits %h",
@@ -1818,6 +1827,38 @@ module vsc_tb;
                      status, fails_expected));
   endtask
 
+  // The core clock is slowed for a start, so that the first capture comes
+  // before the core has answered. That capture must not show the result of
+  // the run before, and the run then ends with its own fail bits.
+  task automatic race_slow_start(logic [19:0] fails_expected);
+    real         period = core_period;
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    int          reads = 0;
+    core_period = SLOW_START_PERIOD;
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    note($sformatf("capture 11 TCK after a start at a %0.1f ns core clock: status %h", core_period, status));
+    if (!unanswered(started, captured))
+      fail("the capture after a start at a slow core clock came after the core's answer");
+    else if (status !== 24'h000000)
+      fail($sformatf("capture 11 TCK after a start at a slow core clock: status %h, expected 0", status));
+    core_period = period;
+
+    do begin
+      tap.idle(20);
+      mbist_status(status);
+      reads++;
+      if (status[1] !== 1'b1 && status !== 24'h000001 && status !== 24'h000000)
+        fail($sformatf("status %h in a run started at a slow core clock", status));
+    end while (status[1] !== 1'b1 && reads < 10);
+    if (status !== {fails_expected, 4'b0010})
+      fail($sformatf("status %h at the end of a run started at a slow core clock, expected fail bits %h",
+                     status, fails_expected));
+  endtask
+
   // A start with a pass open is refused, and clears the result of the run
   // before it.
   task automatic race_refused_start();
@@ -1831,17 +1872,22 @@ module vsc_tb;
     race_instruction(0);
     status_capture(status, captured);
     note($sformatf("capture 11 TCK after a start with a pass open: status %h", status));
-    if (status !== 24'h000004)
+    if (status !== 24'h000004 && !(unanswered(started, captured) && status === 24'h000000))
       fail($sformatf("capture 11 TCK after a start with a pass open: status %h, only refused expected", status));
+    mbist_status(status);
+    if (status !== 24'h000004)
+      fail($sformatf("status %h after a start with a pass open, only refused expected", status));
     finish_pass(light);
   endtask
 
-  // Run n captures at 11 + n TCK after its Update-DR and at n TCK into a
-  // window around the TCK at which done is due at the TAP. The fault moves
-  // between two macros, so the last run's result differs from the next one's.
+  // Run n of N captures at 11 + N - 1 - n TCK after its Update-DR, so that the
+  // earliest captures follow a finished run, and at n TCK into a window around
+  // the TCK at which done is due at the TAP. The fault moves between two
+  // macros, so the last run's result differs from the next one's.
   task automatic test_mbist_status_race();
     int          macros[2] = '{7, 16};
     int          runs = RACE_RUNS;
+    bit          runs_only = 0;
     int          done_offset;
     int          first;
     logic [19:0] expected;
@@ -1849,6 +1895,7 @@ module vsc_tb;
     real         started;
     real         captured;
     void'($value$plusargs("runs=%d", runs));
+    void'($value$plusargs("runs_only=%d", runs_only));
     done_offset = $rtoi($ceil(real'(MBIST_DONE_CYCLES + MBIST_START_CYCLES) * core_period / tck_period)) + 2;
     first = done_offset - runs / 2;
     note($sformatf("done due at the TAP about %0d TCK after Update-DR", done_offset));
@@ -1857,11 +1904,11 @@ module vsc_tb;
       race_fault(macros[run % 2]);
       expected = 20'(1) << macros[run % 2];
       race_start(started);
-      race_instruction(run);
+      race_instruction(runs - 1 - run);
       status_capture(status, captured);
-      if (tck_between(started, captured) != STATUS_FIRST_OFFSET + run)
+      if (tck_between(started, captured) != STATUS_FIRST_OFFSET + runs - 1 - run)
         fail($sformatf("capture after the start at %0d TCK, not %0d", tck_between(started, captured),
-                       STATUS_FIRST_OFFSET + run));
+                       STATUS_FIRST_OFFSET + runs - 1 - run));
       race_check(status, started, captured, expected, 1'b0);
       status_capture_at(started, first + run, status, captured);
       race_check(status, started, captured, expected, 1'b1);
@@ -1871,8 +1918,10 @@ module vsc_tb;
     end
     note($sformatf("around done: %0d running, %0d between busy and done, %0d done",
                    race_running, race_between, race_ended));
-    if (race_running == 0 || race_ended == 0)
+    if (race_running + race_between == 0 || race_ended == 0)
       fail("the captures around done do not span the TCK at which done reaches the TAP");
+    else if (race_running > 0 && race_between != DONE_GAP_CAPTURES)
+      fail($sformatf("%0d captures between busy and done, expected %0d", race_between, DONE_GAP_CAPTURES));
 
     // TRST alone after the last run, with the capture moved one TCK later
     // after each release
@@ -1895,6 +1944,18 @@ module vsc_tb;
     mbist_status(status);
     if (status !== {expected, 4'b0010})
       fail($sformatf("status %h after the TAP resets, expected fail bits %h", status, expected));
+
+    // Most of the cases below wait for a whole run, which does not fit into the
+    // watchdog at a slow core clock.
+    if (runs_only) begin
+      note("TAP and core resets in mid-run, start while busy and refused start left out (+runs_only=1)");
+      vsc_sram_fault_pkg::fault_macro = -1;
+      return;
+    end
+
+    // start at a slow core clock after a run with another fault
+    race_fault(macros[1]);
+    race_slow_start(20'(1) << macros[1]);
 
     // TAP resets in mid-run, then a start while busy and one with a pass open
     race_fault(macros[0]);
