@@ -55,6 +55,7 @@ set scan_reverse_span 40       ;# longest piece of a chain that 2-opt reverses
 
 # PLACEMENT
 set place_density 0.70
+set scan_link_weight 8         ;# of each link net in the last global placement
 
 # CLOCK TREE
 # BUFx12-type buffers on M5. The targets are per clock: skew between any two
@@ -62,6 +63,8 @@ set place_density 0.70
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_tree_skew 30
+set clock_trunk_clocks {core_clk} ;# root under the pin, shared top levels in SLVT
+set clock_trunk_vt SL
 set clock_targets {
   core_clk {skew 40 insertion 300}
   ring_clk {skew 60 insertion 300}

@@ -218,3 +218,48 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,669
      - *Integrated layout, worst paths and the whole run from a clean checkout*
+   * - reset release clear of the recovery and removal windows, MBIST with SDF (layout of fe120e1)
+     - timing simulation, pass at SS and FF
+     -
+     -
+     -
+     -
+     -
+     - 104,690 SDF cells annotated
+     - *Reset release timing in the MBIST timing simulation*
+   * - ``core_clk`` root under its pin, SLVT trunk levels
+     - final stage; check-route, clock-report-final, sign-off slack and electrical
+     - +5.7; sign-off +4.0
+     - 0
+     - +9.2; sign-off +5.2
+     - 0
+     - 0
+     - 104,505
+     - *core_clk insertion delay: the root and the trunk*
+   * - scan link nets in the last global placement (2764307)
+     - final route
+     - +6.2
+     - 0
+     - +11.6
+     - 27 tracks at global route, as before
+     - 0
+     - 104,947
+     - *Scan flops placed for their links*
+   * - case on the scan flops' SE pins in the shift modes
+     - final stage, built with and without the case
+     - +8.4 both
+     - 0
+     - +11.4 both
+     - 0
+     - 0
+     - 104,327 (same DEF)
+     - *Shift modes: scan enable at the scan flops*
+   * - ``core_clk`` root and trunk with the scan link nets
+     - final stage; check-route, clock-report-final, scan wirelength, sign-off slack and electrical
+     - +8.4; sign-off +15.0
+     - 0
+     - +11.4; sign-off +5.2
+     - 0
+     - 0
+     - 104,327
+     - *Integrated layout for release 1.1: clock root and trunk with the scan link nets*
