@@ -1597,6 +1597,7 @@ module vsc_tb;
   localparam int STATUS_SYNC_TCK     = 4;      // core change to the first capture that shows it, at most
   localparam int DONE_GAP_CAPTURES   = 3;      // busy 0 and done 0 before done is shown, in simulation
   localparam real SLOW_START_PERIOD  = 100.0;  // ns, core answers a start after about 30 TCK
+  localparam int LATE_STARTS         = 6;      // starts from 6 TCK before done is due at the TAP
 
   int race_running = 0;                        // captures around done by kind
   int race_between = 0;
@@ -1827,6 +1828,66 @@ module vsc_tb;
                      status, fails_expected));
   endtask
 
+  // A start given offset TCK after the run's Update-DR, close to the end of
+  // the run. It is either ignored, and the run's own result follows, or it
+  // starts a new run. A capture with done followed by one with busy shows that
+  // a result was read after the start that began the new run.
+  task automatic race_late_start(int offset, int done_offset, logic [19:0] fails_expected);
+    logic [23:0] status;
+    real         began;
+    real         started;
+    real         restarted;
+    real         captured;
+    int          length;
+    int          reads = 0;
+    int          done_reads = 0;
+    int          done_at = -1;
+    tap.idle(2);
+    began = $realtime;
+    race_start(started);
+    length = tck_between(began, started);
+    race_instruction(0);
+    status_capture(status, captured);
+    race_check(status, started, captured, fails_expected, 1'b0);
+    tap.idle(offset - length - tck_between(started, $realtime));
+    race_start(restarted);
+    if (tck_between(started, restarted) != offset)
+      fail($sformatf("late start at %0d TCK after Update-DR, not %0d", tck_between(started, restarted), offset));
+    race_instruction(0);
+    status_capture(status, captured);
+
+    // every 30 TCK until two captures in a row show done
+    while (done_reads < 2 && reads < 400) begin
+      int at = tck_between(restarted, captured);
+      reads++;
+      if (status[1] === 1'b1) begin
+        if (done_at < 0)
+          done_at = at;
+        done_reads++;
+        if (status !== {fails_expected, 4'b0010})
+          fail($sformatf("capture %0d TCK after a late start shows done with fail bits %h, expected %h (status %h)",
+                         at, status[23:4], fails_expected, status));
+      end else begin
+        if (done_at >= 0)
+          fail($sformatf("late start %0d TCK after Update-DR: done shown %0d TCK after it, then status %h at %0d",
+                         offset, done_at, status, at));
+        done_at = -1;
+        done_reads = 0;
+        if (status !== 24'h000001 && status !== 24'h000000)
+          fail($sformatf("capture %0d TCK after a late start: status %h", at, status));
+      end
+      if (done_reads < 2) begin
+        tap.idle(1);
+        tap.step_only(1'b1);
+        status_capture(status, captured);
+      end
+    end
+    note($sformatf("late start %0d TCK after Update-DR: %s, done read from %0d TCK after it", offset,
+                   done_at > done_offset / 2 ? "new run" : "ignored", done_at));
+    if (done_reads < 2)
+      fail($sformatf("no result after a late start %0d TCK after Update-DR", offset));
+  endtask
+
   // The core clock is slowed for a start, so that the first capture comes
   // before the core has answered. That capture must not show the result of
   // the run before, and the run then ends with its own fail bits.
@@ -1888,6 +1949,9 @@ module vsc_tb;
     int          macros[2] = '{7, 16};
     int          runs = RACE_RUNS;
     bit          runs_only = 0;
+    int          late_starts = LATE_STARTS;
+    int          late_back = LATE_STARTS;
+    bit          late_only = 0;
     int          done_offset;
     int          first;
     logic [19:0] expected;
@@ -1896,9 +1960,22 @@ module vsc_tb;
     real         captured;
     void'($value$plusargs("runs=%d", runs));
     void'($value$plusargs("runs_only=%d", runs_only));
+    void'($value$plusargs("late_starts=%d", late_starts));
+    void'($value$plusargs("late_only=%d", late_only));
+    void'($value$plusargs("late_back=%d", late_back));
     done_offset = $rtoi($ceil(real'(MBIST_DONE_CYCLES + MBIST_START_CYCLES) * core_period / tck_period)) + 2;
     first = done_offset - runs / 2;
     note($sformatf("done due at the TAP about %0d TCK after Update-DR", done_offset));
+
+    // Each late start waits for the end of a run, so at a slow core clock
+    // they run alone.
+    if (late_only) begin
+      race_fault(macros[0]);
+      for (int i = 0; i < late_starts; i++)
+        race_late_start(done_offset - late_back + i, done_offset, 20'(1) << macros[0]);
+      vsc_sram_fault_pkg::fault_macro = -1;
+      return;
+    end
 
     for (int run = 0; run < runs; run++) begin
       race_fault(macros[run % 2]);
@@ -1967,6 +2044,8 @@ module vsc_tb;
     race_fault(macros[0]);
     expected = 20'(1) << macros[0];
     race_ignored_start(done_offset, expected);
+    for (int i = 0; i < late_starts; i++)
+      race_late_start(done_offset - late_back + i, done_offset, expected);
     race_refused_start();
 
     // core reset alone in mid-run, then in each TCK around done
