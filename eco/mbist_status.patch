@@ -14,7 +14,26 @@
        default:                  data_capture = '0;
      endcase
    end
-@@ -213,8 +214,43 @@
+@@ -185,10 +186,17 @@
+     .hold             (tap_hold)
+   );
+ 
++  // A start is dropped while busy is seen. At a slow core clock a start that
++  // reaches the core just after done would otherwise leave the old result
++  // showing after the start until the core answers.
++  logic start_taken;
++
++  assign start_taken = state == UPDATE_DR && instruction == INSTRUCTION_MBIST_START && data_shift[0] && !busy_seen;
++
+   always_ff @(posedge tck) begin
+     if (tap_hold) begin
+       start_toggle <= 1'b0;
+-    end else if (state == UPDATE_DR && instruction == INSTRUCTION_MBIST_START && data_shift[0]) begin
++    end else if (start_taken) begin
+       start_toggle <= !start_toggle;
+     end
+   end
+@@ -213,8 +221,43 @@
      end
    end
  
@@ -43,7 +62,7 @@
 +  always_ff @(posedge tck) begin
 +    if (tap_hold) begin
 +      start_pending <= 1'b0;
-+    end else if (state == UPDATE_DR && instruction == INSTRUCTION_MBIST_START && data_shift[0]) begin
++    end else if (start_taken) begin
 +      start_pending <= 1'b1;
 +    end else if ((busy_seen || refused_seen) && !done_seen) begin
 +      start_pending <= 1'b0;
