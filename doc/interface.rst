@@ -896,26 +896,27 @@ MBIST_STATUS follows the controller with a delay. The counts below hold in the
 shifted in. A capture at U + n is a Capture-DR whose rising edge is the n-th
 after U.
 
-The crossing has three parts.
+The crossing has four parts.
 
-* The start. The toggle that changes at U passes a four-stage synchronizer and
-  an edge detector in the core. The controller's results change at the fifth
-  core edge after U, or the sixth when the first stage resolves late. That is
-  within 4.4 ns, before U + 1.
+* The start. The TAP sends it only if busy is not held in the TAP at U. A start
+  given while busy is held is ignored there, like a start that reaches a
+  running controller. A sent start toggles a line that passes a four-stage
+  synchronizer and an edge detector in the core. The controller answers at the
+  fifth core edge after U, or the sixth when the first stage resolves late.
+  That is within 4.4 ns, before U + 1.
 * Busy, done and refused. Each bit has its own two-stage synchronizer into
   ``tck``. A change is held in the TAP after the second or third rising edge
   that follows it, and a capture shows it from the next edge. Two bits that
   change on one core edge can therefore reach the TAP one TCK apart.
 * The fail bits. They are not synchronized. The controller sets them on the
-  core edge that raises done and keeps them until it accepts the next start.
-  The TAP takes them into a register of its own one TCK after done has passed
-  its synchronizer, when they have been stable for more than one TCK, and
-  clears that register one TCK after done has gone.
-
-The TAP captures done from the flop that follows its synchronizer by one TCK,
-which is the flop that decides when the fail bits are taken and cleared. Done
-and the fail bits therefore enter MBIST_STATUS on the same edge at the end of a
-run, and leave it on the same edge at the next start.
+  core edge that raises done and clears them at the next start or core reset.
+  The TAP takes them into a register of its own one TCK after done is held,
+  and clears that register when done is no longer held.
+* What is shown. Done, and the fail bits with it, are shown only after done
+  has been held on four edges in a row, so a done sample taken one TCK after
+  the fail bits were taken still read 1. From U on, done and the fail bits are
+  hidden until busy or refused is held with done 0, which is the controller's
+  answer to the start.
 
 In the table, D is the first capture at which done reads 1. The start is given
 while MBIST_STATUS reads busy 0 and is accepted.
@@ -930,68 +931,81 @@ while MBIST_STATUS reads busy 0 and is accepted.
      - refused
      - fail bits
    * - U + 1 and U + 2
+     - 0
+     - 0
      - as before the start
-     - as before the start
-     - as before the start
-     - as before the start
+     - 0
    * - U + 3 and U + 4
      - 0 or 1
+     - 0
      - as before or 0
-     - as before or 0
-     - as before or 0, together with done
-   * - U + 5 to D - 3
+     - 0
+   * - U + 5 to D - 5
      - 1
      - 0
      - 0
      - 0
-   * - D - 2 and D - 1
+   * - D - 4 and D - 3
      - 1 or 0
      - 0
      - 0
      - 0
-   * - D until the next accepted start
+   * - D - 2 and D - 1
+     - 0
+     - 0
+     - 0
+     - 0
+   * - D until the next accepted or refused start or core reset
      - 0
      - 1
      - 0
      - the run's
 
-Busy can read 0 in at most two captures before D, and in exactly one in
-simulation, where no synchronizer resolves late. A start that is refused reads
-busy 0, done 0, refused 1 and no fail bit from U + 5 on. A run has 2,560
-operation cycles (*Alkmaar-VSC test access*, section MBIST), so done cannot read
-1 earlier than 2,560 core cycles after U. In our simulation D is U + 98 (the
-testbench on the ECO copy of the RTL, ``make eco-sim`` at commit b12fcdd).
+Between two and four captures before D read busy 0 and done 0, and exactly
+three in simulation, where no synchronizer resolves late. A run has 2,560
+operation cycles (*Alkmaar-VSC test access*, section MBIST), so done cannot
+read 1 earlier than 2,560 core cycles after U. In our simulation D is U + 100
+(``make eco-sim`` on the ECO copy of the RTL).
 
-No capture after a start can show the previous run's result. After U the
-controller must pass Select-DR, Select-IR, Capture-IR, four Shift-IR states,
-Exit1-IR, Update-IR, Select-DR and Capture-DR before it captures with the new
-instruction, so the first capture of MBIST_STATUS is at U + 11 or later. The
-previous status has gone by U + 5. This margin rests on the core answering
-within seven TCK, that is on six core periods being shorter than 140 ns. The
-``mbist`` mode meets that by a wide margin. With a slower or stopped core clock
-a capture after a start can still show the previous run.
+With a slower core clock the rows from U + 3 on move later, and until the
+controller's answer is held in the TAP a capture reads busy 0, done 0, no fail
+bit and refused as before the start. The first capture of MBIST_STATUS after a
+start is at U + 11 or later, because the instruction must be changed first.
 
-No capture shows done with fail bits that are not the finished run's, because
-done and the fail bits enter and leave MBIST_STATUS on the same edge.
+The other cases are these.
 
-A test program reads the register by these rules.
+* A refused start clears the previous result. From U + 5 it reads busy 0,
+  done 0, refused 1 and no fail bit.
+* A start given while busy is held in the TAP is ignored, and the run ends
+  with its own result. A start given in the last TCK of a run, before busy has
+  fallen in the TAP, is therefore ignored too.
+* A core reset clears the result. MBIST_STATUS reads 0 while the handshake is
+  held and stays 0 after it has restarted, until the next start. Near the end
+  of a run a core reset leaves either the run's result or 0, because done is
+  shown only once it has held one TCK past the edge that took the fail bits.
+* After a TAP reset alone MBIST_STATUS reads 0 until the handshake has
+  restarted (see `Reset of one domain alone`_). It then shows the core's
+  state again, with a finished run's result from the fourth edge at which done
+  is held. A start given while the handshake is held is lost.
+
+No capture shows done with fail bits that are not the finished run's, and no
+capture after an accepted start shows the previous run's result, whatever the
+core clock. A test program reads the register by these rules.
 
 * A run has finished when a capture shows done 1. The fail bits of that capture
   are the run's, and a macro passes when its fail bit is 0.
-* A capture with busy 0 and done 0 after a start shows a run that is ending.
-  The program reads again.
+* A capture with busy 0 and done 0 after one with busy 1 shows a run that is
+  ending, and the program reads again. If a later capture still reads 0, no
+  run is going (a core reset has abandoned it), and the program starts again.
 * A start is given only after a capture that shows busy 0. A start given while
-  busy reads 1 is ignored if it reaches the controller before the run ends, and
-  starts a new run if it arrives after.
-* After a TAP reset alone MBIST_STATUS reads 0 until the handshake has
-  restarted (see `Reset of one domain alone`_). It then shows the core's
-  results, with done and the fail bits again entering on one edge.
+  busy reads 1 is ignored, or starts a new run if busy has fallen in the TAP
+  by then.
 
 Release 1.0 captures done straight from its synchronizer. There done reads 1 one
-TCK earlier, at D - 1, with every fail bit 0, and at a start the fail bits leave
-one TCK after done. The first ECO of the next release corrects this, and test
-programs for release 1.0 follow the read rule in *Alkmaar-VSC test access*,
-section MBIST.
+TCK after busy falls, with every fail bit 0, and at a start the previous result
+is hidden only while the controller answers within seven TCK. The MBIST status
+ECO of release 1.2 corrects both, and test programs for release 1.0 follow the
+read rule in *Alkmaar-VSC test access*, section MBIST.
 
 Scan
 ====

@@ -536,10 +536,15 @@ which fail bit 7 was still 0.
 Step 5 keeps the Capture-DR of step 7 at least 103 TCK after Update-DR, clear
 of that window. A test program for release 1.0 that polls MBIST_STATUS instead
 must read it once more after the first read that shows done, and take the fail
-bits from that second read. The first ECO of the next release shows done only
-from the edge that takes the fail bits, so every capture that shows done also
-shows the run's fail bits (*Alkmaar-VSC interface*, section MBIST, MBIST_STATUS
-timing). A start given before step 2 has finished is lost.
+bits from that second read. With the MBIST status ECO of release 1.2, done and
+the fail bits enter MBIST_STATUS together three TCK after done reaches the TAP
+(100 TCK after the Update-DR edge in our simulation), which is still ahead of
+the capture of step 7.
+A polling program can then take the fail bits from the first read that shows
+done. The ECO also hides the previous result from a start until the
+controller has answered, and drops a start given while busy is held in the
+TAP (*Alkmaar-VSC interface*, section MBIST, MBIST_STATUS timing). A start
+given before step 2 has finished is lost.
 
 Reset release
 =============
