@@ -241,16 +241,20 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        reset. After a core reset in mid-run the status stays 0, which the read
        rules take for a run that is ending.
      - serious
-     - (a) The TAP must show done, and the fail bits with it, only once a done
-       sample taken after the edge that loaded the fail bits still reads 1,
-       which moves D from U + 98 to U + 100. (b) The TAP must hide done and the
-       fail bits from the Update-DR of a start until busy or refused has been
-       seen with done low, or the specification must limit MBIST to core
-       periods under 23 ns. (c) The specification must say that a refused start
-       and a core reset clear the result, and that status 0 after a start means
-       that no run is going. A copy of the patched TAP with the changes of (a)
-       and (b), in the build folder only, passed the case at 740 ps and its
-       captures at U + 11 to U + 13 at 40 ns.
-     - ``test=mbist_status_race`` in ``make eco-sim`` (fails on (a) at U + 98,
-       and checks the refused start of (c)), the same case with
-       ``+period_ns=40 +runs=3`` for (b) (fails at U + 12)
+     - (a) The revised patch shows done, and the fail bits with it, only after
+       done has been held in the TAP on four edges in a row, so the done sample
+       taken one TCK after the edge that loaded the fail bits still read 1. D
+       moves from U + 98 to U + 100. (b) A start sets a flop that hides done
+       and the fail bits from U until busy or refused is held with done 0. A
+       start given while busy is held in the TAP is dropped there, because a
+       stale busy would otherwise end the hiding early when the start reaches
+       the core just after done. (c) *Alkmaar-VSC interface*, section
+       MBIST_STATUS timing, now says that a refused start and a core reset
+       clear the result, and that status 0 that persists means no run. The
+       patch adds three flops and one gate in ``vsc_tap``. The row has not
+       been reviewed again.
+     - ``test=mbist_status_race`` in ``make eco-sim`` (fails on (a) at U + 98
+       with the first patch, and checks the refused start of (c)), the same
+       case with ``+period_ns=40 +runs=3 +runs_only=1`` for (b) (fails at
+       U + 12 with the first patch), and with ``+period_ns=40 +late_only=1``
+       for the late start (fails with the patch of (a) and (b) alone)
