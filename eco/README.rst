@@ -3,13 +3,14 @@ Alkmaar-VSC RTL ECO patches
 ===========================
 
 The RTL in ``rtl/`` is frozen at commit 27cabad, so that make still rebuilds the
-database of release 1.0. RTL changes for the next release are kept here as
+database of release 1.0. RTL changes for release 1.2 are kept here as
 unified diffs against ``rtl/``. ``make eco-rtl`` copies ``rtl/`` to
 ``build/eco/rtl`` and applies every patch in name order. It stops, and removes
 the copy, when a hunk is rejected, has already been applied, or applies only at
 another line or with fuzz. ``make eco-sim`` builds the testbench on the copy and
 runs every run of ``design.json`` and the cases that only the patched RTL
-passes (``test=mbist_status_race``).
+passes (``test=mbist_status_race`` at the 740 ps core clock and two cases of
+it at 40 ns).
 
 Patches
 =======
@@ -23,77 +24,90 @@ Patches
      - Change
    * - ``mbist_status.patch``
      - ``vsc_tap``
-     - Bit 1 (done) of the MBIST_STATUS capture comes from ``done_seen_before``
-       instead of ``done_seen``
+     - MBIST_STATUS shows done and the fail bits only once done has held past
+       the edge that took the fail bits, hides them from a start until the
+       core answers, and drops a start while busy is held. Three flops and
+       one gate.
 
 In release 1.0 a capture of MBIST_STATUS in the TCK after done reaches the TAP
 shows done with every fail bit 0, because the TAP takes the fail bits one TCK
-after done. ``done_seen_before`` is the flop that follows the done synchronizer
-by one TCK, and its rise is the condition on which ``fail_held`` is loaded.
-Captured from it, done enters MBIST_STATUS on the edge that takes the fail
-bits and leaves it on the edge that clears them. The resulting timing is in
-*Alkmaar-VSC interface*, section MBIST, MBIST_STATUS timing.
+after done. The patch changes what the capture multiplexer takes for done and
+the fail bits (``done_shown``) and adds these registers:
 
-The patch adds and removes no register and no gate. One net changes: the done
-input of the MBIST_STATUS arm of the capture multiplexer, which feeds
-``data_shift[1]``, moves from the output of ``u_status_sync`` (``done_seen``) to
-the output of the ``done_seen_before`` flop. ``done_seen`` keeps its other loads
-(``done_seen_before`` and the enable and clear of ``fail_held``). The rest of
-the patch moves the declaration of ``done_seen_before`` ahead of its first use.
+* ``done_checked`` and ``done_confirmed`` follow ``done_seen_before``. Done is
+  shown only once ``done_seen`` has read 1 on four edges in a row, so the done
+  sample taken one TCK after the edge that loaded ``fail_held`` still read 1.
+  A core reset clears done and the fail bits together in the core, but only
+  done has a synchronizer, and this keeps a reset near the end of a run from
+  showing done with cleared fail bits.
+* ``start_pending`` is set by a start and cleared when busy or refused is held
+  with done 0. While it is set, done and the fail bits read 0, so a slow core
+  clock can no longer show the previous result after a start.
+* ``start_taken`` gates the start toggle and ``start_pending`` with
+  ``!busy_seen``. A start given while busy is held would otherwise take the
+  stale busy for the core's answer, and if it reached the core just after done
+  the previous result showed after it.
+
+The timing that results is in *Alkmaar-VSC interface*, section MBIST,
+MBIST_STATUS timing.
 
 Bench results
 =============
 
-Runs at commit b12fcdd, with the bench at the 740 ps core clock unless a row
-says otherwise. U is the ``tck`` edge that
-leaves Update-DR of MBIST_START.
+Runs at commit b06bfac with the bench at the 740 ps core clock unless a row says
+otherwise. U is the ``tck`` edge that leaves Update-DR of MBIST_START.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 48
+   :widths: 40 14 46
 
    * - Run
      - RTL
      - Result
-   * - ``make sim``
-     - frozen
-     - 12 passed, 0 failed
+   * - ``make eco-sim SIM_THREADS=3``
+     - patched
+     - 15 passed, 0 failed in 48 s with the build. The race case takes 18.4 s
+       and each 40 ns case 0.8 s. D is U + 100, with busy 0 and done 0 at
+       U + 97 to U + 99.
    * - ``make sim-one TEST=mbist_status_race``
      - frozen
-     - fails: the capture at U + 97 shows done with every fail bit 0, where fail
-       bit 7 is expected
-   * - ``make eco-sim``
-     - patched
-     - 13 passed, 0 failed. The case reads busy 0 and done 0 at U + 97 and done
-       with the run's fail bit from U + 98, and only busy at U + 11 to U + 21.
+     - fails with 9 errors, the first being: capture 97 TCK after the start
+       shows done with fail bits 00000, expected 00080 (status 000002)
+   * - The same with ``+period_ns=40 +runs=3 +runs_only=1``
+     - frozen
+     - fails: capture 12 TCK after the start: status 000801, only busy
+       expected
+   * - The same with ``+period_ns=40 +late_only=1 +late_starts=3 +late_back=7``
+     - frozen
+     - fails: late start 5131 TCK after Update-DR: done shown 11 TCK after it,
+       then status 000001 at 41
 
-The case was also run in the four-state simulator by hand, with the same result
-on both copies. Each check of the case and of ``make eco-rtl`` was seen to fail
-on a bad input:
+In the race case at 740 ps the starts at U + 92 to U + 96 were ignored in the
+TAP and the one at U + 97, where busy had fallen in the TAP, started a new run.
+At 40 ns the starts at U + 5131 to U + 5133 were ignored. The runs of
+``design.json`` take 0.5 s to 7.3 s each on the patched copy.
+
+Each new check was seen to fail on an earlier patch, run with the same bench:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 30 36 34
 
    * - Check
      - Bad input
      - Outcome
-   * - Done with the run's fail bits
-     - Frozen RTL
-     - Fails at U + 97
-   * - No finished run after a start
-     - Core clock at 40 ns (``+period_ns=40 +runs=2``), on both copies, which
-       puts the core's answer to the start about 10 TCK after U
-     - Fails at U + 12, which shows the previous run's fail bit (with done on
-       the patched copy, with busy on the frozen one)
-   * - Done with the run's fail bits after TRST
-     - Frozen RTL with the core clock at 40 ns
-     - Fails 18 TCK after TRST rises, with done and no fail bit; the patched
-       copy passes
-   * - ``make eco-rtl``
-     - The patch with one context line changed, with both hunks moved by 5
-       lines, and listed twice
-     - Stops on the rejected hunk, on the offset, and on the second copy
+   * - Done with the run's fail bits near a core reset
+     - Patch of b12fcdd
+     - Fails at U + 98 and U + 99, done with fail bits 0
+   * - Three captures with busy 0 and done 0
+     - Patch of b12fcdd
+     - Fails with one such capture
+   * - No previous result after a start at a slow core clock
+     - Patch of b12fcdd, at 40 ns and at the 100 ns start of the race case
+     - Fails at U + 12 (busy, done and fail bit 7) and at U + 11
+   * - Late start
+     - Patch of 91155ab, at 40 ns
+     - Fails at U + 5131, then runs into the watchdog
 
 Open
 ====
@@ -101,10 +115,12 @@ Open
 * The ECO on the routed database is not done: synthesis of the patched RTL,
   placement of the changed cone, incremental routing, the equivalence proof and
   its own sign-off configuration.
-* No netlist of the patched TAP has been simulated.
+* No netlist of the patched TAP has been simulated, and the revised patch has
+  not been run in the four-state simulator.
 * ``test=mbist_status_race`` is not in ``design.json`` or the sign-off
   configuration, because the frozen RTL fails it.
-* The patch does not make the start side independent of the clocks. It holds
-  while six core periods are shorter than seven TCK, and with a slower or
-  stopped core clock a capture after a start can still show the previous run,
-  on release 1.0 and with the patch.
+* The revised patch has not been reviewed again.
+* A start given in the first two TCK after the TAP handshake restarts, while
+  the busy synchronizer still reads 0, can reach a running controller and be
+  ignored there, so the running run's result follows it. This comes from
+  reading the RTL and has not been simulated.
