@@ -82,6 +82,13 @@ otherwise. U is the ``tck`` edge that leaves Update-DR of MBIST_START.
      - fails: late start 5131 TCK after Update-DR: done shown 11 TCK after it,
        then status 000001 at 41
 
+The runs were repeated in the four-state simulator on the patched copy, with
+``poppy sim -f build/eco/tb/files.f --top vsc_tb`` and the arguments of each
+run. The 12 runs of ``design.json`` and the race case at 740 ps pass (the race
+case in 4.0 s). Both 40 ns cases fail there from the first core edge
+(20.1 ns) on assertions in the core RTL, and so does the 40 ns runs case on the
+frozen RTL. The bench releases the core reset at 5.3 ns, before that edge.
+
 In the race case at 740 ps the starts at U + 92 to U + 96 were ignored in the
 TAP and the one at U + 97, where busy had fallen in the TAP, started a new run.
 At 40 ns the starts at U + 5131 to U + 5133 were ignored. The runs of
@@ -115,8 +122,9 @@ Open
 * The ECO on the routed database is not done: synthesis of the patched RTL,
   placement of the changed cone, incremental routing, the equivalence proof and
   its own sign-off configuration.
-* No netlist of the patched TAP has been simulated, and the revised patch has
-  not been run in the four-state simulator.
+* No netlist of the patched TAP has been simulated.
+* The 40 ns cases do not run in the four-state simulator, because the core
+  reset of the bench ends before the first core edge at that clock.
 * ``test=mbist_status_race`` is not in ``design.json`` or the sign-off
   configuration, because the frozen RTL fails it.
 * The revised patch has not been reviewed again.
