@@ -1941,6 +1941,63 @@ module vsc_tb;
     finish_pass(light);
   endtask
 
+  // TRST in mid-run or just after the end, then a read of MBIST_STATUS and a
+  // start if it shows busy 0, as the read rules allow. The fault moves to
+  // another macro with that start, so a result with the old macro's bit is
+  // that of a run begun before the start.
+  task automatic race_trst_start(int trst_offset, int done_offset);
+    int          macros[2] = '{7, 16};
+    logic [23:0] status;
+    real         started;
+    real         released;
+    real         restarted;
+    real         captured;
+    int          reads = 0;
+    race_fault(macros[0]);
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    tap.idle(trst_offset - tck_between(started, $realtime));
+    #3.3;
+    trst_n = 0;
+    #13.1;
+    trst_n = 1;
+    released = $realtime;
+
+    mbist_status(status);
+    note($sformatf("TRST at %0d TCK after Update-DR, read after it: status %h", trst_offset, status));
+    if (status[0] === 1'b1) begin
+      do begin
+        tap.idle(20);
+        mbist_status(status);
+        reads++;
+      end while (status[1] !== 1'b1 && reads < 400);
+      if (status !== {20'(1) << macros[0], 4'b0010})
+        fail($sformatf("status %h at the end of a run with TRST at %0d TCK, expected fail bits %h",
+                       status, trst_offset, 20'(1) << macros[0]));
+      vsc_sram_fault_pkg::fault_macro = -1;
+      return;
+    end
+
+    // start after a read of busy 0
+    race_fault(macros[1]);
+    race_start(restarted);
+    race_instruction(0);
+    status_capture(status, captured);
+    while (status[1] !== 1'b1 && reads < 400) begin
+      tap.idle(1);
+      tap.step_only(1'b1);
+      status_capture(status, captured);
+      reads++;
+    end
+    note($sformatf("start %0d TCK after TRST rose: done read %0d TCK after it, status %h",
+                   tck_between(released, restarted), tck_between(restarted, captured), status));
+    if (status !== {20'(1) << macros[1], 4'b0010})
+      fail($sformatf("start %0d TCK after TRST at %0d TCK after Update-DR: status %h, expected fail bits %h",
+                     tck_between(released, restarted), trst_offset, status, 20'(1) << macros[1]));
+    vsc_sram_fault_pkg::fault_macro = -1;
+  endtask
+
   // Run n of N captures at 11 + N - 1 - n TCK after its Update-DR, so that the
   // earliest captures follow a finished run, and at n TCK into a window around
   // the TCK at which done is due at the TAP. The fault moves between two
@@ -1952,6 +2009,8 @@ module vsc_tb;
     int          late_starts = LATE_STARTS;
     int          late_back = LATE_STARTS;
     bit          late_only = 0;
+    bit          trst_only = 0;
+    bit          trst_end = 0;
     int          done_offset;
     int          first;
     logic [19:0] expected;
@@ -1963,9 +2022,17 @@ module vsc_tb;
     void'($value$plusargs("late_starts=%d", late_starts));
     void'($value$plusargs("late_only=%d", late_only));
     void'($value$plusargs("late_back=%d", late_back));
+    void'($value$plusargs("trst_only=%d", trst_only));
+    void'($value$plusargs("trst_end=%d", trst_end));
     done_offset = $rtoi($ceil(real'(MBIST_DONE_CYCLES + MBIST_START_CYCLES) * core_period / tck_period)) + 2;
     first = done_offset - runs / 2;
     note($sformatf("done due at the TAP about %0d TCK after Update-DR", done_offset));
+
+    // TRST in mid-run, or after the end with trst_end, then a start
+    if (trst_only) begin
+      race_trst_start(trst_end ? done_offset + 6 : done_offset / 2, done_offset);
+      return;
+    end
 
     // Each late start waits for the end of a run, so at a slow core clock
     // they run alone.
