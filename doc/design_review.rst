@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults they could show. Findings R1 to R23 come from the plan review, and
-S1 to S4 from a second reading of the plan. Each row gives the failing case,
+S1 to S4 from a second reading of the plan. E1 and E2 review the MBIST status
+ECO of release 1.2. Each row gives the failing case,
 the change made to the plan or the reason for none, and the run that covers it.
 Testbench runs are named by their ``+test`` argument and flow runs by their
 make target. The specification and *Alkmaar-VSC interface* carry every fix.
@@ -251,10 +252,60 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        the core just after done. (c) *Alkmaar-VSC interface*, section
        MBIST_STATUS timing, now says that a refused start and a core reset
        clear the result, and that status 0 that persists means no run. The
-       patch adds three flops and one gate in ``vsc_tap``. The row has not
-       been reviewed again.
+       patch adds three flops and one gate in ``vsc_tap``. Row E2 reviews
+       the revised patch.
      - ``test=mbist_status_race`` in ``make eco-sim`` (fails on (a) at U + 98
        with the first patch, and checks the refused start of (c)), the same
        case with ``+period_ns=40 +runs=3 +runs_only=1`` for (b) (fails at
        U + 12 with the first patch), and with ``+period_ns=40 +late_only=1``
        for the late start (fails with the patch of (a) and (b) alone)
+   * - E2
+     - Revised MBIST status ECO of commit 24fb4d3, worked through the RTL and
+       the bench at a 20 ns TCK, U as in E1. (1) Captures in each TCK around
+       done show busy, then three captures of busy 0 and done 0, then done with
+       the run's fail bits from U + 100. The fail bits are taken one TCK after
+       done is first held, and done is shown only if the done sample one TCK
+       later still reads 1, so they cannot be a core reset's. (2) After a
+       start, at 740 ps, 40 ns and 100 ns, no capture shows the earlier result.
+       (3) Starts at U + 92 to U + 96 are dropped while busy is held, and the
+       one at U + 97 starts a new run. (4) Test-Logic-Reset through TMS leaves
+       the handshake running, so busy is still held. TRST holds the handshake
+       for 8 TCK after its release at 740 ps and 16 to 17 at 40 ns, and
+       MBIST_STATUS reads 0 meanwhile, as it does with no run. At 40 ns with
+       TRST at U + 2569 the read after the reset shows 000000, the start given
+       after it (56 TCK after the release) is dropped because busy is held by
+       then, and the capture that shows done has fail bits 10080, those of the
+       run begun before the reset, while the bench moved the fault to macro 16
+       with the start. A start 17 TCK after the release, in the first TCK out
+       of hold, is sent while the busy synchronizer still reads 0 and is
+       ignored by the running controller, with the same outcome. At 80 ns, a
+       start 17 TCK after a TRST that follows the end of a run falls in the
+       hold and is lost, and 41 TCK later a capture shows done with the
+       previous run's fail bits and no busy before it. At 740 ps the read
+       after TRST shows busy. (5) Core resets in mid-run and in each TCK from
+       four before done to one after show done only with the run's own fail
+       bits, and 0 after the restart. The interface text is inexact in two
+       places. The rule that no capture after an accepted start shows the
+       previous result fails after TRST, and after a refused start a further
+       start finds refused held, so at a slow core clock the captures read
+       refused 1 until the core answers, which a program takes for a refusal
+       of the new start.
+     - serious
+     - Not yet corrected. The TAP needs two flops, cleared by the handshake
+       hold, that shift in 1 so that the status is known from the second edge
+       after the hold, as the synchronizers are. Busy must be captured as 1
+       while the status is not known, and a start taken only when that busy
+       is 0. A start after a read of busy 0 then always meets a known status,
+       and a start during the hold or the refill is dropped like a start while
+       busy. The interface text must then say that MBIST_STATUS reads busy 1
+       while the handshake is held after either reset, that power-up step 2
+       can poll for busy 0, and that refused from the start before stays
+       until the core answers. The bench's expectations of 0 after TRST and
+       during a core reset change with it. Waiting a stated number of TCK
+       after TRST before the first read would mend the text only, and that
+       number grows with the core period.
+     - ``make eco-sim``: ``test=mbist_status_race`` with ``+trst_only=1``
+       passes at 740 ps, fails with ``+period_ns=40`` (listed miss, status
+       100802 where 10000 was expected), and passes at 40 ns with
+       ``+trst_end=1``. The start in the first TCK out of hold and the 80 ns
+       case were run on a copy of the bench with probes, which is not kept.

@@ -127,8 +127,7 @@ Open
   reset of the bench ends before the first core edge at that clock.
 * ``test=mbist_status_race`` is not in ``design.json`` or the sign-off
   configuration, because the frozen RTL fails it.
-* The revised patch has not been reviewed again.
-* A start given in the first two TCK after the TAP handshake restarts, while
-  the busy synchronizer still reads 0, can reach a running controller and be
-  ignored there, so the running run's result follows it. This comes from
-  reading the RTL and has not been simulated.
+* The review of the revised patch (*Design review*, row E2) found that after
+  TRST at a slow core clock a start can follow a read of 0 and be followed by
+  the result of a run begun before the reset. The 40 ns TRST case of
+  ``make eco-sim`` fails until the patch is changed.
