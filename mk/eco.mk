@@ -48,9 +48,8 @@ ECO_SIM_RUNS := $(ECO_SIM_DIR)/runs.txt
 # The slow core clock puts the core's answer to a start after the first status
 # capture. Only the runs and the TAP resets after them fit the watchdog there,
 # and the starts near the end of a run go in a case of their own.
-# The TRST cases read MBIST_STATUS after the reset and start if it shows busy
-# 0. The 40 ns one in mid-run fails with the patch of this branch, because the
-# read falls while the handshake is held.
+# The TRST cases read MBIST_STATUS after the reset until it shows busy 0, and
+# then start. At 40 ns the first read falls while the handshake is held.
 ECO_SIM_CASES := '+test=mbist_status_race' '+test=mbist_status_race +period_ns=40 +runs=3 +runs_only=1' \
   '+test=mbist_status_race +period_ns=40 +late_only=1 +late_starts=3 +late_back=7' \
   '+test=mbist_status_race +trst_only=1' '+test=mbist_status_race +period_ns=40 +trst_only=1' \

@@ -1791,7 +1791,7 @@ module vsc_tb;
 
     mbist_status(status);
     note($sformatf("after %s at %0d TCK: status %h", how, reset_offset, status));
-    if (status !== 24'h000001 && !(by_trst && status === 24'h000000))
+    if (status !== 24'h000001)
       fail($sformatf("status %h after %s in mid-run, expected busy", status, how));
 
     status_capture_at(started, done_offset + 4, status, captured);
@@ -1941,11 +1941,11 @@ module vsc_tb;
     finish_pass(light);
   endtask
 
-  // TRST in mid-run or just after the end, then a read of MBIST_STATUS and a
-  // start if it shows busy 0, as the read rules allow. The fault moves to
-  // another macro with that start, so a result with the old macro's bit is
-  // that of a run begun before the start.
-  task automatic race_trst_start(int trst_offset, int done_offset);
+  // TRST in mid-run or just after the end, then reads of MBIST_STATUS while
+  // they show busy, and a start after the first that shows busy 0, as the read
+  // rules allow. The fault moves to another macro with that start, so a result
+  // with the old macro's bit is that of a run begun before the start.
+  task automatic race_trst_start(int trst_offset, bit mid_run);
     int          macros[2] = '{7, 16};
     logic [23:0] status;
     real         started;
@@ -1966,24 +1966,26 @@ module vsc_tb;
 
     mbist_status(status);
     note($sformatf("TRST at %0d TCK after Update-DR, read after it: status %h", trst_offset, status));
-    if (status[0] === 1'b1) begin
-      do begin
-        tap.idle(20);
-        mbist_status(status);
-        reads++;
-      end while (status[1] !== 1'b1 && reads < 400);
-      if (status !== {20'(1) << macros[0], 4'b0010})
-        fail($sformatf("status %h at the end of a run with TRST at %0d TCK, expected fail bits %h",
-                       status, trst_offset, 20'(1) << macros[0]));
-      vsc_sram_fault_pkg::fault_macro = -1;
-      return;
+    if (mid_run && status !== 24'h000001)
+      fail($sformatf("status %h in the first read after TRST in mid-run, expected busy", status));
+    while (status[0] === 1'b1 && reads < 400) begin
+      tap.idle(20);
+      mbist_status(status);
+      reads++;
     end
+    note($sformatf("busy 0 read %0d TCK after TRST rose: status %h", tck_between(released, $realtime), status));
+    if (status[1] === 1'b1 && status !== {20'(1) << macros[0], 4'b0010})
+      fail($sformatf("status %h after TRST at %0d TCK after Update-DR, expected fail bits %h",
+                     status, trst_offset, 20'(1) << macros[0]));
+    else if (status[1] !== 1'b1 && status !== 24'h000000)
+      fail($sformatf("status %h after TRST at %0d TCK after Update-DR", status, trst_offset));
 
     // start after a read of busy 0
     race_fault(macros[1]);
     race_start(restarted);
     race_instruction(0);
     status_capture(status, captured);
+    reads = 0;
     while (status[1] !== 1'b1 && reads < 400) begin
       tap.idle(1);
       tap.step_only(1'b1);
@@ -2030,7 +2032,7 @@ module vsc_tb;
 
     // TRST in mid-run, or after the end with trst_end, then a start
     if (trst_only) begin
-      race_trst_start(trst_end ? done_offset + 6 : done_offset / 2, done_offset);
+      race_trst_start(trst_end ? done_offset + 6 : done_offset / 2, !trst_end);
       return;
     end
 
@@ -2068,7 +2070,8 @@ module vsc_tb;
       fail($sformatf("%0d captures between busy and done, expected %0d", race_between, DONE_GAP_CAPTURES));
 
     // TRST alone after the last run, with the capture moved one TCK later
-    // after each release
+    // after each release. Busy reads 1 until the status is known again, and
+    // done is shown three TCK after that.
     for (int wait_tck = 0; wait_tck < TRST_OFFSETS; wait_tck++) begin
       real released;
       tap.idle(1);
@@ -2082,8 +2085,8 @@ module vsc_tb;
       race_instruction(wait_tck);
       status_capture(status, captured);
       note($sformatf("capture %0d TCK after TRST rises: status %h", $rtoi($ceil((captured - released) / tck_period)), status));
-      if (status !== 24'h000000 && status !== {expected, 4'b0010})
-        fail($sformatf("capture after TRST: status %h, expected 0 or done with fail bits %h", status, expected));
+      if (status !== 24'h000001 && status !== 24'h000000 && status !== {expected, 4'b0010})
+        fail($sformatf("capture after TRST: status %h, expected busy, 0 or done with fail bits %h", status, expected));
     end
     mbist_status(status);
     if (status !== {expected, 4'b0010})
