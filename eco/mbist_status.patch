@@ -1,29 +1,30 @@
 --- a/rtl/vsc_tap.sv
 +++ b/rtl/vsc_tap.sv
-@@ -116,11 +116,12 @@
+@@ -116,11 +116,13 @@
    logic              busy_seen;
    logic              done_seen;
    logic              refused_seen;
++  logic              busy_shown;
 +  logic              done_shown;
  
    always_comb begin
      case (instruction)
        INSTRUCTION_IDCODE:       data_capture = IDCODE_VALUE;
 -      INSTRUCTION_MBIST_STATUS: data_capture = {8'b0, fail_held, 1'b0, refused_seen, done_seen, busy_seen};
-+      INSTRUCTION_MBIST_STATUS: data_capture = {8'b0, fail_held & {MACROS{done_shown}}, 1'b0, refused_seen, done_shown, busy_seen};
++      INSTRUCTION_MBIST_STATUS: data_capture = {8'b0, fail_held & {MACROS{done_shown}}, 1'b0, refused_seen, done_shown, busy_shown};
        default:                  data_capture = '0;
      endcase
    end
-@@ -185,10 +186,17 @@
+@@ -185,10 +187,17 @@
      .hold             (tap_hold)
    );
  
-+  // A start is dropped while busy is seen. At a slow core clock a start that
++  // A start is dropped while busy is shown. At a slow core clock a start that
 +  // reaches the core just after done would otherwise leave the old result
 +  // showing after the start until the core answers.
 +  logic start_taken;
 +
-+  assign start_taken = state == UPDATE_DR && instruction == INSTRUCTION_MBIST_START && data_shift[0] && !busy_seen;
++  assign start_taken = state == UPDATE_DR && instruction == INSTRUCTION_MBIST_START && data_shift[0] && !busy_shown;
 +
    always_ff @(posedge tck) begin
      if (tap_hold) begin
@@ -33,10 +34,29 @@
        start_toggle <= !start_toggle;
      end
    end
-@@ -213,8 +221,43 @@
+@@ -213,8 +222,62 @@
      end
    end
  
++  // STATUS KNOWN
++  // The status synchronizers read 0 during the handshake hold and on the first
++  // edge after it, whatever the controller is doing. Busy is shown as 1 until
++  // they have refilled, so that a TAP reset in mid-run cannot read as no run.
++  logic status_filling;
++  logic status_known;
++
++  always_ff @(posedge tck) begin
++    if (tap_hold) begin
++      status_filling <= 1'b0;
++      status_known   <= 1'b0;
++    end else begin
++      status_filling <= 1'b1;
++      status_known   <= status_filling;
++    end
++  end
++
++  assign busy_shown = busy_seen || !status_known;
++
 +  // STATUS SHOWN
 +  // A core reset clears done and the fail bits together, but only done has a
 +  // synchronizer. Done is therefore shown only once a done sample taken one
