@@ -898,8 +898,8 @@ after U.
 
 The crossing has four parts.
 
-* The start. The TAP sends it only if busy is not held in the TAP at U. A start
-  given while busy is held is ignored there, like a start that reaches a
+* The start. The TAP sends it only if busy is not shown at U. A start
+  given while busy is shown is ignored there, like a start that reaches a
   running controller. A sent start toggles a line that passes a four-stage
   synchronizer and an edge detector in the core. The controller answers at the
   fifth core edge after U, or the sixth when the first stage resolves late.
@@ -912,11 +912,13 @@ The crossing has four parts.
   core edge that raises done and clears them at the next start or core reset.
   The TAP takes them into a register of its own one TCK after done is held,
   and clears that register when done is no longer held.
-* What is shown. Done, and the fail bits with it, are shown only after done
-  has been held on four edges in a row, so a done sample taken one TCK after
-  the fail bits were taken still read 1. From U on, done and the fail bits are
-  hidden until busy or refused is held with done 0, which is the controller's
-  answer to the start.
+* What is shown. Busy is shown as 1 while the handshake is held and on the
+  first two edges after the hold, because the synchronizers read 0 until
+  they have refilled. Done, and the fail bits with it, are shown only after
+  done has been held on four edges in a row, so a done sample taken one TCK
+  after the fail bits were taken still read 1. From U on, done and the fail
+  bits are hidden until busy or refused is held with done 0, which is the
+  controller's answer to the start.
 
 In the table, D is the first capture at which done reads 1. The start is given
 while MBIST_STATUS reads busy 0 and is accepted.
@@ -975,22 +977,30 @@ start is at U + 11 or later, because the instruction must be changed first.
 The other cases are these.
 
 * A refused start clears the previous result. From U + 5 it reads busy 0,
-  done 0, refused 1 and no fail bit.
-* A start given while busy is held in the TAP is ignored, and the run ends
-  with its own result. A start given in the last TCK of a run, before busy has
-  fallen in the TAP, is therefore ignored too.
-* A core reset clears the result. MBIST_STATUS reads 0 while the handshake is
-  held and stays 0 after it has restarted, until the next start. Near the end
-  of a run a core reset leaves either the run's result or 0, because done is
-  shown only once it has held one TCK past the edge that took the fail bits.
-* After a TAP reset alone MBIST_STATUS reads 0 until the handshake has
-  restarted (see `Reset of one domain alone`_). It then shows the core's
-  state again, with a finished run's result from the fourth edge at which done
-  is held. A start given while the handshake is held is lost.
+  done 0, refused 1 and no fail bit. Refused then stays 1 until the core
+  answers the next start, so a capture after a further start reads refused 1
+  until that answer has reached the TAP (up to U + 4 in the ``mbist`` mode,
+  later at a slower core clock).
+* A start given while busy is shown is ignored, and the run ends with its own
+  result. A start given in the last TCK of a run, before busy has fallen in
+  the TAP, is therefore ignored too.
+* A core reset clears the result. MBIST_STATUS reads busy 1 while the
+  handshake is held, and 0 once it has restarted, until the next start. Near
+  the end of a run a capture shows the run's result, busy or 0, because done
+  is shown only once it has held one TCK past the edge that took the fail
+  bits.
+* After TRST MBIST_STATUS reads busy 1 while the handshake is held (8 TCK
+  after the release in the ``mbist`` mode, 16 to 17 TCK at a 40 ns core clock)
+  and on the two edges after it. It then shows the core's state again, with a
+  finished run's result from the fourth edge at which done is held, so up to
+  three captures between read busy 0 and done 0. A start given while busy
+  reads 1 after the reset is ignored. Test-Logic-Reset reached through
+  ``tap_tms`` does not hold the handshake and leaves MBIST_STATUS as it was.
 
 No capture shows done with fail bits that are not the finished run's, and no
 capture after an accepted start shows the previous run's result, whatever the
-core clock. A test program reads the register by these rules.
+core clock and whether or not a reset came between. A test program reads the
+register by these rules.
 
 * A run has finished when a capture shows done 1. The fail bits of that capture
   are the run's, and a macro passes when its fail bit is 0.
@@ -999,13 +1009,19 @@ core clock. A test program reads the register by these rules.
   run is going (a core reset has abandoned it), and the program starts again.
 * A start is given only after a capture that shows busy 0. A start given while
   busy reads 1 is ignored, or starts a new run if busy has fallen in the TAP
-  by then.
+  by then. After either reset the program reads until busy is 0 before it
+  starts.
+* After a start that follows a refused one, a capture that reads refused 1
+  is taken as a refusal of the new start only if it is at least six core
+  periods and four TCK after U. An earlier one may still show the refusal
+  before.
 
 Release 1.0 captures done straight from its synchronizer. There done reads 1 one
 TCK after busy falls, with every fail bit 0, and at a start the previous result
-is hidden only while the controller answers within seven TCK. The MBIST status
-ECO of release 1.2 corrects both, and test programs for release 1.0 follow the
-read rule in *Alkmaar-VSC test access*, section MBIST.
+is hidden only while the controller answers within seven TCK. It also reads
+0 while the handshake is held after a reset, as it does with no run. The MBIST
+status ECO of release 1.2 corrects all three, and test programs for release
+1.0 follow the read rule in *Alkmaar-VSC test access*, section MBIST.
 
 Scan
 ====

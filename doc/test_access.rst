@@ -503,7 +503,7 @@ synchronizers, so the counts in TCK below hold for a 20 ns ``tck`` and a 740 ps
      - TMS 1
      -
    * - 2
-     - Wait in Test-Logic-Reset or Run-Test/Idle until both ends of the MBIST handshake are out of reset (8 TCK in our run)
+     - Wait in Test-Logic-Reset or Run-Test/Idle until both ends of the MBIST handshake are out of reset (8 TCK in our run). With the ECO of release 1.2, MBIST_STATUS can instead be read until it shows busy 0.
      - TMS 0
      - 10 or more
    * - 3
@@ -542,9 +542,10 @@ the fail bits enter MBIST_STATUS together three TCK after done reaches the TAP
 the capture of step 7.
 A polling program can then take the fail bits from the first read that shows
 done. The ECO also hides the previous result from a start until the
-controller has answered, and drops a start given while busy is held in the
-TAP (*Alkmaar-VSC interface*, section MBIST, MBIST_STATUS timing). A start
-given before step 2 has finished is lost.
+controller has answered, shows busy 1 while the handshake is held after a
+reset and until the TAP's synchronizers have refilled, and drops a start
+given while busy is shown (*Alkmaar-VSC interface*, section MBIST,
+MBIST_STATUS timing). A start given before step 2 has finished is lost.
 
 Reset release
 =============
