@@ -291,21 +291,31 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        refused 1 until the core answers, which a program takes for a refusal
        of the new start.
      - serious
-     - Not yet corrected. The TAP needs two flops, cleared by the handshake
-       hold, that shift in 1 so that the status is known from the second edge
-       after the hold, as the synchronizers are. Busy must be captured as 1
-       while the status is not known, and a start taken only when that busy
-       is 0. A start after a read of busy 0 then always meets a known status,
-       and a start during the hold or the refill is dropped like a start while
-       busy. The interface text must then say that MBIST_STATUS reads busy 1
-       while the handshake is held after either reset, that power-up step 2
-       can poll for busy 0, and that refused from the start before stays
-       until the core answers. The bench's expectations of 0 after TRST and
-       during a core reset change with it. Waiting a stated number of TCK
-       after TRST before the first read would mend the text only, and that
-       number grows with the core period.
+     - The TAP needs two flops, cleared by the handshake hold, that shift in
+       1 so that the status is known from the second edge after the hold, as
+       the synchronizers are. Busy must be captured as 1 while the status is
+       not known, and a start taken only when that busy is 0. A start after a
+       read of busy 0 then always meets a known status, and a start during
+       the hold or the refill is dropped like a start while busy. Waiting a
+       stated number of TCK after TRST before the first read would mend the
+       text only, and that number grows with the core period. The patch now
+       does this with ``status_filling`` and ``status_known`` in ``vsc_tap``.
+       Busy is captured as ``busy_seen`` or not ``status_known``, and the
+       start is gated with that busy, so the ECO has five flops. At 40 ns
+       the read after TRST in mid-run shows busy, the reads go on until the
+       run has ended with its own fail bit 7, and the start after them ends
+       with fail bit 16. *Alkmaar-VSC interface*, section MBIST_STATUS
+       timing, says that MBIST_STATUS reads busy 1 while the handshake is
+       held after either reset and on two edges after it, that refused from
+       the start before stays until the core answers, and that a program
+       reads until busy is 0 after a reset. *Alkmaar-VSC test access* lets
+       power-up step 2 read for busy 0 instead of waiting.
      - ``make eco-sim``: ``test=mbist_status_race`` with ``+trst_only=1``
-       passes at 740 ps, fails with ``+period_ns=40`` (listed miss, status
-       100802 where 10000 was expected), and passes at 40 ns with
-       ``+trst_end=1``. The start in the first TCK out of hold and the 80 ns
-       case were run on a copy of the bench with probes, which is not kept.
+       at 740 ps, with ``+period_ns=40`` and with ``+period_ns=40
+       +trst_end=1`` pass. With the patch of 24fb4d3 the 40 ns mid-run case
+       fails on the first read after TRST (status 000000, busy expected)
+       and at the end (status 100802 where 10000 was expected). The TRST
+       captures after the last run of the 40 ns ``+runs_only=1`` case read
+       busy up to 18 TCK after the release. The start in the first TCK out
+       of hold and the 80 ns case were run on a copy of the bench with
+       probes, which is not kept, and were not run again.
