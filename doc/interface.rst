@@ -886,6 +886,143 @@ outside the block is not touched, so a checkpoint record in memory survives it.
 The SRAM simulation models take a fault selection from a testbench package, so
 that a failure can be shown for each macro.
 
+MBIST_STATUS timing
+-------------------
+
+The start and the results cross between ``tck`` and ``core_clk``, so
+MBIST_STATUS follows the controller with a delay. The counts below hold in the
+``mbist`` mode (20 ns ``tck``, 740 ps ``core_clk``). They are counted in rising
+``tck`` edges from U, the edge that leaves Update-DR of MBIST_START with a 1
+shifted in. A capture at U + n is a Capture-DR whose rising edge is the n-th
+after U.
+
+The crossing has four parts.
+
+* The start. The TAP sends it only if busy is not shown at U. A start
+  given while busy is shown is ignored there, like a start that reaches a
+  running controller. A sent start toggles a line that passes a four-stage
+  synchronizer and an edge detector in the core. The controller answers at the
+  fifth core edge after U, or the sixth when the first stage resolves late.
+  That is within 4.4 ns, before U + 1.
+* Busy, done and refused. Each bit has its own two-stage synchronizer into
+  ``tck``. A change is held in the TAP after the second or third rising edge
+  that follows it, and a capture shows it from the next edge. Two bits that
+  change on one core edge can therefore reach the TAP one TCK apart.
+* The fail bits. They are not synchronized. The controller sets them on the
+  core edge that raises done and clears them at the next start or core reset.
+  The TAP takes them into a register of its own one TCK after done is held,
+  and clears that register when done is no longer held.
+* What is shown. Busy is shown as 1 while the handshake is held and on the
+  first two edges after the hold, because the synchronizers read 0 until
+  they have refilled. Done, and the fail bits with it, are shown only after
+  done has been held on four edges in a row, so a done sample taken one TCK
+  after the fail bits were taken still read 1. From U on, done and the fail
+  bits are hidden until busy or refused is held with done 0, which is the
+  controller's answer to the start.
+
+In the table, D is the first capture at which done reads 1. The start is given
+while MBIST_STATUS reads busy 0 and is accepted.
+
+.. list-table:: MBIST_STATUS after an accepted start
+   :header-rows: 1
+   :widths: 28 12 12 12 36
+
+   * - Capture at
+     - busy
+     - done
+     - refused
+     - fail bits
+   * - U + 1 and U + 2
+     - 0
+     - 0
+     - as before the start
+     - 0
+   * - U + 3 and U + 4
+     - 0 or 1
+     - 0
+     - as before or 0
+     - 0
+   * - U + 5 to D - 5
+     - 1
+     - 0
+     - 0
+     - 0
+   * - D - 4 and D - 3
+     - 1 or 0
+     - 0
+     - 0
+     - 0
+   * - D - 2 and D - 1
+     - 0
+     - 0
+     - 0
+     - 0
+   * - D until the next accepted or refused start or core reset
+     - 0
+     - 1
+     - 0
+     - the run's
+
+Between two and four captures before D read busy 0 and done 0, and exactly
+three in simulation, where no synchronizer resolves late. A run has 2,560
+operation cycles (*Alkmaar-VSC test access*, section MBIST), so done cannot
+read 1 earlier than 2,560 core cycles after U. In our simulation D is U + 100
+(``make eco-sim`` on the ECO copy of the RTL).
+
+With a slower core clock the rows from U + 3 on move later, and until the
+controller's answer is held in the TAP a capture reads busy 0, done 0, no fail
+bit and refused as before the start. The first capture of MBIST_STATUS after a
+start is at U + 11 or later, because the instruction must be changed first.
+
+The other cases are these.
+
+* A refused start clears the previous result. From U + 5 it reads busy 0,
+  done 0, refused 1 and no fail bit. Refused then stays 1 until the core
+  answers the next start, so a capture after a further start reads refused 1
+  until that answer has reached the TAP (up to U + 4 in the ``mbist`` mode,
+  later at a slower core clock).
+* A start given while busy is shown is ignored, and the run ends with its own
+  result. A start given in the last TCK of a run, before busy has fallen in
+  the TAP, is therefore ignored too.
+* A core reset clears the result. MBIST_STATUS reads busy 1 while the
+  handshake is held, and 0 once it has restarted, until the next start. Near
+  the end of a run a capture shows the run's result, busy or 0, because done
+  is shown only once it has held one TCK past the edge that took the fail
+  bits.
+* After TRST MBIST_STATUS reads busy 1 while the handshake is held (8 TCK
+  after the release in the ``mbist`` mode, 16 to 17 TCK at a 40 ns core clock)
+  and on the two edges after it. It then shows the core's state again, with a
+  finished run's result from the fourth edge at which done is held, so up to
+  three captures between read busy 0 and done 0. A start given while busy
+  reads 1 after the reset is ignored. Test-Logic-Reset reached through
+  ``tap_tms`` does not hold the handshake and leaves MBIST_STATUS as it was.
+
+No capture shows done with fail bits that are not the finished run's, and no
+capture after an accepted start shows the previous run's result, whatever the
+core clock and whether or not a reset came between. A test program reads the
+register by these rules.
+
+* A run has finished when a capture shows done 1. The fail bits of that capture
+  are the run's, and a macro passes when its fail bit is 0.
+* A capture with busy 0 and done 0 after one with busy 1 shows a run that is
+  ending, and the program reads again. If a later capture still reads 0, no
+  run is going (a core reset has abandoned it), and the program starts again.
+* A start is given only after a capture that shows busy 0. A start given while
+  busy reads 1 is ignored, or starts a new run if busy has fallen in the TAP
+  by then. After either reset the program reads until busy is 0 before it
+  starts.
+* After a start that follows a refused one, a capture that reads refused 1
+  is taken as a refusal of the new start only if it is at least six core
+  periods and four TCK after U. An earlier one may still show the refusal
+  before.
+
+Release 1.0 captures done straight from its synchronizer. There done reads 1 one
+TCK after busy falls, with every fail bit 0, and at a start the previous result
+is hidden only while the controller answers within seven TCK. It also reads
+0 while the handshake is held after a reset, as it does with no run. The MBIST
+status ECO of release 1.2 corrects all three, and test programs for release
+1.0 follow the read rule in *Alkmaar-VSC test access*, section MBIST.
+
 Scan
 ====
 

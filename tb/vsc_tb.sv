@@ -1587,6 +1587,553 @@ module vsc_tb;
     finish_pass(light);
   endtask
 
+  // MBIST STATUS AROUND START AND DONE
+  localparam int MBIST_OPERATIONS    = 2560;   // operation cycles of a run
+  localparam int MBIST_DONE_CYCLES   = 2562;   // start edge to done
+  localparam int MBIST_START_CYCLES  = 6;      // Update-DR to the start edge, at most
+  localparam int STATUS_FIRST_OFFSET = 11;     // Update-DR of MBIST_START to the first Capture-DR of MBIST_STATUS
+  localparam int RACE_RUNS           = 11;
+  localparam int TRST_OFFSETS        = 8;
+  localparam int STATUS_SYNC_TCK     = 4;      // core change to the first capture that shows it, at most
+  localparam int DONE_GAP_CAPTURES   = 3;      // busy 0 and done 0 before done is shown, in simulation
+  localparam real SLOW_START_PERIOD  = 100.0;  // ns, core answers a start after about 30 TCK
+  localparam int LATE_STARTS         = 6;      // starts from 6 TCK before done is due at the TAP
+
+  int race_running = 0;                        // captures around done by kind
+  int race_between = 0;
+  int race_ended = 0;
+
+  function automatic int tck_between(real from, real to);
+    return $rtoi((to - from) / tck_period + 0.5);
+  endfunction
+
+  // A capture this early may still show the state from before the start,
+  // without its done and fail bits, because the core has not answered yet.
+  function automatic bit unanswered(real started_at, real captured_at);
+    return captured_at - started_at < real'(MBIST_START_CYCLES) * core_period + real'(STATUS_SYNC_TCK) * tck_period;
+  endfunction
+
+  // From Select-DR: Capture-DR two TCK later, then the 24 bits out, ending in
+  // Run-Test/Idle.
+  task automatic status_capture(output logic [23:0] status, output real captured_at);
+    logic out;
+    tap.step_only(1'b0);
+    tap.step_only(1'b0);
+    captured_at = $realtime;
+    for (int i = 0; i < 24; i++) begin
+      tap.step(i == 23, 1'b0, out);
+      status[i] = out;
+    end
+    tap.step_only(1'b1);
+    tap.step_only(1'b0);
+  endtask
+
+  // The start leaves Update-DR for Select-DR rather than Run-Test/Idle, so
+  // that the instruction scan after it reaches the earliest possible capture.
+  task automatic race_start(output real started_at);
+    logic [3:0] captured;
+    logic       out;
+    tap.shift_ir(IR_MBIST_START, captured);
+    tap.step_only(1'b1);
+    tap.step_only(1'b0);
+    tap.step_only(1'b0);
+    tap.step(1'b1, 1'b1, out);
+    if (out !== 1'b0)
+      fail("MBIST_START register did not capture 0");
+    tap.step_only(1'b1);
+    tap.step_only(1'b1);
+    started_at = $realtime;
+  endtask
+
+  // From Select-DR to Select-DR with MBIST_STATUS loaded, through Run-Test/Idle
+  // for wait_tck TCK, or straight from Update-IR when it is 0.
+  task automatic race_instruction(int wait_tck);
+    logic [3:0] captured;
+    logic       out;
+    tap.step_only(1'b1);
+    tap.step_only(1'b0);
+    tap.step_only(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap.step(i == 3, IR_MBIST_STATUS[i], out);
+      captured[i] = out;
+    end
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("Capture-IR gave %b", captured));
+    tap.step_only(1'b1);
+    if (wait_tck > 0) begin
+      tap.step_only(1'b0);
+      tap.idle(wait_tck - 1);
+    end
+    tap.step_only(1'b1);
+  endtask
+
+  // From Run-Test/Idle with MBIST_STATUS loaded: capture at the given TCK
+  // after from.
+  task automatic status_capture_at(real from, int offset, output logic [23:0] status, output real captured_at);
+    int now = tck_between(from, $realtime);
+    if (offset - 3 < now)
+      fail($sformatf("capture %0d TCK after the start asked for at %0d TCK", offset, now));
+    tap.idle(offset - 3 - now);
+    tap.step_only(1'b1);
+    status_capture(status, captured_at);
+  endtask
+
+  function automatic void race_check(logic [23:0] status, real started_at, real captured_at,
+                                     logic [19:0] fails_expected, bit around_done);
+    int  offset = tck_between(started_at, captured_at);
+    bit  early = captured_at - started_at < real'(MBIST_OPERATIONS) * core_period;
+    note($sformatf("capture %0d TCK after Update-DR: busy %b done %b refused %b fail %h",
+                   offset, status[0], status[1], status[2], status[23:4]));
+    if (status[3:2] !== 2'b00)
+      fail($sformatf("capture %0d TCK after the start: status %h, bits 2 and 3 must be 0", offset, status));
+    else if (early && status[1] === 1'b1)
+      fail($sformatf("capture %0d TCK after the start reads as a finished run (status %h)", offset, status));
+    else if (early && status !== 24'h000001 && !(unanswered(started_at, captured_at) && status === 24'h000000))
+      fail($sformatf("capture %0d TCK after the start: status %h, only busy expected", offset, status));
+    else if (status[1] === 1'b1 && status !== {fails_expected, 4'b0010})
+      fail($sformatf("capture %0d TCK after the start shows done with fail bits %h, expected %h (status %h)",
+                     offset, status[23:4], fails_expected, status));
+    else if (status[1] !== 1'b1 && status !== 24'h000001 && status !== 24'h000000)
+      fail($sformatf("capture %0d TCK after the start: status %h before done", offset, status));
+    if (around_done) begin
+      if (status === 24'h000001)
+        race_running++;
+      else if (status === 24'h000000)
+        race_between++;
+      else if (status[1] === 1'b1)
+        race_ended++;
+    end
+  endfunction
+
+  task automatic race_fault(int macro);
+    vsc_sram_fault_pkg::fault_macro = macro;
+    vsc_sram_fault_pkg::fault_row = (macro * 37) % (macro >= 18 ? 64 : 128);
+    vsc_sram_fault_pkg::fault_bit = (macro * 13) % 64;
+    vsc_sram_fault_pkg::fault_value = macro % 2;
+  endtask
+
+  // Scheduled core reset, so that the TAP can be stepped while it is low
+  real  core_reset_at = 0.0;
+  real  core_reset_low_ns = 9.3;
+  event core_reset_scheduled;
+
+  initial forever begin
+    @(core_reset_scheduled);
+    #(core_reset_at - $realtime);
+    core_rst_n = 0;
+    #(core_reset_low_ns);
+    core_rst_n = 1;
+  end
+
+  // Near a reset a capture may show a run going on, ending or cleared, and
+  // done only with the run's own fail bits.
+  function automatic void reset_check(logic [23:0] status, string when, logic [19:0] fails_expected,
+                                      inout int done_count);
+    note($sformatf("capture %s: busy %b done %b refused %b fail %h",
+                   when, status[0], status[1], status[2], status[23:4]));
+    if (status[1] === 1'b1) begin
+      done_count++;
+      if (status !== {fails_expected, 4'b0010})
+        fail($sformatf("capture %s shows done with fail bits %h, expected %h (status %h)",
+                       when, status[23:4], fails_expected, status));
+    end else if (status !== 24'h000001 && status !== 24'h000000) begin
+      fail($sformatf("capture %s: status %h", when, status));
+    end
+  endfunction
+
+  // Core reset alone, 5 ns after the TCK edge reset_offset after Update-DR of
+  // the start, with MBIST_STATUS captured capture_delay TCK after that edge.
+  // The core clears done and the fail bits at once, while the TAP sees the
+  // reset only through its synchronizers.
+  task automatic race_core_reset(int reset_offset, int capture_delay, logic [19:0] fails_expected,
+                                 inout int done_count);
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    race_check(status, started, captured, fails_expected, 1'b0);
+
+    core_reset_at = started + real'(reset_offset) * tck_period + 5.0;
+    -> core_reset_scheduled;
+    status_capture_at(started, reset_offset + capture_delay, status, captured);
+    reset_check(status, $sformatf("%0d TCK after Update-DR, %0d after the core reset", reset_offset + capture_delay,
+                                  capture_delay), fails_expected, done_count);
+
+    // results cleared once the handshake has restarted
+    tap.idle(20);
+    mbist_status(status);
+    if (status !== 24'h000000)
+      fail($sformatf("status %h after a core reset %0d TCK after Update-DR, expected 0", status, reset_offset));
+  endtask
+
+  // TAP reset in mid-run, by TRST or by five TCK with TMS high. The run goes
+  // on and ends with its own fail bits.
+  task automatic race_tap_reset(bit by_trst, int reset_offset, int done_offset, logic [19:0] fails_expected);
+    string       how = by_trst ? "TRST" : "TMS";
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    race_check(status, started, captured, fails_expected, 1'b0);
+    tap.idle(reset_offset - tck_between(started, $realtime));
+    if (by_trst) begin
+      #3.3;
+      trst_n = 0;
+      #13.1;
+      trst_n = 1;
+    end else begin
+      tap.reset_state();
+    end
+
+    mbist_status(status);
+    note($sformatf("after %s at %0d TCK: status %h", how, reset_offset, status));
+    if (status !== 24'h000001)
+      fail($sformatf("status %h after %s in mid-run, expected busy", status, how));
+
+    status_capture_at(started, done_offset + 4, status, captured);
+    race_check(status, started, captured, fails_expected, 1'b0);
+    if (status !== {fails_expected, 4'b0010})
+      fail($sformatf("status %h at the end of a run with %s in mid-run, expected fail bits %h",
+                     status, how, fails_expected));
+  endtask
+
+  // A start while busy is ignored, and the run ends at its own time with its
+  // own fail bits.
+  task automatic race_ignored_start(int done_offset, logic [19:0] fails_expected);
+    logic [23:0] status;
+    real         started;
+    real         restarted;
+    real         captured;
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    race_check(status, started, captured, fails_expected, 1'b0);
+    race_start(restarted);
+    race_instruction(0);
+    status_capture(status, captured);
+    note($sformatf("capture 11 TCK after a start while busy: status %h", status));
+    if (status !== 24'h000001)
+      fail($sformatf("capture 11 TCK after a start while busy: status %h, only busy expected", status));
+
+    // read before a restarted run could end
+    mbist_status(status);
+    if (tck_between(restarted, $realtime) >= done_offset)
+      fail("the read after a start while busy came too late to tell a restarted run");
+    if (status !== {fails_expected, 4'b0010})
+      fail($sformatf("status %h at the end of a run with a start while busy, expected fail bits %h",
+                     status, fails_expected));
+  endtask
+
+  // A start given offset TCK after the run's Update-DR, close to the end of
+  // the run. It is either ignored, and the run's own result follows, or it
+  // starts a new run. A capture with done followed by one with busy shows that
+  // a result was read after the start that began the new run.
+  task automatic race_late_start(int offset, int done_offset, logic [19:0] fails_expected);
+    logic [23:0] status;
+    real         began;
+    real         started;
+    real         restarted;
+    real         captured;
+    int          length;
+    int          reads = 0;
+    int          done_reads = 0;
+    int          done_at = -1;
+    tap.idle(2);
+    began = $realtime;
+    race_start(started);
+    length = tck_between(began, started);
+    race_instruction(0);
+    status_capture(status, captured);
+    race_check(status, started, captured, fails_expected, 1'b0);
+    tap.idle(offset - length - tck_between(started, $realtime));
+    race_start(restarted);
+    if (tck_between(started, restarted) != offset)
+      fail($sformatf("late start at %0d TCK after Update-DR, not %0d", tck_between(started, restarted), offset));
+    race_instruction(0);
+    status_capture(status, captured);
+
+    // every 30 TCK until two captures in a row show done
+    while (done_reads < 2 && reads < 400) begin
+      int at = tck_between(restarted, captured);
+      reads++;
+      if (status[1] === 1'b1) begin
+        if (done_at < 0)
+          done_at = at;
+        done_reads++;
+        if (status !== {fails_expected, 4'b0010})
+          fail($sformatf("capture %0d TCK after a late start shows done with fail bits %h, expected %h (status %h)",
+                         at, status[23:4], fails_expected, status));
+      end else begin
+        if (done_at >= 0)
+          fail($sformatf("late start %0d TCK after Update-DR: done shown %0d TCK after it, then status %h at %0d",
+                         offset, done_at, status, at));
+        done_at = -1;
+        done_reads = 0;
+        if (status !== 24'h000001 && status !== 24'h000000)
+          fail($sformatf("capture %0d TCK after a late start: status %h", at, status));
+      end
+      if (done_reads < 2) begin
+        tap.idle(1);
+        tap.step_only(1'b1);
+        status_capture(status, captured);
+      end
+    end
+    note($sformatf("late start %0d TCK after Update-DR: %s, done read from %0d TCK after it", offset,
+                   done_at > done_offset / 2 ? "new run" : "ignored", done_at));
+    if (done_reads < 2)
+      fail($sformatf("no result after a late start %0d TCK after Update-DR", offset));
+  endtask
+
+  // The core clock is slowed for a start, so that the first capture comes
+  // before the core has answered. That capture must not show the result of
+  // the run before, and the run then ends with its own fail bits.
+  task automatic race_slow_start(logic [19:0] fails_expected);
+    real         period = core_period;
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    int          reads = 0;
+    core_period = SLOW_START_PERIOD;
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    note($sformatf("capture 11 TCK after a start at a %0.1f ns core clock: status %h", core_period, status));
+    if (!unanswered(started, captured))
+      fail("the capture after a start at a slow core clock came after the core's answer");
+    else if (status !== 24'h000000)
+      fail($sformatf("capture 11 TCK after a start at a slow core clock: status %h, expected 0", status));
+    core_period = period;
+
+    do begin
+      tap.idle(20);
+      mbist_status(status);
+      reads++;
+      if (status[1] !== 1'b1 && status !== 24'h000001 && status !== 24'h000000)
+        fail($sformatf("status %h in a run started at a slow core clock", status));
+    end while (status[1] !== 1'b1 && reads < 10);
+    if (status !== {fails_expected, 4'b0010})
+      fail($sformatf("status %h at the end of a run started at a slow core clock, expected fail bits %h",
+                     status, fails_expected));
+  endtask
+
+  // A start with a pass open is refused, and clears the result of the run
+  // before it.
+  task automatic race_refused_start();
+    vsc_case     light;
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    load(light, "latency");
+    start_pass(light);
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    note($sformatf("capture 11 TCK after a start with a pass open: status %h", status));
+    if (status !== 24'h000004 && !(unanswered(started, captured) && status === 24'h000000))
+      fail($sformatf("capture 11 TCK after a start with a pass open: status %h, only refused expected", status));
+    mbist_status(status);
+    if (status !== 24'h000004)
+      fail($sformatf("status %h after a start with a pass open, only refused expected", status));
+    finish_pass(light);
+  endtask
+
+  // TRST in mid-run or just after the end, then reads of MBIST_STATUS while
+  // they show busy, and a start after the first that shows busy 0, as the read
+  // rules allow. The fault moves to another macro with that start, so a result
+  // with the old macro's bit is that of a run begun before the start.
+  task automatic race_trst_start(int trst_offset, bit mid_run);
+    int          macros[2] = '{7, 16};
+    logic [23:0] status;
+    real         started;
+    real         released;
+    real         restarted;
+    real         captured;
+    int          reads = 0;
+    race_fault(macros[0]);
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    tap.idle(trst_offset - tck_between(started, $realtime));
+    #3.3;
+    trst_n = 0;
+    #13.1;
+    trst_n = 1;
+    released = $realtime;
+
+    mbist_status(status);
+    note($sformatf("TRST at %0d TCK after Update-DR, read after it: status %h", trst_offset, status));
+    if (mid_run && status !== 24'h000001)
+      fail($sformatf("status %h in the first read after TRST in mid-run, expected busy", status));
+    while (status[0] === 1'b1 && reads < 400) begin
+      tap.idle(20);
+      mbist_status(status);
+      reads++;
+    end
+    note($sformatf("busy 0 read %0d TCK after TRST rose: status %h", tck_between(released, $realtime), status));
+    if (status[1] === 1'b1 && status !== {20'(1) << macros[0], 4'b0010})
+      fail($sformatf("status %h after TRST at %0d TCK after Update-DR, expected fail bits %h",
+                     status, trst_offset, 20'(1) << macros[0]));
+    else if (status[1] !== 1'b1 && status !== 24'h000000)
+      fail($sformatf("status %h after TRST at %0d TCK after Update-DR", status, trst_offset));
+
+    // start after a read of busy 0
+    race_fault(macros[1]);
+    race_start(restarted);
+    race_instruction(0);
+    status_capture(status, captured);
+    reads = 0;
+    while (status[1] !== 1'b1 && reads < 400) begin
+      tap.idle(1);
+      tap.step_only(1'b1);
+      status_capture(status, captured);
+      reads++;
+    end
+    note($sformatf("start %0d TCK after TRST rose: done read %0d TCK after it, status %h",
+                   tck_between(released, restarted), tck_between(restarted, captured), status));
+    if (status !== {20'(1) << macros[1], 4'b0010})
+      fail($sformatf("start %0d TCK after TRST at %0d TCK after Update-DR: status %h, expected fail bits %h",
+                     tck_between(released, restarted), trst_offset, status, 20'(1) << macros[1]));
+    vsc_sram_fault_pkg::fault_macro = -1;
+  endtask
+
+  // Run n of N captures at 11 + N - 1 - n TCK after its Update-DR, so that the
+  // earliest captures follow a finished run, and at n TCK into a window around
+  // the TCK at which done is due at the TAP. The fault moves between two
+  // macros, so the last run's result differs from the next one's.
+  task automatic test_mbist_status_race();
+    int          macros[2] = '{7, 16};
+    int          runs = RACE_RUNS;
+    bit          runs_only = 0;
+    int          late_starts = LATE_STARTS;
+    int          late_back = LATE_STARTS;
+    bit          late_only = 0;
+    bit          trst_only = 0;
+    bit          trst_end = 0;
+    int          done_offset;
+    int          first;
+    logic [19:0] expected;
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    void'($value$plusargs("runs=%d", runs));
+    void'($value$plusargs("runs_only=%d", runs_only));
+    void'($value$plusargs("late_starts=%d", late_starts));
+    void'($value$plusargs("late_only=%d", late_only));
+    void'($value$plusargs("late_back=%d", late_back));
+    void'($value$plusargs("trst_only=%d", trst_only));
+    void'($value$plusargs("trst_end=%d", trst_end));
+    done_offset = $rtoi($ceil(real'(MBIST_DONE_CYCLES + MBIST_START_CYCLES) * core_period / tck_period)) + 2;
+    first = done_offset - runs / 2;
+    note($sformatf("done due at the TAP about %0d TCK after Update-DR", done_offset));
+
+    // TRST in mid-run, or after the end with trst_end, then a start
+    if (trst_only) begin
+      race_trst_start(trst_end ? done_offset + 6 : done_offset / 2, !trst_end);
+      return;
+    end
+
+    // Each late start waits for the end of a run, so at a slow core clock
+    // they run alone.
+    if (late_only) begin
+      race_fault(macros[0]);
+      for (int i = 0; i < late_starts; i++)
+        race_late_start(done_offset - late_back + i, done_offset, 20'(1) << macros[0]);
+      vsc_sram_fault_pkg::fault_macro = -1;
+      return;
+    end
+
+    for (int run = 0; run < runs; run++) begin
+      race_fault(macros[run % 2]);
+      expected = 20'(1) << macros[run % 2];
+      race_start(started);
+      race_instruction(runs - 1 - run);
+      status_capture(status, captured);
+      if (tck_between(started, captured) != STATUS_FIRST_OFFSET + runs - 1 - run)
+        fail($sformatf("capture after the start at %0d TCK, not %0d", tck_between(started, captured),
+                       STATUS_FIRST_OFFSET + runs - 1 - run));
+      race_check(status, started, captured, expected, 1'b0);
+      status_capture_at(started, first + run, status, captured);
+      race_check(status, started, captured, expected, 1'b1);
+      mbist_status(status);
+      if (status !== {expected, 4'b0010})
+        fail($sformatf("status %h after the run, expected fail bits %h", status, expected));
+    end
+    note($sformatf("around done: %0d running, %0d between busy and done, %0d done",
+                   race_running, race_between, race_ended));
+    if (race_running + race_between == 0 || race_ended == 0)
+      fail("the captures around done do not span the TCK at which done reaches the TAP");
+    else if (race_running > 0 && race_between != DONE_GAP_CAPTURES)
+      fail($sformatf("%0d captures between busy and done, expected %0d", race_between, DONE_GAP_CAPTURES));
+
+    // TRST alone after the last run, with the capture moved one TCK later
+    // after each release. Busy reads 1 until the status is known again, and
+    // done is shown three TCK after that.
+    for (int wait_tck = 0; wait_tck < TRST_OFFSETS; wait_tck++) begin
+      real released;
+      tap.idle(1);
+      #3.3;
+      trst_n = 0;
+      #13.1;
+      trst_n = 1;
+      released = $realtime;
+      tap.step_only(1'b0);
+      tap.step_only(1'b1);
+      race_instruction(wait_tck);
+      status_capture(status, captured);
+      note($sformatf("capture %0d TCK after TRST rises: status %h", $rtoi($ceil((captured - released) / tck_period)), status));
+      if (status !== 24'h000001 && status !== 24'h000000 && status !== {expected, 4'b0010})
+        fail($sformatf("capture after TRST: status %h, expected busy, 0 or done with fail bits %h", status, expected));
+    end
+    mbist_status(status);
+    if (status !== {expected, 4'b0010})
+      fail($sformatf("status %h after the TAP resets, expected fail bits %h", status, expected));
+
+    // Most of the cases below wait for a whole run, which does not fit into the
+    // watchdog at a slow core clock.
+    if (runs_only) begin
+      note("TAP and core resets in mid-run, start while busy and refused start left out (+runs_only=1)");
+      vsc_sram_fault_pkg::fault_macro = -1;
+      return;
+    end
+
+    // start at a slow core clock after a run with another fault
+    race_fault(macros[1]);
+    race_slow_start(20'(1) << macros[1]);
+
+    // TAP resets in mid-run, then a start while busy and one with a pass open
+    race_fault(macros[0]);
+    expected = 20'(1) << macros[0];
+    race_tap_reset(1'b1, done_offset / 2 - 5, done_offset, expected);
+    race_fault(macros[1]);
+    expected = 20'(1) << macros[1];
+    race_tap_reset(1'b0, done_offset / 2 - 5, done_offset, expected);
+    race_fault(macros[0]);
+    expected = 20'(1) << macros[0];
+    race_ignored_start(done_offset, expected);
+    for (int i = 0; i < late_starts; i++)
+      race_late_start(done_offset - late_back + i, done_offset, expected);
+    race_refused_start();
+
+    // core reset alone in mid-run, then in each TCK around done
+    begin
+      int done_count = 0;
+      race_fault(macros[1]);
+      race_core_reset(done_offset / 2, 3, 20'(1) << macros[1], done_count);
+      for (int reset_offset = done_offset - 4; reset_offset <= done_offset + 1; reset_offset++)
+        for (int delay = 1; delay <= 3; delay++) begin
+          race_fault(macros[(reset_offset + delay) % 2]);
+          race_core_reset(reset_offset, delay, 20'(1) << macros[(reset_offset + delay) % 2], done_count);
+        end
+      if (done_count == 0)
+        fail("no capture near a core reset showed done");
+    end
+    vsc_sram_fault_pkg::fault_macro = -1;
+  endtask
+
   // RANDOM TRAFFIC
   task automatic test_random();
     int seed = 1;
@@ -1647,6 +2194,7 @@ module vsc_tb;
       "axi":          test_axi();
       "ring_tap":     test_ring_tap();
       "mbist":        test_mbist();
+      "mbist_status_race": test_mbist_status_race();
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test));
     endcase
