@@ -19,7 +19,8 @@ SIGNOFF_JOBS ?= 4
 # counted as a listed miss, which does not fail make test; anything else that
 # fails does.
 TEST_STEPS ?= model-test signoff-function synth modes place check-floorplan scan-wirelength \
-	final check-route modes-final equiv clock-report-final ir-shifted scan-shift check-chain-table four-state mbist-netlist signoff-early
+	final check-route modes-final equiv clock-report-final ir-shifted scan-shift check-chain-table four-state mbist-netlist signoff-early \
+	eco-sim mbist-status-race
 
 # Runs each step into its own log, and counts a step whose miss stands in
 # signoff/pending as a listed miss.

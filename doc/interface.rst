@@ -889,6 +889,10 @@ that a failure can be shown for each macro.
 MBIST_STATUS timing
 -------------------
 
+This section describes the TAP with the MBIST status ECO (``eco/``), which is
+planned for release 1.2 and is in no released layout yet. Releases 1.0 and
+1.1 behave as the last paragraph of the section gives.
+
 The start and the results cross between ``tck`` and ``core_clk``, so
 MBIST_STATUS follows the controller with a delay. The counts below hold in the
 ``mbist`` mode (20 ns ``tck``, 740 ps ``core_clk``). They are counted in rising
@@ -1016,12 +1020,12 @@ register by these rules.
   periods and four TCK after U. An earlier one may still show the refusal
   before.
 
-Release 1.0 captures done straight from its synchronizer. There done reads 1 one
+Releases 1.0 and 1.1 capture done straight from the synchronizer. There done reads 1 one
 TCK after busy falls, with every fail bit 0, and at a start the previous result
 is hidden only while the controller answers within seven TCK. It also reads
 0 while the handshake is held after a reset, as it does with no run. The MBIST
-status ECO of release 1.2 corrects all three, and test programs for release
-1.0 follow the read rule in *Alkmaar-VSC test access*, section MBIST.
+status ECO of release 1.2 corrects all three, and test programs for releases
+1.0 and 1.1 follow the read rule in *Alkmaar-VSC test access*, section MBIST.
 
 Scan
 ====

@@ -529,12 +529,12 @@ synchronizers, so the counts in TCK below hold for a 20 ns ``tck`` and a 740 ps
 
 Steps 3 to 7 take 145 TCK, or 2.9 us at 20 ns. In our run the core started 5
 core edges after the Update-DR edge, done reached the TAP 96 TCK after it and
-the TAP took the fail bits one TCK later. In release 1.0 the fail bits enter
+the TAP took the fail bits one TCK later. In releases 1.0 and 1.1 the fail bits enter
 MBIST_STATUS one TCK after done, so a Capture-DR in that TCK shows done with
 every fail bit 0. The probe of our run with a fault in macro 7 saw that TCK, in
 which fail bit 7 was still 0.
 Step 5 keeps the Capture-DR of step 7 at least 103 TCK after Update-DR, clear
-of that window. A test program for release 1.0 that polls MBIST_STATUS instead
+of that window. A test program for releases 1.0 and 1.1 that polls MBIST_STATUS instead
 must read it once more after the first read that shows done, and take the fail
 bits from that second read. With the MBIST status ECO of release 1.2, done and
 the fail bits enter MBIST_STATUS together three TCK after done reaches the TAP
@@ -1011,5 +1011,6 @@ Not checked here
 * A read of MBIST_STATUS in the TCK after done reaches the TAP, on the netlist.
   The probe saw the status register's inputs show done with fail bit 7 still 0
   in that TCK. The RTL testbench captures the status through the TAP pins in
-  every TCK around done, and on release 1.0 reads done with every fail bit 0
-  there. No netlist simulation has captured it, on release 1.0 or with the ECO.
+  every TCK around done, and on the frozen RTL reads done with every fail bit 0
+  there. No netlist simulation has captured it, on a released layout or with
+  the ECO.

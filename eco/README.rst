@@ -3,7 +3,7 @@ Alkmaar-VSC RTL ECO patches
 ===========================
 
 The RTL in ``rtl/`` is frozen at commit 27cabad, so that make still rebuilds the
-database of release 1.0. RTL changes for release 1.2 are kept here as
+databases of releases 1.0 and 1.1. RTL changes for release 1.2 are kept here as
 unified diffs against ``rtl/``. ``make eco-rtl`` copies ``rtl/`` to
 ``build/eco/rtl`` and applies every patch in name order. It stops, and removes
 the copy, when a hunk is rejected, has already been applied, or applies only at
@@ -30,7 +30,7 @@ Patches
        after a handshake hold, and drops a start while busy is shown. Five
        flops.
 
-In release 1.0 a capture of MBIST_STATUS in the TCK after done reaches the TAP
+In releases 1.0 and 1.1 a capture of MBIST_STATUS in the TCK after done reaches the TAP
 shows done with every fail bit 0, because the TAP takes the fail bits one TCK
 after done. The patch changes what the capture multiplexer takes for done and
 the fail bits (``done_shown``) and adds these registers:

@@ -74,3 +74,10 @@ eco-sim: SIM_DIR := $(ECO_SIM_DIR)
 eco-sim: $(ECO_SIM_BINARY) $(ECO_SIM_RUNS)
 	@echo "bench on $(ECO_RTL)"
 	$(call sim_runs,$(ECO_SIM_BINARY),,$(ECO_SIM_RUNS))
+
+# FROZEN RTL
+# The race case on the frozen RTL of the released layouts, where it fails until
+# the ECO is released. It stands in signoff/pending.
+.PHONY: mbist-status-race
+mbist-status-race:
+	@$(MAKE) --no-print-directory sim-one TEST=mbist_status_race
