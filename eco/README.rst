@@ -66,6 +66,41 @@ reset, and the count of such flops goes from 39 to 44.
 The timing that results is in *Alkmaar-VSC interface*, section MBIST,
 MBIST_STATUS timing.
 
+Layout ECO
+==========
+
+``make eco1`` puts the patch into the routed database of release 1.1 and writes
+the result to ``build/eco1/flow`` with the file names of the flow's last
+stage. ``build/flow`` is only read, so the release's database stays as it was.
+
+1. The patched copy is synthesized with the script and settings of the
+   released netlist (``build/eco1/synth``).
+2. ``scripts/eco_cones.py`` simulates both netlists over 4,096 random states
+   of every register, macro output and input port, with ``scan_en`` at 0, and
+   compares every register, clock gate and macro input and every output.
+   Registers that the released netlist lacks are added. The fan-in cone of
+   each register pin that differs is copied from the patched netlist, down to
+   nets of the released netlist that carry the same values. Constant nets and
+   nets that depend on ``scan_en`` or a clock are never taken, because they
+   carry other signals in the test modes. Cells that then drive nothing are
+   swept.
+3. ``flow/eco_rtl.tcl`` makes the edits in the released database. Fill is
+   taken out, each new cell starts at the mean place of the placed cells on
+   its nets, and legalization runs with every other cell locked. A new
+   register is clocked from the leaf of the nearest register that shares its
+   clock in the patched netlist. Fill is placed again, and only the nets of
+   new, removed and rewired pins are routed again, incrementally.
+
+``make eco1-check-moves`` compares the components of both DEF files. It fails
+when a start cell has moved, flipped or changed its master, or was removed
+without the plan naming it. Fill is counted apart.
+
+The change cannot be metal-only. The patch adds five registers, and each
+needs a flop on the base layers. The layout of release 1.1 has no spare
+cells, neither flops nor gates, so the new cells must be placed in free
+sites, which changes the base layers. The stage keeps every placed cell where
+it is instead.
+
 Bench results
 =============
 
