@@ -20,7 +20,7 @@ SIGNOFF_JOBS ?= 4
 # fails does.
 TEST_STEPS ?= model-test signoff-function synth modes place check-floorplan scan-wirelength \
 	final check-route modes-final equiv clock-report-final ir-shifted scan-shift check-chain-table four-state mbist-netlist signoff-early \
-	eco-sim mbist-status-race eco1 eco1-check-moves
+	eco-sim mbist-status-race eco1 eco1-check-moves eco1-check-frozen
 
 # Runs each step into its own log, and counts a step whose miss stands in
 # signoff/pending as a listed miss.

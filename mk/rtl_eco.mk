@@ -41,3 +41,15 @@ $(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/6_final.def flow/stream.py
 .PHONY: eco1-check-moves
 eco1-check-moves: $(ECO1_DIR)/6_final.def scripts/eco_moves.py
 	$(PYTHON) scripts/eco_moves.py $(FLOW_DIR)/6_final.def $(ECO1_DIR)/6_final.def --plan $(ECO1_DIR)/plan.tcl --except 'FILLER*'
+
+# The [frozen] table of the ECO's sign-off names the registers that the plan
+# adds and the cells that it sweeps, so it is generated from the plan, and the
+# committed copy must match.
+.PHONY: eco1-frozen eco1-check-frozen
+eco1-frozen: $(ECO1_DIR)/6_final.odb scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py $(ECO1_DIR)/plan.tcl $(FLOW_DIR)/6_final.def signoff/vsc_eco1_frozen.toml
+
+eco1-check-frozen: $(ECO1_DIR)/6_final.odb scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py $(ECO1_DIR)/plan.tcl $(FLOW_DIR)/6_final.def $(ECO1_DIR)/vsc_eco1_frozen.toml
+	@diff signoff/vsc_eco1_frozen.toml $(ECO1_DIR)/vsc_eco1_frozen.toml && echo "PASS signoff/vsc_eco1_frozen.toml matches the plan" \
+	  || { echo "FAIL signoff/vsc_eco1_frozen.toml differs from the plan: run make eco1-frozen"; exit 1; }
