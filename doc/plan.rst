@@ -883,3 +883,36 @@ words, the two-cycle wait alone passes ``test=checkpoint``, and with the
 mutant added the partial lines of the bank with one in every slot are lost.
 The interface states no checkpoint latency, so no run can tell the mutant
 from the design, and it stays listed as a survivor.
+
+Sign-off
+========
+
+The block is signed off by the sign-off command against the locked limits,
+once on the layout of each configuration in ``signoff/``. Two requirements
+are judged by our own checks instead, each on the requirement's own basis.
+Beside each of them stands an early screen on an estimate, which can miss
+while the target is met. A screen stays in the checks, and while it misses it
+is a listed miss with its figure and cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Requirement
+     - Target, on its own basis
+     - Early screen
+   * - Scan-path nets at most 3% of routed wirelength
+     - ``make scan-wirelength-final``, the share of the routed wirelength on
+       the final layout
+     - ``make scan-wirelength``, the share of the bounding-box estimate at
+       placement
+   * - Static IR drop within 3% per rail at the sustained workload
+     - ``make ir-workload``, the drop per rail at the sign-off command's
+       workload power, at the aligned and at the shifted bump grid
+     - ``make ir-shifted``, the drop at the CI's estimated power (0.1 input
+       activity), shifted bump grid
+
+The status of a release is read from one ``make signoff`` run and says three
+things apart: whether the sign-off command passes on every configuration,
+whether both targets are met, and which own checks miss. The run prints them
+last, on lines that start with ``STATUS``.
