@@ -75,6 +75,13 @@ eco-sim: $(ECO_SIM_BINARY) $(ECO_SIM_RUNS)
 	@echo "bench on $(ECO_RTL)"
 	$(call sim_runs,$(ECO_SIM_BINARY),,$(ECO_SIM_RUNS))
 
+# The same runs in the four-state simulator.
+.PHONY: eco-sim-four-state
+eco-sim-four-state: SIM_DIR := $(ECO_SIM_DIR)
+eco-sim-four-state: $(ECO_SIM_DIR)/files.f $(ECO_SIM_RUNS)
+	@echo "four-state bench on $(ECO_RTL)"
+	$(call sim_runs,$(call sim_four_state,$(ECO_SIM_DIR)/files.f),_simulator,$(ECO_SIM_RUNS))
+
 # FROZEN RTL
 # The race case on the frozen RTL of the released layouts, where it fails until
 # the ECO is released. It stands in signoff/pending.

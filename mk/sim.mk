@@ -58,8 +58,11 @@ endef
 sim: $(SIM_BINARY) $(SIM_RUNS)
 	$(call sim_runs,$(SIM_BINARY),,$(SIM_RUNS))
 
+# The four-state simulator compiles the file list on every run.
+sim_four_state = $(SIM) -f $(1) --top vsc_tb --timescale 1ns/1ps --threads $(SIM_THREADS)
+
 sim-four-state: $(SIM_DIR)/files.f $(SIM_RUNS)
-	$(call sim_runs,$(SIM) -f $(SIM_DIR)/files.f --top vsc_tb --timescale 1ns/1ps --threads $(SIM_THREADS),_simulator,$(SIM_RUNS))
+	$(call sim_runs,$(call sim_four_state,$(SIM_DIR)/files.f),_simulator,$(SIM_RUNS))
 
 # make sim-one TEST="random +seed=3"
 TEST ?= workload

@@ -371,9 +371,14 @@ module vsc_tb;
 
   // TRST is low from time zero and so has no falling edge. It is held over a
   // rising edge of tck, because otherwise the TAP's asynchronous reset never
-  // acts and its state stays unknown in a four-state simulator.
+  // acts and its state stays unknown in a four-state simulator. The core
+  // reset is held over two core edges for the same reason. At a slow core
+  // clock that puts its release after 5.3 ns, at the falling edge after the
+  // second rising one.
   task automatic power_up();
     #5.3;
+    while (cycle < 2)
+      @(negedge core_clk);
     core_rst_n = 1;
     ring_rst_n = 1;
     @(posedge tck);
