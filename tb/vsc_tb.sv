@@ -466,12 +466,12 @@ module vsc_tb;
   endtask
 
   // Wait for the final record and compare the whole image with the model.
-  task automatic finish_pass(vsc_case image);
+  task automatic finish_pass(vsc_case image, int ring_limit = 1500);
     bit seen;
     logic [31:0] value;
     feed(image, prim.accepted - prim_base + prim.pending(), image.primitives());
     wait_accepted(prim_base + image.primitives(), 8 * prim.pending() + 4000, image.name);
-    wait_status(ST_PASS_DONE, 1'b1, 1500, {image.name, " end of pass"}, seen);
+    wait_status(ST_PASS_DONE, 1'b1, ring_limit, {image.name, " end of pass"}, seen);
     clear_status(32'(1) << ST_PASS_DONE);
     expect_status(ST_PASS_OPEN, 1'b0, {image.name, " after end of pass"});
     read_register(REG_SYNC_COUNT, value);
@@ -2005,6 +2005,327 @@ module vsc_tb;
     vsc_sram_fault_pkg::fault_macro = -1;
   endtask
 
+  // STARTS AROUND THE HANDSHAKE HOLD
+  // A capture at an edge and a start whose Update-DR is left at that edge see
+  // the same busy, so after a reset a start must be dropped at every edge at
+  // which a capture reads busy 1, and taken at one at which it reads 0. The
+  // last edge that reads busy 1 is the second after the hold.
+  localparam int HOLD_FIRST_CAPTURE = 3;      // from Run-Test/Idle with the instruction loaded
+  localparam int HOLD_BEGUN         = 4;      // first capture after the hold has begun, at any core clock
+  localparam int HOLD_FIRST_START   = 6;
+  localparam int HOLD_TRST_CAPTURE  = 14;     // the instruction is loaded again after TRST
+  localparam int HOLD_TRST_START    = 17;
+  localparam int HOLD_SPAN          = 80;     // TCK from the reset within which the hold must end
+  localparam int HOLD_ANSWER_TCK    = 40;     // start to the read that tells whether it was taken
+
+  // From Run-Test/Idle with MBIST_START loaded: a start that leaves Update-DR
+  // at the given TCK after from.
+  task automatic start_at(real from, int offset, output real started_at);
+    logic out;
+    int now = tck_between(from, $realtime);
+    if (offset - HOLD_FIRST_START < now)
+      fail($sformatf("start %0d TCK after the reset asked for at %0d TCK", offset, now));
+    tap.idle(offset - HOLD_FIRST_START - now);
+    tap.step_only(1'b1);
+    tap.step_only(1'b0);
+    tap.step_only(1'b0);
+    tap.step(1'b1, 1'b1, out);
+    if (out !== 1'b0)
+      fail("MBIST_START register did not capture 0");
+    tap.step_only(1'b1);
+    tap.step_only(1'b0);
+    started_at = $realtime;
+  endtask
+
+  // A core reset 5 ns after the TCK edge reset_at, or TRST from 3.3 ns to
+  // 16.4 ns after it. The TAP is in Run-Test/Idle after the next edge, which
+  // is waited for so that the driver's copy of the state follows. The hold
+  // lasts one TCK longer or shorter with the phase of a slow core clock, so
+  // reset_at is the first TCK edge after a core edge.
+  task automatic hold_reset(bit by_trst, output real reset_at);
+    @(posedge core_clk);
+    tap.idle(1);
+    reset_at = $realtime;
+    if (by_trst) begin
+      #3.3;
+      trst_n = 0;
+      #13.1;
+      trst_n = 1;
+      @(posedge tck);
+      #1;
+    end else begin
+      core_reset_at = reset_at + 5.0;
+      -> core_reset_scheduled;
+    end
+  endtask
+
+  // A run with the fault in macro 7, read until it shows busy.
+  task automatic hold_run_going();
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    int          reads = 0;
+    race_fault(7);
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    while (status !== 24'h000001 && reads < 10) begin
+      tap.idle(1);
+      tap.step_only(1'b1);
+      status_capture(status, captured);
+      reads++;
+    end
+    if (status !== 24'h000001)
+      fail($sformatf("status %h after a start, expected busy", status));
+  endtask
+
+  // Read every 20 TCK until done and check the fail bits.
+  task automatic hold_run_end(logic [19:0] fails_expected, string what);
+    logic [23:0] status;
+    int          reads = 0;
+    do begin
+      tap.idle(20);
+      mbist_status(status);
+      reads++;
+      if (status[1] !== 1'b1 && status !== 24'h000001 && status !== 24'h000000)
+        fail($sformatf("%s: status %h in the run", what, status));
+    end while (status[1] !== 1'b1 && reads < 400);
+    if (status !== {fails_expected, 4'b0010})
+      fail($sformatf("%s: status %h at the end of the run, expected fail bits %h", what, status, fails_expected));
+  endtask
+
+  // Captures at each TCK from first after the reset, until three in a row read
+  // busy 0 after one that read busy 1 in the hold. With a core reset a run is
+  // going when it comes, so an earlier capture can still show that run.
+  task automatic hold_captures(bit by_trst, int first, ref logic [23:0] seen[int], output int last_busy);
+    string       how = by_trst ? "TRST" : "core reset";
+    logic [23:0] status;
+    logic [3:0]  instruction_captured;
+    real         reset_at;
+    real         captured;
+    int          quiet = 0;
+    last_busy = -1;
+    for (int offset = first; offset < HOLD_SPAN && quiet < 3; offset++) begin
+      if (by_trst) begin
+        hold_reset(1'b1, reset_at);
+        tap.shift_ir(IR_MBIST_STATUS, instruction_captured);
+      end else begin
+        hold_run_going();
+        tap.shift_ir(IR_MBIST_STATUS, instruction_captured);
+        hold_reset(1'b0, reset_at);
+      end
+      status_capture_at(reset_at, offset, status, captured);
+      seen[offset] = status;
+      note($sformatf("%s, capture %0d TCK after it: status %h", how, offset, status));
+      if (status[0] === 1'b1 && offset >= HOLD_BEGUN) begin
+        last_busy = offset;
+        quiet = 0;
+      end else if (last_busy >= 0) begin
+        quiet++;
+      end
+      if (!by_trst) begin
+        tap.idle(HOLD_SPAN - offset);
+        mbist_status(status);
+        if (status !== 24'h000000)
+          fail($sformatf("status %h after a core reset in mid-run, expected 0", status));
+      end
+    end
+    if (last_busy < 0 || quiet < 3)
+      fail($sformatf("no capture read busy 1 and then three times 0 within %0d TCK of a %s", HOLD_SPAN, how));
+  endtask
+
+  // A start at offset TCK after the reset, with the fault moved to macro 16.
+  // It is taken when a read after it shows busy.
+  task automatic hold_start(bit by_trst, int offset, logic [23:0] captured_status, output bit taken);
+    string       how = by_trst ? "TRST" : "core reset";
+    string       outcome;
+    logic [23:0] status;
+    logic [3:0]  captured;
+    real         reset_at;
+    real         started;
+    if (by_trst) begin
+      hold_reset(1'b1, reset_at);
+      tap.shift_ir(IR_MBIST_START, captured);
+    end else begin
+      hold_run_going();
+      tap.shift_ir(IR_MBIST_START, captured);
+      hold_reset(1'b0, reset_at);
+    end
+    race_fault(16);
+    start_at(reset_at, offset, started);
+    tap.idle(HOLD_ANSWER_TCK);
+    mbist_status(status);
+    taken = status[0] === 1'b1;
+    outcome = taken ? "taken" : "dropped";
+    note($sformatf("%s, start %0d TCK after it: %s, status %h after it", how, offset, outcome, status));
+    if (taken != (captured_status[0] === 1'b0))
+      fail($sformatf("start %0d TCK after a %s %s where a capture reads status %h", offset, how,
+                     outcome, captured_status));
+    else if (!taken && status !== (by_trst ? {20'(1) << 7, 4'b0010} : 24'h000000))
+      fail($sformatf("status %h after a start dropped %0d TCK after a %s", status, offset, how));
+  endtask
+
+  // Every start from the first reachable edge to one past the first that
+  // reads busy 0. After a core reset a start that is taken runs to its end
+  // at the 740 ps core clock, and is stopped by a core reset at a slower one.
+  // After TRST the starts up to the second edge after the hold are dropped,
+  // the result of the last run stays, and the first start that is taken ends
+  // the case with its run.
+  task automatic race_hold_starts(bit by_trst);
+    string       how = by_trst ? "TRST" : "core reset";
+    logic [23:0] seen[int];
+    logic [23:0] status;
+    int          last_busy;
+    bit          taken;
+    bit          fast = core_period < 1.0;
+    if (by_trst) begin
+      hold_run_going();
+      hold_run_end(20'(1) << 7, "run before the TRST starts");
+    end
+    hold_captures(by_trst, by_trst ? HOLD_TRST_CAPTURE : HOLD_FIRST_CAPTURE, seen, last_busy);
+    if (last_busy < 0)
+      return;
+    if (last_busy - 1 < (by_trst ? HOLD_TRST_START : HOLD_FIRST_START))
+      fail($sformatf("the first edge after the hold, %0d TCK after a %s, comes before the first start",
+                     last_busy - 1, how));
+    note($sformatf("%s: busy 0 from %0d TCK after it", how, last_busy + 1));
+
+    for (int offset = by_trst ? HOLD_TRST_START : HOLD_FIRST_START; offset <= last_busy + 2; offset++) begin
+      if (!seen.exists(offset)) begin
+        fail($sformatf("no capture %0d TCK after a %s", offset, how));
+        break;
+      end
+      hold_start(by_trst, offset, seen[offset], taken);
+      if (taken && by_trst) begin
+        hold_run_end(20'(1) << 16, $sformatf("start %0d TCK after TRST", offset));
+        break;
+      end else if (taken && fast) begin
+        hold_run_end(20'(1) << 16, $sformatf("start %0d TCK after a core reset", offset));
+      end else if (taken) begin
+        reset_core(9.3);
+        tap.idle(HOLD_SPAN);
+      end
+    end
+    vsc_sram_fault_pkg::fault_macro = -1;
+  endtask
+
+  // A start with a pass open is refused, a second start while the pass is
+  // still open is refused again, and the start after the pass has closed
+  // begins a run. Until the core has answered that start, its captures may
+  // still show the refusal before. Each start after the pass has one capture,
+  // one TCK later each time, and every run but the last is stopped by a core
+  // reset.
+  task automatic race_refused_again(int captures);
+    vsc_case     light;
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    string       which;
+    bit          early;
+    real         period = core_period;
+    int          ring_limit = $rtoi(1500.0 * (core_period > 0.74 ? core_period / 0.74 : 1.0));
+    load(light, "latency");
+    hold_run_going();
+    hold_run_end(20'(1) << 7, "run before the refused starts");
+    for (int delay = 0; delay < captures; delay++) begin
+      if (delay > 0)
+        memory.forget_case(light);
+      start_pass(light);
+      for (int again = 0; again < 2; again++) begin
+        which = again ? "a second start" : "a start";
+        race_start(started);
+        race_instruction(0);
+        status_capture(status, captured);
+        note($sformatf("capture 11 TCK after %s with a pass open: status %h", which, status));
+        if (status !== 24'h000004 && !(again == 0 && unanswered(started, captured) && status === 24'h000000))
+          fail($sformatf("capture 11 TCK after %s with a pass open: status %h, only refused expected",
+                       which, status));
+        tap.idle(HOLD_ANSWER_TCK);
+        mbist_status(status);
+        if (status !== 24'h000004)
+          fail($sformatf("status %h after %s with a pass open, only refused expected", which, status));
+      end
+      finish_pass(light, ring_limit);
+
+      // The last start is given at a slow core clock, so that its capture
+      // comes before the core's answer, and its run ends with its own result.
+      race_fault(16);
+      if (delay == captures - 1)
+        core_period = SLOW_START_PERIOD;
+      race_start(started);
+      race_instruction(delay == captures - 1 ? 0 : delay);
+      status_capture(status, captured);
+      early = unanswered(started, captured);
+      core_period = period;
+      which = early ? "before" : "after";
+      note($sformatf("capture %0d TCK after a start that follows a refused one, %s the answer: status %h",
+                     tck_between(started, captured), which, status));
+      if (status !== 24'h000001 && !(early && (status === 24'h000000 || status === 24'h000004 ||
+                                               status === 24'h000005)))
+        fail($sformatf("capture %0d TCK after a start that follows a refused one: status %h, busy expected",
+                       tck_between(started, captured), status));
+      if (delay < captures - 1) begin
+        reset_core(9.3);
+        tap.idle(HOLD_SPAN);
+        mbist_status(status);
+        if (status !== 24'h000000)
+          fail($sformatf("status %h after a core reset in mid-run, expected 0", status));
+      end else begin
+        hold_run_end(20'(1) << 16, "start that follows a refused one");
+      end
+    end
+    vsc_sram_fault_pkg::fault_macro = -1;
+  endtask
+
+  // TRST a few TCK after a start that follows a finished run. Until the core
+  // has taken the start, the reset drops it, and the result of the run before
+  // shows again after the hold with no busy before it. A taken start shows
+  // busy and ends with its own result. Either way a new start after the reads
+  // ends with its own result.
+  task automatic race_trst_in_flight(int trst_offset);
+    logic [23:0] status;
+    real         started;
+    real         captured;
+    int          busy_reads = 0;
+    int          reads = 0;
+    string       outcome;
+    hold_run_going();
+    hold_run_end(20'(1) << 7, "run before the start");
+    race_fault(16);
+    race_start(started);
+    repeat (trst_offset - tck_between(started, $realtime))
+      @(posedge tck);
+    #3.3;
+    trst_n = 0;
+    #13.1;
+    trst_n = 1;
+    @(posedge tck);
+    #1;
+
+    // The first read can fall in the hold, so only the later ones tell a run.
+    do begin
+      mbist_status(status);
+      reads++;
+      if (status[0] === 1'b1 && reads > 1)
+        busy_reads++;
+      if (status[1] !== 1'b1)
+        tap.idle(20);
+    end while (status[1] !== 1'b1 && reads < 400);
+    outcome = busy_reads > 0 ? "taken" : "lost";
+    note($sformatf("TRST %0d TCK after a start: %0d later reads of busy, start %s, status %h %0d TCK after it",
+                   trst_offset, busy_reads, outcome, status, tck_between(started, $realtime)));
+    if (status !== {busy_reads > 0 ? 20'(1) << 16 : 20'(1) << 7, 4'b0010})
+      fail($sformatf("status %h after TRST %0d TCK after a start with %0d reads of busy", status, trst_offset,
+                     busy_reads));
+
+    // a new start
+    race_start(started);
+    race_instruction(0);
+    status_capture(status, captured);
+    hold_run_end(20'(1) << 16, "start after TRST and the reads of busy 0");
+    vsc_sram_fault_pkg::fault_macro = -1;
+  endtask
+
   // Run n of N captures at 11 + N - 1 - n TCK after its Update-DR, so that the
   // earliest captures follow a finished run, and at n TCK into a window around
   // the TCK at which done is due at the TAP. The fault moves between two
@@ -2018,6 +2339,11 @@ module vsc_tb;
     bit          late_only = 0;
     bit          trst_only = 0;
     bit          trst_end = 0;
+    bit          hold_only = 0;
+    bit          hold_trst = 0;
+    bit          refused_only = 0;
+    int          refused_captures = 2;
+    int          trst_flight = 0;
     int          done_offset;
     int          first;
     logic [19:0] expected;
@@ -2031,13 +2357,39 @@ module vsc_tb;
     void'($value$plusargs("late_back=%d", late_back));
     void'($value$plusargs("trst_only=%d", trst_only));
     void'($value$plusargs("trst_end=%d", trst_end));
+    void'($value$plusargs("hold_only=%d", hold_only));
+    void'($value$plusargs("hold_trst=%d", hold_trst));
+    void'($value$plusargs("refused_only=%d", refused_only));
+    void'($value$plusargs("refused_captures=%d", refused_captures));
+    void'($value$plusargs("trst_flight=%d", trst_flight));
     done_offset = $rtoi($ceil(real'(MBIST_DONE_CYCLES + MBIST_START_CYCLES) * core_period / tck_period)) + 2;
     first = done_offset - runs / 2;
     note($sformatf("done due at the TAP about %0d TCK after Update-DR", done_offset));
 
+    // TRST while a start is in flight
+    if (trst_flight > 0) begin
+      race_trst_in_flight(trst_flight);
+      return;
+    end
+
     // TRST in mid-run, or after the end with trst_end, then a start
     if (trst_only) begin
       race_trst_start(trst_end ? done_offset + 6 : done_offset / 2, !trst_end);
+      return;
+    end
+
+    // starts around the handshake hold after a core reset, and after TRST
+    // where the hold ends late enough to be reached
+    if (hold_only) begin
+      race_hold_starts(1'b0);
+      if (hold_trst)
+        race_hold_starts(1'b1);
+      return;
+    end
+
+    // two refused starts, then one that begins a run
+    if (refused_only) begin
+      race_refused_again(refused_captures);
       return;
     end
 
