@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults they could show. Findings R1 to R23 come from the plan review, and
-S1 to S4 from a second reading of the plan. E1 and E2 review the MBIST status
+S1 to S4 from a second reading of the plan. E1 to E3 review the MBIST status
 ECO of release 1.2. Each row gives the failing case,
 the change made to the plan or the reason for none, and the run that covers it.
 Testbench runs are named by their ``+test`` argument and flow runs by their
@@ -319,3 +319,63 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        busy up to 18 TCK after the release. The start in the first TCK out
        of hold and the 80 ns case were run on a copy of the bench with
        probes, which is not kept, and were not run again.
+   * - E3
+     - MBIST status ECO of commit 0f84990, worked through the RTL and the
+       bench at a 20 ns TCK and at the 740 ps and 40 ns core clocks, U as in
+       E1 and R the TCK edge after which a reset comes (a core reset 5 ns
+       after it, TRST from 3.3 ns to 16.4 ns after it). (1) Done is shown at
+       U + 100 at 740 ps and at U + 5139 at 40 ns, after three and two
+       captures of busy 0 and done 0, with the run's own fail bit. (2) Every
+       capture from U + 11, the earliest after the instruction change, reads
+       busy only, or 0 before the core's answer, which reaches the TAP at
+       U + 10 or U + 11 at 40 ns. (3) The first two edges after the hold are
+       R + 6 and R + 7 after a core reset at 740 ps, R + 20 and R + 21 at
+       40 ns, and R + 18 and R + 19 after TRST at 40 ns. Captures there read
+       busy, starts there are dropped, and a start on the next edge is taken
+       and ends with its own result. After TRST at 740 ps the hold has ended
+       by R + 9, before MBIST_START can be loaded again, so there the rule
+       matters only at a slow core clock. (4) Starts while busy, at U + 11
+       and in the last TCK of a run, are dropped and the run ends with its
+       own result. (5) A second start with a pass open reads refused only,
+       and a start after the pass has closed reads busy from U + 11. At a
+       100 ns core clock its capture at U + 11 reads 000004, the refusal
+       before, as the read rules allow. (6) After TRST in mid-run the first
+       read shows busy and the run ends with its own result, and after a core
+       reset in mid-run MBIST_STATUS reads 0 once the handshake has restarted,
+       at both clocks. Three faults remain, all minor. (a) After a core reset alone the capture at R + 3, the first
+       TCK of the hold at 740 ps, reads 000000 between the run's busy and the
+       hold's, because ``status_known`` clears one edge after the hold while
+       ``busy_seen`` has already fallen. *Alkmaar-VSC interface* says busy
+       reads 1 while the handshake is held. (b) TRST within about three core
+       periods of U drops the start, as the reset table allows, and the
+       reads after the hold then show the previous run's result with no busy
+       before it: at 40 ns with TRST at U + 2, done with fail bit 7 where
+       the start had moved the fault to macro 16. With TRST at U + 8 the
+       start is taken. (c) At a slow core clock a start after a refused one
+       reads refused 1 until the core answers, and only the core period tells
+       that capture from a second refusal.
+     - minor
+     - No change to the patch. (a) A start in that TCK is dropped by the
+       hold, and the read rules take the 0 for a run that is ending and read
+       again, so no result is lost or shown wrongly. Capturing busy as
+       ``busy_seen`` or ``tap_hold`` or not ``status_known`` would close it
+       with one more gate input and no flop, if the patch is opened again.
+       Until then the interface text, which has busy read 1 through the whole
+       hold, is wrong by that one TCK after a core reset. (b) The TAP must show the core's results after TRST and
+       cannot tell a lost start from a taken one. A copy of the patch that
+       keeps ``start_pending`` over the hold hides the previous result for
+       good, so this is not mended in the TAP. The read rule that a program
+       reads until busy 0 after either reset before it starts must be taken
+       to mean that it starts again, and uses no result read after TRST for
+       a start given before it. (c) Refused does not change when a start is
+       refused again, so the TAP alone cannot see that answer. A fix needs
+       an answer from the controller, which the ECO does not change.
+     - ``make eco-sim`` and ``make eco-sim-four-state``, 23 runs each:
+       ``test=mbist_status_race`` with ``+hold_only=1`` at 740 ps and with
+       ``+period_ns=40 +hold_only=1 +hold_trst=1`` (3), with
+       ``+refused_only=1`` at 740 ps and 40 ns (5), with ``+period_ns=40
+       +trst_flight=2`` (b), and the cases of E1 and E2 (1, 2, 4, 6). A copy
+       of the patch that gates the start with ``busy_seen`` alone fails the
+       hold cases at R + 6 and R + 7, R + 20 and R + 21, and R + 18. The
+       frozen RTL and the patch of 24fb4d3 fail them with no capture of busy
+       after a core reset.
