@@ -8,9 +8,9 @@ unified diffs against ``rtl/``. ``make eco-rtl`` copies ``rtl/`` to
 ``build/eco/rtl`` and applies every patch in name order. It stops, and removes
 the copy, when a hunk is rejected, has already been applied, or applies only at
 another line or with fuzz. ``make eco-sim`` builds the testbench on the copy and
-runs every run of ``design.json`` and the cases that only the patched RTL
-passes (``test=mbist_status_race`` and its TRST case at the 740 ps core clock,
-and four cases of it at 40 ns).
+runs every run of ``design.json`` and eleven cases of
+``test=mbist_status_race``, four at the 740 ps core clock and seven at 40 ns.
+``make eco-sim-four-state`` runs the same list in the four-state simulator.
 
 Patches
 =======
@@ -69,8 +69,10 @@ MBIST_STATUS timing.
 Bench results
 =============
 
-Runs at commit 0f84990 with the bench at the 740 ps core clock unless a row
-says otherwise. U is the ``tck`` edge that leaves Update-DR of MBIST_START.
+Runs at commit 517f60f with the bench at the 740 ps core clock unless a row
+says otherwise. U is the ``tck`` edge that leaves Update-DR of MBIST_START, and
+R the edge after which the bench gives a core reset (5 ns later) or TRST (from
+3.3 ns to 16.4 ns later).
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +83,13 @@ says otherwise. U is the ``tck`` edge that leaves Update-DR of MBIST_START.
      - Result
    * - ``make eco-sim SIM_THREADS=3``
      - patched
-     - 18 passed, 0 failed in 52 s with the build. The race case takes
-       18.8 s, the 40 ns runs and late-start cases 0.8 s each, and the TRST
-       cases 0.8 s at 740 ps and 0.6 s and 0.7 s at 40 ns. D is U + 100,
-       with busy 0 and done 0 at U + 97 to U + 99.
+     - 23 passed, 0 failed in 71 s with the build. The race case takes
+       20.5 s, the hold and refused cases 5.7 s and 5.3 s at 740 ps, and
+       every 40 ns case 0.6 s to 1.1 s. D is U + 100, with busy 0 and done 0
+       at U + 97 to U + 99.
+   * - ``make eco-sim-four-state SIM_THREADS=3``
+     - patched
+     - 23 passed, 0 failed in 53 s, 0.9 s to 6.9 s a run
    * - ``make sim-one TEST=mbist_status_race``
      - frozen
      - fails with 9 errors, the first being: capture 97 TCK after the start
@@ -101,30 +106,84 @@ says otherwise. U is the ``tck`` edge that leaves Update-DR of MBIST_START.
      - frozen
      - fails: status 000000 in the first read after TRST in mid-run, expected
        busy, and at the end status 100802 where 10000 was expected
+   * - The same with ``+hold_only=1``, and at 40 ns with ``+hold_trst=1``
+     - frozen
+     - fails: no capture read busy 1 and then three times 0 within 80 TCK of
+       a core reset
+   * - The same with ``+period_ns=40 +refused_only=1 +refused_captures=2``
+     - frozen
+     - fails: capture 11 TCK after a start with a pass open: status 000802,
+       only refused expected
 
-The TRST case at 740 ps passes on the frozen RTL as well, because there the
-read after TRST falls after the 8 TCK hold. In the 40 ns TRST cases of the
-patched copy the first read after TRST shows busy, the next reads follow every
-60 TCK or so until busy reads 0, and the start after them ends with fail bit 16
-about 5,141 TCK later. Each of them runs two MBIST runs at 40 ns and stays
-under 1 s. After the last run of the 40 ns ``+runs_only=1`` case, captures 14
-to 18 TCK after a TRST read busy and 19 to 21 TCK read 0, before done is shown.
+The TRST cases at 740 ps and at 40 ns after the end of a run, the refused case
+at 740 ps and the case with TRST two TCK after a start pass on the frozen RTL
+as well. At 740 ps the read after TRST falls after the 8 TCK hold. In the 40 ns
+TRST cases of the patched copy the first read after TRST shows busy, the next
+reads follow every 60 TCK or so until busy reads 0, and the start after them
+ends with fail bit 16 about 5,141 TCK later. Each of them runs two MBIST runs
+at 40 ns and stays under 1 s. After the last run of the 40 ns
+``+runs_only=1`` case, captures 14 to 18 TCK after a TRST read busy and 19 to
+21 TCK read 0, before done is shown.
 
-The runs were repeated in the four-state simulator on the patched copy, with
-the command of ``make sim-four-state`` on ``build/eco/tb/files.f`` and the
-arguments of each run. The 12 runs of ``design.json`` pass there in 0.5 s to
-4.2 s each, and the race case and its TRST case at 740 ps in 3.2 s and 0.6 s.
-The 40 ns TRST case in mid-run fails there from the start, on assertions in
-the core RTL and then on unknown AXI outputs at 380 ns, as the other 40 ns
-cases did with the patch of b06bfac, because the bench releases the core reset
-at 5.3 ns, before the first core edge. The other 40 ns cases were not repeated
-there.
+The hold cases capture MBIST_STATUS at each TCK from R + 3, and then give a
+start at each TCK up to two past the last capture that reads busy, with a reset
+of its own for every capture and every start. A start must be dropped where
+that capture reads busy 1 and taken where it reads 0. The bench gives every
+reset after the first ``tck`` edge that follows a core edge, because at 40 ns
+the hold is one TCK shorter on the other phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Reset
+     - Captures with busy
+     - Starts dropped
+     - Starts taken
+   * - Core reset in mid-run, 740 ps
+     - R + 4 to R + 7 (R + 3 reads 0)
+     - R + 6, R + 7
+     - R + 8, R + 9, each run ends with fail bit 16
+   * - Core reset in mid-run, 40 ns
+     - R + 3 to R + 21
+     - R + 6 to R + 21
+     - R + 22, R + 23, stopped by a core reset
+   * - TRST after a run with fail bit 7, 40 ns
+     - R + 14 to R + 19
+     - R + 17 to R + 19, done with fail bit 7 after them
+     - R + 20, ends with fail bit 16
+
+The first two edges after the hold are R + 6 and R + 7, R + 20 and R + 21, and
+R + 18 and R + 19, as probes on a copy of the bench showed. After TRST at
+740 ps they are R + 9 and R + 10, and the earliest start after it, which must
+load MBIST_START again, leaves Update-DR at R + 17, so that case runs only at
+40 ns. After every core reset in mid-run MBIST_STATUS reads 0 once the
+handshake has restarted.
+
+The refused cases open a pass, give two starts, which read refused only, close
+the pass and give a third start with the fault moved to macro 16. Its capture
+comes one TCK later in each round (U + 11 to U + 13 at 740 ps), and a core
+reset stops its run. In the last round the start is given at a 100 ns core
+clock, its capture at U + 11 reads 000004, the refusal before, and its run
+ends with fail bit 16. At 40 ns the rounds capture at U + 11 and then at the
+100 ns start. The case with ``+trst_flight=2`` gives TRST two TCK after a
+start that follows a run with fail bit 7. At 40 ns the start is lost, the
+reads after the hold show done with fail bit 7 and no busy, and a new start
+ends with fail bit 16. With TRST at U + 8, in a run not kept in the list, the
+start was taken.
+
+The bench holds the core reset at power-up over two rising core edges, which
+the four-state simulator needs to set the reset synchronizer. At 740 ps the
+release stays at 5.3 ns, after seven edges, and at 40 ns it moves to 80.1 ns.
+``make sim`` on the frozen RTL passes 12 of 12 with the changed bench, and
+``make sim-four-state`` 12 of 12.
 
 In the race case at 740 ps the starts at U + 92 to U + 96 were ignored in the
 TAP and the one at U + 97, where busy had fallen in the TAP, started a new run.
 At 40 ns the starts at U + 5131 to U + 5133 were ignored.
 
-Each new check was seen to fail on an earlier patch, run with the same bench:
+Each new check was seen to fail on an earlier patch, or on a copy of this one
+with one line changed, run with the same bench:
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +209,25 @@ Each new check was seen to fail on an earlier patch, run with the same bench:
      - Patch of b06bfac, at 40 ns
      - Fails with status 000000 in that read, then status 100802 where 10000
        was expected
+   * - Busy in the hold after a core reset, then three captures of 0
+     - Patch of b06bfac, and the frozen RTL
+     - Fails with no capture of busy within 80 TCK of the core reset
+   * - A start dropped where a capture reads busy 1 after a reset, and taken
+       where it reads 0
+     - This patch with the start gated by ``busy_seen`` alone
+     - Fails at R + 6 and R + 7 at 740 ps, at R + 20 and R + 21 at 40 ns,
+       and at R + 18 after TRST
+   * - Busy after the answer to a start that follows a refused one
+     - This patch with the start also gated by ``refused_seen``
+     - Fails at U + 11, U + 12 and U + 13 with status 000004
+   * - After TRST with a start in flight, the result of the run that the
+       reads show
+     - This patch with ``start_pending`` kept over the hold, at 40 ns
+     - Done stays hidden and the case runs into the watchdog
+   * - Four-state start at 40 ns
+     - Bench of 9f21309, which releases the core reset at 5.3 ns
+     - The 40 ns TRST case fails in the four-state simulator on assertions
+       at 20.1 ns
 
 Open
 ====
@@ -158,14 +236,11 @@ Open
   placement of the changed cone, incremental routing, the equivalence proof and
   its own sign-off configuration.
 * No netlist of the patched TAP has been simulated.
-* The 40 ns cases do not run in the four-state simulator, because the core
-  reset of the bench ends before the first core edge at that clock.
 * ``test=mbist_status_race`` is not in ``design.json`` or the sign-off
   configuration, because the frozen RTL fails it.
-* No bench case places a start on the first two edges after the handshake
-  hold, where only ``status_known`` drops it. The start in the first TCK out
-  of hold and the 80 ns TRST case of *Design review*, row E2, were not run
-  again with this patch.
-* No bench case reads refused 1 after a start that follows a refused one.
+* After a core reset the capture in the first TCK of the hold can read 0, and
+  a start lost to TRST leaves the previous result showing. A start after a
+  refused one reads refused 1 until the core answers. *Design review*, row
+  E3, gives the reasons for leaving them.
 * The cell figures come from a synthesis of ``vsc_tap`` alone, not from the
   ECO of the routed database.
