@@ -324,11 +324,12 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        bench at a 20 ns TCK and at the 740 ps and 40 ns core clocks, U as in
        E1 and R the TCK edge after which a reset comes (a core reset 5 ns
        after it, TRST from 3.3 ns to 16.4 ns after it). (1) Done is shown at
-       U + 100 at 740 ps and at U + 5139 at 40 ns, after three and two
-       captures of busy 0 and done 0, with the run's own fail bit. (2) Every
-       capture from U + 11, the earliest after the instruction change, reads
-       busy only, or 0 before the core's answer, which reaches the TAP at
-       U + 10 or U + 11 at 40 ns. (3) The first two edges after the hold are
+       U + 100 at 740 ps and at U + 5139 at 40 ns, with the run's own fail
+       bit, each time after three captures of busy 0 and done 0 (at 40 ns the
+       bench's window holds two of them, and probes showed the third).
+       (2) Every capture from U + 11, the earliest after the instruction
+       change, reads busy only, or 0 before the core's answer, which reaches
+       the TAP at U + 10 or U + 11 at 40 ns. (3) The first two edges after the hold are
        R + 6 and R + 7 after a core reset at 740 ps, R + 20 and R + 21 at
        40 ns, and R + 18 and R + 19 after TRST at 40 ns. Captures there read
        busy, starts there are dropped, and a start on the next edge is taken
