@@ -332,10 +332,11 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        the TAP at U + 10 or U + 11 at 40 ns. (3) The first two edges after the hold are
        R + 6 and R + 7 after a core reset at 740 ps, R + 20 and R + 21 at
        40 ns, and R + 18 and R + 19 after TRST at 40 ns. Captures there read
-       busy, starts there are dropped, and a start on the next edge is taken
-       and ends with its own result. After TRST at 740 ps the hold has ended
-       by R + 9, before MBIST_START can be loaded again, so there the rule
-       matters only at a slow core clock. (4) Starts while busy, at U + 11
+       busy, starts there are dropped, and a start on the next edge is taken.
+       Its run ends with its own result, except after the 40 ns core reset,
+       where the bench stops it with another. After TRST at 740 ps the first
+       two edges are R + 9 and R + 10, before MBIST_START can be loaded
+       again, so there the rule matters only at a slow core clock. (4) Starts while busy, at U + 11
        and in the last TCK of a run, are dropped and the run ends with its
        own result. (5) A second start with a pass open reads refused only,
        and a start after the pass has closed reads busy from U + 11. At a
