@@ -158,7 +158,8 @@ R + 18 and R + 19, as probes on a copy of the bench showed. After TRST at
 740 ps they are R + 9 and R + 10, and the earliest start after it, which must
 load MBIST_START again, leaves Update-DR at R + 17, so that case runs only at
 40 ns. After every core reset in mid-run MBIST_STATUS reads 0 once the
-handshake has restarted.
+handshake has restarted. The core reset case also passes at 80 ns and 100 ns,
+with busy 0 from R + 36 and R + 43, in runs not kept in the list.
 
 The refused cases open a pass, give two starts, which read refused only, close
 the pass and give a third start with the fault moved to macro 16. Its capture
