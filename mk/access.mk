@@ -1,7 +1,7 @@
 # CHAIN TABLE
 # The test team's chain table in doc/ is written from the routed netlist and
 # checked against it.
-CHAIN_NETLIST ?= $(FLOW_DIR)/6_final.v
+CHAIN_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 CHAIN_THREADS ?= 2
 CHAIN_OPENROAD = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(CHAIN_THREADS) -exit
 CHAIN_TABLE ?= doc/scan_chains.csv

@@ -50,6 +50,22 @@ RUN_TIME = /usr/bin/time
 flow_database = $(if $(filter x,$(1)),,$(FLOW_DIR)/$(1).odb)
 $(foreach index,$(shell seq $(words $(FLOW_STAGES))),$(eval $(call flow_stage,$(word $(index),$(FLOW_STAGES)),$(call flow_database,$(word $(index),x $(FLOW_STAGES))))))
 
+# LAYOUT UNDER CHECK
+# The checks of a final layout read it from LAYOUT_DIR, and keep what they
+# write under its own build folder (LAYOUT_BUILD). Only the flow's own layout
+# is a prerequisite: another one, such as an ECO's (make
+# LAYOUT_DIR=build/eco1/flow TARGET), is checked as it stands, so that a check
+# never starts a stage.
+LAYOUT_DIR ?= $(FLOW_DIR)
+LAYOUT_BUILD := $(patsubst %/,%,$(dir $(patsubst %/,%,$(LAYOUT_DIR))))
+LAYOUT_IS_FLOW := $(filter $(abspath $(FLOW_DIR)),$(abspath $(LAYOUT_DIR)))
+LAYOUT_ENV = FLOW_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST)
+layout_prerequisite = $(if $(LAYOUT_IS_FLOW),$(FLOW_DIR)/6_final.$(1))
+
+# Fails the recipe when a layout file that no rule makes is missing.
+layout_files = for file in $(addprefix $(LAYOUT_DIR)/6_final.,$(1)); do \
+	  [ -s $$file ] || { echo "FAIL: no $$file"; exit 1; }; done
+
 .PHONY: FORCE synth units modes modes-final check-route floorplan place cts grt route eco final gds check-floorplan scan-wirelength scan-wirelength-final clock-report clock-report-final pictures
 FORCE:
 
@@ -85,11 +101,13 @@ modes: $(SYNTH_NETLIST)
 
 # The same on the routed netlist, with the router's own check of the layout:
 # violations, unrouted nets, supply pins, macros and slack at both corners.
-modes-final: $(FLOW_DIR)/6_final.odb
-	$(call read_modes,$(FLOW_DIR)/6_final.v,$(FLOW_DIR)/modes)
+modes-final: $(call layout_prerequisite,odb)
+	@$(call layout_files,v)
+	$(call read_modes,$(LAYOUT_DIR)/6_final.v,$(LAYOUT_DIR)/modes)
 
-check-route: $(FLOW_DIR)/6_final.odb scripts/check_route.tcl
-	$(FLOW_ENV) $(PNR_RUN) scripts/check_route.tcl 2>&1 | grep -E '^(pass|FAIL|route check)'; exit $${PIPESTATUS[0]}
+check-route: $(call layout_prerequisite,odb) scripts/check_route.tcl
+	@$(call layout_files,odb spef)
+	$(LAYOUT_ENV) $(PNR_RUN) scripts/check_route.tcl 2>&1 | grep -E '^(pass|FAIL|route check)'; exit $${PIPESTATUS[0]}
 
 # CHECKS AND PICTURES
 check-floorplan: $(FLOW_DIR)/3_place.def
@@ -100,8 +118,9 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 scan-wirelength: $(FLOW_DIR)/3_place.def
 	DEF=$(FLOW_DIR)/3_place.def $(OPENROAD_RUN) scripts/scan_wirelength.tcl 2>&1 | grep -E '^(scan|links|FAIL|Error)'; exit $${PIPESTATUS[0]}
 
-scan-wirelength-final: $(FLOW_DIR)/6_final.def
-	MEASURE=routed DEF=$(FLOW_DIR)/6_final.def $(OPENROAD_RUN) scripts/scan_wirelength.tcl 2>&1 | grep -E '^(scan|links|FAIL|Error)'; exit $${PIPESTATUS[0]}
+scan-wirelength-final: $(call layout_prerequisite,def)
+	@$(call layout_files,def)
+	MEASURE=routed DEF=$(LAYOUT_DIR)/6_final.def $(OPENROAD_RUN) scripts/scan_wirelength.tcl 2>&1 | grep -E '^(scan|links|FAIL|Error)'; exit $${PIPESTATUS[0]}
 
 # GDS
 # The SRAMs have no layout in the kit and stay empty cells.
@@ -153,8 +172,9 @@ CLOCK_REPORT = status=0; for corner in slow fast; do \
 clock-report: $(FLOW_DIR)/4_cts.def
 	export DEF=$(FLOW_DIR)/4_cts.def; $(CLOCK_REPORT)
 
-clock-report-final: $(FLOW_DIR)/6_final.def
-	export DEF=$(FLOW_DIR)/6_final.def SPEF=$(FLOW_DIR)/6_final.spef; $(CLOCK_REPORT)
+clock-report-final: $(call layout_prerequisite,def)
+	@$(call layout_files,def spef)
+	export DEF=$(LAYOUT_DIR)/6_final.def SPEF=$(LAYOUT_DIR)/6_final.spef; $(CLOCK_REPORT)
 
 pictures: $(FLOW_DIR)/reports/3_place.png $(FLOW_DIR)/reports/6_final.png
 $(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.def flow/picture.tcl flow/views.tcl
@@ -212,14 +232,15 @@ ir-shifted: $(FLOW_DIR)/6_final.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLO
 WORST_SETUP_MODES := func capture mbist
 WORST_HOLD_MODES := shift_comp shift_bypass
 .PHONY: worst-paths
-worst-paths: $(FLOW_DIR)/6_final.odb scripts/worst_paths.tcl scripts/worst_paths.py
-	@mkdir -p $(FLOW_DIR)/reports/worst
+worst-paths: $(call layout_prerequisite,odb) scripts/worst_paths.tcl scripts/worst_paths.py
+	@$(call layout_files,odb spef)
+	@mkdir -p $(LAYOUT_DIR)/reports/worst $(LAYOUT_DIR)/logs
 	@failed=0; \
 	for item in $(WORST_SETUP_MODES:%=%:setup) $(WORST_HOLD_MODES:%=%:hold); do \
-	  mode=$${item%:*}; side=$${item#*:}; report=$(FLOW_DIR)/reports/worst/$$mode.$$side.rpt; rm -f $$report; \
-	  $(FLOW_ENV) MODE=$$mode SIDE=$$side OUT=$$report $(PNR_RUN) scripts/worst_paths.tcl \
-	    > $(FLOW_DIR)/logs/worst_$$mode.$$side.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/worst_$$mode.$$side.log; failed=1; }; \
+	  mode=$${item%:*}; side=$${item#*:}; report=$(LAYOUT_DIR)/reports/worst/$$mode.$$side.rpt; rm -f $$report; \
+	  $(LAYOUT_ENV) MODE=$$mode SIDE=$$side OUT=$$report $(PNR_RUN) scripts/worst_paths.tcl \
+	    > $(LAYOUT_DIR)/logs/worst_$$mode.$$side.log 2>&1 || { tail -5 $(LAYOUT_DIR)/logs/worst_$$mode.$$side.log; failed=1; }; \
 	done; \
-	$(PYTHON) scripts/worst_paths.py $(foreach mode,$(WORST_SETUP_MODES),$(FLOW_DIR)/reports/worst/$(mode).setup.rpt) \
-	  $(foreach mode,$(WORST_HOLD_MODES),$(FLOW_DIR)/reports/worst/$(mode).hold.rpt) | tee $(FLOW_DIR)/reports/worst/summary.txt; \
+	$(PYTHON) scripts/worst_paths.py $(foreach mode,$(WORST_SETUP_MODES),$(LAYOUT_DIR)/reports/worst/$(mode).setup.rpt) \
+	  $(foreach mode,$(WORST_HOLD_MODES),$(LAYOUT_DIR)/reports/worst/$(mode).hold.rpt) | tee $(LAYOUT_DIR)/reports/worst/summary.txt; \
 	status=$${PIPESTATUS[0]}; [ $$failed -eq 0 ] && [ $$status -eq 0 ]

@@ -1,8 +1,9 @@
 # NETLIST CHECKS
 # Scan shift, reset and MBIST simulations of the synthesized and layout
 # netlists in the four-state simulator, with the kit's cell models read in
-# place and no delays.
-DFT_DIR := $(BUILD)/dft
+# place and no delays. Their netlists, SDF, chain tables and logs go to a dft
+# folder beside the layout under check (LAYOUT_DIR).
+DFT_DIR := $(LAYOUT_BUILD)/dft
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS := $(sort $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v)) $(KIT_VERILOG)/empty.v
 SRAM_MODELS := tb/models/vsc_sram_fault_pkg.sv $(sort $(wildcard tb/models/fake*.sv))
@@ -11,13 +12,16 @@ NETLIST_THREADS ?= 4
 NETLIST_TIMEOUT ?= 600
 NETLIST_SEED ?= 1
 TCLSH ?= tclsh
-CHAIN_LIST ?= $(FLOW_DIR)/reports/scan_chains.txt
+
+# An ECO layout keeps the chains of the layout that it was made from, so it is
+# held to that layout's chain list unless it has one of its own.
+CHAIN_LIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/reports/scan_chains.txt) $(FLOW_DIR)/reports/scan_chains.txt)
 DFT_OPENROAD = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(NETLIST_THREADS) -exit
 
 # The newest layout, first to last, unless NETLIST names a netlist. The flow
 # runs beside these checks, so its DEF is copied before it is read.
 LAYOUT_STAGES := 6_final 5_3_eco 5_2_route 3_place
-LAYOUT_DEF := $(firstword $(wildcard $(LAYOUT_STAGES:%=$(FLOW_DIR)/%.def)))
+LAYOUT_DEF := $(firstword $(wildcard $(LAYOUT_STAGES:%=$(LAYOUT_DIR)/%.def)))
 
 # Sets netlist, work and source in the recipe's shell.
 define resolve_netlist
@@ -26,7 +30,7 @@ define resolve_netlist
 	  [ -s "$$netlist" ] || { echo "FAIL: netlist $(NETLIST) not found"; echo "0 passed, 1 failed"; exit 1; }; \
 	else \
 	  def=$(LAYOUT_DEF); \
-	  [ -n "$$def" ] || { echo "FAIL: no layout DEF in $(FLOW_DIR) ($(LAYOUT_STAGES))"; echo "0 passed, 1 failed"; exit 1; }; \
+	  [ -n "$$def" ] || { echo "FAIL: no layout DEF in $(LAYOUT_DIR) ($(LAYOUT_STAGES))"; echo "0 passed, 1 failed"; exit 1; }; \
 	  stage=$$(basename $$def .def); work=$(DFT_DIR)/$$stage; netlist=$$work/$$stage.v; source=$$def; \
 	  mkdir -p $$work; \
 	  if [ ! -s $$netlist ] || [ $$def -nt $$netlist ]; then \
@@ -78,12 +82,15 @@ scan-shift:
 
 # FOUR-STATE RESET
 # The synthesized netlist and the newest layout netlist, each from unknown
-# state through the three resets.
+# state through the three resets. The synthesized netlist is the one in the
+# layout's own build folder.
+LAYOUT_SYNTH_NETLIST ?= $(LAYOUT_BUILD)/synth/vsc.v
+
 four-state:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for kind in synth layout; do \
 	  if [ $$kind = synth ]; then \
-	    netlist=$(SYNTH_NETLIST); work=$(DFT_DIR)/synth; mkdir -p $$work; \
+	    netlist=$(LAYOUT_SYNTH_NETLIST); work=$(DFT_DIR)/synth; mkdir -p $$work; \
 	    if [ -s $$netlist ]; then echo "netlist $$netlist (synthesis, $$(date -r $$netlist '+%F %T'))"; \
 	    else echo "FAIL: no synthesized netlist $$netlist"; failed=$$((failed + 1)); continue; fi; \
 	  else \
@@ -155,8 +162,8 @@ TIMING_EXEMPT := *.first_stage*
 # of each corner into the work folder, from the layout's own parasitics.
 define resolve_delays
 	[ -z "$(NETLIST)" ] || { echo "FAIL: delays need a layout, NETLIST=$(NETLIST) has none"; echo "0 passed, 1 failed"; exit 1; }; \
-	spef=$(FLOW_DIR)/$$stage.spef; [ -s $$spef ] || spef=$(FLOW_DIR)/$$stage.routed.spef; \
-	[ -s $$spef ] || { echo "FAIL: no parasitics of $$stage in $(FLOW_DIR)"; echo "0 passed, 1 failed"; exit 1; }; \
+	spef=$(LAYOUT_DIR)/$$stage.spef; [ -s $$spef ] || spef=$(LAYOUT_DIR)/$$stage.routed.spef; \
+	[ -s $$spef ] || { echo "FAIL: no parasitics of $$stage in $(LAYOUT_DIR)"; echo "0 passed, 1 failed"; exit 1; }; \
 	[ $$(( $$(stat -c %Y $$def) - $$(stat -c %Y $$spef) )) -le $(SPEF_AGE_LIMIT) ] || \
 	  { echo "FAIL: $$spef is older than $$def"; echo "0 passed, 1 failed"; exit 1; }; \
 	$(TCLSH) scripts/timing_cells.tcl $$netlist $$work/timing_cells.v $(KIT_MODELS) > $$work/timing_cells.log || \

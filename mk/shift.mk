@@ -7,21 +7,23 @@
 # arrival.
 .PHONY: scan-enable-delay shift-crossings
 
-scan-enable-delay: $(FLOW_DIR)/6_final.odb scripts/scan_enable_delay.tcl
-	@mkdir -p $(FLOW_DIR)/reports/shift
+scan-enable-delay: $(call layout_prerequisite,odb) scripts/scan_enable_delay.tcl
+	@$(call layout_files,odb spef)
+	@mkdir -p $(LAYOUT_DIR)/reports/shift
 	@status=0; for corner in slow fast; do \
-	  report=$(FLOW_DIR)/reports/shift/scan_enable.$$corner.txt; \
-	  $(FLOW_ENV) MODE=flow VIEW_CORNER=$$corner $(PNR_RUN) scripts/scan_enable_delay.tcl > $$report.log 2>&1 || status=1; \
+	  report=$(LAYOUT_DIR)/reports/shift/scan_enable.$$corner.txt; \
+	  $(LAYOUT_ENV) MODE=flow VIEW_CORNER=$$corner $(PNR_RUN) scripts/scan_enable_delay.tcl > $$report.log 2>&1 || status=1; \
 	  grep -E '^(scan_en|load|scan flop|clock gate|all|FAIL)' $$report.log | tee $$report; \
 	  grep -q '^all ' $$report || { tail -5 $$report.log; status=1; }; \
 	done; exit $$status
 
 SHIFT_MODES := shift_comp shift_bypass
-shift-crossings: $(FLOW_DIR)/6_final.odb scripts/shift_crossings.tcl
-	@mkdir -p $(FLOW_DIR)/reports/shift
+shift-crossings: $(call layout_prerequisite,odb) scripts/shift_crossings.tcl
+	@$(call layout_files,odb spef)
+	@mkdir -p $(LAYOUT_DIR)/reports/shift
 	@status=0; for mode in $(SHIFT_MODES); do for corner in slow fast; do \
-	  report=$(FLOW_DIR)/reports/shift/crossings.$$mode.$$corner.txt; \
-	  $(FLOW_ENV) MODE=$$mode VIEW_CORNER=$$corner $(PNR_RUN) scripts/shift_crossings.tcl > $$report.log 2>&1 || status=1; \
+	  report=$(LAYOUT_DIR)/reports/shift/crossings.$$mode.$$corner.txt; \
+	  $(LAYOUT_ENV) MODE=$$mode VIEW_CORNER=$$corner $(PNR_RUN) scripts/shift_crossings.tcl > $$report.log 2>&1 || status=1; \
 	  sed -n '/^crossings /,$$p' $$report.log | grep -v '^\[' | tee $$report; \
 	  grep -q '^crossings ' $$report || { tail -5 $$report.log; status=1; }; \
 	done; done; exit $$status
