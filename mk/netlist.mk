@@ -243,6 +243,38 @@ mbist-timing:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# MBIST STATUS AROUND DONE
+# MBIST runs with a fault in MBIST_FAULT_MACRO at 740 ps, each with one
+# Capture-DR of MBIST_STATUS, at U + STATUS_FIRST_TCK in the first run and one
+# TCK later in each run after, up to U + STATUS_LAST_TCK (U is the edge that
+# leaves Update-DR of MBIST_START). Done may show only with the run's fail
+# bits, after two to four captures with busy 0 and done 0, and then in every
+# capture. The frozen RTL of releases 1.0 and 1.1 fails it.
+STATUS_FIRST_TCK ?= 92
+STATUS_LAST_TCK ?= 104
+
+.PHONY: mbist-status-timing
+
+mbist-status-timing:
+	@$(resolve_netlist); $(resolve_delays); \
+	start=$$(date +%s); passed=0; failed=0; \
+	$(PYTHON) scripts/tap_registers.py $$netlist $$work/tap_registers.svh || { echo "0 passed, 1 failed"; exit 1; }; \
+	$(call timing_files,$$netlist,$$work,$(NETLIST_TESTS)/vsc_mbist_netlist_tb.sv,mbist_status.f); \
+	for corner in $(TIMING_CORNERS); do \
+	  run=$(corner_name)_status_fault_$(MBIST_FAULT_MACRO); \
+	  rm -f $$work/mbist_$$run.log $$work/mbist_$$run.violations; \
+	  timeout $(NETLIST_TIMEOUT) $(SIM_TIMING) \
+	    $(call sdf_options,$(sdf_value),vsc_mbist_netlist_tb.u_dut,$$work/$$corner.sdf,$$work/mbist_$$run.violations) \
+	    -f $$work/mbist_status.f +incdir+$(NETLIST_TESTS) +incdir+$$work +define+TAP_REGISTERS --top vsc_mbist_netlist_tb \
+	    +fault_macro=$(MBIST_FAULT_MACRO) +core_period_ns=$(MBIST_PERIOD_NS) $(RESET_RELEASES) \
+	    +status_first=$(STATUS_FIRST_TCK) +status_last=$(STATUS_LAST_TCK) > $$work/mbist_$$run.log 2>&1; \
+	  grep -E '^capture at' $$work/mbist_$$run.log | sed "s/^/$$run /"; \
+	  $(call count_timing_run,$$work/mbist_$$run,$$run); \
+	done; \
+	echo "mbist-status-timing: $$(( $$(date +%s) - start )) s, SDF delays at a $(MBIST_PERIOD_NS) ns core clock, captures at U + $(STATUS_FIRST_TCK) to U + $(STATUS_LAST_TCK)"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # RESET RELEASE TIMING
 # The recovery and removal window of every flop with an asynchronous reset, from
 # each corner's SDF, against the clock edge at the port, and the stated

@@ -226,6 +226,130 @@ module vsc_mbist_netlist_tb;
     $finish;
   endtask
 
+  // STATUS AROUND DONE
+  // One MBIST run for each TCK of a window, run n capturing MBIST_STATUS at
+  // U + n, where U is the tck edge that leaves Update-DR of MBIST_START. The
+  // TCK at which done reaches the TAP is read from the TAP's done
+  // synchronizer.
+  int status_first = 0;
+  int status_last  = -1;
+  real done_reached = 0.0;
+
+`ifdef TAP_REGISTERS
+  always @(posedge tap_status_later[1])
+    done_reached = $realtime;
+`endif
+
+  function automatic int tck_between(real from, real to);
+    return $rtoi((to - from) / tck_period + 0.5);
+  endfunction
+
+  // From Run-Test/Idle with MBIST_STATUS loaded, back to Run-Test/Idle
+  task automatic status_capture_at(real started, int offset, output logic [23:0] status, output int captured);
+    logic out;
+    int   now = tck_between(started, $realtime);
+    repeat (offset - 3 - now) tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    captured = tck_between(started, $realtime);
+    for (int i = 0; i < 24; i++) begin
+      tap_step(i == 23, 1'b0, out);
+      status[i] = out;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic status_window(logic [19:0] expected);
+    logic [23:0] status;
+    logic [23:0] captures[$];
+    logic [31:0] out;
+    logic [23:0] done_status = {expected, 4'b0010};
+    int          offsets[$];
+    int          reached[$];
+    int          captured;
+    int          done_at = -1;
+    int          between = 0;
+    int          busy_after = 0;
+    int          late = 0;
+    bit          legal = 1'b1;
+    real         started;
+
+    for (int offset = status_first; offset <= status_last; offset++) begin
+      shift_ir(IR_MBIST_START);
+      tap_shift(1'b0, 1, 32'h1, out);
+      started = $realtime;
+      done_reached = 0.0;
+      shift_ir(IR_MBIST_STATUS);
+      if (tck_between(started, $realtime) + 3 > offset) begin
+        result(1'b0, $sformatf("capture at U + %0d asked for, the earliest is U + %0d", offset,
+                               tck_between(started, $realtime) + 3));
+        continue;
+      end
+      status_capture_at(started, offset, status, captured);
+      if (captured != offset)
+        result(1'b0, $sformatf("capture at U + %0d, not U + %0d", captured, offset));
+
+      // the end of the run, before the next start
+      repeat (8) tap_move(1'b0);
+      offsets.push_back(captured);
+      captures.push_back(status);
+      reached.push_back(done_reached > started ? tck_between(started, done_reached) : -1);
+    end
+
+    // Each capture alone: busy, 0, or done with the run's fail bits
+    foreach (captures[i]) begin
+      status = captures[i];
+      $display("capture at U + %0d  status %h  busy %b done %b refused %b fail bits %h", offsets[i], status, status[0],
+               status[1], status[2], status[23:4]);
+      if (status !== done_status && status !== 24'h000001 && status !== 24'h000000) begin
+        legal = 1'b0;
+        result(1'b0, $sformatf("capture at U + %0d  status %h, %s expected", offsets[i], status,
+                               status[1] === 1'b1 ? $sformatf("done with fail bits %h", expected) : "busy or 0"));
+      end
+    end
+    result(legal, $sformatf("every capture shows busy, 0, or done with fail bits %h", expected));
+
+    // The order: busy, then busy 0 and done 0, then done in every capture
+    foreach (captures[i]) begin
+      if (done_at >= 0 && captures[i] !== done_status)
+        late++;
+      if (captures[i] === done_status && done_at < 0)
+        done_at = offsets[i];
+      if (done_at < 0 && captures[i] === 24'h000000)
+        between++;
+      if (done_at < 0 && between > 0 && captures[i] === 24'h000001)
+        busy_after++;
+    end
+    result(done_at >= 0 && late == 0,
+           done_at < 0 ? "no capture shows done with the run's fail bits"
+                       : $sformatf("done shown from U + %0d on, %0d later captures without it", done_at, late));
+    result(busy_after == 0 && between >= 2 && between <= 4,
+           $sformatf("%0d captures with busy 0 and done 0 before done (2 to 4 allowed), %0d with busy after them",
+                     between, busy_after));
+
+    // The window must hold a capture before done reaches the TAP, the one
+    // right after, and the six after that.
+    foreach (reached[i]) begin
+      if (reached[i] != reached[0])
+        result(1'b0, $sformatf("done reached the TAP at U + %0d in the run of U + %0d, at U + %0d in the first run",
+                               reached[i], offsets[i], reached[0]));
+    end
+`ifdef TAP_REGISTERS
+    result(reached.size() > 0 && reached[0] > 0 && status_first < reached[0] && status_last >= reached[0] + 7,
+           $sformatf("captures from U + %0d to U + %0d, done reached the TAP at U + %0d", status_first, status_last,
+                     reached.size() > 0 ? reached[0] : -1));
+`else
+    result(1'b0, "TAP registers not mapped (TAP_REGISTERS not defined), the TCK at which done reaches the TAP unknown");
+`endif
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "MBIST_STATUS around done failed");
+    $finish;
+  endtask
+
   // SEQUENCE
   initial begin
     int          fault_macro;
@@ -251,6 +375,8 @@ module vsc_mbist_netlist_tb;
     void'($value$plusargs("trst_release_ps=%f", trst_release_ps));
     void'($value$plusargs("core_release_ps=%f", core_release_ps));
     void'($value$plusargs("ring_release_ps=%f", ring_release_ps));
+    void'($value$plusargs("status_first=%d", status_first));
+    void'($value$plusargs("status_last=%d", status_last));
 
     // TRST is held over a rising edge of tck, so that the TAP's asynchronous
     // reset acts even though the port starts low.
@@ -288,6 +414,8 @@ module vsc_mbist_netlist_tb;
     // IDCODE after reset
     tap_shift(1'b0, 32, 32'h0, out);
     result(out === IDCODE, $sformatf("IDCODE after TAP reset  %h, %h expected", out, IDCODE));
+    if (status_last >= status_first)
+      status_window(expected);
 
     // Start, then busy, then done
     shift_ir(IR_MBIST_START);
