@@ -810,6 +810,57 @@ a map that ``scripts/tap_registers.py`` writes from it. Every register bit is
 the inverse of its flop's QN, because synthesis kept each register in its own
 polarity. ``make reset-timing`` is described in `Reset release`_.
 
+Status read around done
+-----------------------
+
+``make mbist-status-timing`` reads MBIST_STATUS through the TAP in each TCK
+around the end of a run, on the routed netlist with the SDF of
+``mbist-timing`` at SS and at FF and a 740 ps core clock. After the stated
+reset release it makes one MBIST run with the stuck bit in macro
+``MBIST_FAULT_MACRO`` (7) for each TCK from U + 92 to U + 104
+(``STATUS_FIRST_TCK`` and ``STATUS_LAST_TCK``). U is the ``tck`` edge that
+leaves Update-DR of MBIST_START, and run ``n`` makes its one Capture-DR at
+U + ``n``. The TCK at which done reaches the TAP is read from the done output
+of the TAP's status synchronizer, through the register map of
+``mbist-timing``. A corner passes when the annotation and timing checks of
+``mbist-timing`` pass and:
+
+* every capture reads busy only (``000001``), 0, or done with exactly the
+  run's fail bits (``000802``),
+* once a capture shows done, every later capture shows it,
+* two to four captures before the first done read busy 0 and done 0, with no
+  busy after them, as *Alkmaar-VSC interface*, section MBIST, MBIST_STATUS
+  timing, gives for the ECO,
+* the captures begin before the TCK at which done reaches the TAP and go on to
+  at least seven TCK after it.
+
+The frozen RTL of releases 1.0 and 1.1 fails the case, because its TAP takes
+the fail bits one TCK after done (see `MBIST`_). ``make mbist-status-race``
+checks the same race on the RTL. We ran the case on the layout of release 1.1
+and on an ECO layout made from an earlier revision of the patch, which adds
+three of the five flops of the current one (``done_checked``,
+``done_confirmed`` and ``start_pending``). On both, done reached the TAP at
+U + 96 in every run at both corners.
+
+.. list-table:: ``make mbist-status-timing``
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Layout
+     - Captures, SS and FF alike
+     - Result
+   * - Release 1.1 (``build/flow``)
+     - busy to U + 96, done with fail bits ``00000`` at U + 97, done with
+       ``00080`` from U + 98
+     - 10 passed, 6 failed
+   * - ECO of the earlier patch (``build/eco1/flow``)
+     - busy to U + 96, busy 0 and done 0 at U + 97 to U + 99, done with
+       ``00080`` from U + 100
+     - 14 passed, 0 failed
+
+Each corner took about 150 s. With the captures cut to U + 97 to U + 101 on
+the ECO layout at SS, the window check failed and the others passed.
+
 Results
 -------
 
