@@ -111,10 +111,14 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/stream.py
 	@tail -1 $(FLOW_DIR)/logs/6_final_gds.log
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist and parasitics from the final layout, then a timing
+# GDS, abstract, netlist and parasitics from a routed layout, then a timing
 # model for each corner and the constraints of each mode, each in a session of
-# its own.
-VIEWS_DIR := $(BUILD)/views
+# its own. VIEWS_LAYOUT names the folder that holds the layout's 6_final.odb,
+# .def and .gds (the ECO's, say), and the final layout is the default.
+VIEWS_LAYOUT ?= $(FLOW_DIR)
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_ENV = FLOW_DIR=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_LOGS = $(VIEWS_LAYOUT)/logs
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := $(FLOW_MODES)
 VIEW_FILES := $(VIEWS_DIR)/vsc.gds $(VIEWS_DIR)/vsc.lef $(VIEWS_DIR)/vsc.v \
@@ -124,20 +128,23 @@ VIEW_FILES := $(VIEWS_DIR)/vsc.gds $(VIEWS_DIR)/vsc.lef $(VIEWS_DIR)/vsc.v \
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
-$(VIEWS_DIR)/vsc.gds: $(FLOW_DIR)/6_final.gds
+# A GDS older than the DEF beside it was streamed from an earlier layout, and
+# would not match the other views, so it is refused.
+$(VIEWS_DIR)/vsc.gds: $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_LAYOUT)/6_final.def
+	@test $< -nt $(VIEWS_LAYOUT)/6_final.def || { echo "FAIL: $< is older than $(VIEWS_LAYOUT)/6_final.def"; exit 1; }
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/vsc.lef $(VIEWS_DIR)/vsc.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vsc_$(corner).spef) &: \
-    $(FLOW_DIR)/6_final.odb flow/handoff.tcl
-	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
-	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/handoff.log; exit 1; }
+    $(VIEWS_LAYOUT)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	$(VIEWS_ENV) $(PNR_RUN) flow/handoff.tcl > $(VIEWS_LOGS)/handoff.log 2>&1 || { tail -20 $(VIEWS_LOGS)/handoff.log; exit 1; }
 
 $(VIEWS_DIR)/vsc_%.lib: $(VIEWS_DIR)/vsc_%.spef flow/timing_model.tcl constraints/views.sdc
-	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(PNR_RUN) flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/timing_model_$*.log; exit 1; }
+	$(VIEWS_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/timing_model.tcl > $(VIEWS_LOGS)/timing_model_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/timing_model_$*.log; exit 1; }
 
 $(VIEWS_DIR)/vsc_%.sdc: $(VIEWS_DIR)/vsc_slow.spef $(VIEWS_DIR)/vsc_fast.spef flow/view_constraints.tcl $(wildcard constraints/*.sdc)
-	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) MODE=$* $(PNR_RUN) flow/view_constraints.tcl > $(FLOW_DIR)/logs/view_constraints_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/view_constraints_$*.log; exit 1; }
+	$(VIEWS_ENV) MODE=$* $(PNR_RUN) flow/view_constraints.tcl > $(VIEWS_LOGS)/view_constraints_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/view_constraints_$*.log; exit 1; }
 
 # Each view read back by the open tools, its pins compared with the GDS.
 check-views: $(VIEW_FILES) scripts/check_views.py scripts/read_views.tcl
