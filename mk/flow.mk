@@ -150,6 +150,18 @@ $(VIEWS_DIR)/vsc_%.sdc: $(VIEWS_DIR)/vsc_slow.spef $(VIEWS_DIR)/vsc_fast.spef fl
 check-views: $(VIEW_FILES) scripts/check_views.py scripts/read_views.tcl
 	VIEWS_DIR=$(VIEWS_DIR) OPENROAD_CMD="$(OPENROAD_RUN)" STA_CMD="$(STA_RUN)" $(PYTHON) scripts/check_views.py
 
+# Each SDC view's reference arrivals against those of sign-off's timing check,
+# whose reports must come from a whole run on the same layout. The tolerance is
+# half the hold uncertainty of every clock, because a port budget moves by the
+# whole difference.
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/vsc
+VIEW_REFERENCE_TOLERANCE_PS ?= 5
+.PHONY: check-view-references
+check-view-references: $(VIEW_FILES) scripts/check_view_references.py scripts/view_references.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) SIGNOFF_REPORTS=$(VIEWS_SIGNOFF) \
+	  TOLERANCE_PS=$(VIEW_REFERENCE_TOLERANCE_PS) CHECK_THREADS=$(THREADS) STA_CMD="$(STA_RUN)" \
+	  $(PYTHON) scripts/check_view_references.py
+
 # Skew and insertion delay of every clock against the targets in the settings,
 # on the tree stage or, with SPEF, on the final layout, one corner a session.
 CLOCK_REPORT = status=0; for corner in slow fast; do \
