@@ -85,10 +85,26 @@ and picks the register nearest that corner's mean. On the layout of commit
 arrived 2.9 ps later at SS and 0.8 ps earlier at FF than those, so the views
 were slightly stricter on input ports at SS: with OpenSTA on the views, the
 worst ``func`` setup slack at SS was +16.1 ps with ``vsc_func.sdc`` against
-+18.9 ps with the project's constraints read at SS alone. This comparison was
-not repeated on release 1.1, where ``make check-views`` reads the worst
-``func`` setup slack on the views as +9.5 ps at SS and the worst shift-mode
-hold as +5.9 ps at FF.
++18.9 ps with the project's constraints read at SS alone.
+
+``make check-view-references`` makes that comparison for every mode at SS, TT
+and FF. It times each SDC view on the views' netlist and parasitics, and
+compares the arrival that each port delay assumes (its value plus the late or
+early clock arrival at its register) with the arrival that sign-off's own
+constraints give. Those are read from the timing reports of a whole sign-off
+run on the same layout, whose folder ``VIEWS_SIGNOFF`` names, and a difference
+over 5 ps fails. On release 1.1 the worst difference is 2.7 ps, on the
+``-min`` delays of the AXI inputs at SS, where the views' register of
+``core_clk`` arrives earlier than sign-off's. The delays of ``ring_clk`` and
+``tck`` differ by 0.3 ps at most. On the same views ``make check-views``
+reads the worst ``func`` setup slack as +9.5 ps at SS and the worst
+shift-mode hold as +5.9 ps at FF.
+
+The views of another routed layout, such as an ECO's, are built into a folder
+of their own by naming both folders, for example ``make
+VIEWS_LAYOUT=build/eco1/flow VIEWS_DIR=build/eco1/views views check-views``.
+No layout stage runs then. A GDS older than the DEF beside it is refused,
+because it was streamed from an earlier layout.
 
 Clocks
 ======
