@@ -23,22 +23,23 @@ EQUIV_REMOVED := scan_out
 
 # The checker refuses a path through a symbolic link and inputs in its own
 # working folder, so it runs in the real folder with its inputs in in/.
-.PHONY: equiv
-equiv: $(BUILD)/flow/6_final.odb $(SYNTH_NETLIST) tools/drop_outputs.py
-	@rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/out
-	@mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
-	@work=$$(realpath $(EQUIV_DIR)); \
-	netlist=$$(realpath -e $(EQUIV_NETLIST)) || { echo "FAIL: no netlist $(EQUIV_NETLIST)"; exit 1; }; \
-	stages=$$(realpath -e $(SYNTH_DIR)/stages) && [ -s $$stages/hints.lec ] || { echo "FAIL: no synthesis stages in $(SYNTH_DIR)/stages"; exit 1; }; \
+# $(call equiv_proof,FOLDER,NETLIST,STAGES,RTL FILES,SOURCE FOLDERS)
+define equiv_proof
+	@rm -rf $(1)/in $(1)/out
+	@mkdir -p $(1)/in $(1)/out
+	@work=$$(realpath $(1)); \
+	netlist=$$(realpath -e $(2)) || { echo "FAIL: no netlist $(2)"; exit 1; }; \
+	stages=$$(realpath -e $(3)) && [ -s $$stages/hints.lec ] || { echo "FAIL: no synthesis stages in $(3)"; exit 1; }; \
 	libraries=; \
 	for library in $(EQUIV_LIBRARIES); do \
 	  [ -s $$library ] || { echo "FAIL: no library $$library"; exit 1; }; \
 	  libraries="$$libraries'$$(realpath $$library)',"; \
 	done; \
-	echo "netlist $$netlist ($$(date -r $$netlist '+%F %T'), commit $$(git rev-parse --short HEAD 2>/dev/null)$$(git diff --quiet HEAD -- rtl flow constraints 2>/dev/null || echo ' with local changes'))"; \
+	echo "netlist $$netlist ($$(date -r $$netlist '+%F %T'), commit $$(git rev-parse --short HEAD 2>/dev/null)$$(git diff --quiet HEAD -- $(5) 2>/dev/null || echo ' with local changes'))"; \
+	echo "reference $(dir $(firstword $(4))), hints $$stages"; \
 	\
 	$(SYNTH) ref --top vsc_top $(addprefix --lib ,$(EQUIV_LIBRARIES)) $(addprefix --remove-port ,$(EQUIV_REMOVED)) \
-	  --threads $(EQUIV_THREADS) --findings $$work/in/ref.findings -o $$work/in/ref.v $(RTL_FILES) > $$work/ref.log 2>&1 \
+	  --threads $(EQUIV_THREADS) --findings $$work/in/ref.findings -o $$work/in/ref.v $(4) > $$work/ref.log 2>&1 \
 	  || { tail -20 $$work/ref.log; echo "FAIL: no reference written"; exit 1; }; \
 	$(PYTHON) tools/drop_outputs.py $$netlist $$work/in/net.v vsc_top $(EQUIV_REMOVED) || { echo "FAIL: netlist copy"; exit 1; }; \
 	\
@@ -68,3 +69,8 @@ equiv: $(BUILD)/flow/6_final.odb $(SYNTH_NETLIST) tools/drop_outputs.py
 	echo "wall $$(( $$(date +%s) - start )) s, $(EQUIV_THREADS) threads, exit $$status"; \
 	if [ $$status -eq 0 ] && [[ "$$verdict" == "Verdict: EQUIVALENT (exit 0)"* ]]; then echo "PASS equivalence"; \
 	else tail -20 eqcheck.out; echo "FAIL equivalence"; exit 1; fi
+endef
+
+.PHONY: equiv
+equiv: $(BUILD)/flow/6_final.odb $(SYNTH_NETLIST) tools/drop_outputs.py
+	$(call equiv_proof,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),rtl flow constraints)
