@@ -20,7 +20,7 @@ SIGNOFF_JOBS ?= 4
 # fails does.
 TEST_STEPS ?= model-test signoff-function synth modes place check-floorplan scan-wirelength \
 	final check-route modes-final equiv clock-report-final ir-shifted scan-shift check-chain-table four-state mbist-netlist signoff-early \
-	eco-sim mbist-status-race eco1 eco1-check-moves eco1-check-frozen
+	eco-sim mbist-status-race eco1 eco1-check-moves eco1-check-frozen eco1-equiv eco1-status-timing
 
 # Runs each step into its own log, and counts a step whose miss stands in
 # signoff/pending as a listed miss.
@@ -28,7 +28,7 @@ define run_steps
 passed=0; failed=0; listed=0; \
 for step in $(1); do \
   start=$$(date +%s); \
-  if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then \
+  if $(MAKE) --no-print-directory $(3) $$step > $(2)/$$step.log 2>&1; then \
     passed=$$((passed + 1)); result=PASS; \
   elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
     listed=$$((listed + 1)); result="MISS (listed)"; \
@@ -59,20 +59,53 @@ signoff-function:
 signoff-early: $(BUILD)/flow/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off: every stage to GDS, ECO rounds included, the project's
-# own checks, then the sign-off command on the final layout, and last the
-# drop at both bump alignments on the power that it found. Each own check's
-# log and the summary stay in $(BUILD)/signoff/own.
+# The whole sign-off: every stage to GDS, ECO rounds included, the ECO of
+# the patched RTL on that layout, and the views of the ECO's layout. Both
+# configurations go to the sign-off command side by side while the project's
+# own checks run on both layouts; last come the checks that read each run's
+# reports. Only the ECO's run records its figures:
+# the release layout's stand in runs/signoff.csv from its own release. Each
+# own check's log and the summaries stay in $(BUILD)/signoff/own and own_eco1.
 SIGNOFF_OWN := check-views check-route modes-final equiv clock-report-final scan-wirelength scan-wirelength-final \
 	scan-shift four-state mbist-netlist reset-timing mbist-timing scan-timing scan-enable-delay shift-crossings ir ir-shifted worst-paths
+SIGNOFF_ECO_CONFIG := signoff/vsc_eco1.toml
+SIGNOFF_ECO_OWN := eco1-check-moves eco1-check-frozen eco1-equiv check-chain-table mbist-status-timing \
+	$(filter-out equiv ir scan-wirelength,$(SIGNOFF_OWN))
+SIGNOFF_ECO_ARGS = LAYOUT_DIR=$(ECO1_DIR) $(ECO1_VIEWS_ARGS)
+REQUIREMENT_TARGETS := scan-wirelength-final ir-workload
 
-signoff: gds views
-	@mkdir -p $(BUILD)/signoff/own
-	@{ $(call run_steps,$(SIGNOFF_OWN),$(BUILD)/signoff/own); } | tee $(BUILD)/signoff/own/summary.txt
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/vsc; status=$$?; \
-	  $(MAKE) --no-print-directory ir-workload > $(BUILD)/signoff/own/ir-workload.log 2>&1; workload=$$?; \
-	  cat $(BUILD)/signoff/own/ir-workload.log; \
-	  if [ $$workload -eq 0 ]; then echo "PASS ir-workload"; \
-	  elif grep -q "^ir-workload[[:space:]]" signoff/pending; then echo "MISS (listed) ir-workload"; \
-	  else echo "FAIL ir-workload"; fi | tee -a $(BUILD)/signoff/own/summary.txt; \
-	  ! grep -q "^FAIL" $(BUILD)/signoff/own/summary.txt && exit $$status
+# Checks that read a sign-off run's reports: the drop at both bump alignments
+# on its workload power, and the views' reference arrivals against its timing.
+SIGNOFF_AFTER := ir-workload check-view-references
+signoff_after_args = IR_POWER_TABLE=$(BUILD)/signoff/$(1)/power/instances.tsv VIEWS_SIGNOFF=$(BUILD)/signoff/$(1)
+
+signoff: gds views eco1 eco1-views
+	@mkdir -p $(BUILD)/signoff/own $(BUILD)/signoff/own_eco1
+	@{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsc > $(BUILD)/signoff/vsc.log 2>&1; \
+	   echo $$? > $(BUILD)/signoff/vsc.status; } & \
+	{ $(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/vsc_eco1 > $(BUILD)/signoff/vsc_eco1.log 2>&1; \
+	   echo $$? > $(BUILD)/signoff/vsc_eco1.status; } & \
+	{ $(call run_steps,$(SIGNOFF_OWN),$(BUILD)/signoff/own); } | tee $(BUILD)/signoff/own/summary.txt; \
+	{ $(call run_steps,$(SIGNOFF_ECO_OWN),$(BUILD)/signoff/own_eco1,$(SIGNOFF_ECO_ARGS)); } | tee $(BUILD)/signoff/own_eco1/summary.txt; \
+	wait; \
+	cat $(BUILD)/signoff/vsc.log $(BUILD)/signoff/vsc_eco1.log; \
+	{ $(call run_steps,$(SIGNOFF_AFTER),$(BUILD)/signoff/own,$(call signoff_after_args,vsc)); } | tee -a $(BUILD)/signoff/own/summary.txt; \
+	{ $(call run_steps,$(SIGNOFF_AFTER),$(BUILD)/signoff/own_eco1,$(SIGNOFF_ECO_ARGS) $(call signoff_after_args,vsc_eco1)); } \
+	  | tee -a $(BUILD)/signoff/own_eco1/summary.txt; \
+	$(MAKE) --no-print-directory signoff-status
+	@! grep -q "^FAIL" $(BUILD)/signoff/own/summary.txt $(BUILD)/signoff/own_eco1/summary.txt && \
+	  [ "$$(cat $(BUILD)/signoff/vsc.status)" = 0 ] && [ "$$(cat $(BUILD)/signoff/vsc_eco1.status)" = 0 ]
+
+# The three parts of the status, from the last make signoff.
+.PHONY: signoff-status
+signoff-status:
+	@for name in vsc vsc_eco1; do \
+	  echo "STATUS sign-off command, $$name: $$(grep -h '^SIGNOFF ' $(BUILD)/signoff/$$name.log | tail -1 || echo 'no verdict')"; \
+	done
+	@for own in own own_eco1; do \
+	  missed=; for target in $(REQUIREMENT_TARGETS); do \
+	    grep -q "^PASS $$target\b" $(BUILD)/signoff/$$own/summary.txt || missed="$$missed $$target"; \
+	  done; \
+	  echo "STATUS requirement targets, $$own: $${missed:+not met:}$${missed:-all met ($(REQUIREMENT_TARGETS))}"; \
+	  echo "STATUS own checks that miss, $$own: $$(grep -E '^(MISS|FAIL)' $(BUILD)/signoff/$$own/summary.txt | sed 's/ ([0-9]* s)//' | paste -sd, - | sed 's/,/, /g')"; \
+	done

@@ -216,32 +216,35 @@ $(FLOW_DIR)/reports/ir.txt: $(FLOW_DIR)/3_place.odb flow/ir_drop.tcl flow/timing
 # layout. Without a table newer than the layout it fails.
 IR_POWER_TABLE ?= $(BUILD)/signoff/vsc/power/instances.tsv
 .PHONY: ir-workload
-ir-workload: $(FLOW_DIR)/6_final.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
+ir-workload: $(call layout_prerequisite,odb) flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
+	@$(call layout_files,odb spef)
 	@test -f $(IR_POWER_TABLE) || { echo "FAIL: no power table $(IR_POWER_TABLE); run the whole sign-off first"; exit 1; }
-	@test "$(IR_TABLE_MATCH)" = partial || test $(IR_POWER_TABLE) -nt $(FLOW_DIR)/6_final.odb || { echo "FAIL: $(IR_POWER_TABLE) is older than the layout"; exit 1; }
-	$(call ir_table_drop,6_final,ir_workload)
+	@test "$(IR_TABLE_MATCH)" = partial || test $(IR_POWER_TABLE) -nt $(LAYOUT_DIR)/6_final.odb || { echo "FAIL: $(IR_POWER_TABLE) is older than the layout"; exit 1; }
+	$(call ir_table_drop,6_final,ir_workload,,$(LAYOUT_DIR),$(LAYOUT_ENV))
 
 # The same on the placed design, to judge a grid before routing. The table's
 # clock tree and repair buffers are not placed yet and are left out.
 .PHONY: ir-place
 ir-place: $(FLOW_DIR)/3_place.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
 	@test -f $(IR_POWER_TABLE) || { echo "FAIL: no power table $(IR_POWER_TABLE); run the whole sign-off first"; exit 1; }
-	$(call ir_table_drop,3_place,ir_place,IR_TABLE_MATCH=partial)
+	$(call ir_table_drop,3_place,ir_place,IR_TABLE_MATCH=partial,$(FLOW_DIR),$(FLOW_ENV))
 
 define ir_table_drop
 	@failed=0; for shift in 0 25; do \
-	  $(FLOW_ENV) IR_STAGE=$(1) BUMP_SHIFT=$$shift IR_LIMIT_PCT=$(IR_SHIFT_LIMIT_PCT) IR_POWER_TABLE=$(IR_POWER_TABLE) $(3) \
-	    $(PNR_RUN) flow/ir_drop.tcl > $(FLOW_DIR)/logs/$(2)_$$shift.log 2>&1 || failed=1; \
-	  grep -E '^(ir |FAIL)' $(FLOW_DIR)/logs/$(2)_$$shift.log; \
-	  grep -q '^ir VSS' $(FLOW_DIR)/logs/$(2)_$$shift.log || { tail -20 $(FLOW_DIR)/logs/$(2)_$$shift.log; failed=1; }; \
+	  $(5) IR_STAGE=$(1) BUMP_SHIFT=$$shift IR_LIMIT_PCT=$(IR_SHIFT_LIMIT_PCT) IR_POWER_TABLE=$(IR_POWER_TABLE) $(3) \
+	    $(PNR_RUN) flow/ir_drop.tcl > $(4)/logs/$(2)_$$shift.log 2>&1 || failed=1; \
+	  grep -E '^(ir |FAIL)' $(4)/logs/$(2)_$$shift.log; \
+	  grep -q '^ir VSS' $(4)/logs/$(2)_$$shift.log || { tail -20 $(4)/logs/$(2)_$$shift.log; failed=1; }; \
 	done; exit $$failed
 endef
 
-ir-shifted: $(FLOW_DIR)/6_final.odb flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
-	$(FLOW_ENV) IR_STAGE=6_final BUMP_SHIFT=25 IR_LIMIT_PCT=$(IR_SHIFT_LIMIT_PCT) $(PNR_RUN) flow/ir_drop.tcl \
-	  > $(FLOW_DIR)/logs/ir_shifted.log 2>&1; status=$$?; \
-	  grep -E '^(ir |FAIL)' $(FLOW_DIR)/logs/ir_shifted.log; grep -m1 '^Total' $(FLOW_DIR)/reports/ir.6_final.shift25.power.txt; \
-	  grep -q '^ir VSS' $(FLOW_DIR)/logs/ir_shifted.log || { tail -20 $(FLOW_DIR)/logs/ir_shifted.log; exit 1; }; \
+ir-shifted: $(call layout_prerequisite,odb) flow/ir_drop.tcl flow/timing_setup.tcl $(FLOW_COMMON)
+	@$(call layout_files,odb spef)
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	$(LAYOUT_ENV) IR_STAGE=6_final BUMP_SHIFT=25 IR_LIMIT_PCT=$(IR_SHIFT_LIMIT_PCT) $(PNR_RUN) flow/ir_drop.tcl \
+	  > $(LAYOUT_DIR)/logs/ir_shifted.log 2>&1; status=$$?; \
+	  grep -E '^(ir |FAIL)' $(LAYOUT_DIR)/logs/ir_shifted.log; grep -m1 '^Total' $(LAYOUT_DIR)/reports/ir.6_final.shift25.power.txt; \
+	  grep -q '^ir VSS' $(LAYOUT_DIR)/logs/ir_shifted.log || { tail -20 $(LAYOUT_DIR)/logs/ir_shifted.log; exit 1; }; \
 	  exit $$status
 
 # WORST PATHS

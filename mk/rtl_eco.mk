@@ -53,3 +53,15 @@ eco1-check-frozen: $(ECO1_DIR)/6_final.odb scripts/eco_frozen.py
 	$(PYTHON) scripts/eco_frozen.py $(ECO1_DIR)/plan.tcl $(FLOW_DIR)/6_final.def $(ECO1_DIR)/vsc_eco1_frozen.toml
 	@diff signoff/vsc_eco1_frozen.toml $(ECO1_DIR)/vsc_eco1_frozen.toml && echo "PASS signoff/vsc_eco1_frozen.toml matches the plan" \
 	  || { echo "FAIL signoff/vsc_eco1_frozen.toml differs from the plan: run make eco1-frozen"; exit 1; }
+
+# HAND-OFF VIEWS OF THE ECO
+ECO1_VIEWS_ARGS = VIEWS_LAYOUT=$(ECO1_DIR) VIEWS_DIR=$(BUILD)/eco1/views
+.PHONY: eco1-views
+eco1-views: $(ECO1_DIR)/6_final.gds
+	@$(MAKE) --no-print-directory $(ECO1_VIEWS_ARGS) views
+
+# The status read around done on the ECO's routed netlist, which the frozen
+# layout fails.
+.PHONY: eco1-status-timing
+eco1-status-timing: $(ECO1_DIR)/6_final.odb
+	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO1_DIR) mbist-status-timing
