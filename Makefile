@@ -100,7 +100,8 @@ signoff: gds views eco1 eco1-views
 .PHONY: signoff-status
 signoff-status:
 	@for name in vsc vsc_eco1; do \
-	  echo "STATUS sign-off command, $$name: $$(grep -h '^SIGNOFF ' $(BUILD)/signoff/$$name.log | tail -1 || echo 'no verdict')"; \
+	  verdict=$$(grep -h '^SIGNOFF ' $(BUILD)/signoff/$$name.log 2>/dev/null | tail -1); \
+	  echo "STATUS sign-off command, $$name: $${verdict:-no verdict}"; \
 	done
 	@for own in own own_eco1; do \
 	  missed=; for target in $(REQUIREMENT_TARGETS); do \
