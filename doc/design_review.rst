@@ -362,8 +362,8 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        again, so no result is lost or shown wrongly. Capturing busy as
        ``busy_seen`` or ``tap_hold`` or not ``status_known`` would close it
        with one more gate input and no flop, if the patch is opened again.
-       Until then the interface text, which has busy read 1 through the whole
-       hold, is wrong by that one TCK after a core reset. (b) The TAP must show the core's results after TRST and
+       *Alkmaar-VSC interface*, section MBIST_STATUS timing, now states
+       that TCK as the one exception. (b) The TAP must show the core's results after TRST and
        cannot tell a lost start from a taken one. A copy of the patch that
        keeps ``start_pending`` over the hold hides the previous result for
        good, so this is not mended in the TAP. The read rule that a program

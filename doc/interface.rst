@@ -918,7 +918,11 @@ The crossing has four parts.
   and clears that register when done is no longer held.
 * What is shown. Busy is shown as 1 while the handshake is held and on the
   first two edges after the hold, because the synchronizers read 0 until
-  they have refilled. Done, and the fail bits with it, are shown only after
+  they have refilled. The one exception is the first TCK of a hold that a
+  core reset alone starts: a capture there can read 0, since the busy
+  synchronizer has already fallen while the hold has not yet cleared
+  ``status_known``. A start in that TCK is dropped by the hold, and a read
+  of 0 there is followed by busy on the next capture. Done, and the fail bits with it, are shown only after
   done has been held on four edges in a row, so a done sample taken one TCK
   after the fail bits were taken still read 1. From U on, done and the fail
   bits are hidden until busy or refused is held with done 0, which is the
