@@ -65,3 +65,9 @@ eco1-views: $(ECO1_DIR)/6_final.gds
 .PHONY: eco1-status-timing
 eco1-status-timing: $(ECO1_DIR)/6_final.odb
 	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO1_DIR) mbist-status-timing
+
+# Picture of the ECO's layout, as make pictures draws the flow's.
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_DIR)/reports/6_final.png
+$(ECO1_DIR)/reports/6_final.png: $(ECO1_DIR)/6_final.def flow/picture.tcl flow/views.tcl
+	DEF=$< PICTURE=$(abspath $@) $(OPENROAD_RUN) flow/picture.tcl > $(ECO1_DIR)/logs/picture_6_final.log 2>&1
