@@ -268,15 +268,16 @@ with one line changed, run with the same bench:
 Open
 ====
 
-* The ECO on the routed database is not done: synthesis of the patched RTL,
-  placement of the changed cone, incremental routing, the equivalence proof and
-  its own sign-off configuration.
-* No netlist of the patched TAP has been simulated.
 * ``test=mbist_status_race`` is not in ``design.json`` or the sign-off
-  configuration, because the frozen RTL fails it.
+  configuration, because the frozen RTL fails it. Its timing-simulation
+  counterpart, ``make eco1-status-timing``, runs on the ECO's routed netlist
+  in CI and in ``make signoff``.
 * After a core reset the capture in the first TCK of the hold can read 0, and
   a start lost to TRST leaves the previous result showing. A start after a
   refused one reads refused 1 until the core answers. *Design review*, row
   E3, gives the reasons for leaving them.
-* The cell figures come from a synthesis of ``vsc_tap`` alone, not from the
-  ECO of the routed database.
+* The cell figures above come from a synthesis of ``vsc_tap`` alone. The ECO
+  of the routed database adds 58 cells and removes 41 (run record *The MBIST
+  status ECO on the routed layout of release 1.1*).
+* The stage's comparison of the two netlists is random simulation. Only the
+  equivalence proof that follows it (``make eco1-equiv``) is a proof.

@@ -272,3 +272,21 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,327
      - *Release 1.1*
+   * - MBIST status ECO on the routed layout of release 1.1
+     - ECO stage; proof, own checks, sign-off of the ECO
+     - +8.4; sign-off +15.0
+     - 0
+     - +11.4; sign-off +5.2
+     - 0
+     - 0
+     - 104,344 (58 added, 41 swept)
+     - *The MBIST status ECO on the routed layout of release 1.1*
+   * - release 1.2, clean checkout of 13cacd6
+     - whole sign-off run of both layouts and release run of the ECO's
+     - +8.4; sign-off +15.0
+     - 0
+     - +11.4; sign-off +5.2
+     - 0
+     - 0
+     - 104,344
+     - *Release 1.2*

@@ -20,3 +20,24 @@ vsc,setup_slack_ns,0.014999
 vsc,synth_cells,90475
 vsc,timed_endpoints,227262
 vsc,wire_length_um,754671
+vsc_eco1,bench_alternating_bound_ppc,0.4914
+vsc_eco1,bench_bits_per_primitive,45.77
+vsc_eco1,bench_cycles,4144
+vsc_eco1,bench_latency_cycles,5
+vsc_eco1,bench_throughput_ppc,0.9884
+vsc_eco1,bench_w_occupancy,0.3876
+vsc_eco1,bench_workload_end_ns,3412.6
+vsc_eco1,bench_workload_start_ns,346.1
+vsc_eco1,cell_area_um2,15017.1
+vsc_eco1,core_area_um2,35540.7
+vsc_eco1,die_area_um2,37233.4
+vsc_eco1,excepted_endpoints,53267
+vsc_eco1,exceptions,26
+vsc_eco1,hold_slack_ns,0.005227
+vsc_eco1,max_delays_ns,25.74
+vsc_eco1,period_ns,0.74
+vsc_eco1,power_mw,188.857
+vsc_eco1,setup_slack_ns,0.014999
+vsc_eco1,synth_cells,90296
+vsc_eco1,timed_endpoints,227287
+vsc_eco1,wire_length_um,755186
