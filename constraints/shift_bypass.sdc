@@ -19,3 +19,9 @@ source constraints/environment.sdc
 source constraints/drivers.sdc
 source /opt/signoff/sdc.tcl
 source constraints/shift_ports.sdc
+
+# The layout's shift repair rounds still mend these unused hold checks, so
+# that the layout they built stands as it was released (flow/eco.tcl).
+if {![info exists ::shift_repair_every_hold]} {
+  source constraints/shift_skew.sdc
+}
