@@ -22,6 +22,6 @@ source constraints/shift_ports.sdc
 
 # The layout's shift repair rounds still mend these unused hold checks, so
 # that the layout they built stands as it was released (flow/eco.tcl).
-if {![info exists ::shift_repair_every_hold]} {
+if {![info exists ::shift_as_released]} {
   source constraints/shift_skew.sdc
 }

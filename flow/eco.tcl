@@ -16,7 +16,7 @@ if {$mode eq "flow"} {
   # The shift modes' skew constraints came after this layout was released.
   # These rounds still mend every hold check that they remove, so that the
   # layout is rebuilt as released.
-  set ::shift_repair_every_hold 1
+  set ::shift_as_released 1
   read_sdc constraints/$mode.sdc
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5

@@ -27,3 +27,30 @@ shift-crossings: $(call layout_prerequisite,odb) scripts/shift_crossings.tcl
 	  sed -n '/^crossings /,$$p' $$report.log | grep -v '^\[' | tee $$report; \
 	  grep -q '^crossings ' $$report || { tail -5 $$report.log; status=1; }; \
 	done; done; exit $$status
+
+# SKEW BETWEEN THE CLOCK PINS
+# Each clock pin in turn late, then early, by a source latency, in both shift
+# modes at SS and FF: the largest skew at which every check still passes, and
+# the path that sets it. SHIFT_AS_RELEASED=1 reads the shift modes without
+# their skew constraints, a bad input that must fail.
+SKEW_TARGET_PS ?= 1000
+SHIFT_AS_RELEASED ?= 0
+.PHONY: shift-skew
+shift-skew: $(call layout_prerequisite,odb) scripts/shift_skew.tcl
+	@$(call layout_files,odb spef)
+	@mkdir -p $(LAYOUT_DIR)/reports/shift
+	@status=0; for mode in $(SHIFT_MODES); do for corner in slow fast; do \
+	  report=$(LAYOUT_DIR)/reports/shift/skew.$$mode.$$corner.txt; \
+	  $(LAYOUT_ENV) MODE=$$mode VIEW_CORNER=$$corner SKEW_TARGET_PS=$(SKEW_TARGET_PS) SHIFT_AS_RELEASED=$(SHIFT_AS_RELEASED) \
+	    $(PNR_RUN) scripts/shift_skew.tcl > $$report.log 2>&1 & \
+	done; done; wait; \
+	for mode in $(SHIFT_MODES); do for corner in slow fast; do \
+	  report=$(LAYOUT_DIR)/reports/shift/skew.$$mode.$$corner.txt; \
+	  sed -n '/^skew /,$$p' $$report.log | grep -v '^\[' > $$report; \
+	  grep -v '^\(PASS\|FAIL\) skew' $$report; \
+	  grep -q '^\(PASS\|FAIL\) skew' $$report || { tail -5 $$report.log; echo "FAIL: no skew table for $$mode at $$corner"; status=1; }; \
+	  grep -q '^FAIL' $$report && status=1; \
+	done; done; \
+	grep -h '^\(PASS\|FAIL\) skew' $(LAYOUT_DIR)/reports/shift/skew.*.txt; \
+	echo "$$(cat $(LAYOUT_DIR)/reports/shift/skew.*.txt | grep -c '^PASS') passed, $$(cat $(LAYOUT_DIR)/reports/shift/skew.*.txt | grep -c '^FAIL') failed"; \
+	exit $$status

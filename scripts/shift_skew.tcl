@@ -2,12 +2,19 @@ source flow/stage.tcl
 load_stage 6_final
 set ::clock_tree_built 1
 read_spef $flow_dir/6_final.spef
+
+# SHIFT_AS_RELEASED reads the shift modes as release 1.2 had them, without
+# their skew constraints, as a bad input.
+if {[info exists ::env(SHIFT_AS_RELEASED)] && $::env(SHIFT_AS_RELEASED)} {
+  set ::shift_as_released 1
+}
 read_sdc constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 set corner $::env(VIEW_CORNER)
 set clocks {core_clk ring_clk tck}
 set probe_ps 1000.0
-set ceiling_ps 5000.0
+set ceiling_ps 9000.0
+set target_ps $::env(SKEW_TARGET_PS)
 
 # Worst path between two clocks, either way, setup and hold side
 proc worst_between {first second} {
@@ -57,6 +64,7 @@ if {!$pairs} {
 # found from the worst slack at the probe, then checked at that skew and
 # stepped on until the worst slack is within 0.1 ps of zero.
 puts [format "%-9s %-7s %-9s %10s  %s" clock way other max_ps "limited by"]
+set results {}
 foreach clock $clocks {
   foreach way {late early} {
     set sign [expr {$way eq "late" ? 1 : -1}]
@@ -95,6 +103,20 @@ foreach clock $clocks {
       }
       puts [format "%-9s %-7s %-9s %10s  %s to %s %s at %s (%.1f ps)" $clock $way $other $text \
               {*}[lrange $worst 1 end] [lindex $worst 0]]
+      lappend results [list $clock $way $other $skew $settled]
     }
   }
+}
+
+# TARGET
+# A pin late against another is the other early against it, so each ordered
+# pair is timed twice, and both must reach the target.
+foreach result $results {
+  lassign $result clock way other skew settled
+  set verdict [expr {$settled && $skew >= $target_ps ? "PASS" : "FAIL"}]
+  puts [format "%s skew %s %s %s %s: %.1f ps (target %.0f ps)" $verdict $::env(MODE) $corner $clock \
+          "[expr {$way eq "late" ? "after" : "before"}] $other" $skew $target_ps]
+}
+if {![llength $results]} {
+  puts "FAIL: no skew timed in $::env(MODE)"
 }
