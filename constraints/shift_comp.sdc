@@ -20,8 +20,10 @@ source constraints/drivers.sdc
 source /opt/signoff/sdc.tcl
 source constraints/shift_ports.sdc
 
-# The layout's shift repair rounds still mend these unused hold checks, so
-# that the layout they built stands as it was released (flow/eco.tcl).
+# SKEW BETWEEN THE CLOCK PINS
+# The layout's shift repair rounds read the mode without these constraints,
+# and so still mend the hold checks that they remove, so that the layout is
+# rebuilt as it was released (flow/eco.tcl).
 if {![info exists ::shift_as_released]} {
   source constraints/shift_skew.sdc
 }

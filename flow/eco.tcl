@@ -14,8 +14,8 @@ if {$mode eq "flow"} {
   source flow/timing_setup.tcl
 } else {
   # The shift modes' skew constraints came after this layout was released.
-  # These rounds still mend every hold check that they remove, so that the
-  # layout is rebuilt as released.
+  # These rounds read the modes without them, and still mend every hold
+  # check that they remove, so that the layout is rebuilt as released.
   set ::shift_as_released 1
   read_sdc constraints/$mode.sdc
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
