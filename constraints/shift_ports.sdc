@@ -3,12 +3,22 @@
 # with the scan pins' timing, on its one shift clock, which reaches all three
 # clock pins. Each port is timed against the clock of the registers that it
 # serves, so that no port path crosses into another domain: the ring ports
-# against ring_clk, the TAP ports against tck and the rest, resets and test
-# controls included, against core_clk. TDO leaves on the falling edge of tck,
-# as in the functional modes.
-set core_inputs [get_ports {core_rst_n ring_rst_n trst_n prim_* preempt_req axi_* ring_node_id[*] scan_* test_*} -filter "direction == input"]
+# against ring_clk, the TAP ports against tck and the rest, the core reset and
+# the test controls included, against core_clk. TDO leaves on the falling edge
+# of tck, as in the functional modes.
+
+# The TAP reset and the ring reset are timed against their own clocks, so
+# that a skew between the clock pins moves them with the registers that they
+# reset. The layout's shift repair rounds read them against core_clk, as the
+# layout was released (flow/eco.tcl).
+set own_clock_resets [expr {[info exists ::shift_as_released] ? {} : {trst_n ring_rst_n}}]
+set core_names {core_rst_n prim_* preempt_req axi_* ring_node_id[*] scan_* test_*}
+foreach port {ring_rst_n trst_n} {
+  if {$port ni $own_clock_resets} { lappend core_names $port }
+}
+set core_inputs [get_ports $core_names -filter "direction == input"]
 set core_outputs [get_ports {prim_* preempt_ack axi_* scan_*} -filter "direction == output"]
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_inputs [get_ports [concat {ring_in_valid ring_in_data[*]} [lsearch -all -inline $own_clock_resets ring_rst_n]]]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 foreach {clock inputs outputs} [list core_clk $core_inputs $core_outputs ring_clk $ring_inputs $ring_outputs] {
   set outside [at_mean_arrival $clock]
@@ -18,7 +28,8 @@ foreach {clock inputs outputs} [list core_clk $core_inputs $core_outputs ring_cl
   set_output_delay {*}$outside -min 0 $outputs
 }
 set outside [at_mean_arrival tck]
-set_input_delay {*}$outside -max 4000 [get_ports {tap_tms tap_tdi}]
-set_input_delay {*}$outside -min 0 [get_ports {tap_tms tap_tdi}]
+set tap_inputs [get_ports [concat {tap_tms tap_tdi} [lsearch -all -inline $own_clock_resets trst_n]]]
+set_input_delay {*}$outside -max 4000 $tap_inputs
+set_input_delay {*}$outside -min 0 $tap_inputs
 set_output_delay {*}$outside -clock_fall -max 4000 [get_ports tap_tdo]
 set_output_delay {*}$outside -clock_fall -min 0 [get_ports tap_tdo]

@@ -1,13 +1,3 @@
-# RESET PORTS
-# The TAP reset and the ring reset are timed against their own clocks, as in
-# the functional modes, so that a skew between the clock pins moves them with
-# the registers that they reset.
-foreach {clock port} {tck trst_n ring_clk ring_rst_n} {
-  set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 4000 [get_ports $port]
-  set_input_delay {*}$outside -min 0 [get_ports $port]
-}
-
 # HOLD CHECKS THAT NO SHIFT USES
 # With scan_en high every scan flop takes SI, but the kit's scan flop keeps a
 # D hold check that does not depend on SE. Its functional D paths from
