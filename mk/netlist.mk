@@ -326,3 +326,71 @@ scan-timing:
 	echo "scan-timing: $$(( $$(date +%s) - start )) s, SDF delays, 10 ns shift clock"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# AT-SPEED CAPTURE WITH DELAYS
+# Compressed loads of random data, two core_clk pulses CAPTURE_PULSE_PS apart
+# with ring_clk and tck held (one pulse in the last pattern), and compressed
+# unloads, at SS and FF with the layout's SDF. The same netlist and sequence
+# without delays is the reference, run beside them. The scan flop states after
+# each capture and every scan_out strobe are compared with it, and bits that
+# the reference leaves unknown are masked and counted by group. trst_n is held
+# low, so the TAP stays in reset (CAPTURE_OPTIONS=+trst_high holds it high).
+# CAPTURE_PULSE_PS=400 is a bad input that must fail at SS.
+CAPTURE_PULSE_PS ?= 740
+CAPTURE_PATTERNS ?= 16
+CAPTURE_OPTIONS ?=
+CAPTURE_TIMEOUT ?= 1800
+CAPTURE_ARGS = +chains=$$work/chains.mem +seed=$(NETLIST_SEED) +patterns=$(CAPTURE_PATTERNS) +pulse_ps=$(CAPTURE_PULSE_PS) $(CAPTURE_OPTIONS)
+
+.PHONY: capture-timing
+
+capture-timing:
+	@$(resolve_netlist); $(resolve_delays); \
+	start=$$(date +%s); passed=0; failed=0; \
+	if [ ! -s $$work/chains.mem ] || [ ! -s $$work/scan_tails.svh ] || [ $$netlist -nt $$work/chains.mem ]; then \
+	  NETLIST=$$netlist OUT_DIR=$$work CHAIN_LIST=$(CHAIN_LIST) timeout $(NETLIST_TIMEOUT) $(DFT_OPENROAD) scripts/scan_chain_table.tcl \
+	    > $$work/chain_table.log 2>&1 || { grep -E '^FAIL' $$work/chain_table.log | head; echo "FAIL: chain table of $$netlist"; echo "0 passed, 1 failed"; exit 1; }; \
+	fi; \
+	[ -s $$work/chains.mem ] && [ ! $$netlist -nt $$work/chains.mem ] || \
+	  { echo "FAIL: no chain table for $$netlist"; echo "0 passed, 1 failed"; exit 1; }; \
+	$(TCLSH) scripts/capture_flops.tcl $(CHAIN_LIST) $$work || { echo "0 passed, 1 failed"; exit 1; }; \
+	$(call netlist_files,$$netlist,$$work,$(NETLIST_TESTS)/vsc_capture_tb.sv); \
+	$(call timing_files,$$netlist,$$work,$(NETLIST_TESTS)/vsc_capture_tb.sv,capture_timing.f); \
+	suffix=$(CAPTURE_PULSE_PS)ps$(if $(CAPTURE_OPTIONS),_options); \
+	echo "capture: $(CAPTURE_PATTERNS) patterns of two pulses $(CAPTURE_PULSE_PS) ps apart and one of one pulse, seed $(NETLIST_SEED) $(CAPTURE_OPTIONS)"; \
+	for run in zero $(foreach corner,$(TIMING_CORNERS),$(if $(filter slow,$(corner)),ss,ff)); do \
+	  log=$$work/capture_$${run}_$$suffix; rm -f $$log.log $$log.dump $$log.violations; \
+	  if [ $$run = zero ]; then \
+	    command="$(SIM_NETLIST) -f $$work/vsc_capture_tb.f"; \
+	  else \
+	    corner=$$([ $$run = ss ] && echo slow || echo fast); \
+	    command="$(SIM_TIMING) $(call sdf_options,$(sdf_value),vsc_capture_tb.u_dut,$$work/$$corner.sdf,$$log.violations) -f $$work/capture_timing.f"; \
+	  fi; \
+	  ( run_start=$$(date +%s); \
+	    timeout $(CAPTURE_TIMEOUT) $$command +incdir+$(NETLIST_TESTS) +incdir+$$work --top vsc_capture_tb \
+	      $(CAPTURE_ARGS) +dump=$$log.dump > $$log.log 2>&1; \
+	    echo "$$run simulation: exit $$?, $$(( $$(date +%s) - run_start )) s" > $$log.time ) & \
+	done; \
+	wait; \
+	runs=""; \
+	for run in zero $(foreach corner,$(TIMING_CORNERS),$(if $(filter slow,$(corner)),ss,ff)); do \
+	  log=$$work/capture_$${run}_$$suffix; cat $$log.time 2>/dev/null || echo "$$run simulation: no end"; \
+	  if [ $$run = zero ]; then \
+	    grep -E '^(PASS|FAIL)' $$log.log | sed "s/^\(PASS\|FAIL\) /\1 $$run /"; \
+	    passed=$$((passed + $$(grep -c '^PASS' $$log.log))); failed=$$((failed + $$(grep -c '^FAIL' $$log.log))); \
+	    grep -q '^[0-9]* passed, [0-9]* failed' $$log.log || { echo "FAIL zero simulation did not finish (see $$log.log)"; failed=$$((failed + 1)); }; \
+	  else \
+	    $(call count_timing_run,$$log,$${run}_$$suffix,$(if $(filter-out 740,$(CAPTURE_PULSE_PS)),count)); \
+	    runs="$$runs --run $${run}_$$suffix=$$log.dump"; \
+	  fi; \
+	done; \
+	$(PYTHON) scripts/capture_compare.py --flops $$work/capture_flops.txt --reference $$work/capture_zero_$$suffix.dump $$runs \
+	  > $$work/capture_compare_$$suffix.txt 2>&1; status=$$?; \
+	grep -v '^[0-9]* passed, [0-9]* failed' $$work/capture_compare_$$suffix.txt; \
+	[ $$status -eq 0 ] && grep -q '^[0-9]* passed, [0-9]* failed' $$work/capture_compare_$$suffix.txt || \
+	  { echo "FAIL capture comparison ended with exit $$status"; failed=$$((failed + 1)); }; \
+	passed=$$((passed + $$(grep -c '^PASS' $$work/capture_compare_$$suffix.txt))); \
+	failed=$$((failed + $$(grep -c '^FAIL' $$work/capture_compare_$$suffix.txt))); \
+	echo "capture-timing: $$(( $$(date +%s) - start )) s, SDF delays, capture pulses $(CAPTURE_PULSE_PS) ps apart, simulations side by side"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
