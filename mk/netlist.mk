@@ -359,7 +359,7 @@ capture-timing:
 	suffix=$(CAPTURE_PULSE_PS)ps$(if $(CAPTURE_OPTIONS),_options); \
 	echo "capture: $(CAPTURE_PATTERNS) patterns of two pulses $(CAPTURE_PULSE_PS) ps apart and one of one pulse, seed $(NETLIST_SEED) $(CAPTURE_OPTIONS)"; \
 	for run in zero $(foreach corner,$(TIMING_CORNERS),$(if $(filter slow,$(corner)),ss,ff)); do \
-	  log=$$work/capture_$${run}_$$suffix; rm -f $$log.log $$log.dump $$log.violations; \
+	  log=$$work/capture_$${run}_$$suffix; rm -f $$log.log $$log.dump $$log.violations $$log.time; \
 	  if [ $$run = zero ]; then \
 	    command="$(SIM_NETLIST) -f $$work/vsc_capture_tb.f"; \
 	  else \

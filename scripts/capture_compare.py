@@ -7,20 +7,24 @@ import sys
 
 # MASK GROUPS
 # Flops that the zero-delay reference can leave unknown, by instance name. The
-# first matching group names the flop. Unknowns outside these groups are
-# listed under other.
+# first group with a matching pattern takes the flop. The reset synchronizers
+# and the TAP are off the chains, and test mode bypasses the first and masks
+# the SRAM read data, so only the TAP end of the MBIST handshake is expected,
+# and only while trst_n is high.
 GROUPS = [
-    ("synchronizer first stages", "*.first_stage*",
-     "sample a flop of another clock or a flop outside the chains"),
-    ("synchronizer later stages", "*.later_stages*",
-     "take an unknown first stage at the first pulse"),
-    ("other", "*", "not expected"),
+    ("TAP handshake", ["u_mbist.u_core_link.*"],
+     "synchronize the TAP end of the MBIST handshake, whose flops are off the chains and unknown unless trst_n holds them in reset"),
+    ("other synchronizer stages", ["*.first_stage*", "*.later_stages*"],
+     "sample flops of the ring or core domain, which are on the chains"),
+    ("SRAM wrappers", ["*.u_sram.*", "u_arbiter.u_live.*", "u_arbiter.u_snapshot.*", "u_ckpt.g_stage*"],
+     "take SRAM read data, which test mode forces to 0"),
+    ("other", ["*"], "none expected, so any fails"),
 ]
 
 
 def group_of(name):
-    for label, pattern, _ in GROUPS:
-        if fnmatch.fnmatchcase(name, pattern):
+    for label, patterns, _ in GROUPS:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
             return label
     return "other"
 
@@ -143,14 +147,16 @@ def main():
     total_masked = sum(1 for p in patterns for port in range(4) for value in reference["unload"][(p, port)] if value not in "01")
     print(f"NOTE reference masks  {total_masked} of {total_strobes} strobes, "
           f"{sum(masked_flops.get('bits ' + label, 0) for label, _, _ in GROUPS)} of {len(flops) * len(patterns)} flop states")
-    for label, pattern, reason in GROUPS:
+    for label, globs, reason in GROUPS:
         count = len(masked_flops.get(label, ()))
-        if count == 0 and label == "other":
-            continue
-        print(f"NOTE mask group {label} ({pattern})  {count} flops, {masked_flops.get('bits ' + label, 0)} flop states, "
+        print(f"NOTE mask group {label} ({', '.join(globs)})  {count} flops, {masked_flops.get('bits ' + label, 0)} flop states, "
               f"{masked_strobes.get(label, 0)} strobes, {reason}")
         for index in sorted(masked_flops.get(label, ()))[:options.listed]:
             print(f"  chain {flops[index][0]} position {flops[index][1]} {flops[index][2]}  {names[index]}")
+
+    others = sorted(masked_flops.get("other", ()))
+    results.check(not others, f"reference unknowns  {len(others)} flops outside the expected groups",
+                  [names[index] for index in others[:options.listed]])
 
     # Flops that the capture changed, so that the patterns are seen to test something
     changed = []

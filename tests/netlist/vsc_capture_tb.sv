@@ -157,9 +157,11 @@ module vsc_capture_tb;
   // Every pattern but the last takes two pulses. The first load unloads
   // unknown state and is not written as an unload.
   initial begin
-    int    seed = 1;
-    int    patterns = 16;
+    int    seed;
+    int    patterns;
     string path;
+    seed = 1;
+    patterns = 16;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("patterns=%d", patterns));
     void'($value$plusargs("pulse_ps=%f", pulse_ps));
