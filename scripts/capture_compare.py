@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Compare capture responses of timed runs with the zero-delay reference."""
-
 import argparse
 import fnmatch
 import sys
@@ -124,14 +122,14 @@ def main():
     # the position that the strobe shows, and every known strobe from known flops.
     unexplained = []
     masked_flops = {}
+    masked_bits = {}
     masked_strobes = {}
     for p in patterns:
         state = reference["state"][p]
         for index, value in enumerate(state):
             if value not in "01":
                 masked_flops.setdefault(groups[index], set()).add(index)
-                masked_flops.setdefault("bits " + groups[index], 0)
-                masked_flops["bits " + groups[index]] += 1
+                masked_bits[groups[index]] = masked_bits.get(groups[index], 0) + 1
         for port in range(4):
             strobes = reference["unload"][(p, port)]
             for number, value in enumerate(strobes, start=1):
@@ -146,10 +144,10 @@ def main():
     total_strobes = sum(len(reference["unload"][(p, port)]) for p in patterns for port in range(4))
     total_masked = sum(1 for p in patterns for port in range(4) for value in reference["unload"][(p, port)] if value not in "01")
     print(f"NOTE reference masks  {total_masked} of {total_strobes} strobes, "
-          f"{sum(masked_flops.get('bits ' + label, 0) for label, _, _ in GROUPS)} of {len(flops) * len(patterns)} flop states")
+          f"{sum(masked_bits.values())} of {len(flops) * len(patterns)} flop states")
     for label, globs, reason in GROUPS:
         count = len(masked_flops.get(label, ()))
-        print(f"NOTE mask group {label} ({', '.join(globs)})  {count} flops, {masked_flops.get('bits ' + label, 0)} flop states, "
+        print(f"NOTE mask group {label} ({', '.join(globs)})  {count} flops, {masked_bits.get(label, 0)} flop states, "
               f"{masked_strobes.get(label, 0)} strobes, {reason}")
         for index in sorted(masked_flops.get(label, ()))[:options.listed]:
             print(f"  chain {flops[index][0]} position {flops[index][1]} {flops[index][2]}  {names[index]}")
@@ -175,8 +173,11 @@ def main():
                       f"incomplete or other sequence ({dump.get('error', dump.get('header', 'no header'))})"))
         if not ok:
             continue
-        same = dump["load"] == reference["load"] and dump["pulses"] == reference["pulses"]
-        results.check(same, f"{label} stimulus  {len(dump['load'])} scan_in streams and the pulses equal the reference's")
+        streams = sum(1 for key in reference["load"] if dump["load"].get(key) != reference["load"][key])
+        pulses = sum(1 for key in reference["pulses"] if dump["pulses"].get(key) != reference["pulses"][key])
+        results.check(streams == 0 and pulses == 0 and len(dump["load"]) == len(reference["load"]),
+                      f"{label} stimulus  {len(reference['load'])} scan_in streams, {streams} differ from the reference's, "
+                      f"{len(reference['pulses'])} captures, {pulses} differ")
 
         differ = 0
         for p in patterns:
