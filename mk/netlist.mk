@@ -335,7 +335,9 @@ scan-timing:
 # each capture and every scan_out strobe are compared with it, and bits that
 # the reference leaves unknown are masked and counted by group. trst_n is held
 # low, so the TAP stays in reset (CAPTURE_OPTIONS=+trst_high holds it high).
-# CAPTURE_PULSE_PS=400 is a bad input that must fail at SS.
+# CAPTURE_PULSE_PS=400 is a bad input that must fail at SS. At any spacing
+# but 740 ps the timing violations are counted, not failed, so that the
+# comparison alone shows the fault.
 CAPTURE_PULSE_PS ?= 740
 CAPTURE_PATTERNS ?= 16
 CAPTURE_OPTIONS ?=
