@@ -1,0 +1,214 @@
+source flow/stage.tcl
+
+# The ECO layout of release 1.2 is read from its folder and the result goes
+# to this stage's own folder, so that the handed-over database is kept.
+set eco_dir $::env(ECO_DIR)
+set reports $eco_dir/reports
+file mkdir $reports
+load_stage 6_final
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# SHIFT TIMING
+# Bypass shift is timed, because its path from the chain tail to the scan
+# output is the shorter of the two shift modes.
+set mode shift_bypass
+read_sdc constraints/$mode.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers
+set_propagated_clock [all_clocks]
+source flow/report_worst.tcl
+read_spef $flow_dir/6_final.spef
+report_stage_summary $reports/before.summary.txt ${mode}_before
+
+set launch_clock ring_clk
+set output_port {scan_out[3]}
+set skew_ps 1000.0
+set margin_ps 50.0
+set delay_cell BUFx2_ASAP7_75t_R
+
+proc tail_path {side corner} {
+  lindex [find_timing_paths -from [get_clocks $::launch_clock] -to [get_ports $::output_port] -path_delay $side \
+            -corner $corner -group_path_count 1 -endpoint_path_count 1] 0
+}
+
+proc path_slack_ps {side corner} {
+  set path_end [tail_path $side $corner]
+  if {$path_end eq ""} { error "eco: no path from $::launch_clock to $::output_port" }
+  get_property $path_end slack
+}
+
+proc report_tail {file title} {
+  set out [open $file a]
+  puts $out "$title"
+  close $out
+  foreach side {min max} {
+    foreach corner {fast slow} {
+      report_checks -from [get_clocks $::launch_clock] -to [get_ports $::output_port] -path_delay $side \
+        -corner $corner -fields {input_pins fanout} -digits 1 >> $file
+    }
+  }
+}
+
+set tail_report $reports/tail_path.txt
+file delete $tail_report
+report_tail $tail_report "BEFORE"
+set path_end [tail_path min fast]
+set tail [get_full_name [get_property $path_end startpoint]]
+puts "eco: tail $tail, hold slack [format %.1f [path_slack_ps min fast]] ps at fast"
+
+# CHAIN START
+# The delay goes on the tail's branch into the codec, which both the
+# compactor and the bypass read, so that the chain serves both shift modes
+# and leaves the tail's functional loads as they were.
+set codec_pin ""
+foreach pin [[$path_end path] pins] {
+  if {[string match u_scan_codec* [get_full_name [$pin instance]]] && [get_property $pin direction] eq "input"} {
+    set codec_pin $pin
+    break
+  }
+}
+if {$codec_pin eq ""} { error "eco: the path from $tail does not enter the codec" }
+set branch [get_nets -of_objects $codec_pin]
+set loads {}
+foreach pin [get_pins -of_objects $branch -filter "direction==input"] {
+  if {![string match u_scan_codec* [get_full_name [$pin instance]]]} {
+    error "eco: net [get_full_name $branch] also drives [get_full_name $pin] outside the codec"
+  }
+  lappend loads $pin
+}
+puts "eco: branch [get_full_name $branch] into [join [lmap pin $loads {get_full_name $pin}] {, }]"
+
+# START STATE
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set fill_before [llength [lsearch -all -inline -glob [dict keys $start] FILLER*]]
+
+# DELAY CHAIN
+# Cells are added before the codec pins one at a time until the hold slack at
+# the fast corner covers the skew and its margin. New nets carry no wire at
+# this point, and routing only adds delay.
+global_route -start_incremental
+remove_fillers
+set target_ps [expr {$skew_ps + $margin_ps}]
+set added {}
+while {[path_slack_ps min fast] < $target_ps} {
+  if {[llength $added] >= 120} { error "eco: 120 delay cells do not reach $target_ps ps" }
+  set number [expr {[llength $added] + 1}]
+  set inst [insert_buffer -load_pins $loads -buffer_cell $delay_cell \
+              -buffer_name eco2_skew_$number -net_name eco2_skew_net_$number]
+  lappend added [get_full_name $inst]
+}
+puts "eco: [llength $added] delay cells, hold slack [format %.1f [path_slack_ps min fast]] ps at fast before placement"
+
+# PLACEMENT
+# Only the new cells are free to move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# FILL AND SUPPLY
+filler_placement $filler_cells
+source flow/supply.tcl
+check_placement -verbose
+
+# ROUTE
+set touched [list [get_full_name $branch]]
+foreach name $added {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} { lappend touched [$net getName] }
+  }
+}
+set rerouted 0
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name" }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/route.drc.rpt -verbose 1
+detailed_route -check_only -output_drc $reports/6_final.drc.rpt
+
+# CHANGES
+set report [open $reports/changes.txt w]
+set moved {}
+set removed {}
+set fill_after 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* $name]} {
+    incr fill_after
+    continue
+  }
+  if {![dict exists $start $name]} continue
+  if {[dict get $start $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend moved $name
+  }
+}
+dict for {name -} $start {
+  if {![string match FILLER* $name] && [$block findInst $name] eq "NULL"} { lappend removed $name }
+}
+puts $report "cells added [llength $added]"
+foreach name $added {
+  set inst [$block findInst $name]
+  puts $report "  added $name [[$inst getMaster] getName] [$inst getLocation]"
+}
+puts $report "cells removed [llength $removed]"
+foreach name $removed { puts $report "  removed $name" }
+puts $report "cells moved or changed [llength $moved]"
+foreach name $moved { puts $report "  moved $name" }
+puts $report "nets rerouted $rerouted"
+puts $report "fill cells $fill_before before, $fill_after after"
+close $report
+puts "eco: [llength $added] added, [llength $removed] removed, [llength $moved] moved, $rerouted nets rerouted"
+
+# OUTPUTS
+write_db $eco_dir/6_final.odb
+write_def $eco_dir/6_final.def
+write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $eco_dir/6_final.v
+extract_parasitics -ext_model_file $rules
+write_spef $eco_dir/6_final.spef
+read_spef $eco_dir/6_final.spef
+
+# REPORTS
+report_tail $tail_report "AFTER"
+set out [open $reports/tail_slack.txt w]
+foreach {side corner} {min fast min slow max slow max fast} {
+  puts $out [format "%s %s %s %.1f" $mode [dict get {min hold max setup} $side] $corner [path_slack_ps $side $corner]]
+}
+# Setup of the tail path with the launching clock late by the skew.
+set_clock_latency -source $skew_ps [get_clocks $launch_clock]
+foreach corner {slow fast} {
+  puts $out [format "%s setup %s %.1f with %s %.0f ps late" $mode $corner [path_slack_ps max $corner] $launch_clock $skew_ps]
+}
+set_clock_latency -source 0 [get_clocks $launch_clock]
+close $out
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} > $reports/6_final.paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins fanout} > $reports/6_final.hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.electrical.txt
+report_stage_summary $reports/6_final.summary.txt $mode
+report_design_area >> $reports/6_final.summary.txt
+
+set hold_ps [path_slack_ps min fast]
+if {[llength $moved] || [llength $removed]} {
+  puts "eco: FAIL [llength $moved] cells of the start database moved or changed, [llength $removed] removed"
+  exit 1
+}
+if {$hold_ps < $skew_ps} {
+  puts "eco: FAIL hold slack of the tail path [format %.1f $hold_ps] ps after routing, under $skew_ps ps"
+  exit 1
+}
