@@ -98,9 +98,8 @@ set target_ps [expr {$skew_ps + $margin_ps}]
 set added {}
 while {[path_slack_ps min fast] < $target_ps} {
   if {[llength $added] >= 120} { error "eco: 120 delay cells do not reach $target_ps ps" }
-  set number [expr {[llength $added] + 1}]
   set inst [insert_buffer -load_pins $loads -buffer_cell $delay_cell \
-              -buffer_name eco2_skew_$number -net_name eco2_skew_net_$number]
+              -buffer_name eco2_skew_ -net_name eco2_skew_net_]
   lappend added [get_full_name $inst]
 }
 puts "eco: [llength $added] delay cells, hold slack [format %.1f [path_slack_ps min fast]] ps at fast before placement"

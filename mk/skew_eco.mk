@@ -27,7 +27,9 @@ $(ECO2_DIR)/6_final.odb: $(ECO2_DIR)/stamps/eco2.sum
 
 $(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v $(ECO2_DIR)/6_final.spef: $(ECO2_DIR)/6_final.odb
 
-$(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_final.def flow/stream.py
+# The database is named too, because the DEF rule has no recipe of its own and
+# make would not see the DEF change within the same call.
+$(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.odb flow/stream.py
 	$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$< -rd gds_file=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	  -rd allow_empty='fake.*' > $(ECO2_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/6_final_gds.log; exit 1; }
 	@tail -1 $(ECO2_DIR)/logs/6_final_gds.log
