@@ -14,3 +14,13 @@ ECO1_EQUIV_SYNTH ?= $(ECO1_SYNTH_DIR)
 .PHONY: eco1-equiv
 eco1-equiv: $(ECO1_EQUIV_SYNTH)/vsc.v tools/drop_outputs.py
 	$(call equiv_proof,$(ECO1_EQUIV_DIR),$(ECO1_EQUIV_NETLIST),$(ECO1_EQUIV_SYNTH)/stages,$(patsubst rtl/%,$(ECO1_EQUIV_RTL)/%,$(RTL_FILES)),rtl eco flow constraints)
+
+# The skew ECO's routed netlist against the same patched RTL. Its delay cells
+# lie only in the cone of a scan output, which both sides drop, so the proof
+# covers that the stage left the rest of the netlist as it was.
+ECO2_EQUIV_DIR := $(BUILD)/eco2/equiv
+ECO2_EQUIV_NETLIST ?= $(BUILD)/eco2/flow/6_final.v
+
+.PHONY: eco2-equiv
+eco2-equiv: $(ECO1_EQUIV_SYNTH)/vsc.v tools/drop_outputs.py
+	$(call equiv_proof,$(ECO2_EQUIV_DIR),$(ECO2_EQUIV_NETLIST),$(ECO1_EQUIV_SYNTH)/stages,$(patsubst rtl/%,$(ECO1_EQUIV_RTL)/%,$(RTL_FILES)),rtl eco flow constraints)
