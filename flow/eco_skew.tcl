@@ -170,6 +170,8 @@ puts $report "cells removed [llength $removed]"
 foreach name $removed { puts $report "  removed $name" }
 puts $report "cells moved or changed [llength $moved]"
 foreach name $moved { puts $report "  moved $name" }
+puts $report "pins rewired [llength $loads]"
+foreach pin $loads { puts $report "  rewired [get_full_name [$pin instance]] [get_property $pin lib_pin_name]" }
 puts $report "nets rerouted $rerouted"
 puts $report "fill cells $fill_before before, $fill_after after"
 close $report
