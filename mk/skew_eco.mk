@@ -52,3 +52,22 @@ eco2-check-frozen: $(ECO2_DIR)/6_final.odb scripts/eco_added_frozen.py
 	$(PYTHON) scripts/eco_added_frozen.py $(ECO2_DIR)/reports/changes.txt $(ECO1_DIR)/6_final.def $(ECO2_DIR)/vsc_eco2_frozen.toml
 	@diff signoff/vsc_eco2_frozen.toml $(ECO2_DIR)/vsc_eco2_frozen.toml && echo "PASS signoff/vsc_eco2_frozen.toml matches the stage" \
 	  || { echo "FAIL signoff/vsc_eco2_frozen.toml differs from the stage: run make eco2-frozen"; exit 1; }
+
+# Worst setup and hold slack of every mode at both corners, on the start
+# layout and on the ECO's, side by side.
+ECO2_TIMING_MODES := flow func shift_comp shift_bypass capture mbist
+.PHONY: eco2-timing
+eco2-timing: $(ECO2_DIR)/6_final.odb scripts/layout_slack.tcl
+	@mkdir -p $(ECO2_DIR)/reports/modes
+	@for mode in $(ECO2_TIMING_MODES); do for layout in eco1:$(ECO1_DIR) eco2:$(ECO2_DIR); do \
+	  report=$(ECO2_DIR)/reports/modes/$$mode.$${layout%%:*}.txt; rm -f $$report; \
+	  FLOW_DIR=$${layout#*:} MODE=$$mode OUT=$$report $(PNR_RUN) scripts/layout_slack.tcl > $$report.log 2>&1 & \
+	done; wait; done
+	@status=0; printf '%-13s %-6s %10s %10s %10s %10s\n' mode corner setup_eco1 setup_eco2 hold_eco1 hold_eco2; \
+	for mode in $(ECO2_TIMING_MODES); do for corner in slow fast; do \
+	  before=$$(grep -h "^$$mode $$corner " $(ECO2_DIR)/reports/modes/$$mode.eco1.txt 2>/dev/null); \
+	  after=$$(grep -h "^$$mode $$corner " $(ECO2_DIR)/reports/modes/$$mode.eco2.txt 2>/dev/null); \
+	  if [ -z "$$before" ] || [ -z "$$after" ]; then echo "FAIL: no slack of $$mode at $$corner"; status=1; continue; fi; \
+	  set -- $$before; setup_before=$$4; hold_before=$$6; set -- $$after; \
+	  printf '%-13s %-6s %10s %10s %10s %10s\n' $$mode $$corner $$setup_before $$4 $$hold_before $$6; \
+	done; done; exit $$status
