@@ -75,7 +75,9 @@ proc scan_driver {net} {
 
 # COMBINATIONAL CONE
 # Ports and flops behind a net, through any gates. The codec is a few levels
-# deep, so the depth limit only stops a walk into functional logic.
+# deep, so the depth limit only stops a walk into functional logic. Buffers
+# and inverters do not count towards it, because a hold delay chain in front
+# of the codec is many cells long.
 proc cone {net {depth 0}} {
   set found {}
   if {$net eq "NULL" || $depth > 24} { return $found }
@@ -87,7 +89,8 @@ proc cone {net {depth 0}} {
   set inst [$driver getInst]
   if {[is_sequential $inst]} { return [concat $found [list [$inst getName]]] }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { set found [concat $found [cone [$iterm getNet] [expr {$depth + 1}]]] }
+    set next [expr {[link_cell $inst] < 0 ? $depth + 1 : $depth}]
+    if {[$iterm isInputSignal]} { set found [concat $found [cone [$iterm getNet] $next]] }
   }
   return [lsort -unique $found]
 }
