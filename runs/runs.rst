@@ -290,3 +290,12 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,344
      - *Release 1.2*
+   * - skew ECO on the ECO layout of release 1.2
+     - ECO stage; proof, own checks, sign-off of frozen and goals
+     - +8.4
+     - 0
+     - +11.4
+     -
+     - 0
+     - 104,430 (86 added)
+     - *Hold delay for clock-pin skew in shift, on the ECO layout of release 1.2*
