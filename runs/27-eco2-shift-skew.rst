@@ -113,8 +113,8 @@ Checks of the stage
   proof covers the rest of the netlist only. A copy of the netlist with the
   output buffer of ``ring_out_data[46]`` made an inverter gave ``Verdict:
   NOT-EQUIVALENT (exit 1)`` at that port. A copy with one AND2 gate made an
-  OR2 ended after the 900 s budget with ``Verdict: INCONCLUSIVE (exit 2)``,
-  which fails as well.
+  OR2 ended after 656 s with ``Verdict: INCONCLUSIVE (exit 2)`` (no relation
+  between the registers was found), which fails as well.
 - ``make LAYOUT_DIR=build/eco2/flow scan-shift`` first failed with ``FAIL:
   chain with head g_group\[0\].u_group.u_bank.read_data\[27\]$_SDFF_PP0_
   reaches scan outputs {}``, because the chain trace stopped after 24 cells
