@@ -108,13 +108,13 @@ Checks of the stage
   ``signoff/vsc_eco2.toml`` from the stage's list of changes. With one added
   cell taken out of the committed copy it failed. The generator also stops
   on a list of changes that has a moved or removed cell.
-- ``make eco2-equiv``: ``Verdict: EQUIVALENT (exit 0)`` in 25 to 32 s. The
-  delay cells lie in the cone of ``scan_out``, which both sides drop, so the
-  proof covers the rest of the netlist only. A copy of the netlist with the
-  output buffer of ``ring_out_data[46]`` made an inverter gave ``Verdict:
-  NOT-EQUIVALENT (exit 1)`` at that port. A copy with one AND2 gate made an
-  OR2 ended after 656 s with ``Verdict: INCONCLUSIVE (exit 2)`` (no relation
-  between the registers was found), which fails as well.
+- ``make eco2-equiv`` proves the ECO's routed netlist equivalent to the
+  patched RTL in 25 to 32 s. The delay cells lie in the cone of
+  ``scan_out``, which both sides drop, so the proof covers the rest of the
+  netlist only. A copy of the netlist with the output buffer of
+  ``ring_out_data[46]`` made an inverter was found not equivalent at that
+  port. A copy with one AND2 gate made an OR2 ended after 656 s without a
+  verdict, which fails as well (``tools/README.rst``, Equivalence).
 - ``make LAYOUT_DIR=build/eco2/flow scan-shift`` first failed with ``FAIL:
   chain with head g_group\[0\].u_group.u_bank.read_data\[27\]$_SDFF_PP0_
   reaches scan outputs {}``, because the chain trace stopped after 24 cells
@@ -178,7 +178,7 @@ on the shift modes' constraints, in the sign-off command's timer::
 ``constraints/shift_ports.sdc`` already sets the input delay of ``trst_n``
 and ``ring_rst_n`` from the mean arrival of a clock, and
 ``constraints/shift_skew.sdc`` sets it again. The layout's own timer only
-warns (STA-9738) and takes the second value. Until the constraints set each
+warns and takes the second value. Until the constraints set each
 of these delays once, sign-off timing of any layout in the shift modes cannot
 run, so the ECO's sign-off timing is not judged here.
 
