@@ -114,7 +114,7 @@ Checks of the stage
   netlist only. A copy of the netlist with the output buffer of
   ``ring_out_data[46]`` made an inverter was found not equivalent at that
   port. A copy with one AND2 gate made an OR2 ended after 656 s without a
-  verdict, which fails as well (``tools/README.rst``, Equivalence).
+  verdict, which fails as well.
 - ``make LAYOUT_DIR=build/eco2/flow scan-shift`` first failed with ``FAIL:
   chain with head g_group\[0\].u_group.u_bank.read_data\[27\]$_SDFF_PP0_
   reaches scan outputs {}``, because the chain trace stopped after 24 cells
