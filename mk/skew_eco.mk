@@ -42,8 +42,8 @@ eco2-check-moves: $(ECO2_MOVES_DEF) scripts/eco_moves.py
 	$(PYTHON) scripts/eco_moves.py $(ECO1_DIR)/6_final.def $(ECO2_MOVES_DEF) --except 'FILLER*'
 
 # The [frozen] table of the ECO's sign-off names the cells that the stage
-# adds, so it is generated from the stage's report, and the committed copy
-# must match.
+# adds and the codec gates that it rewires, so it is generated from the
+# stage's report, and the committed copy must match.
 .PHONY: eco2-frozen eco2-check-frozen
 eco2-frozen: $(ECO2_DIR)/6_final.odb scripts/eco_added_frozen.py
 	$(PYTHON) scripts/eco_added_frozen.py $(ECO2_DIR)/reports/changes.txt $(ECO1_DIR)/6_final.def signoff/vsc_eco2_frozen.toml
