@@ -20,7 +20,8 @@ SIGNOFF_JOBS ?= 4
 # fails does.
 TEST_STEPS ?= model-test signoff-function synth modes place check-floorplan scan-wirelength \
 	final check-route modes-final equiv clock-report-final ir-shifted scan-shift check-chain-table four-state mbist-netlist signoff-early \
-	eco-sim mbist-status-race eco1 eco1-check-moves eco1-check-frozen eco1-equiv eco1-status-timing
+	eco-sim mbist-status-race eco1 eco1-check-moves eco1-check-frozen eco1-equiv eco1-status-timing \
+	eco2 eco2-check-moves eco2-check-frozen eco2-equiv eco2-shift-skew scan-timing-skew capture-timing
 
 # Runs each step into its own log, and counts a step whose miss stands in
 # signoff/pending as a listed miss.
@@ -60,53 +61,65 @@ signoff-early: $(BUILD)/flow/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
 
 # The whole sign-off: every stage to GDS, ECO rounds included, the ECO of
-# the patched RTL on that layout, and the views of the ECO's layout. Both
-# configurations go to the sign-off command side by side while the project's
-# own checks run on both layouts; last come the checks that read each run's
-# reports. Only the ECO's run records its figures:
-# the release layout's stand in runs/signoff.csv from its own release. Each
-# own check's log and the summaries stay in $(BUILD)/signoff/own and own_eco1.
+# the patched RTL on that layout, the skew ECO on the ECO's layout, and the
+# views of the ECO layouts. The three configurations go to the sign-off
+# command side by side, each recording its figures, while the project's own
+# checks run on the release layout and on the skew ECO's layout, which is the
+# one handed over. The first ECO's layout, which the second carries, runs its
+# own stage's checks. Last come the checks that read each run's reports. Each
+# own check's log and the summaries stay in $(BUILD)/signoff/own, own_eco1 and
+# own_eco2.
 SIGNOFF_OWN := check-views check-route modes-final equiv clock-report-final scan-wirelength scan-wirelength-final \
 	scan-shift four-state mbist-netlist reset-timing mbist-timing scan-timing scan-enable-delay shift-crossings ir ir-shifted worst-paths
 SIGNOFF_ECO_CONFIG := signoff/vsc_eco1.toml
-SIGNOFF_ECO_OWN := eco1-check-moves eco1-check-frozen eco1-equiv check-chain-table mbist-status-timing \
-	$(filter-out equiv ir scan-wirelength,$(SIGNOFF_OWN))
+SIGNOFF_ECO_OWN := eco1-check-moves eco1-check-frozen eco1-equiv mbist-status-timing
 SIGNOFF_ECO_ARGS = LAYOUT_DIR=$(ECO1_DIR) $(ECO1_VIEWS_ARGS)
+SIGNOFF_ECO2_CONFIG := signoff/vsc_eco2.toml
+SIGNOFF_ECO2_OWN := eco2-check-moves eco2-check-frozen eco2-equiv eco2-shift-skew check-chain-table mbist-status-timing \
+	scan-timing-skew capture-timing $(filter-out equiv ir scan-wirelength,$(SIGNOFF_OWN))
+SIGNOFF_ECO2_ARGS = LAYOUT_DIR=$(ECO2_DIR) $(ECO2_VIEWS_ARGS)
 REQUIREMENT_TARGETS := scan-wirelength-final ir-workload
+SIGNOFF_RUNS := vsc vsc_eco1 vsc_eco2
 
 # Checks that read a sign-off run's reports: the drop at both bump alignments
 # on its workload power, and the views' reference arrivals against its timing.
 SIGNOFF_AFTER := ir-workload check-view-references
 signoff_after_args = IR_POWER_TABLE=$(BUILD)/signoff/$(1)/power/instances.tsv VIEWS_SIGNOFF=$(BUILD)/signoff/$(1)
 
-signoff: gds views eco1 eco1-views
-	@mkdir -p $(BUILD)/signoff/own $(BUILD)/signoff/own_eco1
-	@{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsc > $(BUILD)/signoff/vsc.log 2>&1; \
-	   echo $$? > $(BUILD)/signoff/vsc.status; } & \
-	{ $(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/vsc_eco1 > $(BUILD)/signoff/vsc_eco1.log 2>&1; \
-	   echo $$? > $(BUILD)/signoff/vsc_eco1.status; } & \
-	{ $(call run_steps,$(SIGNOFF_OWN),$(BUILD)/signoff/own); } | tee $(BUILD)/signoff/own/summary.txt; \
-	{ $(call run_steps,$(SIGNOFF_ECO_OWN),$(BUILD)/signoff/own_eco1,$(SIGNOFF_ECO_ARGS)); } | tee $(BUILD)/signoff/own_eco1/summary.txt; \
+# One configuration's whole run, in the background, with its exit status kept
+signoff_run = { $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(1) \
+	  > $(BUILD)/signoff/$(1).log 2>&1; echo $$? > $(BUILD)/signoff/$(1).status; } &
+
+signoff: gds views eco1 eco2 eco2-views
+	@mkdir -p $(BUILD)/signoff/own $(BUILD)/signoff/own_eco1 $(BUILD)/signoff/own_eco2
+	@rm -f $(foreach name,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(name).status)
+	@$(foreach name,$(SIGNOFF_RUNS),$(call signoff_run,$(name))) \
+	{ { $(call run_steps,$(SIGNOFF_OWN),$(BUILD)/signoff/own); } > $(BUILD)/signoff/own/summary.txt; \
+	  { $(call run_steps,$(SIGNOFF_ECO_OWN),$(BUILD)/signoff/own_eco1,$(SIGNOFF_ECO_ARGS)); } > $(BUILD)/signoff/own_eco1/summary.txt; } & \
+	{ $(call run_steps,$(SIGNOFF_ECO2_OWN),$(BUILD)/signoff/own_eco2,$(SIGNOFF_ECO2_ARGS)); } > $(BUILD)/signoff/own_eco2/summary.txt; \
 	wait; \
-	cat $(BUILD)/signoff/vsc.log $(BUILD)/signoff/vsc_eco1.log; \
+	cat $(BUILD)/signoff/own/summary.txt $(BUILD)/signoff/own_eco1/summary.txt $(BUILD)/signoff/own_eco2/summary.txt; \
+	cat $(foreach name,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(name).log); \
 	{ $(call run_steps,$(SIGNOFF_AFTER),$(BUILD)/signoff/own,$(call signoff_after_args,vsc)); } | tee -a $(BUILD)/signoff/own/summary.txt; \
-	{ $(call run_steps,$(SIGNOFF_AFTER),$(BUILD)/signoff/own_eco1,$(SIGNOFF_ECO_ARGS) $(call signoff_after_args,vsc_eco1)); } \
-	  | tee -a $(BUILD)/signoff/own_eco1/summary.txt; \
+	{ $(call run_steps,$(SIGNOFF_AFTER),$(BUILD)/signoff/own_eco2,$(SIGNOFF_ECO2_ARGS) $(call signoff_after_args,vsc_eco2)); } \
+	  | tee -a $(BUILD)/signoff/own_eco2/summary.txt; \
 	$(MAKE) --no-print-directory signoff-status
-	@! grep -q "^FAIL" $(BUILD)/signoff/own/summary.txt $(BUILD)/signoff/own_eco1/summary.txt && \
-	  [ "$$(cat $(BUILD)/signoff/vsc.status)" = 0 ] && [ "$$(cat $(BUILD)/signoff/vsc_eco1.status)" = 0 ]
+	@! grep -q "^FAIL" $(BUILD)/signoff/own/summary.txt $(BUILD)/signoff/own_eco1/summary.txt $(BUILD)/signoff/own_eco2/summary.txt && \
+	  $(foreach name,$(SIGNOFF_RUNS),[ "$$(cat $(BUILD)/signoff/$(name).status)" = 0 ] &&) true
 
 # The three parts of the status, from the last make signoff.
 .PHONY: signoff-status
 signoff-status:
-	@for name in vsc vsc_eco1; do \
+	@for name in $(SIGNOFF_RUNS); do \
 	  verdict=$$(grep -h '^SIGNOFF ' $(BUILD)/signoff/$$name.log 2>/dev/null | tail -1); \
 	  echo "STATUS sign-off command, $$name: $${verdict:-no verdict}"; \
 	done
-	@for own in own own_eco1; do \
+	@for own in own own_eco2; do \
 	  missed=; for target in $(REQUIREMENT_TARGETS); do \
 	    grep -q "^PASS $$target\b" $(BUILD)/signoff/$$own/summary.txt || missed="$$missed $$target"; \
 	  done; \
 	  echo "STATUS requirement targets, $$own: $${missed:+not met:}$${missed:-all met ($(REQUIREMENT_TARGETS))}"; \
+	done
+	@for own in own own_eco1 own_eco2; do \
 	  echo "STATUS own checks that miss, $$own: $$(grep -E '^(MISS|FAIL)' $(BUILD)/signoff/$$own/summary.txt | sed 's/ ([0-9]* s)//' | paste -sd, - | sed 's/,/, /g')"; \
 	done

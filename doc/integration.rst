@@ -132,43 +132,54 @@ run at 100 MHz from one tester clock and are timed together from the block's
 pins, so the GPU must deliver them from one source there. Hold between domains
 in shift rests on the lockup latches in the chains.
 
-The GPU's distribution puts a skew between the three clock pins. The worst
-slack of each path between two clocks in the shift modes, at FF, on the layout
-of release 1.1 (``make shift-crossings``, run record *Shift modes: scan enable
-at the scan flops*), gives how late one pin may come after another. Each
-figure already holds the 10 ps of hold uncertainty that sign-off adds; at SS
-each is larger.
+The GPU must deliver the three clock pins from one source in the shift modes,
+within the skew that the table below allows between each pair. A pin may come
+late against another by at most the figure in its row, at SS and FF in both
+shift modes, on the layout of release 1.3 (``make shift-skew`` on the skew
+ECO's layout, run record *Release 1.3*). Each figure is the largest source
+latency on one clock at which every check of the mode still passes, and holds
+the 10 ps of hold and 22 ps of setup uncertainty that sign-off adds.
 
-.. list-table:: Shift-mode skew between the clock pins, FF
+.. list-table:: Shift-mode skew between the clock pins
    :header-rows: 1
-   :widths: 34 16 50
+   :widths: 28 12 12 48
 
    * - Pin that comes later
-     - At most
+     - FF
+     - SS
      - Limited by
    * - ``core_clk`` after ``ring_clk``
-     - 5.2 ps
-     - hold of functional D paths from the ring's configuration registers
-       into the core's scan flops
-   * - ``core_clk`` after ``tck``
-     - 7.2 ps
-     - hold of functional D paths from the TAP into the core's scan flops
-   * - ``tck`` after ``core_clk``
-     - 17.0 ps
-     - hold of the TAP's synchronizer first stages
+     - 1,066 ps
+     - 2,184 ps
+     - hold at ``scan_out[3]`` from the ring's chain tail, in bypass shift
+       (1,182 and 2,430 ps compressed)
    * - ``ring_clk`` after ``core_clk``
-     - 20.9 ps
-     - hold of functional D paths into the ring's scan flops (21.2 ps at
-       its synchronizer first stages)
+     - 4,487 ps
+     - 2,722 ps
+     - setup at ``scan_out[3]`` from the ring's chain tail, in compressed
+       shift (4,657 and 3,087 ps in bypass)
+   * - ``tck`` after ``core_clk``, or ``core_clk`` after ``tck``
+     - over 5 ns
+     - over 5 ns
+     - setup of the TAP link's synchronizer inputs, with more than 5 ns left
 
-These paths carry no shift data: with ``scan_en`` high each scan flop takes
-SI, and the synchronizers are not on a chain. The timer still checks them,
-because the kit's scan flop keeps a D check that does not depend on SE, so
-the figures above are what sign-off timing of the shift modes holds. The only
-shift data that crosses clocks passes the lockup latch from ``core_clk`` to
-``ring_clk``, with 5.0 ns of hold and 4.8 ns of setup slack at FF, so the
-shift itself tolerates about 4.8 ns of skew either way. No simulation has
-applied a skew between the pins.
+``ring_clk`` and ``tck`` share no path. The only shift data that crosses
+clocks inside the block passes the lockup latch from ``core_clk`` to
+``ring_clk``, which allows about 5 ns either way. Where shift data leaves
+through a port, it is timed against the clock of that port, so the chain
+that ends in the ring domain reaches ``scan_out[3]`` across clocks. The skew
+ECO of release 1.3 puts about 1 ns of delay at FF on that branch, which sets
+the first two rows.
+
+The shift modes leave out the hold checks that no shift uses, so that they
+do not bind the skew: the functional D pins of flops from another clock (a
+scan flop takes SI while ``scan_en`` is high, and the TAP's flops are off the
+chains), and ``scan_en`` into the ring's registers, since it changes only
+while the clocks are stopped. Setup keeps its bound on all of them. The TAP
+reset and the ring reset are timed against their own clocks in the shift
+modes. The SDC views of the shift modes carry these exceptions, each with its
+reason. The shift runs in the timing simulation with each pin 1 ns late and
+1 ns early are recorded in run record *Release 1.3*.
 
 Floorplan
 =========

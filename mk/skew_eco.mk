@@ -71,3 +71,14 @@ eco2-timing: $(ECO2_DIR)/6_final.odb scripts/layout_slack.tcl
 	  set -- $$before; setup_before=$$4; hold_before=$$6; set -- $$after; \
 	  printf '%-13s %-6s %10s %10s %10s %10s\n' $$mode $$corner $$setup_before $$4 $$hold_before $$6; \
 	done; done; exit $$status
+
+# The skew between the clock pins that the ECO's layout allows in shift.
+.PHONY: eco2-shift-skew
+eco2-shift-skew: $(ECO2_DIR)/6_final.odb
+	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO2_DIR) shift-skew
+
+# HAND-OFF VIEWS OF THE SKEW ECO
+ECO2_VIEWS_ARGS = VIEWS_LAYOUT=$(ECO2_DIR) VIEWS_DIR=$(BUILD)/eco2/views
+.PHONY: eco2-views
+eco2-views: $(ECO2_DIR)/6_final.gds
+	@$(MAKE) --no-print-directory $(ECO2_VIEWS_ARGS) views
