@@ -8,14 +8,43 @@ module vsc_scan_shift_tb;
   // PORTS OF THE BLOCK
   `include "vsc_top_ports.svh"
 
-  // In the shift modes one tester clock drives all three clocks.
-  assign ring_clk = core_clk;
-  assign tck      = core_clk;
+  // TESTER CLOCK
+  // In the shift modes one tester clock drives all three clock pins, each
+  // through its own delay (+core_skew_ps, +ring_skew_ps, +tck_skew_ps). The
+  // tester drives scan_in and strobes on its own clock.
+  logic    tester_clk;
+  realtime core_delay = 0.0;
+  realtime ring_delay = 0.0;
+  realtime tck_delay  = 0.0;
 
   initial begin
-    core_clk = 1'b0;
-    forever #(PERIOD / 2.0) core_clk = ~core_clk;
+    int skew_ps;
+    if ($value$plusargs("core_skew_ps=%d", skew_ps))
+      core_delay = skew_ps / 1000.0;
+    if ($value$plusargs("ring_skew_ps=%d", skew_ps))
+      ring_delay = skew_ps / 1000.0;
+    if ($value$plusargs("tck_skew_ps=%d", skew_ps))
+      tck_delay = skew_ps / 1000.0;
+    if (core_delay < 0.0 || ring_delay < 0.0 || tck_delay < 0.0)
+      $fatal(1, "clock pin delays must not be negative");
+    $display("clock pin delays  core_clk %0d ps, ring_clk %0d ps, tck %0d ps",
+             int'(core_delay * 1000.0), int'(ring_delay * 1000.0), int'(tck_delay * 1000.0));
   end
+
+  initial begin
+    tester_clk = 1'b0;
+    core_clk   = 1'b0;
+    ring_clk   = 1'b0;
+    tck        = 1'b0;
+    forever #(PERIOD / 2.0) tester_clk = ~tester_clk;
+  end
+
+  always @(tester_clk)
+    core_clk <= #(core_delay) tester_clk;
+  always @(tester_clk)
+    ring_clk <= #(ring_delay) tester_clk;
+  always @(tester_clk)
+    tck <= #(tck_delay) tester_clk;
 
   // QUIET INPUTS
   initial begin
@@ -111,6 +140,138 @@ module vsc_scan_shift_tb;
     end
   endtask
 
+  // SHIFT CONDITIONS
+  // At every rising edge of each clock pin during a shift, scan_en,
+  // test_mode and the three resets must be high and test_bypass must hold the
+  // shift's mode. The shift constraints leave out the hold of scan_en into the
+  // ring and of functional D pins from another clock on the strength of this
+  // check. With SCAN_ENABLES the SE pin of every scan flop is checked as well,
+  // at its own clock pin's edges, and must not change during a shift.
+  localparam int    PINS = 3;
+  localparam string PIN_NAME [PINS] = '{"core_clk", "ring_clk", "tck"};
+
+  bit shifting = 1'b0;
+  bit bypass_mode = 1'b0;
+  int pin_edges [PINS] = '{0, 0, 0};
+  int pin_errors [PINS] = '{0, 0, 0};
+
+`ifdef SCAN_ENABLES
+  `include "scan_enables.svh"
+
+  int enable_changes [PINS] = '{0, 0, 0};
+
+  function automatic string enable_faults(int pin);
+    logic [ENABLE_LIMIT-1:0] pins;
+    logic high;
+    case (pin)
+      0: high = &scan_enable_core_clk;
+      1: high = &scan_enable_ring_clk;
+      default: high = &scan_enable_tck;
+    endcase
+    if (ENABLES[pin] == 0 || high === 1'b1)
+      return "";
+    case (pin)
+      0: pins = ENABLE_LIMIT'(scan_enable_core_clk);
+      1: pins = ENABLE_LIMIT'(scan_enable_ring_clk);
+      default: pins = ENABLE_LIMIT'(scan_enable_tck);
+    endcase
+    for (int index = 0; index < ENABLES[pin]; index++)
+      if (pins[index] !== 1'b1)
+        return $sformatf(" SE pin %0d of %s is %b", index, PIN_NAME[pin], pins[index]);
+    return "";
+  endfunction
+
+  always @(scan_enable_core_clk)
+    if (shifting)
+      enable_changes[0]++;
+  always @(scan_enable_ring_clk)
+    if (shifting)
+      enable_changes[1]++;
+  always @(scan_enable_tck)
+    if (shifting)
+      enable_changes[2]++;
+`endif
+
+  task automatic check_conditions(int pin);
+    string faults = "";
+    if (scan_en !== 1'b1)
+      faults = {faults, $sformatf(" scan_en %b", scan_en)};
+    if (test_mode !== 1'b1)
+      faults = {faults, $sformatf(" test_mode %b", test_mode)};
+    if (test_bypass !== bypass_mode)
+      faults = {faults, $sformatf(" test_bypass %b", test_bypass)};
+    if (core_rst_n !== 1'b1)
+      faults = {faults, $sformatf(" core_rst_n %b", core_rst_n)};
+    if (ring_rst_n !== 1'b1)
+      faults = {faults, $sformatf(" ring_rst_n %b", ring_rst_n)};
+    if (trst_n !== 1'b1)
+      faults = {faults, $sformatf(" trst_n %b", trst_n)};
+`ifdef SCAN_ENABLES
+    faults = {faults, enable_faults(pin)};
+`endif
+    pin_edges[pin]++;
+    if (faults != "") begin
+      if (pin_errors[pin] < 3)
+        $display("  %s rising at %0.3f ns during %s shift:%s", PIN_NAME[pin], $realtime,
+                 bypass_mode ? "bypass" : "compressed", faults);
+      pin_errors[pin]++;
+    end
+  endtask
+
+  always @(posedge core_clk)
+    if (shifting)
+      check_conditions(0);
+  always @(posedge ring_clk)
+    if (shifting)
+      check_conditions(1);
+  always @(posedge tck)
+    if (shifting)
+      check_conditions(2);
+
+  task automatic report_conditions();
+    for (int pin = 0; pin < PINS; pin++) begin
+      string enables = "SE pins not checked";
+      int    errors = pin_errors[pin];
+`ifdef SCAN_ENABLES
+      enables = $sformatf("%0d SE pins, %0d changes", ENABLES[pin], enable_changes[pin]);
+      errors += enable_changes[pin];
+`endif
+      result(errors == 0 && pin_edges[pin] > 0,
+             $sformatf("shift conditions at %s  %0d edges, %0d with a fault, %s", PIN_NAME[pin], pin_edges[pin],
+                       pin_errors[pin], enables));
+    end
+  endtask
+
+  // BAD INPUT
+  // +drop_port=NAME drives scan_en or one reset port low for one tester cycle
+  // in the middle of the compressed shift, at cycle +drop_cycle (100 unless
+  // given), to show the conditions above fail.
+  initial begin
+    string port;
+    int    cycle;
+    cycle = 100;
+    if ($value$plusargs("drop_port=%s", port)) begin
+      void'($value$plusargs("drop_cycle=%d", cycle));
+      if (!(port inside {"scan_en", "core_rst_n", "ring_rst_n", "trst_n"}))
+        $fatal(1, "+drop_port=%s is not scan_en or a reset port", port);
+      $display("bad input: %s low for tester cycle %0d of the compressed shift", port, cycle);
+      wait (shifting);
+      repeat (cycle) @(negedge tester_clk);
+      drive_port(port, 1'b0);
+      @(negedge tester_clk);
+      drive_port(port, 1'b1);
+    end
+  end
+
+  task automatic drive_port(string port, logic value);
+    case (port)
+      "scan_en":    scan_en = value;
+      "core_rst_n": core_rst_n = value;
+      "ring_rst_n": ring_rst_n = value;
+      default:      trst_n = value;
+    endcase
+  endtask
+
   // COMPRESSED SHIFT
   // scan_in is driven on the falling edge and the tails are read a quarter
   // period after the rising edge. After rising edge k the tail of a
@@ -142,11 +303,13 @@ module vsc_scan_shift_tb;
         longest[port] = length[c] > longest[port] ? length[c] : longest[port];
     end
 
+    bypass_mode = 1'b0;
+    shifting = 1'b1;
     for (int k = 1; k <= cycles; k++) begin
-      @(negedge core_clk);
+      @(negedge tester_clk);
       history[k] = 4'($urandom);
       scan_in = history[k];
-      @(posedge core_clk);
+      @(posedge tester_clk);
       #(PERIOD / 4.0);
       for (int port = 0; port < PORTS; port++) begin
         logic folded = 1'b0;
@@ -175,6 +338,8 @@ module vsc_scan_shift_tb;
         end
       end
     end
+    @(negedge tester_clk);
+    shifting = 1'b0;
 
     // A single chain's error reaches its XOR output unchanged, so the output
     // shows a stuck, shifted or inverted chain whenever that chain's own
@@ -220,11 +385,13 @@ module vsc_scan_shift_tb;
     end
     history = new[cycles + 1];
 
+    bypass_mode = 1'b1;
+    shifting = 1'b1;
     for (int k = 1; k <= cycles; k++) begin
-      @(negedge core_clk);
+      @(negedge tester_clk);
       history[k] = 4'($urandom);
       scan_in = history[k];
-      @(posedge core_clk);
+      @(posedge tester_clk);
       #(PERIOD / 4.0);
       for (int c = 0; c < CHAINS; c++) begin
         int   port = c / 8;
@@ -246,6 +413,8 @@ module vsc_scan_shift_tb;
         end
       end
     end
+    @(negedge tester_clk);
+    shifting = 1'b0;
 
     for (int c = 0; c < CHAINS; c++)
       result(errors[c] == 0 && compared[c] > 0,
@@ -261,6 +430,8 @@ module vsc_scan_shift_tb;
   initial begin
     int seed;
     int longest;
+    int compressed_cycles;
+    int bypass_extra;
     seed = 1;
     longest = 0;
     void'($value$plusargs("seed=%d", seed));
@@ -269,9 +440,18 @@ module vsc_scan_shift_tb;
     foreach (length[c])
       longest = length[c] > longest ? length[c] : longest;
 
-    // Three loads' worth, so that every chain is compared over two full lengths
-    compressed_shift(3 * longest);
-    bypass_shift(2 * longest);
+    // Three loads' worth, so that every chain is compared over two full
+    // lengths. +compressed_cycles and +bypass_extra shorten a run; every
+    // compared bit has passed through every flop of its chain.
+    compressed_cycles = 3 * longest;
+    bypass_extra = 2 * longest;
+    void'($value$plusargs("compressed_cycles=%d", compressed_cycles));
+    void'($value$plusargs("bypass_extra=%d", bypass_extra));
+    if (compressed_cycles <= longest || bypass_extra < 1)
+      $fatal(1, "+compressed_cycles must exceed the longest chain (%0d) and +bypass_extra must be positive", longest);
+    compressed_shift(compressed_cycles);
+    bypass_shift(bypass_extra);
+    report_conditions();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
