@@ -1,4 +1,4 @@
-lassign $argv label log report from exempt mode
+lassign $argv label log report from exempt mode flops
 
 # ANNOTATION
 # The simulator prints one summary line for each SDF file that it read. Every
@@ -50,10 +50,56 @@ if {$readable} {
   }
   close $file
 }
+# In classes mode each violation is sorted by the flop table of the shift
+# (instance, master, kind, clock, launch clocks of D). The report names the
+# check but not the data pin. On a plain flop a setup or hold check is its D
+# pin. On a scan flop it is D, SI or SE: SE is held and asserted by the bench,
+# and every SI bit reaches the unload, so one whose D cone holds another clock
+# counts as a D check from another clock. Every other violation fails.
+proc flop_classes {label counted flops exempted early from} {
+  set table [dict create]
+  set file [open $flops]
+  while {[gets $file line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign [split $line \t] instance master kind clock launch
+    dict set table $instance [list $kind $clock [split $launch ,]]
+  }
+  close $file
+  set classes [dict create "scan D from another clock" 0 "TAP flop D" 0 unexplained 0]
+  set unexplained {}
+  foreach row $counted {
+    lassign $row time instance cell check
+    set name [string trim [string map {\\ {}} [regsub {^[^.]*\.u_dut\.} $instance {}]]]
+    set class unexplained
+    if {$check in {$setup $hold $setuphold} && [dict exists $table $name]} {
+      lassign [dict get $table $name] kind clock launch
+      if {$kind eq "scan" && [llength [lsearch -all -inline -not -exact $launch $clock]]} {
+        set class "scan D from another clock"
+      } elseif {$kind eq "plain" && [string match u_tap.* $name]} {
+        set class "TAP flop D"
+      }
+    }
+    dict incr classes $class
+    if {$class eq "unexplained"} { lappend unexplained $row }
+  }
+  set by_class [join [lmap {class count} $classes {string cat $count " " $class}] ", "]
+  puts "[expr {[llength $unexplained] == 0 ? {PASS} : {FAIL}}] $label timing checks from $from ps  [llength $counted] violations ($by_class; $exempted at synchronizer first stages, $early before $from ps)"
+  foreach row [lrange $unexplained 0 9] {
+    lassign $row time instance cell check
+    puts "  $check at $time ps  $instance ($cell)"
+  }
+}
+
 # In count mode the violations are listed with a count by check, and only a
 # missing or unreadable report fails.
 if {!$readable} {
   puts "FAIL $label timing checks  no readable violation report $report"
+} elseif {$mode eq "classes"} {
+  if {![file readable $flops]} {
+    puts "FAIL $label timing checks  no flop table $flops"
+  } else {
+    flop_classes $label $counted $flops $exempted $early $from
+  }
 } elseif {$mode eq "count"} {
   set kinds [dict create]
   foreach row $counted {
