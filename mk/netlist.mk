@@ -293,27 +293,38 @@ reset-timing:
 	echo "$$(grep -c '^PASS' $$work/reset_timing.txt) passed, $$(grep -c '^FAIL' $$work/reset_timing.txt) failed"; \
 	[ $$status -eq 0 ] && ! grep -q '^FAIL' $$work/reset_timing.txt
 
-# SCAN SHIFT WITH DELAYS
-# Both shift modes at 10 ns through every chain, with the chain table of the
-# zero-delay check. SCAN_CUT_CHAIN=N ties the scan input of chain N's last
-# flop low, a bad input that must fail that chain.
-scan-timing:
-	@$(resolve_netlist); $(resolve_delays); \
-	start=$$(date +%s); passed=0; failed=0; defines=""; \
+# Runs after resolve_netlist. The chain table of the zero-delay check, written
+# again when the netlist is newer.
+define resolve_chains
 	if [ ! -s $$work/chains.mem ] || [ ! -s $$work/scan_tails.svh ] || [ $$netlist -nt $$work/chains.mem ]; then \
 	  NETLIST=$$netlist OUT_DIR=$$work CHAIN_LIST=$(CHAIN_LIST) timeout $(NETLIST_TIMEOUT) $(DFT_OPENROAD) scripts/scan_chain_table.tcl \
 	    > $$work/chain_table.log 2>&1; \
 	fi; \
 	[ -s $$work/chains.mem ] && [ -s $$work/scan_tails.svh ] && [ ! $$netlist -nt $$work/chains.mem ] || \
-	  { grep -E '^FAIL' $$work/chain_table.log | head; echo "FAIL: no chain table for $$netlist"; echo "0 passed, 1 failed"; exit 1; }; \
-	$(call timing_files,$$netlist,$$work,$(NETLIST_TESTS)/vsc_scan_shift_tb.sv,scan_timing.f); \
-	rm -f $$work/forces.svh; \
+	  { grep -E '^FAIL' $$work/chain_table.log | head; echo "FAIL: no chain table for $$netlist"; echo "0 passed, 1 failed"; exit 1; }
+endef
+
+# Sets defines in the recipe's shell. SCAN_CUT_CHAIN=N ties the scan input of
+# chain N's last flop low, a bad input that must fail that chain.
+define scan_forces
+	defines=""; rm -f $$work/forces.svh; \
 	if [ -n "$(SCAN_CUT_CHAIN)" ]; then \
 	  flop=$$(awk '$$1 == "$(SCAN_CUT_CHAIN)" && NF > 3 { print $$NF }' $$work/chains.txt); \
 	  [ -n "$$flop" ] || { echo "FAIL: no chain $(SCAN_CUT_CHAIN) in $$work/chains.txt"; echo "0 passed, 1 failed"; exit 1; }; \
 	  echo "initial force u_dut.\\$$flop .SI = 1'b0;" > $$work/forces.svh; defines=+define+FORCES; \
 	  echo "bad input: $$(cat $$work/forces.svh)"; \
-	fi; \
+	fi
+endef
+
+# SCAN SHIFT WITH DELAYS
+# Both shift modes at 10 ns through every chain, with the chain table of the
+# zero-delay check.
+scan-timing:
+	@$(resolve_netlist); $(resolve_delays); \
+	start=$$(date +%s); passed=0; failed=0; \
+	$(resolve_chains); \
+	$(call timing_files,$$netlist,$$work,$(NETLIST_TESTS)/vsc_scan_shift_tb.sv,scan_timing.f); \
+	$(scan_forces); \
 	for corner in $(TIMING_CORNERS); do \
 	  run=$(corner_name)_shift; \
 	  rm -f $$work/scan_$$run.log $$work/scan_$$run.violations; \
@@ -324,5 +335,78 @@ scan-timing:
 	  $(call count_timing_run,$$work/scan_$$run,$$run); \
 	done; \
 	echo "scan-timing: $$(( $$(date +%s) - start )) s, SDF delays, 10 ns shift clock"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# SCAN SHIFT WITH CLOCK PIN SKEW
+# The scan-timing shift with each clock pin SKEW_PS late, and then early (the
+# other two pins late), in turn, at SS and FF, with the SE pin of every scan
+# flop checked at its clock's edges. Each run's violations are sorted into the
+# classes that the shift constraints leave unchecked, by the flop table of
+# scripts/scan_flop_table.tcl, and any other fails it.
+# The runs go SKEW_JOBS at a time. A compressed shift of two loads and a
+# bypass shift 64 flops longer than its longest chain still pass every
+# compared bit through every flop of its chain. SKEW_DROP_PORT=NAME drives
+# scan_en or a reset port low for one cycle of the compressed shift, a bad
+# input for the shift conditions.
+SKEW_PS ?= 1000
+SKEW_PINS ?= core_clk ring_clk tck
+SKEW_WAYS ?= late early
+SKEW_JOBS ?= 6
+SKEW_THREADS ?= 2
+SKEW_TIMEOUT ?= 3600
+SKEW_BYPASS_EXTRA ?= 64
+SKEW_DROP_PORT ?=
+SKEW_DROP_CYCLE ?= 100
+
+.PHONY: scan-timing-skew
+
+scan-timing-skew: NETLIST_THREADS = $(SKEW_THREADS)
+scan-timing-skew:
+	@$(resolve_netlist); $(resolve_delays); \
+	start=$$(date +%s); passed=0; failed=0; \
+	$(resolve_chains); \
+	if [ ! -s $$work/scan_enables.svh ] || [ ! -s $$work/flops.tsv ] || [ $$netlist -nt $$work/flops.tsv ] || \
+	   [ scripts/scan_flop_table.tcl -nt $$work/flops.tsv ]; then \
+	  rm -f $$work/flops.tsv; \
+	  NETLIST=$$netlist OUT_DIR=$$work timeout $(NETLIST_TIMEOUT) $(DFT_OPENROAD) scripts/scan_flop_table.tcl \
+	    > $$work/scan_flop_table.log 2>&1 || \
+	    { grep -E '^FAIL' $$work/scan_flop_table.log | head; echo "FAIL: no scan flop table for $$netlist"; echo "0 passed, 1 failed"; exit 1; }; \
+	fi; \
+	grep '^scan enables' $$work/scan_flop_table.log; \
+	$(call timing_files,$$netlist,$$work,$(NETLIST_TESTS)/vsc_scan_shift_tb.sv,scan_skew.f); \
+	$(scan_forces); defines="$$defines +define+SCAN_ENABLES"; \
+	drop=$$([ -n "$(SKEW_DROP_PORT)" ] && echo "+drop_port=$(SKEW_DROP_PORT) +drop_cycle=$(SKEW_DROP_CYCLE)"); \
+	longest=$$(awk '$$2 > longest { longest = $$2 } END { print longest }' $$work/chains.mem); \
+	lengths="+compressed_cycles=$$((2 * longest)) +bypass_extra=$(SKEW_BYPASS_EXTRA)"; \
+	runs=""; \
+	for corner in $(TIMING_CORNERS); do \
+	  for pin in $(SKEW_PINS); do \
+	    for way in $(SKEW_WAYS); do \
+	      run=$(corner_name)_$${pin}_$$way$(if $(SKEW_DROP_PORT),_drop_$(SKEW_DROP_PORT))$(if $(SCAN_CUT_CHAIN),_cut_$(SCAN_CUT_CHAIN)); runs="$$runs $$run"; \
+	      skews=""; \
+	      for other in core_clk ring_clk tck; do \
+	        if { [ $$way = late ] && [ $$other = $$pin ]; } || { [ $$way = early ] && [ $$other != $$pin ]; }; then \
+	          skews="$$skews +$${other%_clk}_skew_ps=$(SKEW_PS)"; \
+	        fi; \
+	      done; \
+	      while [ $$(jobs -rp | wc -l) -ge $(SKEW_JOBS) ]; do wait -n; done; \
+	      rm -f $$work/skew_$$run.log $$work/skew_$$run.violations; \
+	      ( started=$$(date +%s); \
+	        timeout $(SKEW_TIMEOUT) $(SIM_TIMING) \
+	          $(call sdf_options,$(sdf_value),vsc_scan_shift_tb.u_dut,$$work/$$corner.sdf,$$work/skew_$$run.violations) \
+	          -f $$work/scan_skew.f +incdir+$(NETLIST_TESTS) +incdir+$$work $$defines --top vsc_scan_shift_tb \
+	          +chains=$$work/chains.mem +seed=$(NETLIST_SEED) $$lengths $$skews $$drop > $$work/skew_$$run.log 2>&1; \
+	        status=$$?; echo "run time $$(( $$(date +%s) - started )) s, exit $$status" >> $$work/skew_$$run.log ) & \
+	    done; \
+	  done; \
+	done; \
+	wait; \
+	for run in $$runs; do \
+	  grep -E '^(clock pin delays|bad input)' $$work/skew_$$run.log | sed "s/^/$$run /"; \
+	  $(call count_timing_run,$$work/skew_$$run,$$run,classes $$work/flops.tsv); \
+	  grep '^run time' $$work/skew_$$run.log | sed "s/^/$$run /"; \
+	done; \
+	echo "scan-timing-skew: $$(( $$(date +%s) - start )) s, SDF delays, 10 ns shift clock, clock pins $(SKEW_PS) ps apart, $(SKEW_JOBS) runs at a time"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
