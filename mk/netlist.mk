@@ -383,7 +383,7 @@ scan-timing-skew:
 	for corner in $(TIMING_CORNERS); do \
 	  for pin in $(SKEW_PINS); do \
 	    for way in $(SKEW_WAYS); do \
-	      run=$(corner_name)_$${pin}_$$way$(if $(SKEW_DROP_PORT),_drop_$(SKEW_DROP_PORT))$(if $(SCAN_CUT_CHAIN),_cut_$(SCAN_CUT_CHAIN)); runs="$$runs $$run"; \
+	      run=$(corner_name)_$${pin}_$${way}$(if $(SKEW_DROP_PORT),_drop_$(SKEW_DROP_PORT))$(if $(SCAN_CUT_CHAIN),_cut_$(SCAN_CUT_CHAIN)); runs="$$runs $$run"; \
 	      skews=""; \
 	      for other in core_clk ring_clk tck; do \
 	        if { [ $$way = late ] && [ $$other = $$pin ]; } || { [ $$way = early ] && [ $$other != $$pin ]; }; then \
