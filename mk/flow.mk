@@ -33,8 +33,8 @@ define flow_stage
 flow_script_$(1) ?= flow/$(1).tcl
 $(FLOW_DIR)/stamps/$(1).sum: FORCE $(FLOW_COMMON) $$(flow_script_$(1)) $(flow_inputs_$(1)) $(2)
 	@mkdir -p $$(@D)
-	@md5sum $(FLOW_COMMON) $$(flow_script_$(1)) $(flow_inputs_$(1)) $(2) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@md5sum $(FLOW_COMMON) $$(flow_script_$(1)) $(flow_inputs_$(1)) $(2) > $$@.new.$$$$$$$$ && \
+	  { cmp -s $$@.new.$$$$$$$$ $$@ && rm $$@.new.$$$$$$$$ || mv -f $$@.new.$$$$$$$$ $$@; }
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1).sum
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports

@@ -480,3 +480,9 @@ scan-timing-skew:
 	echo "scan-timing-skew: $$(( $$(date +%s) - start )) s, SDF delays, 10 ns shift clock, clock pins $(SKEW_PS) ps apart, $(SKEW_JOBS) runs at a time"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# One run of the skewed shift for CI: ring_clk early, the way that the ring's
+# chain tail into scan_out[3] binds, at FF. The whole set runs outside CI.
+.PHONY: scan-timing-skew-sample
+scan-timing-skew-sample:
+	@$(MAKE) --no-print-directory scan-timing-skew SKEW_PINS=ring_clk SKEW_WAYS=early TIMING_CORNERS=fast

@@ -18,8 +18,8 @@ eco1: $(ECO1_DIR)/6_final.gds
 # Like a flow stage, the ECO runs again only when an input's content changes.
 $(ECO1_DIR)/stamps/eco1.sum: FORCE $(ECO1_INPUTS)
 	@mkdir -p $(@D)
-	@md5sum $(ECO1_INPUTS) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@md5sum $(ECO1_INPUTS) > $@.new.$$$$ && \
+	  { cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv -f $@.new.$$$$ $@; }
 
 $(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/stamps/eco1.sum
 	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports

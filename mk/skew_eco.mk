@@ -16,8 +16,8 @@ eco2: $(ECO2_DIR)/6_final.gds
 # Like a flow stage, the ECO runs again only when an input's content changes.
 $(ECO2_DIR)/stamps/eco2.sum: FORCE $(ECO2_INPUTS)
 	@mkdir -p $(@D)
-	@md5sum $(ECO2_INPUTS) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@md5sum $(ECO2_INPUTS) > $@.new.$$$$ && \
+	  { cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv -f $@.new.$$$$ $@; }
 
 $(ECO2_DIR)/6_final.odb: $(ECO2_DIR)/stamps/eco2.sum
 	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
