@@ -75,8 +75,11 @@ proc cone {net {depth 0}} {
   if {$driver eq ""} { return $found }
   set inst [$driver getInst]
   if {[is_sequential $inst]} { return [concat $found [list [name_of $inst]]] }
+  # A hold delay chain in front of the codec is many cells long, so buffers
+  # and inverters do not count towards the depth.
+  set next [expr {[link_inversion $inst] < 0 ? $depth + 1 : $depth}]
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { set found [concat $found [cone [$iterm getNet] [expr {$depth + 1}]]] }
+    if {[$iterm isInputSignal]} { set found [concat $found [cone [$iterm getNet] $next]] }
   }
   return [lsort -unique $found]
 }
