@@ -62,8 +62,8 @@ MBIST. Our shift simulations hold the three reset ports high.
 The TAP's flops are not on the chains. With ``trst_n`` held low in test mode
 every TAP flop sits at its reset value from the first ``tck`` edge, because the
 TAP's reset synchronizer then passes ``trst_n`` straight through. The TAP then
-presents known values to the core end of the MBIST handshake at capture. No
-capture with ``trst_n`` low has been simulated.
+presents known values to the core end of the MBIST handshake at capture, as
+``make capture-timing`` shows.
 
 Spreader
 --------
@@ -861,6 +861,62 @@ U + 96 in every run at both corners.
 Each corner took about 150 s. With the captures cut to U + 97 to U + 101 on
 the ECO layout at SS, the window check failed and the others passed.
 
+Shift with skew between the clock pins
+--------------------------------------
+
+``make scan-timing-skew`` runs the shift bench of ``scan-timing`` with the
+tester clock reaching each clock pin through its own delay: each pin in turn
+1 ns late, then 1 ns early (the other two late), at SS and FF, so 12 runs,
+six at a time. The tester drives ``scan_in`` and strobes ``scan_out`` on its
+own clock. Each run shifts two compressed loads and a bypass load 64 flops
+longer than the longest bypass chain, so every compared bit has passed
+through every flop of its chain, and all bits must match. At every rising
+edge of each clock pin during a shift, ``scan_en``, ``test_mode`` and the
+three resets must be high and ``test_bypass`` must be the mode's. Every scan
+flop's SE pin, listed by clock from the netlist by
+``scripts/scan_flop_table.tcl``, must be high at its own clock's edges and
+must not change during a shift. This assertion is the proof of the shift
+modes' hold exceptions on functional D pins and on ``scan_en``.
+
+The kit's scan flop model checks D setup and hold whatever SE is. Each run
+sorts the violations that the models print by the flop table: D of a scan
+flop from another clock, D of a TAP flop, a synchronizer first stage, or
+anything else, which fails the run. The simulator's report does not name
+the data pin, so a violation on a scan flop whose D has another clock behind
+it is counted in the first class. The chain comparison shows every flop's
+output to be the SI value, since every scan flop reaches the unload.
+
+``make scan-timing-skew-sample`` makes the run with ``ring_clk`` early at FF
+alone, which is the way that the ring's chain tail into ``scan_out[3]``
+binds. With ``scan_en`` dropped for one cycle of the compressed shift
+(``SKEW_DROP_PORT=scan_en``) the shift conditions failed at all three clocks,
+and with ``SCAN_CUT_CHAIN=31`` chain 31 and ``scan_out[3]`` failed in both
+modes.
+
+At-speed capture
+----------------
+
+``make capture-timing`` loads the chains by compressed shift with random
+``scan_in`` at 10 ns, lets ``scan_en`` fall 10 ns before the first capture
+pulse, gives two ``core_clk`` pulses 740 ps apart with ``ring_clk`` and
+``tck`` held low (one pulse in the last pattern), raises ``scan_en`` 10 ns
+before the next shift edge and unloads while loading the next pattern: 17
+patterns, 16 of them with two pulses. It runs on the routed netlist with SDF
+at SS and at FF, and the same netlist and sequence without SDF is the
+reference. Every scan flop's state after each load and each capture, read by
+hierarchical reference, and every ``scan_out`` strobe are compared with the
+reference. A value that the reference leaves unknown is masked and counted
+by group (TAP handshake, other synchronizer stages, SRAM wrappers), and an
+unknown outside these groups fails. ``trst_n`` is held low, as `Scan`_
+describes. With ``trst_n`` high (``CAPTURE_OPTIONS=+trst_high``) four flops
+of the MBIST end of the TAP handshake are unknown, because the TAP's live and
+request flops are off the chains and never reset.
+
+With the pulses 400 ps apart (``CAPTURE_PULSE_PS=400``) at SS, 16 of the 17
+patterns differed from the reference in 308 to 985 strobes each, and the
+single-pulse pattern matched. At any spacing other than 740 ps the timing
+violations are counted only.
+
 Results
 -------
 
@@ -1040,11 +1096,11 @@ were kept in the build folder only.
 Not checked here
 ----------------
 
-* Timing of capture, which no simulation covers. Shift and MBIST run with the
-  layout's delays in ``make scan-timing`` and ``make mbist-timing``, without an
-  on-chip variation derate and with the typical-only SRAM delays at both
-  corners, so setup and hold margins, and shift-mode hold across the lockup
-  latch, rest on sign-off timing.
+* On-chip variation in the timing simulations. Shift, capture and MBIST run
+  with the layout's delays without a derate and with the typical-only SRAM
+  delays at both corners, so setup and hold margins rest on sign-off timing.
+  The capture patterns are random, so a pass does not show that the longest
+  paths (about 670 ps) were exercised.
 * A TAP flop that resolves late after a release of ``trst_n`` inside its
   window. The simulator reports the violation and keeps the flop's value, so
   the ``edge`` runs show one outcome of the race. That the race changes no
@@ -1052,11 +1108,16 @@ Not checked here
 * Releases of ``core_rst_n`` and ``ring_rst_n`` at other phases of their
   clocks, and any skew between the tester's clock and reset ports. The
   simulations drive the ports with no skew.
-* Capture mode and ATPG patterns. The shift checks use random data only, with
-  the three reset ports high.
+* ATPG patterns. The shift and capture checks use random data only, with
+  the three reset ports high in shift.
 * The settling time of ``scan_en`` between shift and capture is measured
-  (``make scan-enable-delay``) but timed in no mode and not simulated: the
-  timing simulations hold ``scan_en`` for a whole run.
+  (``make scan-enable-delay``) but timed in no mode. The capture simulation
+  gives it the documented 10 ns, so a shorter wait is not simulated.
+* The shift bench changes ``test_bypass`` between its compressed and bypass
+  shifts with the clocks running, which the tester must not do. The shift
+  conditions are asserted only while a shift runs.
+* A skew between the clock pins in capture. Only ``core_clk`` pulses there,
+  and the ring and TAP clocks are held.
 * The TAP's flops and the reset synchronizers, which are not on chains. The
   TAP is covered by the IDCODE and MBIST reads.
 * A read of MBIST_STATUS in the TCK after done reaches the TAP, on the netlist.
