@@ -4,6 +4,7 @@ module vsc_scan_shift_tb;
   localparam int  CHAINS = 32;
   localparam int  PORTS  = 4;
   localparam real PERIOD = 10.0;     // shift at 100 MHz
+  localparam real STROBE = 0.75;     // of a period after the rising edge, in the tester's window from 6 ns
 
   // PORTS OF THE BLOCK
   `include "vsc_top_ports.svh"
@@ -146,7 +147,9 @@ module vsc_scan_shift_tb;
   // shift's mode. The shift constraints leave out the hold of scan_en into the
   // ring and of functional D pins from another clock on the strength of this
   // check. With SCAN_ENABLES the SE pin of every scan flop is checked as well,
-  // at its own clock pin's edges, and must not change during a shift.
+  // at its own clock pin's edges, and must not change during a shift, which
+  // starts at the falling edge before its first rising edge, once scan_en
+  // has settled.
   localparam int    PINS = 3;
   localparam string PIN_NAME [PINS] = '{"core_clk", "ring_clk", "tck"};
 
@@ -273,8 +276,8 @@ module vsc_scan_shift_tb;
   endtask
 
   // COMPRESSED SHIFT
-  // scan_in is driven on the falling edge and the tails are read a quarter
-  // period after the rising edge. After rising edge k the tail of a
+  // scan_in is driven on the falling edge and the tails are read three
+  // quarters of a period after the rising edge. After rising edge k the tail of a
   // chain of length L holds what its head took at edge k - L + 1, inverted
   // once for each flop and each inverter on its links.
   task automatic compressed_shift(int cycles);
@@ -304,13 +307,13 @@ module vsc_scan_shift_tb;
     end
 
     bypass_mode = 1'b0;
-    shifting = 1'b1;
     for (int k = 1; k <= cycles; k++) begin
       @(negedge tester_clk);
+      shifting = 1'b1;
       history[k] = 4'($urandom);
       scan_in = history[k];
       @(posedge tester_clk);
-      #(PERIOD / 4.0);
+      #(STROBE * PERIOD);
       for (int port = 0; port < PORTS; port++) begin
         logic folded = 1'b0;
         for (int c = 8 * port; c < 8 * port + 8; c++) begin
@@ -386,13 +389,13 @@ module vsc_scan_shift_tb;
     history = new[cycles + 1];
 
     bypass_mode = 1'b1;
-    shifting = 1'b1;
     for (int k = 1; k <= cycles; k++) begin
       @(negedge tester_clk);
+      shifting = 1'b1;
       history[k] = 4'($urandom);
       scan_in = history[k];
       @(posedge tester_clk);
-      #(PERIOD / 4.0);
+      #(STROBE * PERIOD);
       for (int c = 0; c < CHAINS; c++) begin
         int   port = c / 8;
         int   origin = k - offset[c] + 1;
