@@ -77,7 +77,8 @@ SIGNOFF_ECO_ARGS = LAYOUT_DIR=$(ECO1_DIR) $(ECO1_VIEWS_ARGS)
 SIGNOFF_ECO2_CONFIG := signoff/vsc_eco2.toml
 SIGNOFF_ECO2_OWN := eco2-check-moves eco2-check-frozen eco2-equiv eco2-shift-skew check-chain-table mbist-status-timing \
 	capture-timing $(filter-out equiv ir scan-wirelength,$(SIGNOFF_OWN))
-SIGNOFF_ECO2_ARGS = LAYOUT_DIR=$(ECO2_DIR) $(ECO2_VIEWS_ARGS)
+# The skew ECO keeps the first ECO's synthesized netlist.
+SIGNOFF_ECO2_ARGS = LAYOUT_DIR=$(ECO2_DIR) $(ECO2_VIEWS_ARGS) LAYOUT_SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST)
 REQUIREMENT_TARGETS := scan-wirelength-final ir-workload
 SIGNOFF_RUNS := vsc vsc_eco1 vsc_eco2
 
