@@ -4,7 +4,7 @@ module vsc_scan_shift_tb;
   localparam int  CHAINS = 32;
   localparam int  PORTS  = 4;
   localparam real PERIOD = 10.0;     // shift at 100 MHz
-  localparam real STROBE = 0.75;     // of a period after the rising edge, in the tester's window from 6 ns
+  localparam real STROBE = 0.45;     // of a period after the rising edge, before scan_in changes
 
   // PORTS OF THE BLOCK
   `include "vsc_top_ports.svh"
@@ -276,8 +276,9 @@ module vsc_scan_shift_tb;
   endtask
 
   // COMPRESSED SHIFT
-  // scan_in is driven on the falling edge and the tails are read three
-  // quarters of a period after the rising edge. After rising edge k the tail of a
+  // scan_in is driven on the falling edge and the tails are read just before
+  // it, which leaves a pin that is 1 ns late and the skew ECO's delay at SS
+  // time to settle. After rising edge k the tail of a
   // chain of length L holds what its head took at edge k - L + 1, inverted
   // once for each flop and each inverter on its links.
   task automatic compressed_shift(int cycles);
