@@ -82,3 +82,9 @@ ECO2_VIEWS_ARGS = VIEWS_LAYOUT=$(ECO2_DIR) VIEWS_DIR=$(BUILD)/eco2/views
 .PHONY: eco2-views
 eco2-views: $(ECO2_DIR)/6_final.gds
 	@$(MAKE) --no-print-directory $(ECO2_VIEWS_ARGS) views
+
+# Picture of the skew ECO's layout, as make pictures draws the flow's.
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_DIR)/reports/6_final.png
+$(ECO2_DIR)/reports/6_final.png: $(ECO2_DIR)/6_final.def flow/picture.tcl flow/views.tcl
+	DEF=$< PICTURE=$(abspath $@) $(OPENROAD_RUN) flow/picture.tcl > $(ECO2_DIR)/logs/picture_6_final.log 2>&1
