@@ -158,10 +158,14 @@ the 10 ps of hold and 22 ps of setup uncertainty that sign-off adds.
      - 2,722 ps
      - setup at ``scan_out[3]`` from the ring's chain tail, in compressed
        shift (4,657 and 3,087 ps in bypass)
-   * - ``tck`` after ``core_clk``, or ``core_clk`` after ``tck``
-     - over 5 ns
-     - over 5 ns
-     - setup of the TAP link's synchronizer inputs, with more than 5 ns left
+   * - ``core_clk`` after ``tck``
+     - 5,819 ps
+     - 5,730 ps
+     - setup at the TAP link's synchronizer inputs
+   * - ``tck`` after ``core_clk``
+     - 5,733 ps
+     - 5,456 ps
+     - setup at the MBIST link's synchronizer inputs
 
 ``ring_clk`` and ``tck`` share no path. The only shift data that crosses
 clocks inside the block passes the lockup latch from ``core_clk`` to

@@ -180,7 +180,9 @@ and ``ring_rst_n`` from the mean arrival of a clock, and
 ``constraints/shift_skew.sdc`` sets it again. The layout's own timer only
 warns and takes the second value. Until the constraints set each
 of these delays once, sign-off timing of any layout in the shift modes cannot
-run, so the ECO's sign-off timing is not judged here.
+run, so the ECO's sign-off timing is not judged here. Commit 7c939de puts the
+two resets in their own clocks' port lists instead, and the whole sign-off
+run of the ECO's layout is in run record *Release 1.3*.
 
 Not done here
 -------------
