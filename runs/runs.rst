@@ -299,3 +299,13 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,430 (86 added)
      - *Hold delay for clock-pin skew in shift, on the ECO layout of release 1.2*
+   * - release 1.3 candidate, clean checkout of 8f8c55c and 2cc5518
+     - whole sign-off run of the skew ECO's layout; release 1.1 layout's run
+       failed ``constrained``, mended; the other runs still to be made
+     - +8.4; sign-off +15.0
+     - 0
+     - +11.4; sign-off +7.9
+     - 0
+     - 0
+     - 104,430
+     - *Release 1.3*

@@ -41,3 +41,24 @@ vsc_eco1,setup_slack_ns,0.014999
 vsc_eco1,synth_cells,90296
 vsc_eco1,timed_endpoints,227287
 vsc_eco1,wire_length_um,755186
+vsc_eco2,bench_alternating_bound_ppc,0.4914
+vsc_eco2,bench_bits_per_primitive,45.77
+vsc_eco2,bench_cycles,4144
+vsc_eco2,bench_latency_cycles,5
+vsc_eco2,bench_throughput_ppc,0.9884
+vsc_eco2,bench_w_occupancy,0.3876
+vsc_eco2,bench_workload_end_ns,3412.6
+vsc_eco2,bench_workload_start_ns,346.1
+vsc_eco2,cell_area_um2,15023.3
+vsc_eco2,core_area_um2,35540.7
+vsc_eco2,die_area_um2,37233.4
+vsc_eco2,excepted_endpoints,54669
+vsc_eco2,exceptions,28
+vsc_eco2,hold_slack_ns,0.007944
+vsc_eco2,max_delays_ns,25.74
+vsc_eco2,period_ns,0.74
+vsc_eco2,power_mw,188.857
+vsc_eco2,setup_slack_ns,0.014971
+vsc_eco2,synth_cells,90296
+vsc_eco2,timed_endpoints,227287
+vsc_eco2,wire_length_um,755270
