@@ -62,13 +62,13 @@ signoff-early: $(BUILD)/flow/3_place.def
 
 # The whole sign-off: every stage to GDS, ECO rounds included, the ECO of
 # the patched RTL on that layout, the skew ECO on the ECO's layout, and the
-# views of the ECO layouts. The three configurations go to the sign-off
-# command side by side, each recording its figures, while the project's own
-# checks run on the release layout and on the skew ECO's layout, which is the
-# one handed over. The first ECO's layout, which the second carries, runs its
-# own stage's checks. Last come the checks that read each run's reports. Each
-# own check's log and the summaries stay in $(BUILD)/signoff/own, own_eco1 and
-# own_eco2.
+# views of the ECO layouts. Each configuration's whole run records its
+# figures, and the handed-over layout's configuration then runs with the
+# release bars. The project's own checks run on the release layout and on the
+# skew ECO's layout, which is the one handed over, and the first ECO's layout
+# runs its own stage's checks. Checks that read a run's reports follow it.
+# Each own check's log and the summaries stay in $(BUILD)/signoff/own,
+# own_eco1 and own_eco2.
 SIGNOFF_OWN := check-views check-route modes-final equiv clock-report-final scan-wirelength scan-wirelength-final \
 	scan-shift four-state mbist-netlist reset-timing mbist-timing scan-timing scan-enable-delay shift-crossings ir ir-shifted worst-paths
 SIGNOFF_ECO_CONFIG := signoff/vsc_eco1.toml
@@ -80,33 +80,93 @@ SIGNOFF_ECO2_OWN := eco2-check-moves eco2-check-frozen eco2-equiv eco2-shift-ske
 # The skew ECO keeps the first ECO's synthesized netlist.
 SIGNOFF_ECO2_ARGS = LAYOUT_DIR=$(ECO2_DIR) $(ECO2_VIEWS_ARGS) LAYOUT_SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST)
 REQUIREMENT_TARGETS := scan-wirelength-final ir-workload
-SIGNOFF_RUNS := vsc vsc_eco1 vsc_eco2
 
 # Checks that read a sign-off run's reports: the drop at both bump alignments
 # on its workload power, and the views' reference arrivals against its timing.
 SIGNOFF_AFTER := ir-workload check-view-references
 signoff_after_args = IR_POWER_TABLE=$(BUILD)/signoff/$(1)/power/instances.tsv VIEWS_SIGNOFF=$(BUILD)/signoff/$(1)
 
-# One configuration's whole run, in the background, with its exit status kept
-signoff_run = { $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(1) \
-	  > $(BUILD)/signoff/$(1).log 2>&1; echo $$? > $(BUILD)/signoff/$(1).status; } &
+# SCHEDULE
+# The machine has 15 cores and 48 GB without swap, and three whole runs side
+# by side with the own checks ran out of memory. So two runs go at a time,
+# each with its own checks behind it, and one stream of own checks beside
+# them:
+#   1. vsc_eco2 with --record, the checks on its reports, then vsc_eco2 with
+#      --release into $(BUILD)/signoff/release
+#   2. vsc with --record, the checks on its reports, then vsc_eco1
+#   3. the own checks on the skew ECO's layout, the release layout and the
+#      first ECO's layout, one after another
+# Every run's wall time, the peak memory of its process tree and of the
+# machine are kept in $(BUILD)/signoff/schedule.tsv.
+SIGNOFF_RUNS := vsc_eco2 vsc vsc_eco1 release
+SIGNOFF_STATS = $(BUILD)/signoff/schedule.tsv
+measured = $(PYTHON) scripts/measure_run.py $(1) $(2) $(SIGNOFF_STATS) --
+
+# One whole run under its label, with its exit status kept
+signoff_run = $(call measured,$(1),$(BUILD)/signoff/$(1).log) \
+	  $(SIGNOFF) run signoff/$(2).toml -j $(SIGNOFF_JOBS) $(3) --out $(BUILD)/signoff/$(1) \
+	  > $(BUILD)/signoff/$(1).measure 2>&1; echo $$? > $(BUILD)/signoff/$(1).status
+signoff_group = $(call measured,$(1),$(BUILD)/signoff/$(1).group.log) $(MAKE) --no-print-directory $(2) \
+	  > $(BUILD)/signoff/$(1).measure 2>&1
 
 signoff: gds views eco1 eco2 eco2-views
 	@mkdir -p $(BUILD)/signoff/own $(BUILD)/signoff/own_eco1 $(BUILD)/signoff/own_eco2
-	@rm -f $(foreach name,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(name).status)
-	@$(foreach name,$(SIGNOFF_RUNS),$(call signoff_run,$(name))) \
-	{ { $(call run_steps,$(SIGNOFF_OWN),$(BUILD)/signoff/own); } > $(BUILD)/signoff/own/summary.txt; \
-	  { $(call run_steps,$(SIGNOFF_ECO_OWN),$(BUILD)/signoff/own_eco1,$(SIGNOFF_ECO_ARGS)); } > $(BUILD)/signoff/own_eco1/summary.txt; } & \
-	{ $(call run_steps,$(SIGNOFF_ECO2_OWN),$(BUILD)/signoff/own_eco2,$(SIGNOFF_ECO2_ARGS)); } > $(BUILD)/signoff/own_eco2/summary.txt; \
-	wait; \
-	cat $(BUILD)/signoff/own/summary.txt $(BUILD)/signoff/own_eco1/summary.txt $(BUILD)/signoff/own_eco2/summary.txt; \
-	cat $(foreach name,$(SIGNOFF_RUNS),$(BUILD)/signoff/$(name).log); \
-	{ $(call run_steps,$(SIGNOFF_AFTER),$(BUILD)/signoff/own,$(call signoff_after_args,vsc)); } | tee -a $(BUILD)/signoff/own/summary.txt; \
-	{ $(call run_steps,$(SIGNOFF_AFTER),$(BUILD)/signoff/own_eco2,$(SIGNOFF_ECO2_ARGS) $(call signoff_after_args,vsc_eco2)); } \
-	  | tee -a $(BUILD)/signoff/own_eco2/summary.txt; \
-	$(MAKE) --no-print-directory signoff-status
-	@! grep -q "^FAIL" $(BUILD)/signoff/own/summary.txt $(BUILD)/signoff/own_eco1/summary.txt $(BUILD)/signoff/own_eco2/summary.txt && \
-	  $(foreach name,$(SIGNOFF_RUNS),[ "$$(cat $(BUILD)/signoff/$(name).status)" = 0 ] &&) true
+	@rm -f $(SIGNOFF_STATS) $(BUILD)/signoff/*.status $(BUILD)/signoff/*.measure $(BUILD)/signoff/*/after.txt
+	@{ $(call signoff_run,vsc_eco2,vsc_eco2,--record); \
+	   $(call signoff_group,after_eco2,signoff-after-eco2); \
+	   if grep -q '^SIGNOFF PASS' $(BUILD)/signoff/vsc_eco2.log; then \
+	     $(call signoff_run,release,vsc_eco2,--release); \
+	   else \
+	     echo "release run not started, since vsc_eco2 did not pass" | tee $(BUILD)/signoff/release.log; \
+	     echo 1 > $(BUILD)/signoff/release.status; \
+	   fi; } & \
+	{ $(call signoff_run,vsc,vsc,--record); \
+	  $(call signoff_group,after_vsc,signoff-after); \
+	  $(call signoff_run,vsc_eco1,vsc_eco1,--record); } & \
+	{ $(call signoff_group,own_eco2,signoff-own-eco2); \
+	  $(call signoff_group,own,signoff-own); \
+	  $(call signoff_group,own_eco1,signoff-own-eco1); } & \
+	wait
+	@cat $(foreach own,own own_eco1 own_eco2,$(BUILD)/signoff/$(own)/summary.txt) \
+	  $(BUILD)/signoff/own/after.txt $(BUILD)/signoff/own_eco2/after.txt 2>&1
+	@for name in $(SIGNOFF_RUNS); do echo "== $$name"; tail -n 4 $(BUILD)/signoff/$$name.log; done
+	@cat $(BUILD)/signoff/*.measure | grep -E '^(FAIL|NOTE|[a-z_0-9]+: exit)'
+	@$(MAKE) --no-print-directory signoff-status
+	@failed=0; \
+	for name in $(SIGNOFF_RUNS); do \
+	  if [ "$$(cat $(BUILD)/signoff/$$name.status 2>/dev/null)" != 0 ] || \
+	     ! grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$name.log; then \
+	    echo "FAIL: sign-off run $$name: $$(grep -h '^FAIL' $(BUILD)/signoff/$$name.measure | head -1)"; failed=1; \
+	  fi; \
+	done; \
+	if grep -q "^FAIL" $(foreach own,own own_eco1 own_eco2,$(BUILD)/signoff/$(own)/summary.txt) \
+	    $(BUILD)/signoff/own/after.txt $(BUILD)/signoff/own_eco2/after.txt; then \
+	  echo "FAIL: an own check failed"; failed=1; \
+	fi; \
+	exit $$failed
+
+# The streams of own checks, each with its summary
+.PHONY: signoff-own signoff-own-eco1 signoff-own-eco2 signoff-after signoff-after-eco2
+signoff-own:
+	@mkdir -p $(BUILD)/signoff/own
+	@{ $(call run_steps,$(SIGNOFF_OWN),$(BUILD)/signoff/own); } > $(BUILD)/signoff/own/summary.txt
+
+signoff-own-eco1:
+	@mkdir -p $(BUILD)/signoff/own_eco1
+	@{ $(call run_steps,$(SIGNOFF_ECO_OWN),$(BUILD)/signoff/own_eco1,$(SIGNOFF_ECO_ARGS)); } > $(BUILD)/signoff/own_eco1/summary.txt
+
+signoff-own-eco2:
+	@mkdir -p $(BUILD)/signoff/own_eco2
+	@{ $(call run_steps,$(SIGNOFF_ECO2_OWN),$(BUILD)/signoff/own_eco2,$(SIGNOFF_ECO2_ARGS)); } > $(BUILD)/signoff/own_eco2/summary.txt
+
+signoff-after:
+	@mkdir -p $(BUILD)/signoff/own
+	@{ $(call run_steps,$(SIGNOFF_AFTER),$(BUILD)/signoff/own,$(call signoff_after_args,vsc)); } > $(BUILD)/signoff/own/after.txt
+
+signoff-after-eco2:
+	@mkdir -p $(BUILD)/signoff/own_eco2
+	@{ $(call run_steps,$(SIGNOFF_AFTER),$(BUILD)/signoff/own_eco2,$(SIGNOFF_ECO2_ARGS) $(call signoff_after_args,vsc_eco2)); } \
+	  > $(BUILD)/signoff/own_eco2/after.txt
 
 # The three parts of the status, from the last make signoff.
 .PHONY: signoff-status
@@ -117,10 +177,12 @@ signoff-status:
 	done
 	@for own in own own_eco2; do \
 	  missed=; for target in $(REQUIREMENT_TARGETS); do \
-	    grep -q "^PASS $$target\b" $(BUILD)/signoff/$$own/summary.txt || missed="$$missed $$target"; \
+	    cat $(BUILD)/signoff/$$own/summary.txt $(BUILD)/signoff/$$own/after.txt 2>/dev/null | \
+	      grep -q "^PASS $$target\b" || missed="$$missed $$target"; \
 	  done; \
 	  echo "STATUS requirement targets, $$own: $${missed:+not met:}$${missed:-all met ($(REQUIREMENT_TARGETS))}"; \
 	done
 	@for own in own own_eco1 own_eco2; do \
-	  echo "STATUS own checks that miss, $$own: $$(grep -E '^(MISS|FAIL)' $(BUILD)/signoff/$$own/summary.txt | sed 's/ ([0-9]* s)//' | paste -sd, - | sed 's/,/, /g')"; \
+	  echo "STATUS own checks that miss, $$own: $$(cat $(BUILD)/signoff/$$own/summary.txt $(BUILD)/signoff/$$own/after.txt 2>/dev/null | \
+	    grep -E '^(MISS|FAIL)' | sed 's/ ([0-9]* s)//' | paste -sd, - | sed 's/,/, /g')"; \
 	done
