@@ -54,3 +54,36 @@ shift-skew: $(call layout_prerequisite,odb) scripts/shift_skew.tcl
 	grep -h '^\(PASS\|FAIL\) skew' $(LAYOUT_DIR)/reports/shift/skew.*.txt; \
 	echo "$$(cat $(LAYOUT_DIR)/reports/shift/skew.*.txt | grep -c '^PASS') passed, $$(cat $(LAYOUT_DIR)/reports/shift/skew.*.txt | grep -c '^FAIL') failed"; \
 	exit $$status
+
+# PLAIN FLOPS UNDER THE SHIFT HOLD CUT
+# The shift modes cut hold from every other clock to the D pins of every
+# edge-triggered flop (constraints/shift_skew.sdc). For a flop off the chains
+# that holds only while nothing that it holds reaches the shift data or the
+# test controls, so each plain flop of the flop table is traced through the
+# logic in both shift modes, with the modes' constants. SHIFT_CUT_BAD=1 adds an
+# XOR of a TAP register into the SI net of a core scan flop, a bad input that
+# must fail.
+SHIFT_CUT_BAD ?=
+.PHONY: shift-cut-trace
+shift-cut-trace:
+	@$(resolve_netlist); \
+	start=$$(date +%s); passed=0; failed=0; \
+	if [ ! -s $$work/flops.tsv ] || [ $$netlist -nt $$work/flops.tsv ] || [ scripts/scan_flop_table.tcl -nt $$work/flops.tsv ]; then \
+	  rm -f $$work/flops.tsv; \
+	  NETLIST=$$netlist OUT_DIR=$$work timeout $(NETLIST_TIMEOUT) $(DFT_OPENROAD) scripts/scan_flop_table.tcl \
+	    > $$work/scan_flop_table.log 2>&1 || \
+	    { grep -E '^FAIL' $$work/scan_flop_table.log | head; echo "FAIL: no scan flop table for $$netlist"; echo "0 passed, 1 failed"; exit 1; }; \
+	fi; \
+	for mode in $(SHIFT_MODES); do \
+	  log=$$work/shift_cut_$$mode$(if $(SHIFT_CUT_BAD),_bad).log; rm -f $$log; \
+	  NETLIST=$$netlist FLOP_TABLE=$$work/flops.tsv MODE=$$mode VIEW_CORNER=slow SHIFT_CUT_BAD=$(SHIFT_CUT_BAD) \
+	    timeout $(NETLIST_TIMEOUT) $(DFT_OPENROAD) scripts/shift_cut_trace.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|constants|flops|bad input|trace|  )' $$log; \
+	  passed=$$((passed + $$(grep -c '^PASS' $$log))); failed=$$((failed + $$(grep -c '^FAIL' $$log))); \
+	  if [ $$status -ne 0 ] || ! grep -q "^trace $$mode: " $$log; then \
+	    echo "FAIL $$mode trace ended with exit $$status (see $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "shift-cut-trace: $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
