@@ -893,6 +893,149 @@ binds. With ``scan_en`` dropped for one cycle of the compressed shift
 and with ``SCAN_CUT_CHAIN=31`` chain 31 and ``scan_out[3]`` failed in both
 modes.
 
+Plain flops under the shift hold cut
+------------------------------------
+
+The shift constraints cut hold from every other clock to the D pin of every
+edge-triggered flop of each clock. A scan flop takes SI while ``scan_en`` is
+high, so its D carries no shift data. The flops off the chains have no SI, and
+for them the cut is safe only if nothing that they hold reaches the shift data
+or the test controls during a shift. ``make shift-cut-trace`` shows this by a
+trace of their fan-out in the routed netlist, once in each shift mode.
+
+The flops are those of kind plain in the flop table of
+``scripts/scan_flop_table.tcl``. The check fails unless they are exactly the
+flops other than scan flops whose D pins the cut covers, each on the same
+clock.
+
+.. list-table:: Plain flops under the cut
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Clock
+     - Kind
+     - Release 1.1
+     - Skew ECO
+   * - ``core_clk``
+     - Reset synchronizer (``u_core_reset_sync``)
+     - 2
+     - 2
+   * - ``ring_clk``
+     - Reset synchronizer (``u_ring.u_ring_reset_sync``)
+     - 2
+     - 2
+   * - ``tck``
+     - TAP register
+     - 70
+     - 75
+   * - ``tck``
+     - TAP reset synchronizer (``u_tap.u_reset_sync``)
+     - 2
+     - 2
+   * - ``tck``
+     - First stage of the TAP's status and handshake synchronizers
+     - 7
+     - 7
+   * - ``tck``
+     - Later stage of the same synchronizers
+     - 7
+     - 7
+   * - All
+     -
+     - 90
+     - 95
+
+The skew ECO keeps the first ECO's TAP, whose patch adds the five registers
+``done_checked``, ``done_confirmed``, ``start_pending``, ``status_filling`` and
+``status_known``.
+
+The trace reads each shift mode's own constraints, which set ``test_mode`` to
+1 and ``test_bypass`` to 0 in compressed and 1 in bypass shift. It also sets
+``scan_en``, ``core_rst_n``, ``ring_rst_n`` and ``trst_n`` to 1, as the tester
+holds them through a shift. The mode's constraints leave ``scan_en`` free for
+the clock gate's timing arcs. The timer propagates these constants through
+the cells' Liberty functions. From each flop's outputs the trace follows a cell arc only
+where the timer still sees it sensitized, so a gate input held at its
+controlling value blocks it. It stops at every pin of a flop, latch, clock gate
+or SRAM and at the output ports. Any of these targets fails the check:
+
+.. list-table:: Targets, on both layouts
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Target
+     - Pins
+   * - SI of a scan flop
+     - 17,652
+   * - SE of a scan flop
+     - 17,652
+   * - ENA and SE of a clock gate
+     - 240 each
+   * - D of a lockup latch
+     - 1
+   * - Codec inputs in the fan-out of ``test_mode`` and ``test_bypass``
+     - 8 and 47
+   * - ``scan_out``
+     - 4
+
+The codec inputs are found by a walk from the two ports through every cell but
+the codec's, without the constants. A target class with no pin also fails, as
+does an SE pin that the timer does not see at 1 or a codec input that it does
+not see as constant. The D pin of a scan flop may be reached, and so may the D
+pin of another plain flop, because that flop is traced too.
+
+.. list-table:: ``make shift-cut-trace`` at commit f2edd6d
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - Layout
+     - Arguments
+     - Result
+     - Time
+   * - Release 1.1 (``build/flow``)
+     - none
+     - 12 passed, 0 failed
+     - 79 s
+   * - Skew ECO (``build/eco2/flow``)
+     - those of its sign-off (``SIGNOFF_ECO2_ARGS``)
+     - 12 passed, 0 failed
+     - 84 s
+
+The times are those of runs that found the netlist written from the DEF and
+the flop table already in the build folder. Writing both added about 50 s on
+the skew ECO's layout.
+
+No plain flop reached a target in either mode on either layout. The TAP's
+flops reached D pins of other plain flops, ``tap_tdo``, and four D pins of
+scan flops, which are the first stages of the MBIST controller's start and
+handshake synchronizers. The first stage of each reset synchronizer reached
+only its second stage, and the second stage reached nothing, because
+``test_mode`` selects the reset port at the synchronizer's output.
+
+The result rests on the constants. With them left out, in a copy of the
+script run by hand on release 1.1, the second stage of ``u_core_reset_sync``
+reached the ENA pins of 80 clock gates through that multiplexer. The cut on
+that flop therefore holds only while ``test_mode`` is high, which the tester
+must keep through a shift (see `Scan`_) and the skewed shift bench asserts at
+every rising clock edge.
+
+With ``SHIFT_CUT_BAD=1`` the trace first puts an XOR of the QN of
+``u_tap.data_shift[0]`` into the SI net of the core scan flop ``banks_empty``.
+On both layouts each mode then failed, with 10 passed, 2 failed in all, and
+named the path (release 1.1)::
+
+    FAIL shift_comp tck: 86 plain flops traced, 1 reaching 1 target pin, reached 1 output port, 557 plain flop D, 4 scan flop D, 1 scan flop SI (target)
+      u_tap.data_shift[0]$_DFFE_PN0P_ reaches scan flop SI banks_empty$_SDFF_PP0_/SI: u_tap.data_shift[0]$_DFFE_PN0P_/QN -> shift_cut_bad/B -> shift_cut_bad/Y -> banks_empty$_SDFF_PP0_/SI
+
+A copy of the script run by hand with the same XOR in front of the codec's
+inverter of ``test_bypass`` failed the constants check (54 of 55 codec inputs
+constant) and found that codec input and ``scan_out[1]``.
+
+The trace stops at flops and latches. A value that passes through another
+plain flop is covered by that flop's own trace, and a scan flop does not take
+its D in shift. A clock or asynchronous reset pin reached from a plain flop is
+counted without failing the check, and none was reached.
+
 At-speed capture
 ----------------
 
