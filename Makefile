@@ -21,7 +21,7 @@ SIGNOFF_JOBS ?= 4
 TEST_STEPS ?= model-test signoff-function synth modes place check-floorplan scan-wirelength \
 	final check-route modes-final equiv clock-report-final ir-shifted scan-shift check-chain-table four-state mbist-netlist signoff-early \
 	eco-sim mbist-status-race eco1 eco1-check-moves eco1-check-frozen eco1-equiv eco1-status-timing \
-	eco2 eco2-check-moves eco2-check-frozen eco2-equiv eco2-shift-skew scan-timing-skew-sample capture-timing
+	eco2 eco2-check-moves eco2-check-frozen eco2-equiv eco2-shift-skew shift-cut-trace scan-timing-skew-sample capture-timing
 
 # Runs each step into its own log, and counts a step whose miss stands in
 # signoff/pending as a listed miss.
@@ -70,7 +70,8 @@ signoff-early: $(BUILD)/flow/3_place.def
 # Each own check's log and the summaries stay in $(BUILD)/signoff/own,
 # own_eco1 and own_eco2.
 SIGNOFF_OWN := check-views check-route modes-final equiv clock-report-final scan-wirelength scan-wirelength-final \
-	scan-shift four-state mbist-netlist reset-timing mbist-timing scan-timing scan-enable-delay shift-crossings ir ir-shifted worst-paths
+	scan-shift four-state mbist-netlist reset-timing mbist-timing scan-timing scan-enable-delay shift-crossings shift-cut-trace \
+	ir ir-shifted worst-paths
 SIGNOFF_ECO_CONFIG := signoff/vsc_eco1.toml
 SIGNOFF_ECO_OWN := eco1-check-moves eco1-check-frozen eco1-equiv mbist-status-timing
 SIGNOFF_ECO_ARGS = LAYOUT_DIR=$(ECO1_DIR) $(ECO1_VIEWS_ARGS)
