@@ -13,6 +13,11 @@ NETLIST_TIMEOUT ?= 600
 NETLIST_SEED ?= 1
 TCLSH ?= tclsh
 
+# SHIFT_MODE_CHANGE_RUNNING=1 makes the shift bench change test_bypass with
+# the clocks running, a bad input for its mode change check.
+SHIFT_MODE_CHANGE_RUNNING ?=
+SHIFT_OPTIONS = $(if $(SHIFT_MODE_CHANGE_RUNNING),+mode_change_running)
+
 # An ECO layout keeps the chains of the layout that it was made from, so it is
 # held to that layout's chain list unless it has one of its own.
 CHAIN_LIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/reports/scan_chains.txt) $(FLOW_DIR)/reports/scan_chains.txt)
@@ -66,8 +71,8 @@ scan-shift:
 	if [ -s $$work/chains.mem ] && [ -s $$work/scan_tails.svh ]; then \
 	  $(call netlist_files,$$netlist,$$work,$(NETLIST_TESTS)/vsc_scan_shift_tb.sv); \
 	  timeout $(NETLIST_TIMEOUT) $(SIM_NETLIST) -f $$work/vsc_scan_shift_tb.f +incdir+$$work +incdir+$(NETLIST_TESTS) \
-	    --top vsc_scan_shift_tb +chains=$$work/chains.mem +seed=$(NETLIST_SEED) > $$work/shift.log 2>&1; \
-	  grep -E '^(PASS|FAIL|  scan_out)' $$work/shift.log; \
+	    --top vsc_scan_shift_tb +chains=$$work/chains.mem +seed=$(NETLIST_SEED) $(SHIFT_OPTIONS) > $$work/shift.log 2>&1; \
+	  grep -E '^(bad input|PASS|FAIL|  scan_out|  test_bypass)' $$work/shift.log; \
 	else \
 	  echo "FAIL no chain table, shift not simulated"; \
 	fi; \
@@ -193,7 +198,7 @@ corner_name = $$([ $$corner = slow ] && echo ss || echo ff)
 # Adds a run's own lines, its timing check lines and its end to the counts.
 # With a third argument of count, violations are counted and listed only.
 define count_timing_run
-	grep -E '^(PASS|FAIL|  scan_out)' $(1).log | sed "s/^\(PASS\|FAIL\) /\1 $(2) /"; \
+	grep -E '^(PASS|FAIL|  scan_out|  test_bypass)' $(1).log | sed "s/^\(PASS\|FAIL\) /\1 $(2) /"; \
 	from=$$(sed -n 's/^timing checks from \([0-9]*\) ps$$/\1/p' $(1).log | head -1); \
 	$(TIMING_CHECKS) "$(2)" $(1).log $(1).violations $${from:-0} '$(TIMING_EXEMPT)' $(3) > $(1).checks; \
 	cat $(1).checks; \
@@ -325,13 +330,14 @@ scan-timing:
 	$(resolve_chains); \
 	$(call timing_files,$$netlist,$$work,$(NETLIST_TESTS)/vsc_scan_shift_tb.sv,scan_timing.f); \
 	$(scan_forces); \
+	[ -z "$(SHIFT_MODE_CHANGE_RUNNING)" ] || echo "bad input: $(SHIFT_OPTIONS), test_bypass changes with the clocks running"; \
 	for corner in $(TIMING_CORNERS); do \
-	  run=$(corner_name)_shift; \
+	  run=$(corner_name)_shift$(if $(SHIFT_MODE_CHANGE_RUNNING),_change_running); \
 	  rm -f $$work/scan_$$run.log $$work/scan_$$run.violations; \
 	  timeout $(NETLIST_TIMEOUT) $(SIM_TIMING) \
 	    $(call sdf_options,$(sdf_value),vsc_scan_shift_tb.u_dut,$$work/$$corner.sdf,$$work/scan_$$run.violations) \
 	    -f $$work/scan_timing.f +incdir+$(NETLIST_TESTS) +incdir+$$work $$defines --top vsc_scan_shift_tb \
-	    +chains=$$work/chains.mem +seed=$(NETLIST_SEED) > $$work/scan_$$run.log 2>&1; \
+	    +chains=$$work/chains.mem +seed=$(NETLIST_SEED) $(SHIFT_OPTIONS) > $$work/scan_$$run.log 2>&1; \
 	  $(call count_timing_run,$$work/scan_$$run,$$run); \
 	done; \
 	echo "scan-timing: $$(( $$(date +%s) - start )) s, SDF delays, 10 ns shift clock"; \
@@ -453,7 +459,8 @@ scan-timing-skew:
 	for corner in $(TIMING_CORNERS); do \
 	  for pin in $(SKEW_PINS); do \
 	    for way in $(SKEW_WAYS); do \
-	      run=$(corner_name)_$${pin}_$${way}$(if $(SKEW_DROP_PORT),_drop_$(SKEW_DROP_PORT))$(if $(SCAN_CUT_CHAIN),_cut_$(SCAN_CUT_CHAIN)); runs="$$runs $$run"; \
+	      run=$(corner_name)_$${pin}_$${way}$(if $(SKEW_DROP_PORT),_drop_$(SKEW_DROP_PORT))$(if $(SCAN_CUT_CHAIN),_cut_$(SCAN_CUT_CHAIN))$(if $(SHIFT_MODE_CHANGE_RUNNING),_change_running); \
+	      runs="$$runs $$run"; \
 	      skews=""; \
 	      for other in core_clk ring_clk tck; do \
 	        if { [ $$way = late ] && [ $$other = $$pin ]; } || { [ $$way = early ] && [ $$other != $$pin ]; }; then \
@@ -466,7 +473,7 @@ scan-timing-skew:
 	        timeout $(SKEW_TIMEOUT) $(SIM_TIMING) \
 	          $(call sdf_options,$(sdf_value),vsc_scan_shift_tb.u_dut,$$work/$$corner.sdf,$$work/skew_$$run.violations) \
 	          -f $$work/scan_skew.f +incdir+$(NETLIST_TESTS) +incdir+$$work $$defines --top vsc_scan_shift_tb \
-	          +chains=$$work/chains.mem +seed=$(NETLIST_SEED) $$lengths $$skews $$drop > $$work/skew_$$run.log 2>&1; \
+	          +chains=$$work/chains.mem +seed=$(NETLIST_SEED) $$lengths $$skews $$drop $(SHIFT_OPTIONS) > $$work/skew_$$run.log 2>&1; \
 	        status=$$?; echo "run time $$(( $$(date +%s) - started )) s, exit $$status" >> $$work/skew_$$run.log ) & \
 	    done; \
 	  done; \

@@ -14,6 +14,7 @@ module vsc_scan_shift_tb;
   // through its own delay (+core_skew_ps, +ring_skew_ps, +tck_skew_ps). The
   // tester drives scan_in and strobes on its own clock.
   logic    tester_clk;
+  bit      clock_running = 1'b1;
   realtime core_delay = 0.0;
   realtime ring_delay = 0.0;
   realtime tck_delay  = 0.0;
@@ -37,7 +38,14 @@ module vsc_scan_shift_tb;
     core_clk   = 1'b0;
     ring_clk   = 1'b0;
     tck        = 1'b0;
-    forever #(PERIOD / 2.0) tester_clk = ~tester_clk;
+    forever begin
+      #(PERIOD / 2.0);
+      if (!clock_running)
+        wait (clock_running);
+      tester_clk = 1'b1;
+      #(PERIOD / 2.0);
+      tester_clk = 1'b0;
+    end
   end
 
   always @(tester_clk)
@@ -245,6 +253,93 @@ module vsc_scan_shift_tb;
     end
   endtask
 
+  // MODE CHANGES
+  // test_bypass may change only with the three clock pins low and without an
+  // edge at any of them for MODE_WAIT before and after the change. Times are
+  // kept in whole picoseconds so that a wait of exactly MODE_WAIT passes.
+  localparam longint MODE_WAIT_PS = 10000;
+
+  longint pin_change_ps [PINS] = '{0, 0, 0};
+  longint mode_change_ps = 0;
+  bit     mode_changed = 1'b0;
+  int     mode_changes = 0;
+  int     mode_faults = 0;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  task automatic mode_fault(string text);
+    if (mode_faults < 6)
+      $display("  test_bypass changed at %0.3f ns, %s", mode_change_ps / 1000.0, text);
+    mode_faults++;
+  endtask
+
+  task automatic pin_change(int pin, logic value);
+    pin_change_ps[pin] = now_ps();
+    if (mode_changed && now_ps() - mode_change_ps < MODE_WAIT_PS)
+      mode_fault($sformatf("%s %s %0.3f ns after", PIN_NAME[pin], value === 1'b1 ? "rising" : "falling",
+                           (now_ps() - mode_change_ps) / 1000.0));
+  endtask
+
+  always @(core_clk)
+    pin_change(0, core_clk);
+  always @(ring_clk)
+    pin_change(1, ring_clk);
+  always @(tck)
+    pin_change(2, tck);
+
+  // The assignment at time 0 sets the first mode and is not a change.
+  always @(test_bypass) begin
+    logic [PINS-1:0] levels;
+    if (now_ps() > 0) begin
+      levels = {tck, ring_clk, core_clk};
+      mode_change_ps = now_ps();
+      mode_changed = 1'b1;
+      mode_changes++;
+      for (int pin = 0; pin < PINS; pin++) begin
+        if (levels[pin] !== 1'b0)
+          mode_fault($sformatf("%s at %b", PIN_NAME[pin], levels[pin]));
+        if (mode_change_ps - pin_change_ps[pin] < MODE_WAIT_PS)
+          mode_fault($sformatf("%s edge %0.3f ns before", PIN_NAME[pin], (mode_change_ps - pin_change_ps[pin]) / 1000.0));
+      end
+    end
+  end
+
+  task automatic report_mode_changes();
+    result(mode_changes > 0 && mode_faults == 0,
+           $sformatf("test_bypass with core_clk, ring_clk and tck still  %0d changes, %0d faults, %0d ns before and after",
+                     mode_changes, mode_faults, MODE_WAIT_PS / 1000));
+  endtask
+
+  // The tester clock stops low after a falling edge. The mode changes once
+  // the last pin edge is MODE_WAIT old, and the clock starts again with a
+  // rising edge MODE_WAIT after the change. +mode_change_running changes the
+  // mode at the falling edge with the clock running, a bad input for the
+  // check above.
+  bit mode_change_running = 1'b0;
+
+  initial
+    if ($test$plusargs("mode_change_running")) begin
+      mode_change_running = 1'b1;
+      $display("bad input: test_bypass changes with the clocks running");
+    end
+
+  task automatic change_mode(logic bypass);
+    realtime latest = core_delay;
+    if (mode_change_running) begin
+      test_bypass = bypass;
+      return;
+    end
+    latest = ring_delay > latest ? ring_delay : latest;
+    latest = tck_delay > latest ? tck_delay : latest;
+    clock_running = 1'b0;
+    #(latest + MODE_WAIT_PS / 1000.0);
+    test_bypass = bypass;
+    #(MODE_WAIT_PS / 1000.0);
+    clock_running = 1'b1;
+  endtask
+
   // BAD INPUT
   // +drop_port=NAME drives scan_en or one reset port low for one tester cycle
   // in the middle of the compressed shift, at cycle +drop_cycle (100 unless
@@ -292,7 +387,6 @@ module vsc_scan_shift_tb;
     bit previous [CHAINS];
     int longest [PORTS];
 
-    test_bypass = 1'b0;
     foreach (compared[c]) begin
       compared[c] = 0;
       errors[c] = 0;
@@ -371,7 +465,6 @@ module vsc_scan_shift_tb;
     int  port_errors [PORTS];
     logic [3:0] history [];
 
-    test_bypass = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
       int total = 0;
       bit total_parity = 1'b0;
@@ -454,8 +547,10 @@ module vsc_scan_shift_tb;
     if (compressed_cycles <= longest || bypass_extra < 1)
       $fatal(1, "+compressed_cycles must exceed the longest chain (%0d) and +bypass_extra must be positive", longest);
     compressed_shift(compressed_cycles);
+    change_mode(1'b1);
     bypass_shift(bypass_extra);
     report_conditions();
+    report_mode_changes();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
