@@ -53,6 +53,9 @@ against that clock as follows:
 * ``scan_en``, ``test_mode`` and ``test_bypass`` are constants of each mode and
   must change only while the clocks are stopped
 
+For a change of ``test_bypass`` the three clock pins must be low, with no edge
+at any of them for at least one shift period (10 ns) before and after it.
+
 Test mode bypasses the reset synchronizers, so ``core_rst_n`` and
 ``ring_rst_n`` act on the flops directly as synchronous resets. Test mode also
 forces SRAM read data to 0, so no unknown value from a macro reaches a scan
@@ -878,6 +881,17 @@ flop's SE pin, listed by clock from the netlist by
 must not change during a shift. This assertion is the proof of the shift
 modes' hold exceptions on functional D pins and on ``scan_en``.
 
+Between the compressed and the bypass load the tester clock stops low after a
+falling edge. ``test_bypass`` rises 10 ns after the last edge at any clock
+pin, the pin delays included, and the clock starts again with a rising edge
+10 ns after that. The bench asserts that at every change of ``test_bypass``
+all three clock pins are low and have had no edge for 10 ns, and that none of
+them has an edge in the 10 ns after it. The check fails if no change is seen.
+With ``SHIFT_MODE_CHANGE_RUNNING=1`` the bench changes ``test_bypass`` at a
+falling edge with the clocks running, and ``make scan-shift`` on the layout of
+release 1.1 (commit eb96192) then failed this check alone, with 76 passed and
+1 failed.
+
 The kit's scan flop model checks D setup and hold whatever SE is. Each run
 sorts the violations that the models print by the flop table: D of a scan
 flop from another clock, D of a TAP flop, a synchronizer first stage, or
@@ -1113,9 +1127,10 @@ Not checked here
 * The settling time of ``scan_en`` between shift and capture is measured
   (``make scan-enable-delay``) but timed in no mode. The capture simulation
   gives it the documented 10 ns, so a shorter wait is not simulated.
-* The shift bench changes ``test_bypass`` between its compressed and bypass
-  shifts with the clocks running, which the tester must not do. The shift
-  conditions are asserted only while a shift runs.
+* The delay of ``test_bypass`` to the codec is not measured, so the 10 ns
+  around its change rests on the shift period and not on a figure from the
+  layout. The shift bench changes it once, from compressed to bypass, and
+  asserts the shift conditions only while a shift runs.
 * A skew between the clock pins in capture. Only ``core_clk`` pulses there,
   and the ring and TAP clocks are held.
 * The TAP's flops and the reset synchronizers, which are not on chains. The
