@@ -1277,7 +1277,9 @@ Not checked here
 * A skew between the clock pins in capture. Only ``core_clk`` pulses there,
   and the ring and TAP clocks are held.
 * The TAP's flops and the reset synchronizers, which are not on chains. The
-  TAP is covered by the IDCODE and MBIST reads.
+  TAP is covered by the IDCODE and MBIST reads. That their D hold, cut in the
+  shift modes, cannot disturb a shift rests on the netlist trace of
+  ``make shift-cut-trace`` and not on a simulation.
 * A read of MBIST_STATUS in the TCK after done reaches the TAP, on the netlist.
   The probe saw the status register's inputs show done with fail bit 7 still 0
   in that TCK. The RTL testbench captures the status through the TAP pins in
