@@ -88,15 +88,21 @@ SIGNOFF_AFTER := ir-workload check-view-references
 signoff_after_args = IR_POWER_TABLE=$(BUILD)/signoff/$(1)/power/instances.tsv VIEWS_SIGNOFF=$(BUILD)/signoff/$(1)
 
 # SCHEDULE
-# The machine has 15 cores and 48 GB without swap, and three whole runs side
+# The machine has 15 cores and 47 GB without swap, and three whole runs side
 # by side with the own checks ran out of memory. So two runs go at a time,
-# each with its own checks behind it, and one stream of own checks beside
-# them:
-#   1. vsc_eco2 with --record, the checks on its reports, then vsc_eco2 with
-#      --release into $(BUILD)/signoff/release
-#   2. vsc with --record, the checks on its reports, then vsc_eco1
-#   3. the own checks on the skew ECO's layout, the release layout and the
-#      first ECO's layout, one after another
+# each at four jobs with the checks on its reports behind it, and one stream
+# of own checks beside them. Measured on a clean checkout (wall time, peak of
+# the process tree's proportional set size):
+#   1. vsc_eco2 with --record     6,613 s  25.9 GB, its report checks 162 s  11.4 GB,
+#      then vsc_eco2 --release    5,481 s  25.2 GB, into $(BUILD)/signoff/release
+#   2. vsc with --record          6,318 s  22.0 GB, its report checks 147 s  11.6 GB,
+#      then vsc_eco1 --record     5,714 s  22.5 GB
+#   3. own checks of the skew ECO 3,379 s  5.0 GB, of release 1.1 1,696 s  4.8 GB,
+#      of the first ECO 305 s  2.0 GB
+# With the 13 minutes of layouts first, make signoff took 3 h 37 min. The
+# peaks that run at once sum to 53 GB, above the 40 GB margin, though the
+# machine's used memory stayed at 45 GB at most and nothing was stopped. One
+# run at a time would stay under 31 GB but take over five hours.
 # Every run's wall time, the peak memory of its process tree and of the
 # machine are kept in $(BUILD)/signoff/schedule.tsv.
 SIGNOFF_RUNS := vsc_eco2 vsc vsc_eco1 release

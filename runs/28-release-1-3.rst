@@ -1,16 +1,13 @@
 Release 1.3
 ===========
 
-Release 1.3 is not cut yet. Its candidate is commit 2cc5518, and its
-database is the skew ECO's layout in ``build/eco2/flow`` (``6_final.odb``,
-``.def``, ``.gds``, ``.v`` and ``.spef``) with its views in
-``build/eco2/views``: the ECO layout of release 1.2 with 86 delay cells on the
-branch from the ring's chain tail into the scan codec (run record *Hold delay
-for clock-pin skew in shift, on the ECO layout of release 1.2*). ``rtl/`` is
-still the frozen RTL, and the same ``make`` rebuilds the layouts of releases
-1.1 and 1.2 first. The runs below were made on one clean checkout, first at
-8f8c55c and then with the later commits pulled onto the same build, and the
-skewed shift runs on a working build whose skew ECO has the same DEF.
+Release 1.3 is the commit that completes this record. Its database is the skew ECO's layout in
+``build/eco2/flow`` (``6_final.odb``, ``.def``, ``.gds``, ``.v`` and
+``.spef``) with its views in ``build/eco2/views``: the ECO layout of release
+1.2 with 86 delay cells on the branch from the ring's chain tail into the scan
+codec (run record *Hold delay for clock-pin skew in shift, on the ECO layout of
+release 1.2*). ``rtl/`` is still the frozen RTL, and the same ``make``
+rebuilds the layouts of releases 1.1 and 1.2 first.
 
 The change
 ----------
@@ -65,62 +62,282 @@ layouts exactly.
 The runs
 --------
 
-A clean checkout of 8f8c55c was made in a folder beside the project's
-working tree, with an empty build folder, and ``make signoff`` started there.
-It rebuilt every layout bit for bit: the final DEF of release 1.1 (MD5
-``955163c5...``), the MBIST status ECO (``cc4a9960...``) and the skew ECO
-(``02ea38e5...``, as in the stage's own run). The three configurations then
-went to the sign-off command side by side, with the own checks beside them.
+A clean checkout of db23d72 was made in a folder beside the project's working
+tree, with an empty build folder, and ``make signoff`` ran there from 05:29
+to 09:06 UTC (3 h 37 min). It rebuilt every layout bit for bit: the final DEF of
+release 1.1 (MD5 ``955163c5...``), the MBIST status ECO (``cc4a9960...``) and
+the skew ECO (``02ea38e5...``), as in the runs of the first attempt below. The
+commits after db23d72 change only the own checks (the trace of the flops off
+the chains, the shift bench's mode change), ``make``'s lists of own checks and
+the documents. None of them touches the RTL, the testbench, the constraints,
+the layout scripts or the sign-off configurations, so the sign-off runs stand
+for the release commit. The own checks that changed ran again on the same
+build at ec57d5f, as listed under Own checks.
 
-Three things went wrong, and each was mended in a later commit:
+The first attempt, on a clean checkout of 8f8c55c in the previous round of
+this release, ran the three configurations side by side with their own
+checks and a separate set of skewed shift simulations. The machine ran out of
+memory 20 minutes into the sign-off runs and the kernel stopped the runs of
+``vsc_eco1`` and ``vsc_eco2`` (exit 137). The run of ``signoff/vsc.toml``
+that finished failed one item::
 
-- The machine ran out of memory 20 minutes into the sign-off runs, with three
-  runs, their own checks and a separate set of skewed shift simulations in
-  memory, and the kernel stopped the runs of ``vsc_eco1`` and ``vsc_eco2``
-  (exit 137). Only ``signoff/vsc.toml`` ran to its end.
-- That run failed one item, ``constrained``::
+    FAIL  constrained  39 of 40 items passed, 6053 s
+            fail port_hold: 6 ports are timed against a clock for setup, with hold cut (give an
+            asynchronous one a set_max_delay): ring_node_id[0], ring_node_id[1], ... and 1 more
 
-      FAIL  constrained  39 of 40 items passed, 6053 s
-              fail port_hold: 6 ports are timed against a clock for setup, with hold cut (give an
-              asynchronous one a set_max_delay): ring_node_id[0], ring_node_id[1], ... and 1 more
+The shift modes had timed the strap ``ring_node_id`` against ``core_clk``,
+and it reaches only the ring's registers, so the hold cut on D pins from
+another clock left it with no hold check. Commit 2cc5518 times it against
+``ring_clk`` in the shift modes, as the ring's other inputs.
 
-  The shift modes timed the strap ``ring_node_id`` against ``core_clk``, and
-  it reaches only the ring's registers, so the hold cut on D pins from another
-  clock left it with no hold check. Commit 2cc5518 times it against
-  ``ring_clk`` in the shift modes, as the ring's other inputs. The sign-off
-  command's early run on the placed layout then passed ``constrained`` (40 of
-  40), ``exceptions`` (3 of 3) and ``sdc`` (49 of 49).
-- Three own checks of the skew ECO's layout failed for reasons of the checks
-  themselves. ``check-chain-table`` traced the codec to a depth of 24 cells,
-  and the chain tail now sits 86 buffers back (mended in f74d8e2, as the
-  stage's run record did for the chain tracer). ``four-state`` looked for a
-  synthesized netlist of the skew ECO, which keeps the first ECO's (59495e1).
-  ``scan-timing`` was stopped by hand; its bench read ``scan_out`` a quarter
-  period after the edge, which the skew ECO's delay at SS passes (701b7b0
-  reads it at 0.45 of a period, before the falling edge that drives the next
-  ``scan_in``). Each was run again on the same build at 2cc5518.
+Schedule and memory
+-------------------
 
-Sign-off of the skew ECO's configuration
-----------------------------------------
+``make signoff`` now runs two whole sign-off runs at a time, each at four
+jobs, and one stream of own checks beside them. The first stream runs
+``vsc_eco2`` with ``--record``, the checks that read its reports, and then
+``vsc_eco2`` with ``--release``. The second runs ``vsc`` with ``--record``,
+the checks on its reports, and then ``vsc_eco1`` with ``--record``.
+``scripts/measure_run.py`` runs each of them and keeps its wall time, the
+peak of the summed proportional set size of its process tree, and the peak
+of the machine's used memory while it ran (MemTotal less MemAvailable, with
+whatever else the machine ran). It also reads the kernel's count of
+out-of-memory kills before and after.
 
-``signoff run signoff/vsc_eco2.toml --record`` ran again on the same build at
-2cc5518 and passed in 6,652 s::
+.. list-table:: ``build/signoff/schedule.tsv`` of the run at db23d72
+   :header-rows: 1
+   :widths: 10 40 14 18 18
 
-    PASS  frozen       9 of 9 items passed, 435 s
-    PASS  slack        111 of 111 items passed, 3436 s
-    PASS  drc          3 of 3 items passed, 4698 s
-    PASS  mutants      2 of 2 items passed, 5240 s
-    PASS  exceptions   3 of 3 items passed, 6649 s
-    PASS  constrained  40 of 40 items passed, 6652 s
-    PASS  sdc          49 of 49 items passed, 6652 s
+   * - Stream
+     - Run
+     - Wall time
+     - Peak of its processes
+     - Peak of the machine
+   * - 1
+     - ``vsc_eco2`` with ``--record``
+     - 6,613 s
+     - 25.9 GB
+     - 45.2 GB
+   * - 1
+     - ``ir-workload``, ``check-view-references`` on its reports
+     - 162 s
+     - 11.4 GB
+     - 28.8 GB
+   * - 1
+     - ``vsc_eco2`` with ``--release``
+     - 5,481 s
+     - 25.2 GB
+     - 41.9 GB
+   * - 2
+     - ``vsc`` with ``--record``
+     - 6,318 s
+     - 22.0 GB
+     - 45.1 GB
+   * - 2
+     - ``ir-workload``, ``check-view-references`` on its reports
+     - 147 s
+     - 11.6 GB
+     - 25.3 GB
+   * - 2
+     - ``vsc_eco1`` with ``--record``
+     - 5,714 s
+     - 22.5 GB
+     - 41.8 GB
+   * - 3
+     - own checks, skew ECO's layout (22 targets)
+     - 3,379 s
+     - 5.0 GB
+     - 45.2 GB
+   * - 3
+     - own checks, release 1.1 layout (18 targets)
+     - 1,696 s
+     - 4.8 GB
+     - 41.5 GB
+   * - 3
+     - own checks, first ECO's layout (4 targets)
+     - 305 s
+     - 2.0 GB
+     - 32.5 GB
+
+The layouts, ECOs and views took the first 13 minutes, and the last run
+ended at 09:06. ``/usr/bin/time -v`` around ``make signoff`` gave an elapsed
+time of 3:37:21 and a largest single process of 13.0 GB, the sign-off
+command's own.
+
+No process was stopped for memory in any run. Each sign-off run peaked at 22
+to 26 GB, mostly the sign-off command's own process (about 11 GB) and up to
+four timing sessions of 3.5 GB each. The peaks that ran at once therefore sum
+to 52.9 GB in the first pair (25.9 and 22.0 GB, and 5.0 GB of own checks) and
+to 47.7 GB in the second, above the 40 GB that the machine's 47 GB leave as a
+margin. The machine's used memory reached 45.2 GB in the first pair, with
+about 4 GB of other simulations on the machine for part of it, and 41.9 GB in
+the second with nothing else.
+
+One run at a time with the own checks beside it would stay under 31 GB. At
+the 5,481 to 6,613 s that the runs took side by side, though, the four runs
+would take 6.7 hours one after another, and the handed-over configuration's
+two runs with that of ``vsc.toml`` alone 5.1 hours. A run alone was not
+timed. So no measured schedule meets both the 40 GB and the four and a half
+hours. We keep two at a time, which finished in 3 h 37 min without a kill,
+and list the memory margin as open. A run that the kernel
+stops still fails ``make signoff`` with its label and the signal, which was
+seen once on a stand-in command killed with SIGKILL::
+
+    FAIL: vsc_eco1 was stopped by SIGKILL (a kill from outside); its verdict is missing
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 18 20
+
+   * - Configuration
+     - Layout
+     - Sign-off command
+     - Run
+     - Own checks (``STATUS`` lines)
+   * - ``signoff/vsc_eco2.toml``
+     - skew ECO, handed over
+     - SIGNOFF PASS, 29 passed
+     - with ``--record``, 6,613 s
+     - all pass but the listed screen ``ir-shifted``
+   * - ``signoff/vsc_eco2.toml``
+     - skew ECO, handed over
+     - SIGNOFF PASS, 30 passed
+     - with ``--release``, 5,481 s
+     - as above
+   * - ``signoff/vsc.toml``
+     - release 1.1
+     - SIGNOFF PASS, 28 passed
+     - with ``--record``, 6,318 s
+     - all pass but the listed screens ``scan-wirelength`` and ``ir-shifted``
+   * - ``signoff/vsc_eco1.toml``
+     - MBIST status ECO, release 1.2
+     - SIGNOFF PASS, 29 passed
+     - with ``--record``, 5,714 s
+     - its stage checks pass (4 of 4)
+
+The handed-over configuration's run with ``--record``::
+
+    PASS  frozen       9 of 9 items passed, 480 s
+    PASS  slack        111 of 111 items passed, 3683 s
+    PASS  drc          3 of 3 items passed, 4445 s
+    PASS  mutants      2 of 2 items passed, 4923 s
+    PASS  exceptions   3 of 3 items passed, 6593 s
+    PASS  constrained  40 of 40 items passed, 6595 s
+    PASS  sdc          49 of 49 items passed, 6596 s
     PASS  goals        7 of 7 items passed, 0 s
     N/A   record       21 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS vsc_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Its figures: setup +15.0 ps, hold +7.9 ps (the shift modes at FF; +24.7 ps at
-SS and +17.5 ps at TT), 28 exceptions over 54,669 endpoints, power 188.86 mW,
-86 cells added and 87 nets rerouted. ``make ir-workload`` on its power gave
-VDD 1.97% and VSS 1.80% aligned, 2.17% and 2.80% shifted 25 um.
+The release run on the same build, after the figures were written, with the
+release bars and the record compared::
+
+    PASS  frozen       9 of 9 items passed, 356 s
+    PASS  slack        111 of 111 items passed, 2616 s
+    PASS  exceptions   3 of 3 items passed, 5458 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS vsc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures, written to ``runs/signoff.csv``: setup +15.0 ps, hold +7.9 ps
+(the shift modes at FF), 28 exceptions over 54,669 endpoints, power
+188.86 mW, 90,296 cells from synthesis (the first ECO's netlist), 755,270 um
+of wire. ``vsc.toml`` on the release 1.1 layout gave setup +15.0 ps, hold
++8.0 ps, 28 exceptions over 54,639 endpoints and the same power, and ``vsc_eco1.toml`` on the layout of release 1.2 gave
+setup +15.0 ps, hold +7.6 ps, 28 exceptions over 54,669 endpoints and
+188.86 mW. ``runs/signoff.csv`` holds all three runs' figures from these
+runs. The records of ``vsc`` and ``vsc_eco1`` moved from 26 exceptions and a
+hold of +5.2 ps (releases 1.1 and 1.2) to 28 and +8.0 and +7.6 ps, from the
+skew constraints; ``vsc_eco2``'s figures equal its record of the first
+attempt.
+
+Worst paths of the handed-over layout
+-------------------------------------
+
+In the sign-off command's timing of the skew ECO's layout, the worst setup
+path is at SS in every at-speed mode, from the input ``axi_rvalid`` into the
+checkpoint reader's data register (``timing/func/SS/setup.rpt``, cut)::
+
+    Startpoint: axi_rvalid (input port clocked by core_clk)
+    Endpoint: u_ckpt.r_data[7]$_DFFE_PP_
+    Path Group: core_clk
+    Path Type: max
+                    0.0268    0.0015    0.2651 ^ g_group[9]...u_packer.head_word[20]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                              0.4000    0.6651 ^ input external delay
+         1    0.9131    0.0143    0.0021    0.6672 ^ axi_rvalid (in)
+         6    9.9738    0.0261    0.0298    0.7195 v _096496_/Y (OR2x6_ASAP7_75t_SL)
+        30   16.7964    0.0357    0.0334    0.8216 ^ rebuffer16923/Y (BUFx6f_ASAP7_75t_SL)
+                        0.0108    0.0000    0.8915 ^ u_ckpt.r_data[7]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                                            0.8915   data arrival time
+                                  0.0323    0.9562 ^ u_ckpt.r_data[7]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                 -0.0220    0.9342   clock uncertainty
+                                 -0.0278    0.9064   library setup time
+                                            0.0150   slack (MET)
+
+The input's budget is referred to a register of the GPU's side by a reference
+pin, so it starts at that flop's clock arrival (265 ps). The worst hold path
+is in both shift modes at FF, from ``scan_en`` to the SE pin of a bank's write
+register behind its clock gate (``timing/shift_comp/FF/hold.rpt``, cut)::
+
+    Startpoint: scan_en (input port clocked by core_clk)
+    Endpoint: g_group[12].u_group.u_bank.write_word[23]$_DFF_P_
+    Path Group: core_clk
+    Path Type: min
+                        0.0200    0.0009    0.1406 ^ u_arbiter.g_reader[1].u_reader.buffer[6][32]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                  0.0000    0.1406 v input external delay
+         1    0.7999    0.0068    0.0007    0.1413 v scan_en (in)
+        12   19.7174    0.0363    0.0236    0.1732 v rebuffer5001/Y (BUFx4_ASAP7_75t_R)
+                        0.0451    0.0088    0.1820 v g_group[12].u_group.u_bank.write_word[23]$_DFF_P_/SE (SDFHx1_ASAP7_75t_R)
+                                            0.1820   data arrival time
+                        0.0222    0.0035    0.1602 ^ g_group[12].u_group.u_bank.write_word[23]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                  0.0100    0.1702   clock uncertainty
+                                  0.0039    0.1741   library hold time
+                                            0.0079   slack (MET)
+
+This path is within ``core_clk`` and keeps its check. Setup in the shift modes
+has 4,445 ps to spare at SS.
+
+Hold slack of the shift modes
+-----------------------------
+
+The shift modes' hold before the skew constraints (release 1.2's constraints)
+and after them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mode and timing
+     - Before, FF / SS
+     - After, FF / TT / SS
+     - Run
+   * - ``shift_comp``, sign-off, release 1.1 layout
+     - +5.2 ps / -
+     - +8.0 / +17.6 / +25.9 ps
+     - before: whole run on df005f4; after: ``vsc.toml`` above
+   * - ``shift_bypass``, sign-off, release 1.1 layout
+     - +5.2 ps / -
+     - +8.0 / +17.6 / +25.9 ps
+     - as above
+   * - ``shift_comp``, sign-off, skew ECO
+     - -
+     - +7.9 / +17.7 / +25.9 ps
+     - ``vsc_eco2.toml`` above
+   * - ``shift_bypass``, sign-off, skew ECO
+     - -
+     - +7.9 / +17.7 / +25.9 ps
+     - as above
+   * - both shift modes, the flow's own timing, skew ECO
+     - +5.2 / +19.8 ps
+     - +7.1 / - / +24.7 ps
+     - ``scripts/layout_slack.tcl`` at 5c68a87, before with
+       ``::shift_as_released`` set
+
+No sign-off run of the skew ECO's layout was made with release 1.2's
+constraints. The flow's own timing loads both corners in one session, so its
+FF figure is a screen and not sign-off's.
 
 Tolerance, timed
 ----------------
@@ -191,25 +408,97 @@ unchecked and its setup kept::
     ring_clk  core_clk  scan flop D                 0          -    162     5813.3
     tck       core_clk  scan flop D                 0          -      5     5732.7
 
-Hold slack of the shift modes in the sign-off command's timing of the release
-1.1 layout, before and after the skew constraints:
+Proof of the hold cut on the flops off the chains
+-------------------------------------------------
+
+The cut from every other clock to the D pins of every edge-triggered flop
+covers the flops that are not on the chains. ``make shift-cut-trace``
+(``scripts/shift_cut_trace.tcl``) takes them from the netlist's flop table and
+traces their fan-out through the logic in each shift mode, with the mode's
+constants (``test_mode`` 1, ``test_bypass`` the mode's, and ``scan_en`` and
+the three resets 1). It fails if any of them reaches a scan flop's SI or SE
+pin, a clock gate's ENA or SE pin, the lockup latch's D, a codec input in the
+fan-out of ``test_mode`` or ``test_bypass``, or a ``scan_out`` port. A trace
+was done, not a bench assertion.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 38 20 20
 
-   * - Mode
-     - Before, FF
-     - After, FF / TT / SS
-   * - ``shift_comp``
-     - +5.2 ps
-     - +8.0 / +17.4 / +25.9 ps
-   * - ``shift_bypass``
-     - +5.2 ps
-     - +8.0 / +17.4 / +25.9 ps
+   * - Layout
+     - Flops traced (``core_clk`` / ``ring_clk`` / ``tck``)
+     - Result
+     - Commit
+   * - release 1.1
+     - 90 (2 / 2 / 86)
+     - 12 passed, 0 failed
+     - ec57d5f
+   * - skew ECO
+     - 95 (2 / 2 / 91)
+     - 12 passed, 0 failed
+     - ec57d5f
 
-The new worst hold in both shift modes at FF is a path within one clock. The
-flow's own timing gives +7.1 ps at FF and +24.7 ps at SS for both shift modes
-on the skew ECO's layout (``make eco2-timing``).
+The two flops on each of ``core_clk`` and ``ring_clk`` are the reset
+synchronizers. On ``tck`` they are the TAP's registers (70, and 75 with the
+first ECO's patch), its reset synchronizer and the seven status and handshake
+synchronizers of two stages each. No flop reached a target. The TAP's flops
+reach other plain flops, ``tap_tdo`` and the D pins of four scan flops, the
+first stages of the MBIST controller's start and handshake synchronizers,
+which do not take D in shift. The result rests on ``test_mode`` being high:
+without the constants, the second stage of the core reset synchronizer
+reaches 80 clock gate enables through the reset multiplexer. The shift bench
+asserts ``test_mode`` high at every edge of a shift.
+
+With ``SHIFT_CUT_BAD=1`` the trace adds an XOR of a TAP register's output
+into the SI net of a core scan flop. Both modes failed on both layouts on the
+working build at f2edd6d, and again on the release 1.1 layout of the release
+build at ec57d5f (10 passed, 2 failed)::
+
+    FAIL shift_comp tck: 86 plain flops traced, 1 reaching 1 target pin, reached 1 output port, 557 plain flop D, 4 scan flop D, 1 scan flop SI (target)
+      u_tap.data_shift[0]$_DFFE_PN0P_ reaches scan flop SI banks_empty$_SDFF_PP0_/SI: u_tap.data_shift[0]$_DFFE_PN0P_/QN -> shift_cut_bad/B -> shift_cut_bad/Y -> banks_empty$_SDFF_PP0_/SI
+
+Mode change with the clocks stopped
+-----------------------------------
+
+The shift bench now stops the tester clock low after the compressed load's
+last falling edge, raises ``test_bypass`` 10 ns after the last edge at any
+clock pin (the pins' own delays included), and starts the clock again 10 ns
+later, as *Alkmaar-VSC test access*, Scan, now states. It asserts that at each
+change of ``test_bypass`` all three pins are low and have had no edge for
+10 ns, and that none has an edge in the 10 ns after it. With
+``SHIFT_MODE_CHANGE_RUNNING=1``, which changes the mode at a falling edge with
+the clocks running, ``make scan-shift`` on the release 1.1 layout failed that check alone (76
+passed, 1 failed), at eb96192 on a working build and again at ec57d5f on the
+release build::
+
+      test_bypass changed at 16630.000 ns, core_clk edge 5.000 ns before
+      test_bypass changed at 16630.000 ns, tck edge 5.000 ns before
+    FAIL test_bypass with core_clk, ring_clk and tck still  1 changes, 12 faults, 10 ns before and after
+
+On the release build at ec57d5f, with the new bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Release 1.1 layout
+     - Skew ECO's layout
+   * - ``make scan-shift``
+     - 77 passed, 0 failed
+     - 77 passed, 0 failed
+   * - ``make scan-timing`` (SS and FF)
+     - not run again (154 of 154 at db23d72, old bench)
+     - 156 passed, 0 failed, no timing violation (894 s)
+   * - ``make scan-timing-skew-sample`` (``ring_clk`` early, FF)
+     - 78 passed, 0 failed, no timing violation (1,422 s)
+     - 78 passed, 0 failed, no timing violation (1,349 s)
+
+Every run passed the new check with one change and no fault. A working build
+with the same layouts gave the same results at eb96192 and 0882340
+(``scan-timing`` 156 of 156, the skewed run 78 of 78). The first skewed run
+there was stopped from outside after 1,418 s, to free memory for the sign-off
+runs, and was made again.
 
 Skewed shift in the timing simulation
 -------------------------------------
@@ -280,6 +569,9 @@ patterns with 308 to 985 differing strobes each, for example::
 Own checks
 ----------
 
+The own checks of ``make signoff`` ran at db23d72 on the release build, and
+those that changed ran again on the same build at ec57d5f:
+
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
@@ -289,46 +581,45 @@ Own checks
      - Skew ECO's layout
    * - ``eco2-check-moves``, ``eco2-check-frozen``, ``eco2-equiv``
      -
-     - pass (86 added, 0 moved; table as the stage; EQUIVALENT)
+     - pass at db23d72 (86 added, 0 moved; table as the stage; EQUIVALENT)
    * - ``eco2-shift-skew``
      -
-     - pass, 32 of 32, at least 1,066.5 ps
+     - pass at db23d72, 32 of 32, at least 1,066.5 ps
    * - ``eco1-check-moves``, ``eco1-check-frozen``, ``eco1-equiv``,
        ``mbist-status-timing`` on the first ECO's layout
-     - pass
+     - pass at db23d72 (14 of 14 status reads)
      -
    * - ``mbist-status-timing``
      - not run (release 1.1 fails it)
-     - pass, 14 of 14
+     - pass at db23d72, 14 of 14
    * - ``check-chain-table``
      - in CI
-     - pass when run again at 2cc5518 (7 of 7); failed at 8f8c55c on the
-       check's own trace depth
-   * - ``four-state``
-     - pass
-     - pass when run again at 2cc5518 (26 of 26); at 8f8c55c it had no
-       synthesized netlist to read
+     - pass at db23d72, 7 of 7
+   * - ``shift-cut-trace``
+     - pass at ec57d5f, 12 of 12
+     - pass at ec57d5f, 12 of 12
+   * - ``scan-shift``
+     - pass at db23d72 (76 of 76) and at ec57d5f (77 of 77)
+     - pass at db23d72 (76 of 76) and at ec57d5f (77 of 77)
    * - ``scan-timing``
-     - pass
-     - pass when run again at 2cc5518: 77 of 77 at SS, and 77 of 77 at FF
-       with the simulator's time limit raised from 600 to 2,400 s, which the
-       loaded machine's FF run had passed
+     - pass at db23d72, 154 of 154
+     - pass at db23d72 (154 of 154) and at ec57d5f (156 of 156)
    * - ``capture-timing``
      - not run
-     - pass, 51 of 51
-   * - ``check-views``, ``check-view-references``
-     - pass, worst reference difference 2.66 ps
-     - ``check-views`` pass; ``check-view-references`` not run, since its
-       views would be written again from the constraints of 2cc5518
-   * - ``check-route``, ``modes-final``, ``worst-paths``, ``shift-crossings``,
-       ``scan-enable-delay``, ``scan-shift``, ``mbist-netlist``,
-       ``reset-timing``, ``mbist-timing``
-     - pass
-     - pass
+     - pass at db23d72, 51 of 51; its run at ec57d5f had not ended when
+       this record was written
+   * - ``check-views``, ``check-route``, ``modes-final``, ``worst-paths``,
+       ``shift-crossings``, ``scan-enable-delay``, ``four-state``,
+       ``mbist-netlist``, ``reset-timing``, ``mbist-timing``
+     - pass at db23d72
+     - pass at db23d72
+   * - ``check-view-references``
+     - pass at db23d72
+     - pass at db23d72, on views written from the constraints of 2cc5518
    * - ``clock-report-final``
-     - pass
-     - pass; ``tck`` insertion 266.0 ps, spread 24.8 ps at SS
-   * - ``scan-wirelength-final``
+     - pass at db23d72
+     - pass at db23d72; ``tck`` insertion 266.0 ps, spread 24.8 ps at SS
+   * - ``scan-wirelength-final`` (target)
      - pass, 2.92%
      - pass, 2.91%
    * - ``ir-workload`` (target)
@@ -341,17 +632,17 @@ Own checks
      - listed miss, 3.20%
      - shared with the release 1.1 layout
    * - ``equiv``, ``ir`` (placed design)
-     - pass
+     - pass at db23d72
      - shared, and replaced by ``eco2-equiv``
+
 
 Not done
 --------
 
-- The whole runs of ``signoff/vsc.toml`` and ``signoff/vsc_eco1.toml`` with
-  the constraints of 2cc5518, and the release run of
-  ``signoff/vsc_eco2.toml``. Release 1.3 is therefore not cut.
-- The record of ``signoff/vsc.toml`` in ``runs/signoff.csv`` keeps release
-  1.1's figures. Its run at 8f8c55c widened the exceptions (28 for 26, 55,271
-  excepted endpoints for 53,237) and moved the worst hold from 5.2 to 8.0 ps,
-  which its next whole run with ``--record`` will write.
+- The sum of the memory peaks of the two sign-off runs that go side by side
+  is above 40 GB (see Schedule and memory).
+- No sign-off run of the skew ECO's layout under release 1.2's constraints,
+  so its hold before the skew constraints is the flow's own figure.
 - No skew between the clock pins in capture, where only ``core_clk`` pulses.
+- The whole set of skewed shift runs was made at 701b7b0, before the bench's
+  mode change; with the new bench one run of the twelve was made (above).

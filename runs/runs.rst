@@ -299,9 +299,10 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,430 (86 added)
      - *Hold delay for clock-pin skew in shift, on the ECO layout of release 1.2*
-   * - release 1.3 candidate, clean checkout of 8f8c55c and 2cc5518
-     - whole sign-off run of the skew ECO's layout; release 1.1 layout's run
-       failed ``constrained``, mended; the other runs still to be made
+   * - release 1.3, ``make signoff`` on a clean checkout of db23d72
+     - whole sign-off runs of all three layouts with ``--record`` and the
+       release run of the skew ECO's, all SIGNOFF PASS; own checks pass but
+       the two listed screens
      - +8.4; sign-off +15.0
      - 0
      - +11.4; sign-off +7.9

@@ -10,9 +10,9 @@ vsc,bench_workload_start_ns,346.1
 vsc,cell_area_um2,15014.8
 vsc,core_area_um2,35540.7
 vsc,die_area_um2,37233.4
-vsc,excepted_endpoints,53237
-vsc,exceptions,26
-vsc,hold_slack_ns,0.005226
+vsc,excepted_endpoints,54639
+vsc,exceptions,28
+vsc,hold_slack_ns,0.00798
 vsc,max_delays_ns,25.74
 vsc,period_ns,0.74
 vsc,power_mw,188.856
@@ -31,9 +31,9 @@ vsc_eco1,bench_workload_start_ns,346.1
 vsc_eco1,cell_area_um2,15017.1
 vsc_eco1,core_area_um2,35540.7
 vsc_eco1,die_area_um2,37233.4
-vsc_eco1,excepted_endpoints,53267
-vsc_eco1,exceptions,26
-vsc_eco1,hold_slack_ns,0.005227
+vsc_eco1,excepted_endpoints,54669
+vsc_eco1,exceptions,28
+vsc_eco1,hold_slack_ns,0.0076
 vsc_eco1,max_delays_ns,25.74
 vsc_eco1,period_ns,0.74
 vsc_eco1,power_mw,188.857
