@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is the commit that completes this record. Its database is the skew ECO's layout in
+Release 1.3 is commit 03916c4. Its database is the skew ECO's layout in
 ``build/eco2/flow`` (``6_final.odb``, ``.def``, ``.gds``, ``.v`` and
 ``.spef``) with its views in ``build/eco2/views``: the ECO layout of release
 1.2 with 86 delay cells on the branch from the ring's chain tail into the scan
