@@ -606,8 +606,8 @@ those that changed ran again on the same build at ec57d5f:
      - pass at db23d72 (154 of 154) and at ec57d5f (156 of 156)
    * - ``capture-timing``
      - not run
-     - pass at db23d72, 51 of 51; its run at ec57d5f had not ended when
-       this record was written
+     - pass at db23d72, 51 of 51, and at ec57d5f, 51 of 51 (finished
+       after the release commit was made)
    * - ``check-views``, ``check-route``, ``modes-final``, ``worst-paths``,
        ``shift-crossings``, ``scan-enable-delay``, ``four-state``,
        ``mbist-netlist``, ``reset-timing``, ``mbist-timing``
