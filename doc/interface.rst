@@ -525,8 +525,8 @@ Writes
   words of its line from ``live offset mod 16``.
 * The lines of one bin are written in increasing address order.
 * The final record is issued after every stream line of the pass.
-* At a checkpoint the record is issued only after the responses to all stream
-  and sync record writes have been received.
+* At a checkpoint no AW transfer or W beat of the record leaves before the
+  responses to all stream and sync record writes have been received.
 
 The following are free, and a slave model must accept any of them:
 
@@ -571,7 +571,8 @@ only by a ring command.
 * **RESUME** has the same acceptance rule. It reads the checkpoint record at
   ``CKPT_BASE`` and writes nothing. If the magic is wrong it sets
   STATUS.resume_error and the pass stays closed. The magic may be checked after
-  the whole record has been read. Otherwise it restores the settings from the
+  the whole record has been read. A failed resume restores nothing, and
+  SYNC_COUNT and NEXT_INDEX keep their values. Otherwise it restores the settings from the
   header, the encoder states and the offsets, and opens the input at the saved
   next index.
 * A refused command sets STATUS.command_refused and changes nothing else.
@@ -600,6 +601,12 @@ The requester must hold ``preempt_req`` high until ``preempt_ack`` is high, and
 must not raise it again before ``preempt_ack`` is low. The block acts on
 ``preempt_req`` high while ``preempt_ack`` is low.
 
+A preemption is in progress from the edge at which the block acts on
+``preempt_req`` (once a running resume or the set-up after START has finished)
+until ``preempt_ack`` falls. An MBIST start in that time is refused, including
+while ``preempt_ack`` is high with no pass open. STATUS.preempt_active shows
+the same interval.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -607,8 +614,10 @@ must not raise it again before ``preempt_ack`` is low. The block acts on
    * - State at the request
      - Outcome
    * - Pass open, end of pass not taken
-     - ``prim_ready`` falls within two cycles. Every primitive already
-       transferred (the input buffer and a held sync included) is issued, the
+     - ``prim_ready`` is low from the second core edge after the first edge
+       that samples ``preempt_req`` high, so primitives can still be
+       transferred at that edge and the next. Every primitive transferred
+       (the input buffer and a held sync included) is issued, the
        pipeline empties, any open sync record is finished, the banks write
        every complete word, and all write responses are awaited. The
        checkpoint record is written, and ``preempt_ack`` rises after its last
@@ -716,7 +725,8 @@ status fields that mirror the core. Bits not listed read 0.
    * - 0x10
      - COMMAND
      - WO
-     - Write 1 for START, 2 for RESUME. Other values are ignored. Reads 0.
+     - Write 1 for START, 2 for RESUME. A write of any other value is ignored
+       and never sets command_dropped. Reads 0.
    * - 0x11
      - STATUS
      - RO, W1C
@@ -737,8 +747,8 @@ reset clears the registers but leaves a running pass with the values it took.
 RESUME takes ``CKPT_BASE`` from the copy and every other setting from the
 record.
 
-A COMMAND write is taken only when no command is pending and the command
-handshake to the core is out of reset. Otherwise it is dropped and sets
+A COMMAND write of 1 or 2 is taken only when no command is pending and the
+command handshake to the core is out of reset. Otherwise it is dropped and sets
 STATUS.command_dropped.
 
 STATUS
@@ -747,7 +757,9 @@ STATUS
 Sticky bits (W1C) are cleared by writing 1 and are unchanged by writing 0. When
 an event and a clearing write meet in one cycle, the bit is set. The other bits
 and the two counters mirror the core and are read-only. They lag the core by at
-most 16 ring cycles.
+most 16 ring cycles. The sticky bits that the core sets (command_refused,
+axi_error, index_error, pass_done, resume_error) also show at most 16 ring
+cycles after the core event.
 
 .. list-table::
    :header-rows: 1
@@ -804,7 +816,7 @@ most 16 ring cycles.
    * - 11
      - preempt_active
      - RO
-     - A preemption is in progress or ``preempt_ack`` is high
+     - A preemption is in progress (see `Preemption`_)
 
 TAP
 ===
@@ -889,9 +901,8 @@ that a failure can be shown for each macro.
 MBIST_STATUS timing
 -------------------
 
-This section describes the TAP with the MBIST status ECO (``eco/``), which is
-planned for release 1.2 and is in no released layout yet. Releases 1.0 and
-1.1 behave as the last paragraph of the section gives.
+Releases 1.2 and later behave as this section gives. Releases 1.0 and 1.1
+behave as its last paragraph gives.
 
 The start and the results cross between ``tck`` and ``core_clk``, so
 MBIST_STATUS follows the controller with a delay. The counts below hold in the
@@ -1144,7 +1155,9 @@ Reset of one domain alone
        SRAM contents are not cleared but are not used again.
      - No pass is open and ``prim_ready`` is low until START. The core status
        mirrors read 0 until the core reports (at most 16 ring cycles after
-       both ends have restarted). If ``preempt_req`` is still high,
+       both ends have restarted). The core clears SYNC_COUNT and NEXT_INDEX,
+       so both read 0 until the next START or RESUME. If ``preempt_req`` is
+       still high,
        ``preempt_ack`` rises with nothing_to_resume = 1.
    * - ``ring_rst_n``
      - ``ring_out_valid`` falls at once and arriving packets are lost. The
@@ -1205,8 +1218,10 @@ Where requests meet
      - Ignored
    * - Two COMMAND writes during a core reset
      - Both dropped, command_dropped set, neither is run after the reset
-   * - A command in flight at a core reset
-     - Dropped, command_dropped set
+   * - A command in flight at a core reset, including one that the core has
+       accepted whose answer has not reached the ring
+     - Dropped, command_dropped set. A pass or resume that it started is
+       abandoned by the reset
    * - A command in flight at a ring reset
      - Taken once or not at all, not reported
    * - An MBIST start in flight at a TAP reset

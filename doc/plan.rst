@@ -218,7 +218,36 @@ as small meshes of a mean of 4 primitives whose rectangles are 1 to 8 bins on a
 side, with 0.4% large rectangles, a sync on every 1,024th primitive and end of
 pass on the last. The model reports its bits per primitive, streams and records
 together. The testbench runs it as ``test=workload`` and prints the throughput,
-the bits per primitive and the W beat occupancy.
+the bits per primitive and the W beat occupancy. The generator draws as
+follows, from Python's ``random.Random(1)``, mesh after mesh until 4,096
+rectangles are drawn. A mesh draws its centre (x first), radius and size in
+that order, and each primitive then draws the large-rectangle test, width,
+height and its two steps (x first).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Draw
+   * - Mesh centre
+     - Uniform over the pass window (16 by ``BINS/16`` bins)
+   * - Mesh radius
+     - Log-uniform between 0.5 and 6 bins
+   * - Primitives in a mesh
+     - 1 plus the integer part of an exponential draw of mean 4
+   * - Position of each primitive
+     - A random walk from the centre, each step Gaussian with a standard
+       deviation of 0.4 bin in x and in y, clamped to the centre plus or minus
+       the radius in each axis
+   * - Width and height
+     - Each drawn alone from 1, 2, 3, 4, 6 and 8 bins with weights 25, 25, 20,
+       12, 10 and 8%. With a probability of 0.4% per primitive (drawn first),
+       both are instead uniform integers from 8 to 48 bins
+   * - Rectangle
+     - ``x_min = floor(x - width/2)``, ``x_max = x_min + width - 1``, and the
+       same in y, clipped to screen columns 0 to 255 and rows 0 to 127 but not
+       to the window
 
 .. list-table::
    :header-rows: 1
