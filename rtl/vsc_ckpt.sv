@@ -97,7 +97,7 @@ module vsc_ckpt
 
   // Status
   output logic                     pass_open,
-  output logic                     pass_busy,    // pass open, checkpoint or resume
+  output logic                     pass_busy,    // pass open, resume or preemption
   output logic                     checkpoint_written,
   output logic                     nothing_to_resume,
   output logic                     preempt_active,
@@ -139,6 +139,8 @@ module vsc_ckpt
 
   state_t        state;
   logic          command_ok;
+  logic          command_taken;
+  logic          pass_closing;
   logic          preempt_new;
   logic          preempt_waiting;              // request taken while the pass ends
   logic [BIN_BITS:0] step;                     // bins, rows or beats of the current state
@@ -229,6 +231,7 @@ module vsc_ckpt
   // COMMANDS
   // ==========================================================================
   assign command_ok = (state == IDLE) & ~mbist_busy & ~preempt_req & ~preempt_ack;
+  assign command_taken = cmd_valid & command_ok & ((cmd_code == 2'd1) | (cmd_code == 2'd2));
   assign preempt_new = preempt_req & ~preempt_ack;
 
   always_ff @(posedge clk) begin
@@ -237,7 +240,7 @@ module vsc_ckpt
       cmd_refused <= 1'b0;
     end else begin
       cmd_done <= cmd_valid;
-      cmd_refused <= cmd_valid & ~(command_ok & ((cmd_code == 2'd1) | (cmd_code == 2'd2)));
+      cmd_refused <= cmd_valid & ~command_taken;
     end
   end
 
@@ -376,9 +379,13 @@ module vsc_ckpt
             state <= ACKNOWLEDGE;
         end
 
+        // A preemption that waited for the end of the pass is over when the
+        // acknowledge falls, so it no longer shows in preempt_active.
         ACKNOWLEDGE: begin
-          if (~preempt_req & preempt_ack)
+          if (~preempt_req & preempt_ack) begin
             state <= IDLE;
+            preempt_waiting <= 1'b0;
+          end
         end
 
         // Resume: read the record into the staging SRAMs, then restore
@@ -868,15 +875,30 @@ module vsc_ckpt
                    | (state == CKPT_GATHER_OFFSETS) | (state == CKPT_HEADER) | (state == CKPT_LINES)
                    | (state == CKPT_RESPONSES) | (state == RESUME_READ) | (state == RESUME_CHECK)
                    | (state == RESUME_STATES) | (state == RESUME_OFFSETS);
+
+  // Set and cleared by the transitions out of and into IDLE, so that it holds
+  // from the first cycle of a pass or preemption. A copy of pass_open would lag
+  // by one cycle, in which an MBIST start would still be taken.
+  assign pass_closing = ((state == END_RESPONSES) & responses_done & arbiter_idle & ~preempt_waiting & ~preempt_new)
+                      | ((state == ACKNOWLEDGE) & ~preempt_req & preempt_ack)
+                      | ((state == RESUME_CHECK) & resume_fails);
+
   always_ff @(posedge clk) begin
     if (rst)
       pass_busy <= 1'b0;
-    else
-      pass_busy <= pass_open | preempt_active;
+    else if (state == IDLE)
+      pass_busy <= command_taken | preempt_new;
+    else if (pass_closing)
+      pass_busy <= 1'b0;
   end
+
   assign preempt_active = (state == CKPT_DRAIN) | (state == CKPT_FLUSH) | (state == CKPT_DUMP_PREPARE)
                         | (state == CKPT_DUMP) | (state == CKPT_DUMP_WRITE) | (state == CKPT_GATHER_STATES)
                         | (state == CKPT_GATHER_OFFSETS) | (state == CKPT_HEADER) | (state == CKPT_LINES)
                         | (state == CKPT_RESPONSES) | (state == ACKNOWLEDGE) | preempt_waiting | preempt_ack;
+
+  // CHECKS
+  pass_busy_stale: assert property (@(posedge clk) disable iff (rst)
+    pass_busy == (pass_open | preempt_active));
 
 endmodule

@@ -20,7 +20,7 @@ module vsc_mbist
   output logic [MACROS-1:0] fail,               // stable while done is high
 
   // CORE
-  input  logic              pass_busy,          // registered: pass open, checkpoint or resume
+  input  logic              pass_busy,          // pass open, resume or preemption
   output logic              mbist_busy,
 
   // SRAM WRAPPERS
