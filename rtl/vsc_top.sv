@@ -580,4 +580,10 @@ module vsc_top
   assign axi_arsize = 3'd4;
   assign axi_arburst = 2'd1;
 
+  // CHECKS
+  pass_during_mbist: assert property (@(posedge core_clk) disable iff (rst)
+    !(mbist_busy && pass_open));
+  mbist_start_in_preemption: assert property (@(posedge core_clk) disable iff (rst)
+    !(mbist_busy && !mbist_run_busy && preempt_active));
+
 endmodule
