@@ -1214,8 +1214,22 @@ Where requests meet
      - Held until the resume finishes
    * - MBIST start with a pass open, or during a checkpoint or resume
      - Refused bit set, nothing runs
+   * - START or RESUME and an MBIST start at the same core edge
+     - MBIST runs, the command is refused with command_refused set
+   * - An MBIST start at a core edge after the one that accepted START or
+       RESUME
+     - Refused bit set, the pass or resume goes on
+   * - ``preempt_req`` with no pass open and an MBIST start at the same core
+       edge
+     - MBIST runs, and ``preempt_ack`` rises with nothing_to_resume
+   * - An MBIST start at a later core edge, until ``preempt_ack`` falls
+     - Refused bit set
    * - MBIST start while MBIST runs
      - Ignored
+   * - A COMMAND write and an MBIST start through the TAP close together
+     - Each crosses into the core through its own synchronizers, so either can
+       reach the core first, and the rows above then decide. Exactly one of
+       the two is accepted
    * - Two COMMAND writes during a core reset
      - Both dropped, command_dropped set, neither is run after the reset
    * - A command in flight at a core reset, including one that the core has
