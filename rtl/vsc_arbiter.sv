@@ -83,6 +83,10 @@ module vsc_arbiter
   localparam int RECORD_LINES = 1 + BINS / LINE_WORDS;
   localparam int BIN_BITS = $clog2(BINS);
 
+  // Bursts without a response. A new address stops at the limit, because
+  // responses_done must see every one of them.
+  localparam int OUTSTANDING_LIMIT = 255;
+
   typedef enum logic [1:0] {
     SOURCE_READER0 = 2'd0,
     SOURCE_READER1 = 2'd1,
@@ -518,6 +522,7 @@ module vsc_arbiter
   logic [33:0]  aw_push_address;
   logic         aw_buffer_space;
   logic         aw_forward;
+  logic [7:0]   outstanding;                     // bursts in the AW buffer or without a response
   logic [39:0]  aw_out;
 
   source_t      order [8];
@@ -558,7 +563,9 @@ module vsc_arbiter
       reader_mask[job_d.reader][mask_write_pointer[job_d.reader]] <= word_mask;
   end
 
-  assign aw_forward = (aw_queue_count != 3'd0) & aw_buffer_space;
+  // A burst is counted as it enters the AW buffer, because from there on
+  // axi_awvalid cannot be withdrawn.
+  assign aw_forward = (aw_queue_count != 3'd0) & aw_buffer_space & (outstanding != 8'(OUTSTANDING_LIMIT));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -892,20 +899,16 @@ module vsc_arbiter
   // ==========================================================================
   // WRITE RESPONSES
   // ==========================================================================
-  logic       aw_taken;
   logic       b_taken;
   logic       b_error;
-  logic [7:0] outstanding;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_bready <= 1'b0;
-      aw_taken <= 1'b0;
       b_taken <= 1'b0;
       b_error <= 1'b0;
     end else begin
       axi_bready <= 1'b1;
-      aw_taken <= axi_awvalid & axi_awready;
       b_taken <= axi_bvalid & axi_bready;
       b_error <= axi_bvalid & axi_bready & axi_bresp[1];
     end
@@ -915,7 +918,7 @@ module vsc_arbiter
     if (rst)
       outstanding <= 8'd0;
     else
-      outstanding <= outstanding + {7'd0, aw_taken} - {7'd0, b_taken};
+      outstanding <= outstanding + {7'd0, aw_forward} - {7'd0, b_taken};
   end
 
   assign axi_error = b_error;
@@ -925,7 +928,7 @@ module vsc_arbiter
       responses_done <= 1'b0;
       idle <= 1'b0;
     end else begin
-      responses_done <= (outstanding == 8'd0) & ~aw_taken & ~axi_awvalid & (aw_queue_count == 3'd0);
+      responses_done <= (outstanding == 8'd0) & (aw_queue_count == 3'd0);
       idle <= ~job_a.valid & ~job_b.valid & ~job_c.valid & ~job_d.valid
             & (reader_reading == 2'b00) & (assigned[0] == 2'd0) & (assigned[1] == 2'd0)
             & (order_count == 4'd0) & ~axi_wvalid & ~record_active & (snapshots == '0)
@@ -935,7 +938,9 @@ module vsc_arbiter
 
   // CHECKS
   outstanding_overflow: assert property (@(posedge clk) disable iff (rst)
-    !(outstanding == 8'hFF && aw_taken));
+    !(outstanding == 8'(OUTSTANDING_LIMIT) && aw_forward));
+  outstanding_underflow: assert property (@(posedge clk) disable iff (rst)
+    !(outstanding == 8'd0 && b_taken));
   order_overflow: assert property (@(posedge clk) disable iff (rst)
     !(aw_push && order_count == 4'd8));
   aw_queue_overflow: assert property (@(posedge clk) disable iff (rst)
