@@ -176,14 +176,25 @@ four-entry AW queue. The credit is a flop, so it counts the job that may be
 picked in the cycle it is formed and keeps one entry for the single direct line
 (a record or checkpoint line) that can be waiting.
 
-Two read engines (``vsc_reader``) read the eight rows of a line from the bank
-SRAM into a four-beat buffer, starting at the accept, and release the rows to
-the bank once the last one has landed. A bank port gives one row per cycle and
-a beat is two rows, so one engine fills half the W channel. Two engines on two
-different banks fill it, and a line is never given to an engine while the other
-one is reading the same bank. A four-entry AW queue and an eight-entry order
-queue keep W beats in AW order, and the strobe mask of each line travels with
-its engine.
+Three read engines (``vsc_reader``) read the eight rows of a line from the
+bank SRAM, starting at the accept, and release the rows to the bank once the
+last one has landed. A bank port gives one row per cycle and a beat is two
+rows, so one engine fills half the W channel and two would fill it with no
+slack at all. The third engine is the reserve that covers line changes, the
+three cycles from read to landing and picks that wait in the pipeline.
+
+* An engine holds up to two lines. Its buffer holds 12 rows, a line and two
+  beats of the next, so it starts reading its next line while the W channel
+  still waits for the end of the last one.
+* A line goes to an engine that holds no line if there is one, because that
+  engine starts reading at once, and otherwise to an engine that holds one.
+* A line is never given to an engine while another engine is reading the same
+  bank, so no two engines read one bank at once. An engine that is reading is
+  never free, so this test needs only the bank of each reading engine.
+
+A four-entry AW queue and an eight-entry order queue keep W beats in AW order,
+and the strobe mask of each line travels with its engine. Three engines of two
+lines each and the single direct line fill at most seven order entries.
 
 Snapshot step
 -------------

@@ -83,6 +83,10 @@ module vsc_arbiter
   localparam int RECORD_LINES = 1 + BINS / LINE_WORDS;
   localparam int BIN_BITS = $clog2(BINS);
 
+  // Each read engine gives half a beat a cycle. The third one gives the W
+  // channel a reserve for line changes and for engines that wait on it.
+  localparam int ENGINES = 3;
+
   // Bursts without a response. A new address stops at the limit, because
   // responses_done must see every one of them.
   localparam int OUTSTANDING_LIMIT = 255;
@@ -90,7 +94,8 @@ module vsc_arbiter
   typedef enum logic [1:0] {
     SOURCE_READER0 = 2'd0,
     SOURCE_READER1 = 2'd1,
-    SOURCE_DIRECT  = 2'd2
+    SOURCE_READER2 = 2'd2,
+    SOURCE_DIRECT  = 2'd3
   } source_t;
 
   typedef struct packed {
@@ -99,7 +104,7 @@ module vsc_arbiter
     logic [3:0] bank;
     logic [2:0] slot;
     logic [6:0] bin;
-    logic       reader;
+    logic [1:0] reader;
     logic [3:0] first;
     logic [4:0] count;
     logic [5:0] pending;
@@ -156,14 +161,16 @@ module vsc_arbiter
   logic [3:0]        bank_pointer;
   logic              engine_enable;
   logic [BANKS-1:0]  bank_busy;
-  logic [1:0]        reader_free;
-  logic [3:0]        reader_bank [2];
-  logic [1:0]        reader_reading;
-  logic [1:0]        assigned [2];
+  logic [ENGINES-1:0] reader_free;
+  logic [ENGINES-1:0] reader_empty;              // free, and no line waiting for W
+  logic [3:0]        reader_bank [ENGINES];
+  logic [ENGINES-1:0] reader_reading;
+  logic [BANKS-1:0]  bank_reading;
+  logic [1:0]        assigned [ENGINES];
   logic [2:0]        line_jobs_in_flight;
   logic [2:0]        aw_queue_count;
   logic              aw_credit;
-  logic              pick_reader;
+  logic [1:0]        pick_reader;
   job_t              job_next;
 
   // Bin number of a bank slot, the inverse of the bank mapping.
@@ -188,8 +195,20 @@ module vsc_arbiter
   end
 
   always_comb begin
-    for (int e = 0; e < 2; e++)
+    for (int e = 0; e < ENGINES; e++) begin
       reader_free[e] = ~reader_reading[e] & (assigned[e] != 2'd2);
+      reader_empty[e] = ~reader_reading[e] & (assigned[e] == 2'd0);
+    end
+  end
+
+  // An engine that is reading is never free, so any free engine may take a
+  // line of a bank that no engine reads.
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      bank_reading[k] = 1'b0;
+      for (int e = 0; e < ENGINES; e++)
+        bank_reading[k] |= reader_reading[e] & (reader_bank[e] == 4'(k));
+    end
   end
 
   assign line_jobs_in_flight = 3'({2'b0, job_a.valid & ~job_a.snapshot} + {2'b0, job_b.valid & ~job_b.snapshot}
@@ -207,9 +226,7 @@ module vsc_arbiter
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       logic line_ok;
-      line_ok = aw_credit
-              & ((reader_free[0] & ~(reader_reading[1] & (reader_bank[1] == 4'(k))))
-               | (reader_free[1] & ~(reader_reading[0] & (reader_bank[0] == 4'(k)))));
+      line_ok = aw_credit & (reader_free != '0) & ~bank_reading[k];
       candidate[k] = engine_enable & request[k].valid & ~bank_busy[k]
                    & ~(job_c.valid & ~job_c.snapshot)
                    & (request[k].snapshot | line_ok);
@@ -244,7 +261,23 @@ module vsc_arbiter
   end
 
   assign picked = pick != '0;
-  assign pick_reader = ~(reader_free[0] & ~(reader_reading[1] & (reader_bank[1] == pick_bank)));
+  // An empty engine starts reading at once, so it goes before one that
+  // still holds a line.
+  always_comb begin
+    logic found;
+    pick_reader = 2'd0;
+    found = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      if (reader_empty[e] & ~found) begin
+        pick_reader = 2'(e);
+        found = 1'b1;
+      end
+    for (int e = 0; e < ENGINES; e++)
+      if (reader_free[e] & ~found) begin
+        pick_reader = 2'(e);
+        found = 1'b1;
+      end
+  end
 
   always_comb begin
     bank_request_t chosen;
@@ -444,22 +477,22 @@ module vsc_arbiter
   // ==========================================================================
   // READ ENGINES
   // ==========================================================================
-  logic [1:0]   reader_start;
-  logic [1:0]   reader_read_valid;
-  logic [3:0]   reader_read_bank [2];
-  logic [6:0]   reader_read_row [2];
-  logic [1:0]   reader_free_valid;
-  logic [3:0]   reader_free_bank [2];
-  logic [2:0]   reader_free_slot [2];
-  logic [1:0]   reader_free_line;
-  logic [1:0]   reader_beat_ready;
-  logic [127:0] reader_beat_data [2];
-  logic [1:0]   reader_beat_take;
-  logic [1:0]   reader_gather_valid;
-  logic [63:0]  reader_gather_data [2];
+  logic [ENGINES-1:0] reader_start;
+  logic [ENGINES-1:0] reader_read_valid;
+  logic [3:0]         reader_read_bank [ENGINES];
+  logic [6:0]         reader_read_row [ENGINES];
+  logic [ENGINES-1:0] reader_free_valid;
+  logic [3:0]         reader_free_bank [ENGINES];
+  logic [2:0]         reader_free_slot [ENGINES];
+  logic [ENGINES-1:0] reader_free_line;
+  logic [ENGINES-1:0] reader_beat_ready;
+  logic [127:0]       reader_beat_data [ENGINES];
+  logic [ENGINES-1:0] reader_beat_take;
+  logic [ENGINES-1:0] reader_gather_valid;
+  logic [63:0]        reader_gather_data [ENGINES];
 
-  for (genvar e = 0; e < 2; e++) begin : g_reader
-    assign reader_start[e] = picked & ~job_next.snapshot & (job_next.reader == 1'(e));
+  for (genvar e = 0; e < ENGINES; e++) begin : g_reader
+    assign reader_start[e] = picked & ~job_next.snapshot & (job_next.reader == 2'(e));
 
     always_ff @(posedge clk) begin
       if (reader_start[e])
@@ -496,19 +529,25 @@ module vsc_arbiter
   assign gather_valid = reader_gather_valid[0];
   assign gather_data = reader_gather_data[0];
 
-  // Bank ports. The two engines never read the same bank at once.
+  // Bank ports. No two engines read the same bank at once.
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      logic first_here;
-      logic second_here;
-      first_here = reader_read_valid[0] & (reader_read_bank[0] == 4'(k));
-      second_here = reader_read_valid[1] & (reader_read_bank[1] == 4'(k));
-      read_enable[k] = first_here | second_here;
-      read_row[k] = first_here ? reader_read_row[0] : reader_read_row[1];
-      free[k] = (reader_free_valid[0] & (reader_free_bank[0] == 4'(k)))
-              | (reader_free_valid[1] & (reader_free_bank[1] == 4'(k)));
-      free_slot[k] = (reader_free_valid[0] & (reader_free_bank[0] == 4'(k))) ? reader_free_slot[0] : reader_free_slot[1];
-      free_line[k] = (reader_free_valid[0] & (reader_free_bank[0] == 4'(k))) ? reader_free_line[0] : reader_free_line[1];
+      read_enable[k] = 1'b0;
+      read_row[k] = 7'd0;
+      free[k] = 1'b0;
+      free_slot[k] = 3'd0;
+      free_line[k] = 1'b0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (reader_read_valid[e] & (reader_read_bank[e] == 4'(k))) begin
+          read_enable[k] = 1'b1;
+          read_row[k] = reader_read_row[e];
+        end
+        if (reader_free_valid[e] & (reader_free_bank[e] == 4'(k))) begin
+          free[k] = 1'b1;
+          free_slot[k] = reader_free_slot[e];
+          free_line[k] = reader_free_line[e];
+        end
+      end
     end
   end
 
@@ -535,9 +574,9 @@ module vsc_arbiter
   logic [33:0]  direct_line_address;
 
   // Strobe masks of each reader's lines, in order
-  logic [15:0]  reader_mask [2][2];
-  logic [1:0]   mask_write_pointer;
-  logic [1:0]   mask_read_pointer;
+  logic [15:0]        reader_mask [ENGINES][2];
+  logic [ENGINES-1:0] mask_write_pointer;
+  logic [ENGINES-1:0] mask_read_pointer;
 
   logic         engine_push;
   logic         direct_push;
@@ -546,7 +585,7 @@ module vsc_arbiter
   assign direct_push = direct_line_request & ~engine_push;
   assign aw_push = engine_push | direct_push;
   assign aw_push_address = engine_push ? line_address : direct_line_address;
-  assign aw_push_source = engine_push ? (job_d.reader ? SOURCE_READER1 : SOURCE_READER0) : SOURCE_DIRECT;
+  assign aw_push_source = engine_push ? source_t'(job_d.reader) : SOURCE_DIRECT;
 
   always_ff @(posedge clk) begin
     if (aw_push)
@@ -559,8 +598,9 @@ module vsc_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (engine_push)
-      reader_mask[job_d.reader][mask_write_pointer[job_d.reader]] <= word_mask;
+    for (int e = 0; e < ENGINES; e++)
+      if (engine_push & (job_d.reader == 2'(e)))
+        reader_mask[e][mask_write_pointer[e]] <= word_mask;
   end
 
   // A burst is counted as it enters the AW buffer, because from there on
@@ -573,7 +613,7 @@ module vsc_arbiter
       aw_write_pointer <= 2'd0;
       aw_queue_count <= 3'd0;
       order_write_pointer <= 3'd0;
-      mask_write_pointer <= 2'd0;
+      mask_write_pointer <= '0;
     end else begin
       if (aw_push)
         aw_write_pointer <= aw_write_pointer + 2'd1;
@@ -582,8 +622,9 @@ module vsc_arbiter
       aw_queue_count <= aw_queue_count + {2'd0, aw_push} - {2'd0, aw_forward};
       if (aw_push)
         order_write_pointer <= order_write_pointer + 3'd1;
-      if (engine_push)
-        mask_write_pointer[job_d.reader] <= ~mask_write_pointer[job_d.reader];
+      for (int e = 0; e < ENGINES; e++)
+        if (engine_push & (job_d.reader == 2'(e)))
+          mask_write_pointer[e] <= ~mask_write_pointer[e];
     end
   end
 
@@ -638,6 +679,11 @@ module vsc_arbiter
         w_data = reader_beat_data[1];
         w_mask = reader_mask[1][mask_read_pointer[1]];
       end
+      SOURCE_READER2: begin
+        w_beat_ready = reader_beat_ready[2];
+        w_data = reader_beat_data[2];
+        w_mask = reader_mask[2][mask_read_pointer[2]];
+      end
       default: begin
         w_beat_ready = direct_beat_full;
       end
@@ -651,22 +697,23 @@ module vsc_arbiter
   end
 
   assign w_push = w_have_burst & w_beat_ready & w_buffer_space;
-  assign reader_beat_take[0] = w_push & (w_source == SOURCE_READER0);
-  assign reader_beat_take[1] = w_push & (w_source == SOURCE_READER1);
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++)
+      reader_beat_take[e] = w_push & (w_source == source_t'(e));
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_number <= 2'd0;
       order_read_pointer <= 3'd0;
-      mask_read_pointer <= 2'd0;
+      mask_read_pointer <= '0;
     end else if (w_push) begin
       beat_number <= beat_number + 2'd1;
       if (beat_number == 2'd3) begin
         order_read_pointer <= order_read_pointer + 3'd1;
-        if (w_source == SOURCE_READER0)
-          mask_read_pointer[0] <= ~mask_read_pointer[0];
-        if (w_source == SOURCE_READER1)
-          mask_read_pointer[1] <= ~mask_read_pointer[1];
+        for (int e = 0; e < ENGINES; e++)
+          if (w_source == source_t'(e))
+            mask_read_pointer[e] <= ~mask_read_pointer[e];
       end
     end
   end
@@ -699,10 +746,10 @@ module vsc_arbiter
   // Reader assignment count, freed when the reader's burst leaves
   always_ff @(posedge clk) begin
     if (rst) begin
-      assigned[0] <= 2'd0;
-      assigned[1] <= 2'd0;
+      for (int e = 0; e < ENGINES; e++)
+        assigned[e] <= 2'd0;
     end else begin
-      for (int e = 0; e < 2; e++)
+      for (int e = 0; e < ENGINES; e++)
         assigned[e] <= assigned[e] + {1'b0, reader_start[e]}
                      - {1'b0, burst_done & (w_source == source_t'(e))};
     end
@@ -930,7 +977,7 @@ module vsc_arbiter
     end else begin
       responses_done <= (outstanding == 8'd0) & (aw_queue_count == 3'd0);
       idle <= ~job_a.valid & ~job_b.valid & ~job_c.valid & ~job_d.valid
-            & (reader_reading == 2'b00) & (assigned[0] == 2'd0) & (assigned[1] == 2'd0)
+            & (reader_empty == '1)
             & (order_count == 4'd0) & ~axi_wvalid & ~record_active & (snapshots == '0)
             & ~direct_beat_full & ~picked;
     end
@@ -951,5 +998,15 @@ module vsc_arbiter
     !(table_read && picked));
   snapshot_during_record: assert property (@(posedge clk) disable iff (rst)
     !(job_d.valid && job_d.snapshot && record_active && !record_final));
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine_check
+    assigned_overflow: assert property (@(posedge clk) disable iff (rst)
+      !(reader_start[e] && assigned[e] == 2'd2));
+
+    for (genvar f = e + 1; f < ENGINES; f++) begin : g_pair
+      shared_bank_read: assert property (@(posedge clk) disable iff (rst)
+        !(reader_read_valid[e] && reader_read_valid[f] && reader_read_bank[e] == reader_read_bank[f]));
+    end
+  end
 
 endmodule

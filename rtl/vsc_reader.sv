@@ -1,4 +1,4 @@
-// Line read engine: reads one bin's line from a bank SRAM into a four-beat buffer for the W channel.
+// Line read engine: reads one bin's line from a bank SRAM into a beat buffer for the W channel.
 module vsc_reader
   import vsc_pkg::*;
 (
@@ -37,6 +37,11 @@ module vsc_reader
   input  logic         beat_take
 );
 
+  // The buffer holds a line and two beats of the next, so an engine starts
+  // its next line while the W channel still waits for the end of the last.
+  localparam int ROWS = 12;
+  localparam int ROW_BITS = $clog2(ROWS);
+
   // Rows land three cycles after the read flop is set: bank decode and SRAM
   // access, the bank's read register, then this buffer.
   typedef struct packed {
@@ -48,20 +53,20 @@ module vsc_reader
     logic       line;
   } tag_t;
 
-  logic [3:0]   bank;
-  logic [2:0]   slot;
-  logic         line;
-  logic [2:0]   row;
-  logic [3:0]   stored;                          // rows in the buffer
-  logic [1:0]   in_flight;
-  logic         issue;
-  tag_t         tag_first;
-  tag_t         tag_second;
-  tag_t         tag_third;
-  logic [63:0]  landing;
-  logic [63:0]  buffer [8];
-  logic [2:0]   write_pointer;
-  logic [1:0]   read_pointer;
+  logic [3:0]          bank;
+  logic [2:0]          slot;
+  logic                line;
+  logic [2:0]          row;
+  logic [ROW_BITS:0]   stored;                   // rows in the buffer
+  logic [1:0]          in_flight;
+  logic                issue;
+  tag_t                tag_first;
+  tag_t                tag_second;
+  tag_t                tag_third;
+  logic [63:0]         landing;
+  logic [63:0]         buffer [ROWS];
+  logic [ROW_BITS-1:0] write_pointer;
+  logic [ROW_BITS-2:0] read_pointer;
 
   // JOB
   always_ff @(posedge clk) begin
@@ -88,7 +93,7 @@ module vsc_reader
   // READ ISSUE
   // A row is read only when the buffer has room for it and for every row
   // still on its way.
-  assign issue = reading & ({1'b0, stored} + {2'b0, in_flight} < 5'd8);
+  assign issue = reading & (stored + (ROW_BITS + 1)'(in_flight) < (ROW_BITS + 1)'(ROWS));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,15 +144,15 @@ module vsc_reader
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 2'd0;
-      stored <= 4'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
     end else begin
       if (tag_third.valid & ~tag_third.gather)
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= (write_pointer == ROW_BITS'(ROWS - 1)) ? '0 : write_pointer + 1'b1;
       if (beat_take)
-        read_pointer <= read_pointer + 2'd1;
-      stored <= stored + {3'd0, tag_third.valid & ~tag_third.gather} - (beat_take ? 4'd2 : 4'd0);
+        read_pointer <= (read_pointer == (ROW_BITS - 1)'(ROWS / 2 - 1)) ? '0 : read_pointer + 1'b1;
+      stored <= stored + (ROW_BITS + 1)'(tag_third.valid & ~tag_third.gather) - (beat_take ? (ROW_BITS + 1)'(2) : '0);
     end
   end
 
@@ -175,11 +180,13 @@ module vsc_reader
   end
 
   // BEATS
-  assign beat_ready = stored >= 4'd2;
+  assign beat_ready = stored >= (ROW_BITS + 1)'(2);
   assign beat_data = {buffer[{read_pointer, 1'b1}], buffer[{read_pointer, 1'b0}]};
 
   // CHECKS
   beat_underflow: assert property (@(posedge clk) disable iff (rst) !(beat_take && !beat_ready));
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst)
+    !(tag_third.valid && !tag_third.gather && stored == (ROW_BITS + 1)'(ROWS) && !beat_take));
   gather_while_reading: assert property (@(posedge clk) disable iff (rst) !(gather && reading));
 
 endmodule
