@@ -254,6 +254,17 @@ cycle after it has been taken, so the two entries alternate and a channel
 still carries one transfer a cycle. ``axi_bready`` and ``axi_rready`` are
 flops set out of reset, and B and R are registered before use.
 
+Write responses
+---------------
+
+The arbiter counts a burst from the cycle its address enters the AW output
+buffer, after which ``axi_awvalid`` cannot be withdrawn, until its B response
+has been registered. While the count stands at 255 no further address enters
+the buffer, so at most 255 write bursts are outstanding, whatever the L2 port
+does. ``responses_done`` is the count at zero with the AW queue empty. The
+checkpoint unit waits on it before the checkpoint record, ``preempt_ack`` and
+``pass_done``, so each of them follows every response.
+
 Pass control and checkpoint
 ---------------------------
 
