@@ -181,7 +181,12 @@ module vsc_reader
 
   // BEATS
   assign beat_ready = stored >= (ROW_BITS + 1)'(2);
-  assign beat_data = {buffer[{read_pointer, 1'b1}], buffer[{read_pointer, 1'b0}]};
+
+  always_comb begin
+    beat_data = 128'd0;
+    for (int b = 0; b < ROWS / 2; b++)
+      beat_data |= {128{read_pointer == (ROW_BITS - 1)'(b)}} & {buffer[2 * b + 1], buffer[2 * b]};
+  end
 
   // CHECKS
   beat_underflow: assert property (@(posedge clk) disable iff (rst) !(beat_take && !beat_ready));
