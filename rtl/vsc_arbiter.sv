@@ -163,7 +163,7 @@ module vsc_arbiter
   logic [BANKS-1:0]  bank_busy;
   logic [ENGINES-1:0] reader_free;
   logic [ENGINES-1:0] reader_empty;              // free, and no line waiting for W
-  logic [3:0]        reader_bank [ENGINES];
+  logic [BANKS-1:0]  reader_bank [ENGINES];       // one-hot
   logic [ENGINES-1:0] reader_reading;
   logic [BANKS-1:0]  bank_reading;
   logic [1:0]        assigned [ENGINES];
@@ -202,13 +202,12 @@ module vsc_arbiter
   end
 
   // An engine that is reading is never free, so any free engine may take a
-  // line of a bank that no engine reads.
+  // line of a bank that no engine reads. Each engine keeps its bank one-hot,
+  // which keeps a comparator out of the pick path.
   always_comb begin
-    for (int k = 0; k < BANKS; k++) begin
-      bank_reading[k] = 1'b0;
-      for (int e = 0; e < ENGINES; e++)
-        bank_reading[k] |= reader_reading[e] & (reader_bank[e] == 4'(k));
-    end
+    bank_reading = '0;
+    for (int e = 0; e < ENGINES; e++)
+      bank_reading |= {BANKS{reader_reading[e]}} & reader_bank[e];
   end
 
   assign line_jobs_in_flight = 3'({2'b0, job_a.valid & ~job_a.snapshot} + {2'b0, job_b.valid & ~job_b.snapshot}
@@ -496,7 +495,7 @@ module vsc_arbiter
 
     always_ff @(posedge clk) begin
       if (reader_start[e])
-        reader_bank[e] <= pick_bank;
+        reader_bank[e] <= pick;
     end
 
     vsc_reader u_reader (
