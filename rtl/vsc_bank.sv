@@ -286,6 +286,21 @@ module vsc_bank
     end
   end
 
+  // Lines are offered round the slots, from the one after the last line taken.
+  // Lowest slot first kept the older lines of the high slots waiting while the
+  // low slots' newer lines went out, and with both lines of every bin full the
+  // W channel then ran dry. The turn is kept as a mask so that no compare sits
+  // in the choice.
+  logic [SLOTS-1:0] in_turn;                     // slots after the last line taken
+
+  always_ff @(posedge clk) begin
+    if (rst | clear)
+      in_turn <= '1;
+    else if (request_accept & ~request.snapshot)
+      for (int s = 0; s < SLOTS; s++)
+        in_turn[s] <= 3'(s) > request.slot;
+  end
+
   always_comb begin
     logic found;
     choose_snapshot = 1'b0;
@@ -295,6 +310,11 @@ module vsc_bank
       if (snapshot_candidate[s] & ~found) begin
         found = 1'b1;
         choose_snapshot = 1'b1;
+        choose_slot = 3'(s);
+      end
+    for (int s = 0; s < SLOTS; s++)
+      if (line_candidate[s] & in_turn[s] & ~found) begin
+        found = 1'b1;
         choose_slot = 3'(s);
       end
     for (int s = 0; s < SLOTS; s++)
