@@ -1,5 +1,5 @@
 source flow/stage.tcl
-load_stage 5_5_shift_bypass
+load_stage 5_6_shift_skew
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]

@@ -1,7 +1,7 @@
 # FLOW
 FLOW_DIR := $(BUILD)/flow
 FLOW_STAGES := 1_1_floorplan 1_2_macros 1_3_pins 1_4_reserve 2_1_taps 2_2_grid 2_3_scan 3_1_global 3_place \
-  4_cts 5_1_grt 5_2_route 5_3_eco 5_4_shift_comp 5_5_shift_bypass 6_final
+  4_cts 5_1_grt 5_2_route 5_3_eco 5_4_shift_comp 5_5_shift_bypass 5_6_shift_skew 6_final
 FLOW_COMMON := flow/stage.tcl flow/settings.tcl flow/libraries.tcl
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST)
 
@@ -25,6 +25,9 @@ flow_env_5_4_shift_comp := ECO_FROM=5_3_eco ECO_TO=5_4_shift_comp ECO_MODE=shift
 flow_script_5_5_shift_bypass := flow/eco.tcl
 flow_inputs_5_5_shift_bypass := flow/timing_setup.tcl flow/report_worst.tcl $(wildcard constraints/*.sdc)
 flow_env_5_5_shift_bypass := ECO_FROM=5_4_shift_comp ECO_TO=5_5_shift_bypass ECO_MODE=shift_bypass
+# Delay cells on the ring's chain tail into the codec, so that the clock pins
+# may be 1 ns apart either way in shift.
+flow_inputs_5_6_shift_skew := flow/report_worst.tcl flow/supply.tcl $(wildcard constraints/*.sdc)
 flow_inputs_6_final := flow/timing_setup.tcl flow/report_worst.tcl flow/supply.tcl $(wildcard constraints/*.sdc)
 
 # A stage runs again only when the content of one of its inputs has changed:
@@ -53,9 +56,9 @@ $(foreach index,$(shell seq $(words $(FLOW_STAGES))),$(eval $(call flow_stage,$(
 # LAYOUT UNDER CHECK
 # The checks of a final layout read it from LAYOUT_DIR, and keep what they
 # write under its own build folder (LAYOUT_BUILD). Only the flow's own layout
-# is a prerequisite: another one, such as an ECO's (make
-# LAYOUT_DIR=build/eco1/flow TARGET), is checked as it stands, so that a check
-# never starts a stage.
+# is a prerequisite: another one, such as a copy of an earlier release's (make
+# LAYOUT_DIR=build/release/flow TARGET), is checked as it stands, so that a
+# check never starts a stage.
 LAYOUT_DIR ?= $(FLOW_DIR)
 LAYOUT_BUILD := $(patsubst %/,%,$(dir $(patsubst %/,%,$(LAYOUT_DIR))))
 LAYOUT_IS_FLOW := $(filter $(abspath $(FLOW_DIR)),$(abspath $(LAYOUT_DIR)))
