@@ -2,15 +2,29 @@
 Alkmaar-VSC RTL ECO patches
 ===========================
 
-The RTL in ``rtl/`` is frozen at commit 27cabad, so that make still rebuilds the
-databases of releases 1.0 and 1.1. RTL changes for release 1.2 are kept here as
-unified diffs against ``rtl/``. ``make eco-rtl`` copies ``rtl/`` to
-``build/eco/rtl`` and applies every patch in name order. It stops, and removes
-the copy, when a hunk is rejected, has already been applied, or applies only at
-another line or with fuzz. ``make eco-sim`` builds the testbench on the copy and
-runs every run of ``design.json`` and eleven cases of
+These ECOs made the layouts of releases 1.2 and 1.3 from the routed database
+of release 1.1. ``make eco1`` put ``mbist_status.patch`` into that database
+(release 1.2), and ``make eco2`` then added delay cells on the ring's chain
+tail into the scan codec (release 1.3). Since commit 08ea0b1 ``rtl/`` holds
+the patch, and the flow's stage ``5_6_shift_skew`` adds the delay cells, so
+the next layout is built from the RTL in one flow.
+
+The ECO makefiles stand in ``eco/mk`` and the build no longer reads them. CI
+and ``make signoff`` no longer run ``signoff/vsc_eco1.toml`` or
+``signoff/vsc_eco2.toml``. To rebuild the ECO layouts of releases 1.2 and 1.3,
+check out commit 0cf41a2 and run ``make gds views eco1 eco2 eco2-views``
+there. The rest of this note describes the ECOs as they were run then.
+
+For those releases the RTL in ``rtl/`` stayed frozen at commit 27cabad, so that
+make still rebuilt the databases of releases 1.0 and 1.1. The patch was kept
+here as a unified diff against ``rtl/``. ``make eco-rtl`` copied ``rtl/`` to
+``build/eco/rtl`` and applied every patch in name order. It stopped, and
+removed the copy, when a hunk was rejected, had already been applied, or
+applied only at another line or with fuzz. ``make eco-sim`` built the
+testbench on the copy and ran every run of ``design.json`` and eleven cases of
 ``test=mbist_status_race``, four at the 740 ps core clock and seven at 40 ns.
-``make eco-sim-four-state`` runs the same list in the four-state simulator.
+``make eco-sim-four-state`` ran the same list in the four-state simulator.
+The eleven cases now run on ``rtl/`` as ``make mbist-status-race``.
 
 Patches
 =======
@@ -269,9 +283,10 @@ Open
 ====
 
 * ``test=mbist_status_race`` is not in ``design.json`` or the sign-off
-  configuration, because the frozen RTL fails it. Its timing-simulation
-  counterpart, ``make eco1-status-timing``, runs on the ECO's routed netlist
-  in CI and in ``make signoff``.
+  configuration, because the frozen RTL failed it. Its cases run on ``rtl/``
+  in ``make mbist-status-race``, and its timing-simulation counterpart,
+  ``make mbist-status-timing``, on the flow's routed netlist, both in CI and in
+  ``make signoff``.
 * After a core reset the capture in the first TCK of the hold can read 0, and
   a start lost to TRST leaves the previous result showing. A start after a
   refused one reads refused 1 until the core answers. *Design review*, row

@@ -70,3 +70,32 @@ sim-one: $(SIM_BINARY)
 	@mkdir -p $(SIM_DIR)
 	echo "+test=$(TEST)" > $(SIM_DIR)/one.txt
 	$(call sim_runs,$(SIM_BINARY),,$(SIM_DIR)/one.txt)
+
+# MBIST STATUS RACE
+# The slow core clock puts the core's answer to a start after the first status
+# capture. Only the runs and the TAP resets after them fit the watchdog there,
+# and the starts near the end of a run go in a case of their own.
+# The TRST cases read MBIST_STATUS after the reset until it shows busy 0, and
+# then start. At 40 ns the first read falls while the handshake is held.
+# The hold cases start on each TCK around the end of the handshake hold after
+# a core reset, and at 40 ns also after TRST, which at 740 ps ends before the
+# instruction can be loaded again. The refused cases start twice with a pass
+# open and then once after it, and the last case sends TRST two TCK after a
+# start, which at 40 ns the core has not taken yet.
+MBIST_STATUS_RACE_CASES := '+test=mbist_status_race' '+test=mbist_status_race +period_ns=40 +runs=3 +runs_only=1' \
+  '+test=mbist_status_race +period_ns=40 +late_only=1 +late_starts=3 +late_back=7' \
+  '+test=mbist_status_race +trst_only=1' '+test=mbist_status_race +period_ns=40 +trst_only=1' \
+  '+test=mbist_status_race +period_ns=40 +trst_only=1 +trst_end=1' \
+  '+test=mbist_status_race +hold_only=1' '+test=mbist_status_race +period_ns=40 +hold_only=1 +hold_trst=1' \
+  '+test=mbist_status_race +refused_only=1 +refused_captures=4' \
+  '+test=mbist_status_race +period_ns=40 +refused_only=1 +refused_captures=2' \
+  '+test=mbist_status_race +period_ns=40 +trst_flight=2'
+MBIST_STATUS_RACE_RUNS := $(SIM_DIR)/mbist_status_race.txt
+
+.PHONY: mbist-status-race
+$(MBIST_STATUS_RACE_RUNS): mk/sim.mk
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $(MBIST_STATUS_RACE_CASES) > $@
+
+mbist-status-race: $(SIM_BINARY) $(MBIST_STATUS_RACE_RUNS)
+	$(call sim_runs,$(SIM_BINARY),,$(MBIST_STATUS_RACE_RUNS))
