@@ -55,6 +55,16 @@ shift-skew: $(call layout_prerequisite,odb) scripts/shift_skew.tcl
 	echo "$$(cat $(LAYOUT_DIR)/reports/shift/skew.*.txt | grep -c '^PASS') passed, $$(cat $(LAYOUT_DIR)/reports/shift/skew.*.txt | grep -c '^FAIL') failed"; \
 	exit $$status
 
+# DELAY ON THE RING'S CHAIN TAIL
+# What the flow's skew stage added and rerouted, the tail path's slack after
+# it, and the stage's worst slack before and after.
+SKEW_STAGE_REPORTS := $(FLOW_DIR)/reports/5_6_shift_skew
+.PHONY: shift-skew-stage
+shift-skew-stage: $(FLOW_DIR)/5_6_shift_skew.odb
+	@grep -E '^(cells|pins|nets)' $(SKEW_STAGE_REPORTS).changes.txt
+	@cat $(SKEW_STAGE_REPORTS).tail_slack.txt
+	@grep -E 'setup_wns|hold_wns' $(SKEW_STAGE_REPORTS).before.txt $(SKEW_STAGE_REPORTS).summary.txt
+
 # PLAIN FLOPS UNDER THE SHIFT HOLD CUT
 # The shift modes cut hold from every other clock to the D pins of every
 # edge-triggered flop (constraints/shift_skew.sdc). For a flop off the chains
