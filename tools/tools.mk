@@ -54,5 +54,3 @@ SIM_NETLIST ?= $(SIM) --timescale 1ns/1ps -nospecify --threads $(NETLIST_THREADS
 
 include tools/equiv.mk
 include tools/timing.mk
-include tools/eco.mk
-include tools/eco_equiv.mk
