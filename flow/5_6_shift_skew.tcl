@@ -59,9 +59,9 @@ set tail [get_full_name [get_property $path_end startpoint]]
 puts "shift skew: tail $tail, hold slack [format %.1f [path_slack_ps min fast]] ps at fast"
 
 # CHAIN START
-# The delay goes on the tail's branch into the codec, which both the
-# compactor and the bypass read, so that the chain serves both shift modes
-# and leaves the tail's functional loads as they were.
+# The delay goes before the codec's pins on the tail's net, which both the
+# compactor and the bypass read, so that the chain serves both shift modes.
+# The net's other loads are functional and stay on the tail's own net.
 set codec_pin ""
 foreach pin [[$path_end path] pins] {
   if {[string match u_scan_codec* [get_full_name [$pin instance]]] && [get_property $pin direction] eq "input"} {
@@ -72,13 +72,15 @@ foreach pin [[$path_end path] pins] {
 if {$codec_pin eq ""} { error "shift skew: the path from $tail does not enter the codec" }
 set branch [get_nets -of_objects $codec_pin]
 set loads {}
+set kept {}
 foreach pin [get_pins -of_objects $branch -filter "direction==input"] {
-  if {![string match u_scan_codec* [get_full_name [$pin instance]]]} {
-    error "shift skew: net [get_full_name $branch] also drives [get_full_name $pin] outside the codec"
+  if {[string match u_scan_codec* [get_full_name [$pin instance]]]} {
+    lappend loads $pin
+  } else {
+    lappend kept [get_full_name $pin]
   }
-  lappend loads $pin
 }
-puts "shift skew: branch [get_full_name $branch] into [join [lmap pin $loads {get_full_name $pin}] {, }]"
+puts "shift skew: net [get_full_name $branch] into [join [lmap pin $loads {get_full_name $pin}] {, }], kept on it: [join $kept {, }]"
 
 # START STATE
 set start {}
@@ -159,7 +161,7 @@ puts $report "cells removed [llength $removed]"
 foreach name $removed { puts $report "  removed $name" }
 puts $report "cells moved or changed [llength $moved]"
 foreach name $moved { puts $report "  moved $name" }
-puts $report "pins rewired [llength $loads]"
+puts $report "pins rewired [llength $loads], loads kept on the tail's net [llength $kept]"
 foreach pin $loads { puts $report "  rewired [get_full_name [$pin instance]] [get_property $pin lib_pin_name]" }
 puts $report "nets rerouted [llength $touched]"
 close $report
