@@ -24,7 +24,11 @@ applied only at another line or with fuzz. ``make eco-sim`` built the
 testbench on the copy and ran every run of ``design.json`` and eleven cases of
 ``test=mbist_status_race``, four at the 740 ps core clock and seven at 40 ns.
 ``make eco-sim-four-state`` ran the same list in the four-state simulator.
-The eleven cases now run on ``rtl/`` as ``make mbist-status-race``.
+The eleven cases now run on ``rtl/`` as ``make mbist-status-race``. On the RTL
+of commit 08ea0b1 all eleven passed (``make mbist-status-race
+SIM_THREADS=3``). With the ``vsc_tap.sv`` of commit 0cf41a2 in its place,
+seven failed, the first with a capture 97 TCK after the start that showed done
+with fail bits 00000 (status 000002).
 
 Patches
 =======
