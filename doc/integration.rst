@@ -423,8 +423,10 @@ interconnect must provide for the following.
 * Write strobes enable whole 32-bit words. A beat with no enabled word is still
   sent, with ``axi_wstrb`` zero.
 * W beats can come before, with or after their AW transfer, within AXI4 rules.
-* The block does not limit the number of outstanding bursts. The L2 port
-  limits it with ``axi_awready`` and ``axi_arready``.
+* The block keeps at most 255 write bursts outstanding, and holds
+  ``axi_awvalid`` low rather than offer another. Reads come only from one
+  resume and number ``1 + 3*BINS/16``. The L2 port can limit both further
+  with ``axi_awready`` and ``axi_arready``.
 * Responses must return in order, as AXI4 requires for one ID.
 * ``axi_bready`` and ``axi_rready`` are high whenever the core is out of reset.
 * Reads are issued only when a pass is resumed, as ``1 + 3*BINS/16`` bursts (13

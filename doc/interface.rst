@@ -527,11 +527,15 @@ Writes
 * The final record is issued after every stream line of the pass.
 * At a checkpoint no AW transfer or W beat of the record leaves before the
   responses to all stream and sync record writes have been received.
+* At most 255 write bursts are outstanding. A burst counts from the first
+  cycle in which ``axi_awvalid`` is high for it until its write response is
+  transferred, and ``axi_awvalid`` stays low for a further burst while 255 are
+  counted.
 
 The following are free, and a slave model must accept any of them:
 
 * the order of writes between bins, and between stream lines and records
-* the number of bursts outstanding
+* the number of bursts outstanding, up to 255
 * whether W beats of a burst come before, with or after its AW transfer, within
   AXI4 rules (write data is never interleaved)
 * gaps between beats

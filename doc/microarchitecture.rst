@@ -148,7 +148,11 @@ slots 0 to 4 and 7), so each slot is populated or not by the bank mapping
 rather than by its number.
 
 The bank holds one request at a time in a register until the arbiter accepts
-it, with a sync mark ahead of any line. Its stop flag, empty flag (every queue
+it, with a sync mark ahead of any line. Lines are offered round the slots,
+starting after the slot of the last line taken. Lowest slot first would keep
+the older lines of high slots waiting while low slots send newer ones, and once
+both lines of every bin are full the bank then has no complete line to offer
+and the W channel idles. Its stop flag, empty flag (every queue
 empty) and idle flag (nothing stored, marked, read or requested) are
 registered. The write register and the SRAM read register each have a clock
 gate.

@@ -107,7 +107,7 @@ banks.
 A complete word leaves the packer for its queue. The bank writer moves one word
 per cycle from its bins' queues into the SRAM, which holds two 64-byte lines
 per bin. When a bin's words reach the end of a line, the arbiter reads the line
-out with one of its two read engines and issues it on AXI. The live table holds
+out with one of its three read engines and issues it on AXI. The live table holds
 each bin's word offset in memory and is updated as lines are issued.
 
 At a sync primitive the pad word, or the last word before the sync, carries a
@@ -202,8 +202,12 @@ For 0.9 primitives per cycle the W channel can carry at most
 ``128 / 0.9 = 142`` bits per primitive with every beat used. We hold the
 workload to about **134 bits per primitive**, sync records included, which keeps
 about 6% of the beats for gaps between bursts and beats whose words are partly
-enabled. The arbiter's two read engines on two banks keep the W channel at one
-beat per cycle.
+enabled. A bank read port gives half a beat per cycle, so two read engines on
+two banks would fill the W channel with nothing to spare. The arbiter runs
+three, each holding up to two lines, and the banks offer their lines round
+their slots, so that with whole lines the W channel carries a beat on at least
+0.94 of the cycles. The testbench run ``test=w_occupancy`` checks that figure
+and one primitive per cycle at 120 bits per primitive.
 
 The statement in the requirements that the block takes one primitive per cycle
 while no bank fills more than one word per cycle therefore holds for the bank

@@ -376,7 +376,7 @@ What the models leave out
   replaced by a free choice of words at E5, so the code rate bounds of the
   plan are not checked, and the stop margin is stricter than the one in
   the plan.
-* AXI is one write per cycle with AW and W taken at once. Beats, the two read
+* AXI is one write per cycle with AW and W taken at once. Beats, the three read
   engines, the output buffers and the read channel timing are left out. The
   record and the final record are one write each, and their layout is not
   modelled.
