@@ -117,6 +117,37 @@ def alternating(config, count=2048):
     return sequence(rectangles)
 
 
+def outstanding(config, bursts=460):
+    # Every bin closes a 4-bit run on every primitive, so about bursts lines
+    # are issued before the checkpoint, all inside the slave's response delay.
+    count = bursts * 128 // config.bins
+    rectangles = [whole_window(config) if index % 2 == 0 else outside(config)
+                  for index in range(count + 1)]
+    return sequence(rectangles, syncs=set()), {"checkpoints": [count]}
+
+
+def occupancy_alternating(config, count=2400):
+    rectangles = [whole_window(config) if index % 2 == 0 else outside(config)
+                  for index in range(count)]
+    return sequence(rectangles, syncs=set())
+
+
+def occupancy_rows(config, count=3000):
+    # Rows 0 to 2 close a run of 2 every other primitive, 120 bits per
+    # primitive at 64 bins.
+    rows = (config.window_x0, config.window_x0 + 15, config.window_y0, config.window_y0 + 2)
+    rectangles = [rows if index % 4 < 2 else outside(config) for index in range(count)]
+    return sequence(rectangles, syncs=set())
+
+
+def occupancy_mesh(config, count=4096, seed=41):
+    # Meshes of one or two primitives with rectangles 4 to 12 bins a side
+    # give about 116 bits per primitive at 64 bins.
+    rectangles = scene(config, count, seed, 16, config.rows, mean_mesh=1,
+                       sides=(4, 6, 8, 10, 12), weights=(0.2, 0.2, 0.2, 0.2, 0.2))
+    return sequence(rectangles)
+
+
 def sync_burst(config, seed=3):
     # Every bin holds 16 to 31 bits and an open uncovered run of several
     # hundred when the sync primitive covers the whole window, so the sync
@@ -516,6 +547,10 @@ def cases(bins):
     yield "random_index", config(0x07_0000_0000, 0x1000, 5, 5), random_index, ()
     yield "bank_order", config(0x08_0000_0000, 0x1000, 0, 0), bank_order, ()
     yield "checkpoint_flush", config(0x09_0000_0000, 0x1000, 32, 16), checkpoint_flush, ()
+    yield "outstanding", config(0x0A_0000_0000, 0x1000), outstanding, ()
+    yield "occupancy_alternating", config(0x0B_0000_0000, 0x1000), occupancy_alternating, ()
+    yield "occupancy_rows", config(0x0C_0000_0000, 0x1000), occupancy_rows, ()
+    yield "occupancy_mesh", config(0x0D_0000_0000, 0x1000, 40, 20), occupancy_mesh, ()
 
 
 def main():
