@@ -68,6 +68,7 @@
       "tb/vsc_case_pkg.sv",
       "tb/vsc_axi_checker.sv",
       "tb/vsc_axi_memory.sv",
+      "tb/vsc_response_checker.sv",
       "tb/vsc_preempt_checker.sv",
       "tb/vsc_prim_driver.sv",
       "tb/vsc_ring_driver.sv",
@@ -91,7 +92,10 @@
       "+test=axi",
       "+test=ring_tap",
       "+test=mbist",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=outstanding",
+      "+test=mbist_command_race",
+      "+test=w_occupancy"
     ],
     "timescale": "1ns/1ps"
   },

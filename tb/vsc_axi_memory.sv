@@ -31,6 +31,8 @@ module vsc_axi_memory
   int aw_ready_percent = 100;
   int w_ready_percent  = 100;
   int b_valid_percent  = 100;
+  int b_delay_min      = 0;                      // cycles from a burst's last beat to its response
+  int b_delay_max      = 0;
   int ar_ready_percent = 100;
   int r_valid_percent  = 100;
   int b_error_burst    = -1;                     // burst number answered with b_error_code
@@ -75,6 +77,9 @@ module vsc_axi_memory
   logic [15:0]  w_strb_queue[$];
   logic         w_last_queue[$];
   logic [1:0]   b_queue[$];
+  longint       b_due[$];
+  bit           w_cycles_kept = 0;
+  longint       w_cycles[$];                     // cycles with a W transfer, while kept
   int           write_beat = 0;
   int           read_beat = 0;
   bit           read_error = 0;
@@ -121,6 +126,14 @@ module vsc_axi_memory
   function automatic logic [31:0] read_word(logic [39:0] address);
     logic [37:0] word = word_address(address);
     return memory.exists(word) ? memory[word] : 32'hxxxx_xxxx;
+  endfunction
+
+  function automatic int missing_words(vsc_case image);
+    int missing = 0;
+    foreach (image.exp_addr[i])
+      if (!memory.exists(word_address(image.exp_addr[i])) || memory[word_address(image.exp_addr[i])] !== image.exp_data[i])
+        missing++;
+    return missing;
   endfunction
 
   function automatic bit was_written(logic [39:0] address);
@@ -199,6 +212,7 @@ module vsc_axi_memory
       w_strb_queue.delete();
       w_last_queue.delete();
       b_queue.delete();
+      b_due.delete();
       write_beat = 0;
       read_beat = 0;
       w_handshake_beats = 0;
@@ -226,6 +240,8 @@ module vsc_axi_memory
         w_strb_queue.push_back(wstrb);
         w_last_queue.push_back(wlast);
         w_beat_count++;
+        if (w_cycles_kept)
+          w_cycles.push_back(cycle);
         if (first_w_cycle < 0)
           first_w_cycle = cycle;
         last_w_cycle = cycle;
@@ -268,6 +284,7 @@ module vsc_axi_memory
         if (last || write_beat == 3) begin
           void'(aw_queue.pop_front());
           b_queue.push_back(w_burst_count == b_error_burst ? b_error_code : 2'b00);
+          b_due.push_back(b_delay_max > 0 ? cycle + longint'($urandom_range(b_delay_max, b_delay_min)) : cycle);
           w_burst_count++;
           write_beat = 0;
         end else begin
@@ -276,9 +293,10 @@ module vsc_axi_memory
       end
 
       // write response
-      if ((!bvalid || bready) && b_queue.size() > 0 && $urandom_range(99) < b_valid_percent) begin
+      if ((!bvalid || bready) && b_queue.size() > 0 && b_due[0] <= cycle && $urandom_range(99) < b_valid_percent) begin
         bvalid <= 1;
         bresp <= b_queue.pop_front();
+        void'(b_due.pop_front());
       end
 
       // read data

@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
-module vsc_tb;
+module vsc_tb #(
+  parameter int BINS = 64                        // the design's size, for a build at another size
+);
 
   import vsc_tb_pkg::*;
   import vsc_case_pkg::*;
@@ -26,10 +28,24 @@ module vsc_tb;
   real  ring_period = 5.0;
   real  tck_period = 20.0;
 
+  // A stretch lengthens one low phase of the ring clock, which moves every
+  // later ring edge against the other clocks.
+  real  ring_stretch = 0.0;
+  real  ring_rise = 0.0;
+
   initial begin
     #1.37;
-    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(ring_period / 2.0) ring_clk = ~ring_clk;
+      if (!ring_clk && ring_stretch > 0.0) begin
+        #(ring_stretch);
+        ring_stretch = 0.0;
+      end
+    end
   end
+
+  always @(posedge ring_clk)
+    ring_rise = $realtime;
 
   initial begin
     #3.71;
@@ -89,7 +105,9 @@ module vsc_tb;
   bit tap_checks = 0;
 
   // DESIGN
-  vsc_top dut (
+  vsc_top #(
+    .BINS (BINS)
+  ) dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -193,6 +211,21 @@ module vsc_tb;
     .rready  (axi_rready)
   );
 
+  vsc_response_checker responses (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .enable      (core_checks),
+    .awvalid     (axi_awvalid),
+    .awready     (axi_awready),
+    .awaddr      (axi_awaddr),
+    .wvalid      (axi_wvalid),
+    .wready      (axi_wready),
+    .wlast       (axi_wlast),
+    .bvalid      (axi_bvalid),
+    .bready      (axi_bready),
+    .preempt_ack (preempt_ack)
+  );
+
   vsc_prim_driver prim (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
@@ -273,7 +306,8 @@ module vsc_tb;
 
   initial begin
     #1;
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     fail("watchdog expired");
     finish();
   end
@@ -501,6 +535,8 @@ module vsc_tb;
     logic [31:0] status;
     int waited = 0;
     memory.open_ckpt(image.ckpt_base(), image.ckpt_base() + 40'(image.ckpt_bytes(bin_count)), record_due);
+    if (record_due)
+      responses.arm_record(image.ckpt_base(), image.ckpt_base() + 40'(image.ckpt_bytes(bin_count)), 1 + 3 * bin_count / 16);
     @(posedge core_clk);
     preempt_req <= 1;
     @(posedge core_clk);
@@ -527,6 +563,7 @@ module vsc_tb;
     memory.ckpt_open = 0;
     memory.reads_allowed = 0;
     resume_running = 0;
+    responses.disarm_record();
 
     ring_cycles(STATUS_LAG + 2);
     read_status(status);
@@ -2491,6 +2528,294 @@ module vsc_tb;
     vsc_sram_fault_pkg::fault_macro = -1;
   endtask
 
+  // OUTSTANDING BURSTS
+  // Every B response comes about 6,000 cycles after its burst, so hundreds of
+  // bursts wait when the checkpoint, and later the end of pass, must wait for
+  // them all. A design that holds axi_awvalid low at a limit of its own passes
+  // too, only more slowly.
+  localparam int OUTSTANDING_DELAY = 6000;
+
+  // The pass must stay open until the final record's response, so every poll
+  // that shows it closed must find every word in memory and every burst answered.
+  task automatic wait_pass_closed(vsc_case image, int ring_limit);
+    logic [31:0] status;
+    int waited = 0;
+    do begin
+      ring_cycles(2);
+      read_status(status);
+      waited += 5;
+      if (status[ST_PASS_DONE] === 1'b1 || status[ST_PASS_OPEN] === 1'b0) begin
+        int missing = memory.missing_words(image);
+        if (responses.outstanding() != 0 || missing != 0)
+          fail($sformatf("%s: STATUS %h with %0d bursts unanswered and %0d words not in memory",
+                         image.name, status, responses.outstanding(), missing));
+      end
+    end while (status[ST_PASS_DONE] !== 1'b1 && waited < ring_limit);
+    if (status[ST_PASS_DONE] !== 1'b1)
+      fail($sformatf("%s: pass_done not set", image.name));
+  endtask
+
+  task automatic test_outstanding();
+    vsc_case image;
+    int count;
+    load(image, "outstanding");
+    count = image.ckpt_count[0];
+    watchdog_ns = 2000000.0;
+    memory.b_delay_min = OUTSTANDING_DELAY - 100;
+    memory.b_delay_max = OUTSTANDING_DELAY + 100;
+
+    // checkpoint with every stream line still unanswered
+    start_pass(image);
+    feed(image, 0, count);
+    wait_accepted(prim_base + count, 1000000, image.name);
+    $display("FIGURE outstanding_at_request %0d", responses.outstanding());
+    preempt(image, 1'b1, 1000000);
+    $display("FIGURE outstanding_checkpoint_peak %0d", responses.peak);
+    $display("FIGURE outstanding_ack_cycles %0d", ack_cycles);
+
+    // the same pass to its end
+    memory.forget_case(image);
+    responses.peak = 0;
+    start_pass(image);
+    feed(image, 0, image.primitives());
+    wait_accepted(prim_base + image.primitives(), 1000000, image.name);
+    $display("FIGURE outstanding_at_end %0d", responses.outstanding());
+    wait_pass_closed(image, 1000000);
+    $display("FIGURE outstanding_end_peak %0d", responses.peak);
+    finish_pass(image, 1000);
+  endtask
+
+  // W CHANNEL OCCUPANCY
+  // Throughput counts from the first to the last acceptance, and occupancy
+  // the W transfers over the same cycles from the first W transfer on.
+  task automatic occupancy_pass(string name, output real ppc, output real occupancy);
+    vsc_case image;
+    longint first;
+    longint last;
+    int beats = 0;
+    load(image, name);
+    memory.w_cycles.delete();
+    memory.w_cycles_kept = 1;
+    prim.gap_percent = 0;
+    start_pass(image);
+    prim.restart_measure();
+    feed(image, 0, image.primitives());
+    finish_pass(image, 20000);
+    memory.w_cycles_kept = 0;
+    last = prim.last_accept_cycle;
+    first = prim.first_accept_cycle;
+    foreach (memory.w_cycles[i])
+      if (memory.w_cycles[i] >= prim.first_accept_cycle) begin
+        first = memory.w_cycles[i];
+        break;
+      end
+    foreach (memory.w_cycles[i])
+      if (memory.w_cycles[i] >= first && memory.w_cycles[i] <= last)
+        beats++;
+    ppc = real'(image.primitives()) / real'(prim.last_accept_cycle - prim.first_accept_cycle + 1);
+    occupancy = last > first ? real'(beats) / real'(last - first + 1) : 0.0;
+    $display("FIGURE %s_throughput_ppc %0.4f", name, ppc);
+    $display("FIGURE %s_w_occupancy %0.4f", name, occupancy);
+  endtask
+
+  task automatic test_w_occupancy();
+    real ppc;
+    real occupancy;
+    memory.b_delay_min = 10;
+    memory.b_delay_max = 40;
+
+    // whole lines, 256 bits per primitive at 64 bins
+    occupancy_pass("occupancy_alternating", ppc, occupancy);
+    if (occupancy < 0.94)
+      fail($sformatf("occupancy_alternating: W beat on %0.4f of the cycles, at least 0.94 expected", occupancy));
+
+    // 120 bits per primitive, inside the W channel bound of 1.07
+    occupancy_pass("occupancy_rows", ppc, occupancy);
+    if (ppc < 0.99)
+      fail($sformatf("occupancy_rows: %0.4f primitives per cycle, at least 0.99 expected", ppc));
+
+    // meshes of large rectangles, about 116 bits per primitive
+    occupancy_pass("occupancy_mesh", ppc, occupancy);
+    if (ppc < 0.9)
+      fail($sformatf("occupancy_mesh: %0.4f primitives per cycle, at least 0.9 expected", ppc));
+  endtask
+
+  // COMMAND AND MBIST START RACE
+  // The ring clock is moved so that the COMMAND write is sampled at a chosen
+  // time against U, the TCK edge that leaves Update-DR of MBIST_START. The
+  // sweep spans five core cycles, so the command reaches the core before, with
+  // and after the start request. Each trial starts from a core reset.
+  localparam real RACE_FIRST_NS  = -3.0;
+  localparam real RACE_LAST_NS   = 0.75;
+  localparam real RACE_STEP_NS   = 0.075;
+  localparam int  RACE_SETTLE    = 4;          // TCK in Run-Test/Idle after the instruction scan
+  localparam int  RACE_OBSERVE   = 40;         // ring cycles from U to the STATUS read
+  localparam int  RACE_OFFERED   = 200;        // primitives offered in each trial
+
+  bit race_watch = 0;
+  int race_ready_high = 0;                      // cycles with prim_ready high in the trial
+
+  always @(posedge core_clk)
+    if (race_watch && prim_ready === 1'b1)
+      race_ready_high++;
+
+  function automatic longint core_edges_until(real time_ns);
+    real first = 0.113 + core_period / 2.0;
+    return longint'($floor((time_ns - first) / core_period));
+  endfunction
+
+  // Outcome: 1 when the command is accepted, 2 when MBIST runs, 0 for an error
+  task automatic race_trial(bit resume, real offset, vsc_case image, int first, output int outcome,
+                            output int edges);
+    logic [3:0]  captured;
+    logic        shifted;
+    logic [63:0] out;
+    logic [47:0] packet;
+    logic [31:0] status;
+    real         start;
+    real         update_at;
+    real         sample_at;
+    real         phase;
+    int          taken_before;
+    bit          command_taken;
+    bit          mbist_taken;
+    bit          mbist_refused;
+    string       what;
+
+    // reset and set up
+    @(negedge core_clk);
+    reset_core(2.0);
+    memory.forget_case(image);
+    prim.clear();
+    prim.hold = 1;
+    prim.accept_allowed = 1;
+    prim.next_index = first;
+    clear_status(STATUS_STICKY);
+    tap.shift_ir(IR_MBIST_START, captured);
+    tap.idle(RACE_SETTLE);
+    for (int i = first; i < first + RACE_OFFERED && i < image.primitives(); i++)
+      prim.push(image.prim[i]);
+    prim.hold = 0;
+    taken_before = prim.accepted;
+    race_ready_high = 0;
+    race_watch = 1;
+
+    // U is six TCK away, and the ring's next edges are moved onto U + offset
+    @(posedge tck);
+    start = $realtime;
+    update_at = start + 6.0 * tck_period;
+    sample_at = update_at + offset;
+    phase = sample_at - ring_rise;
+    phase = phase - ring_period * $floor(phase / ring_period);
+    ring_stretch = phase;
+    edges = int'(core_edges_until(update_at) - core_edges_until(sample_at));
+    packet = ring.packet(NODE, 1'b0, 1'b1, REG_COMMAND, resume ? COMMAND_RESUME : COMMAND_START);
+
+    fork
+      begin
+        tap.step_only(1'b1);
+        tap.step_only(1'b0);
+        tap.step_only(1'b0);
+        tap.step(1'b1, 1'b1, shifted);
+        tap.step_only(1'b1);
+        tap.step_only(1'b0);
+        if ($realtime - update_at > 0.001 || update_at - $realtime > 0.001)
+          fail($sformatf("Update-DR left at %0.3f ns, planned for %0.3f ns", $realtime, update_at));
+
+        // MBIST_STATUS captured at U + 12
+        tap.shift_ir(IR_MBIST_STATUS, captured);
+        tap.shift_dr(3, 64'h0, out);
+      end
+      begin
+        #(sample_at - 6.5 - $realtime);
+        ring.send(packet);
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        if ($realtime - sample_at > 0.001 || sample_at - $realtime > 0.001)
+          fail($sformatf("COMMAND sampled at %0.3f ns, planned for %0.3f ns", $realtime, sample_at));
+        ring_cycles(RACE_OBSERVE);
+        read_status(status);
+      end
+    join
+    race_watch = 0;
+
+    // exactly one of the two is accepted
+    command_taken = status[ST_COMMAND_REFUSED] === 1'b0 && status[ST_COMMAND_DROPPED] === 1'b0
+                    && status[ST_COMMAND_PENDING] === 1'b0 && status[ST_PASS_OPEN] === 1'b1;
+    mbist_taken = out[0] === 1'b1 || status[ST_MBIST_BUSY] === 1'b1;
+    mbist_refused = out[2] === 1'b1;
+    what = $sformatf("%s %0.3f ns from U (%0d core edges)", resume ? "RESUME" : "START", offset, edges);
+    outcome = 0;
+    if (status[ST_COMMAND_DROPPED] !== 1'b0 || status[ST_COMMAND_PENDING] !== 1'b0)
+      fail($sformatf("%s: STATUS %h, command dropped or still pending", what, status));
+    else if (command_taken && mbist_taken)
+      fail($sformatf("%s: both accepted, STATUS %h, MBIST_STATUS %b", what, status, out[2:0]));
+    else if (command_taken && !mbist_refused)
+      fail($sformatf("%s: command accepted, MBIST_STATUS %b without refused", what, out[2:0]));
+    else if (mbist_taken && status[ST_COMMAND_REFUSED] !== 1'b1)
+      fail($sformatf("%s: MBIST runs, STATUS %h without command_refused", what, status));
+    else if (!command_taken && !mbist_taken)
+      fail($sformatf("%s: neither accepted, STATUS %h, MBIST_STATUS %b", what, status, out[2:0]));
+    else
+      outcome = command_taken ? 1 : 2;
+
+    // no pass alongside a run
+    if (mbist_taken && race_ready_high > 0)
+      fail($sformatf("%s: prim_ready high for %0d cycles in a trial in which MBIST ran", what, race_ready_high));
+    if (mbist_taken && prim.accepted != taken_before)
+      fail($sformatf("%s: %0d primitives taken in a trial in which MBIST ran", what, prim.accepted - taken_before));
+  endtask
+
+  task automatic race_sweep(bit resume, vsc_case image, int first);
+    int    outcome;
+    int    edges;
+    int    counts[32][3];                      // by core edges from the sample to U, plus 16
+    int    commands = 0;
+    int    runs = 0;
+    int    trials = $rtoi((RACE_LAST_NS - RACE_FIRST_NS) / RACE_STEP_NS + 0.5) + 1;
+    string name = resume ? "RESUME" : "START";
+    foreach (counts[i, j])
+      counts[i][j] = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      race_trial(resume, RACE_FIRST_NS + real'(trial) * RACE_STEP_NS, image, first, outcome, edges);
+      counts[(edges + 16) & 31][outcome]++;
+      commands += outcome == 1;
+      runs += outcome == 2;
+    end
+    for (int i = 0; i < 32; i++)
+      if (counts[i][0] + counts[i][1] + counts[i][2] > 0)
+        note($sformatf("%s sampled %0d core edges before U: %0d command accepted, %0d MBIST, %0d wrong",
+                       name, i - 16, counts[i][1], counts[i][2], counts[i][0]));
+    if (commands == 0 || runs == 0)
+      fail($sformatf("%s sweep did not cross the race: %0d commands and %0d runs accepted", name, commands, runs));
+  endtask
+
+  task automatic test_mbist_command_race();
+    vsc_case stream;
+    vsc_case saved;
+    int count;
+    load(stream, "alternating");
+    load(saved, "checkpoint_b");
+    configure(stream);
+    race_sweep(1'b0, stream, 0);
+
+    // a record to resume from, then RESUME against the start
+    @(negedge core_clk);
+    reset_core(2.0);
+    ring_cycles(8);
+    prim.clear();
+    clear_status(STATUS_STICKY);
+    count = saved.ckpt_count[1];
+    start_pass(saved);
+    preempt_after(saved, count);
+    memory.reads_allowed = 1;
+    race_sweep(1'b1, saved, count);
+    memory.reads_allowed = 0;
+    @(negedge core_clk);
+    reset_core(2.0);
+    core_cycles(20);
+  endtask
+
   // RANDOM TRAFFIC
   task automatic test_random();
     int seed = 1;
@@ -2531,6 +2856,7 @@ module vsc_tb;
     string test = "workload";
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("cases=%s", case_directory));
+    void'($value$plusargs("error_print_limit=%d", error_print_limit));
     note($sformatf("test %s, core clock %0.3f ns", test, core_period));
     power_up();
     case (test)
@@ -2553,6 +2879,9 @@ module vsc_tb;
       "mbist":        test_mbist();
       "mbist_status_race": test_mbist_status_race();
       "random":       test_random();
+      "outstanding":  test_outstanding();
+      "w_occupancy":  test_w_occupancy();
+      "mbist_command_race": test_mbist_command_race();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish();
