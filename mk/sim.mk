@@ -39,7 +39,7 @@ $(SIM_BINARY): $(SIM_DIR)/files.f $(SIM_DESIGN) $(SIM_BENCH)
 define sim_runs
 	@passed=0; failed=0; \
 	while read -r arguments; do \
-	  name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+	  name=$$(echo "$$arguments" | tr -d '+' | tr ' /' ',_'); \
 	  log=$(SIM_DIR)/$${name}$(2).log; \
 	  start=$$(date +%s.%N); \
 	  $(1) $$arguments +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
@@ -70,3 +70,27 @@ sim-one: $(SIM_BINARY)
 	@mkdir -p $(SIM_DIR)
 	echo "+test=$(TEST)" > $(SIM_DIR)/one.txt
 	$(call sim_runs,$(SIM_BINARY),,$(SIM_DIR)/one.txt)
+
+# The bench and its cases at another size, for example make sim-bins SIM_BINS=128.
+# The cases are generated into the build folder, never into tests/cases.
+SIM_BINS ?= 128
+SIM_BINS_DIR := $(SIM_DIR)/bins$(SIM_BINS)
+SIM_BINS_BINARY := $(SIM_BINS_DIR)/obj/vsc_tb
+SIM_BINS_TESTS ?= outstanding mbist_command_race w_occupancy
+
+.PHONY: sim-bins
+
+$(SIM_BINS_DIR)/cases.done: model/make_cases.py model/vsc_model.py
+	@mkdir -p $(SIM_BINS_DIR)/cases
+	$(PYTHON) model/make_cases.py --bins $(SIM_BINS) --out $(SIM_BINS_DIR)/cases > $(SIM_BINS_DIR)/cases.log
+	touch $@
+
+$(SIM_BINS_BINARY): $(SIM_DIR)/files.f $(SIM_DESIGN) $(SIM_BENCH)
+	@mkdir -p $(SIM_BINS_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -j $(SIM_THREADS) --top-module vsc_tb -GBINS=$(SIM_BINS) -Mdir $(SIM_BINS_DIR)/obj -o vsc_tb \
+	  -f $(SIM_DIR)/files.f > $(SIM_BINS_DIR)/build.log 2>&1 || { grep -m 20 Error $(SIM_BINS_DIR)/build.log; exit 1; }
+
+sim-bins: $(SIM_BINS_BINARY) $(SIM_BINS_DIR)/cases.done
+	printf '+test=%s +cases=$(SIM_BINS_DIR)/cases\n' $(SIM_BINS_TESTS) > $(SIM_BINS_DIR)/runs.txt
+	$(call sim_runs,$(SIM_BINS_BINARY),_bins$(SIM_BINS),$(SIM_BINS_DIR)/runs.txt)
