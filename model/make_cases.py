@@ -141,10 +141,16 @@ def occupancy_rows(config, count=3000):
 
 
 def occupancy_mesh(config, count=4096, seed=41):
-    # Meshes of one or two primitives with rectangles 4 to 12 bins a side
-    # give about 116 bits per primitive at 64 bins.
-    rectangles = scene(config, count, seed, 16, config.rows, mean_mesh=1,
-                       sides=(4, 6, 8, 10, 12), weights=(0.2, 0.2, 0.2, 0.2, 0.2))
+    # Rectangles up to 12 bins a side, about 118 bits per primitive. A window
+    # of four rows needs meshes of one or two primitives for that, and one of
+    # eight rows meshes of six.
+    if config.rows <= 4:
+        rectangles = scene(config, count, seed, 16, config.rows, mean_mesh=1,
+                           sides=(4, 6, 8, 10, 12), weights=(0.2, 0.2, 0.2, 0.2, 0.2))
+    else:
+        rectangles = scene(config, count, seed, 16, config.rows, mean_mesh=6,
+                           sides=(1, 2, 3, 4, 6, 8, 10, 12),
+                           weights=(0.15, 0.15, 0.15, 0.15, 0.1, 0.1, 0.1, 0.1))
     return sequence(rectangles)
 
 
