@@ -843,6 +843,15 @@ word written to memory with the model. Its runs are selected by ``+test=NAME``.
      - MBIST pass, a fault in each macro, START during MBIST, MBIST with a pass open
    * - ``random``
      - Random traffic, back-pressure, syncs and preemptions
+   * - ``outstanding``
+     - Write responses about 6,000 cycles late, so that hundreds of bursts wait at a checkpoint and at the
+       end of pass. The record, ``preempt_ack`` and ``pass_done`` must each follow every response.
+   * - ``mbist_command_race``
+     - START and RESUME written on the ring while an MBIST start is given, swept in 75 ps steps across
+       five core cycles around the TCK edge of the start. Exactly one is accepted and the other refused.
+   * - ``w_occupancy``
+     - W beat occupancy at least 0.94 with whole lines, and at least 0.99 and 0.9 primitives per cycle at
+       about 120 and 118 bits per primitive
 
 The preemption handshake, the checkpoint with its drain and record, the sync
 records and the resume are model-checked in Murphi, one model of the messages
