@@ -2649,7 +2649,7 @@ module vsc_tb #(
   localparam real RACE_LAST_NS   = 0.75;
   localparam real RACE_STEP_NS   = 0.075;
   localparam int  RACE_SETTLE    = 4;          // TCK in Run-Test/Idle after the instruction scan
-  localparam int  RACE_OBSERVE   = 40;         // ring cycles from U to the STATUS read
+  localparam int  RACE_OBSERVE   = 40;         // ring cycles from the COMMAND sample to the STATUS read
   localparam int  RACE_OFFERED   = 200;        // primitives offered in each trial
 
   bit race_watch = 0;
