@@ -424,7 +424,9 @@ interconnect must provide for the following.
   sent, with ``axi_wstrb`` zero.
 * W beats can come before, with or after their AW transfer, within AXI4 rules.
 * The block keeps at most 255 write bursts outstanding, and holds
-  ``axi_awvalid`` low rather than offer another. Reads come only from one
+  ``axi_awvalid`` low rather than offer another. The W channel keeps its full
+  rate only while write responses return within about 1,000 core cycles
+  (740 ns) of a burst's last beat. Reads come only from one
   resume and number ``1 + 3*BINS/16``. The L2 port can limit both further
   with ``axi_awready`` and ``axi_arready``.
 * Responses must return in order, as AXI4 requires for one ID.

@@ -1221,7 +1221,7 @@ Where requests meet
    * - START or RESUME and an MBIST start at the same core edge
      - MBIST runs, the command is refused with command_refused set
    * - An MBIST start at a core edge after the one that accepted START or
-       RESUME
+       RESUME, while that pass or resume goes on
      - Refused bit set, the pass or resume goes on
    * - ``preempt_req`` with no pass open and an MBIST start at the same core
        edge
@@ -1233,7 +1233,8 @@ Where requests meet
    * - A COMMAND write and an MBIST start through the TAP close together
      - Each crosses into the core through its own synchronizers, so either can
        reach the core first, and the rows above then decide. Exactly one of
-       the two is accepted
+       the two is accepted, unless a RESUME has already failed when the start
+       reaches the core. No pass is then open, and MBIST runs as well
    * - Two COMMAND writes during a core reset
      - Both dropped, command_dropped set, neither is run after the reset
    * - A command in flight at a core reset, including one that the core has

@@ -206,7 +206,10 @@ enabled. A bank read port gives half a beat per cycle, so two read engines on
 two banks would fill the W channel with nothing to spare. The arbiter runs
 three, each holding up to two lines, and the banks offer their lines round
 their slots, so that with whole lines the W channel carries a beat on at least
-0.94 of the cycles. The testbench run ``test=w_occupancy`` checks that figure
+0.94 of the cycles. The block keeps at most 255 write bursts outstanding, which
+is 1,020 beats, so this holds while the L2 port returns each write response
+within about 1,000 core cycles (740 ns) of the burst's last beat. With slower
+responses the count fills and the W channel waits for them. The testbench run ``test=w_occupancy`` checks that figure
 and one primitive per cycle at 120 bits per primitive.
 
 The statement in the requirements that the block takes one primitive per cycle
