@@ -6,7 +6,10 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults they could show. Findings R1 to R23 come from the plan review, and
 S1 to S4 from a second reading of the plan. E1 to E3 review the MBIST status
-ECO of release 1.2. Each row gives the failing case,
+ECO of release 1.2, and F1 to F3 the mends of release 1.4 (the count of
+outstanding write bursts, three read engines with lines offered round each
+bank's slots, and the MBIST start refused from the cycle that accepts a command
+or a preemption). Each row gives the failing case,
 the change made to the plan or the reason for none, and the run that covers it.
 Testbench runs are named by their ``+test`` argument and flow runs by their
 make target. The specification and *Alkmaar-VSC interface* carry every fix.
@@ -381,3 +384,43 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        hold cases at R + 6 and R + 7, R + 20 and R + 21, and R + 18. The
        frozen RTL and the patch of 24fb4d3 fail them with no capture of busy
        after a core reset.
+   * - F1
+     - Primitives alternating between the whole window and nothing, 2,048 of
+       them (``test=alternating``), on the mended RTL: the banks now hand
+       their lines round the slots, so the input runs up to about 250
+       primitives ahead of the W channel into the bank SRAMs, and the run's
+       throughput from first to last acceptance reads 0.5224 against the W
+       bound of 0.4914 (128 over 260.5 bits per primitive). The run fails
+       its upper check of 1.01 times the bound, though no rule is broken.
+     - serious
+     - The run measures its throughput up to the last W beat of the pass, so
+       that the banks' storage no longer counts as carried. The factors stay.
+     - ``test=alternating``
+   * - F2
+     - The block keeps at most 255 write bursts outstanding, 1,020 beats. With
+       every write response 1,100 core cycles after its burst's last beat, the
+       W channel with whole lines falls to 0.93 of the cycles, and at 1,500
+       the rows input of ``test=w_occupancy`` (120 bits per primitive) falls
+       to 0.78 primitives per cycle, while the plan claimed 0.94 and one per
+       cycle without a bound on the response time.
+     - minor
+     - The plan's Throughput section and the integration notes state that
+       the full rate needs write responses within about 1,000 core cycles of
+       the last beat. The sustained workload needs 0.39 of the W channel, so
+       0.9 primitives per cycle holds with far slower responses.
+     - ``test=w_occupancy`` (responses 10 to 40 cycles),
+       ``test=outstanding`` (6,000 cycles)
+   * - F3
+     - A RESUME whose record has the wrong magic fails and closes nothing,
+       since no pass is open. An MBIST start that reaches the core 81 core
+       cycles after that RESUME was accepted runs, so both requests are
+       accepted, while *Alkmaar-VSC interface* said that a start after an
+       accepted RESUME is refused and that exactly one of two close requests
+       is accepted.
+     - minor
+     - No change to the RTL, since the failed resume leaves no pass open.
+       *Alkmaar-VSC interface*, Where requests meet, now refuses a start only
+       while the pass or resume goes on, and states the failed resume as the
+       exception.
+     - ``test=mbist_command_race`` (the command from four core cycles before
+       to one after the start); the failed-resume case is not in the bench
