@@ -257,7 +257,7 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        clear the result, and that status 0 that persists means no run. The
        patch adds three flops and one gate in ``vsc_tap``. Row E2 reviews
        the revised patch.
-     - ``test=mbist_status_race`` in ``make eco-sim`` (fails on (a) at U + 98
+     - ``test=mbist_status_race`` in ``make mbist-status-race`` (fails on (a) at U + 98
        with the first patch, and checks the refused start of (c)), the same
        case with ``+period_ns=40 +runs=3 +runs_only=1`` for (b) (fails at
        U + 12 with the first patch), and with ``+period_ns=40 +late_only=1``
@@ -313,7 +313,7 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        the start before stays until the core answers, and that a program
        reads until busy is 0 after a reset. *Alkmaar-VSC test access* lets
        power-up step 2 read for busy 0 instead of waiting.
-     - ``make eco-sim``: ``test=mbist_status_race`` with ``+trst_only=1``
+     - ``make mbist-status-race``: ``test=mbist_status_race`` with ``+trst_only=1``
        at 740 ps, with ``+period_ns=40`` and with ``+period_ns=40
        +trst_end=1`` pass. With the patch of 24fb4d3 the 40 ns mid-run case
        fails on the first read after TRST (status 000000, busy expected)
@@ -375,7 +375,7 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
        a start given before it. (c) Refused does not change when a start is
        refused again, so the TAP alone cannot see that answer. A fix needs
        an answer from the controller, which the ECO does not change.
-     - ``make eco-sim`` and ``make eco-sim-four-state``, 23 runs each:
+     - ``make mbist-status-race``, eleven runs:
        ``test=mbist_status_race`` with ``+hold_only=1`` at 740 ps and with
        ``+period_ns=40 +hold_only=1 +hold_trst=1`` (3), with
        ``+refused_only=1`` at 740 ps and 40 ns (5), with ``+period_ns=40

@@ -100,9 +100,9 @@ over 5 ps fails. On release 1.1 the worst difference is 2.7 ps, on the
 reads the worst ``func`` setup slack as +9.5 ps at SS and the worst
 shift-mode hold as +5.9 ps at FF.
 
-The views of another routed layout, such as an ECO's, are built into a folder
-of their own by naming both folders, for example ``make
-VIEWS_LAYOUT=build/eco1/flow VIEWS_DIR=build/eco1/views views check-views``.
+The views of another routed layout are built into a folder of their own by
+naming both folders, for example ``make VIEWS_LAYOUT=build/other/flow
+VIEWS_DIR=build/other/views views check-views``.
 No layout stage runs then. A GDS older than the DEF beside it is refused,
 because it was streamed from an earlier layout.
 

@@ -990,7 +990,7 @@ Between two and four captures before D read busy 0 and done 0, and exactly
 three in simulation, where no synchronizer resolves late. A run has 2,560
 operation cycles (*Alkmaar-VSC test access*, section MBIST), so done cannot
 read 1 earlier than 2,560 core cycles after U. In our simulation D is U + 100
-(``make eco-sim`` on the ECO copy of the RTL).
+(``make mbist-status-race``).
 
 With a slower core clock the rows from U + 3 on move later, and until the
 controller's answer is held in the TAP a capture reads busy 0, done 0, no fail

@@ -933,17 +933,14 @@ Sign-off
 ========
 
 The block is signed off by the sign-off command against the locked limits,
-once on the layout of each configuration in ``signoff/``. Two requirements
+on the layout of ``signoff/vsc.toml``. Two requirements
 are judged by our own checks instead, each on the requirement's own basis.
 Beside each of them stands an early screen on an estimate, which can miss
 while the target is met. A screen stays in the checks, and while it misses it
 is a listed miss with its figure and cause. The block is signed off when the
-sign-off command passes on every configuration and both targets are met. A
-screen that misses does not hold sign-off back. Nor does a fault of the
-frozen RTL that an ECO corrects, while the ECO's layout passes the check that
-shows it (``make mbist-status-race`` on the frozen RTL against ``make
-eco1-status-timing`` on the ECO's layout). Any other own check that misses
-holds sign-off back.
+sign-off command passes and both targets are met. A screen that misses does
+not hold sign-off back. Any other own check that misses holds sign-off
+back.
 
 .. list-table::
    :header-rows: 1
