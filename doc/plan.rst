@@ -856,7 +856,9 @@ word written to memory with the model. Its runs are selected by ``+test=NAME``.
        completing lines on the same primitive, written and issued round robin
        from the slot after the one served last
    * - ``alternating``
-     - Full-window alternation, about 0.25 primitives per cycle, streams equal to the model
+     - Full-window alternation, streams equal to the model, and 0.85 to 1.01 of the W channel bound
+       ``128 / B`` (about 0.25 at 128 bins), counted from the first transfer to the last W beat of the pass
+       because the banks let the input run a few hundred primitives ahead of the W channel
    * - ``sync_burst``
      - Two words per bin in one cycle at a sync and at end of pass
    * - ``sync_spacing``

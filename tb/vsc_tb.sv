@@ -752,15 +752,21 @@ module vsc_tb #(
     real ppc;
     real bits;
     real bound;
+    real drained_ppc;
     load(image, "alternating");
     measured_pass(image, ppc, bits);
 
     // The W channel carries 128 bits a cycle, so 128 / bits is the bound
-    // (0.25 at 128 bins).
+    // (0.25 at 128 bins). The banks hold a few hundred primitives of this
+    // input, so acceptance runs ahead of the W channel and the bound is
+    // checked from the first acceptance to the last W beat of the pass.
     bound = 128.0 / bits;
+    drained_ppc = real'(image.primitives()) / real'(memory.last_w_cycle - prim.first_accept_cycle + 1);
     $display("FIGURE alternating_bound_ppc %0.4f", bound);
-    if (ppc < 0.85 * bound || ppc > 1.01 * bound)
-      fail($sformatf("alternating throughput %0.4f, W channel bound %0.4f", ppc, bound));
+    $display("FIGURE alternating_accept_window_ppc %0.4f", ppc);
+    $display("FIGURE alternating_drained_ppc %0.4f", drained_ppc);
+    if (drained_ppc < 0.85 * bound || drained_ppc > 1.01 * bound)
+      fail($sformatf("alternating throughput %0.4f to the last W beat, W channel bound %0.4f", drained_ppc, bound));
   endtask
 
   // LATENCY
