@@ -83,19 +83,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=alternating",
-      "+test=sync_burst",
-      "+test=sync_spacing",
+      "+test=alternating,w_occupancy",
+      "+test=sync_burst,sync_spacing",
       "+test=checkpoint",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=axi",
+      "+test=axi,outstanding",
       "+test=ring_tap",
       "+test=mbist",
       "+test=random +seed=1",
-      "+test=outstanding",
-      "+test=mbist_command_race",
-      "+test=w_occupancy"
+      "+test=mbist_command_race"
     ],
     "timescale": "1ns/1ps"
   },

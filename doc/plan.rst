@@ -841,13 +841,18 @@ Verification
 The reference model in ``model/`` defines the streams and records, and its
 case generator writes the test inputs in ``tests/cases/``. The self-checking
 testbench ``vsc_tb`` is written from *Alkmaar-VSC interface* and compares every
-word written to memory with the model. Its runs are selected by ``+test=NAME``.
+word written to memory with the model. Its tests are selected by
+``+test=NAME``. One run can name several tests, separated by commas, which
+then run in turn on the same block without a reset between them. The bench
+list of ``design.json`` holds twelve runs, with ``alternating`` and
+``w_occupancy``, ``sync_burst`` and ``sync_spacing``, and ``axi`` and
+``outstanding`` paired, because the sign-off command takes at most twelve.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - Run
+   * - Test
      - Checks
    * - ``workload``
      - Sustained workload, prints throughput, bits per primitive and W beat occupancy

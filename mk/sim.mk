@@ -115,11 +115,22 @@ $(SIM_BINS_DIR)/cases.done: model/make_cases.py model/vsc_model.py
 	$(PYTHON) model/make_cases.py --bins $(SIM_BINS) --out $(SIM_BINS_DIR)/cases > $(SIM_BINS_DIR)/cases.log
 	touch $@
 
-$(SIM_BINS_BINARY): $(SIM_DIR)/files.f $(SIM_DESIGN) $(SIM_BENCH)
+# The bench instantiates the design at its own size, so this build uses a
+# copy of the bench whose instance sets BINS.
+$(SIM_BINS_DIR)/vsc_tb.sv: tb/vsc_tb.sv
 	@mkdir -p $(SIM_BINS_DIR)
+	sed 's/^  vsc_top dut ($$/  vsc_top #(.BINS($(SIM_BINS))) dut (/' $< > $@
+	grep -q 'vsc_top #(.BINS($(SIM_BINS))) dut' $@ || { rm -f $@; exit 1; }
+
+$(SIM_BINS_DIR)/files.f: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_BINS_DIR)
+	sed 's|^tb/vsc_tb.sv$$|$(SIM_BINS_DIR)/vsc_tb.sv|' $< > $@
+	grep -q '^$(SIM_BINS_DIR)/vsc_tb.sv$$' $@ || { rm -f $@; exit 1; }
+
+$(SIM_BINS_BINARY): $(SIM_BINS_DIR)/files.f $(SIM_BINS_DIR)/vsc_tb.sv $(SIM_DESIGN) $(SIM_BENCH)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  -j $(SIM_THREADS) --top-module vsc_tb -GBINS=$(SIM_BINS) -Mdir $(SIM_BINS_DIR)/obj -o vsc_tb \
-	  -f $(SIM_DIR)/files.f > $(SIM_BINS_DIR)/build.log 2>&1 || { grep -m 20 Error $(SIM_BINS_DIR)/build.log; exit 1; }
+	  -j $(SIM_THREADS) --top-module vsc_tb -Mdir $(SIM_BINS_DIR)/obj -o vsc_tb \
+	  -f $(SIM_BINS_DIR)/files.f > $(SIM_BINS_DIR)/build.log 2>&1 || { grep -m 20 Error $(SIM_BINS_DIR)/build.log; exit 1; }
 
 sim-bins: $(SIM_BINS_BINARY) $(SIM_BINS_DIR)/cases.done
 	printf '+test=%s +cases=$(SIM_BINS_DIR)/cases\n' $(SIM_BINS_TESTS) > $(SIM_BINS_DIR)/runs.txt

@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
-module vsc_tb #(
-  parameter int BINS = 64                        // the design's size, for a build at another size
-);
+module vsc_tb;
 
   import vsc_tb_pkg::*;
   import vsc_case_pkg::*;
@@ -105,9 +103,7 @@ module vsc_tb #(
   bit tap_checks = 0;
 
   // DESIGN
-  vsc_top #(
-    .BINS (BINS)
-  ) dut (
+  vsc_top dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -2858,13 +2854,7 @@ module vsc_tb #(
   endtask
 
 
-  initial begin
-    string test = "workload";
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("cases=%s", case_directory));
-    void'($value$plusargs("error_print_limit=%d", error_print_limit));
-    note($sformatf("test %s, core clock %0.3f ns", test, core_period));
-    power_up();
+  task automatic run_test(string test);
     case (test)
       "workload":     test_workload();
       "latency": begin
@@ -2890,6 +2880,23 @@ module vsc_tb #(
       "mbist_command_race": test_mbist_command_race();
       default:        fail($sformatf("unknown test %s", test));
     endcase
+  endtask
+
+  // A run can name several tests, separated by commas. They run in turn on
+  // the same block, with no reset between them.
+  initial begin
+    string tests = "workload";
+    int first = 0;
+    void'($value$plusargs("test=%s", tests));
+    void'($value$plusargs("cases=%s", case_directory));
+    void'($value$plusargs("error_print_limit=%d", error_print_limit));
+    note($sformatf("test %s, core clock %0.3f ns", tests, core_period));
+    power_up();
+    for (int i = 0; i <= tests.len(); i++)
+      if (i == tests.len() || tests[i] == ",") begin
+        run_test(tests.substr(first, i - 1));
+        first = i + 1;
+      end
     finish();
   end
 
