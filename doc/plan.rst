@@ -844,13 +844,18 @@ Verification
 The reference model in ``model/`` defines the streams and records, and its
 case generator writes the test inputs in ``tests/cases/``. The self-checking
 testbench ``vsc_tb`` is written from *Alkmaar-VSC interface* and compares every
-word written to memory with the model. Its runs are selected by ``+test=NAME``.
+word written to memory with the model. Its tests are selected by
+``+test=NAME``. One run can name several tests, separated by commas, which
+then run in turn on the same block without a reset between them. The bench
+list of ``design.json`` holds twelve runs, with ``alternating`` and
+``w_occupancy``, ``sync_burst`` and ``sync_spacing``, and ``axi`` and
+``outstanding`` paired, because the sign-off command takes at most twelve.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - Run
+   * - Test
      - Checks
    * - ``workload``
      - Sustained workload, prints throughput, bits per primitive and W beat occupancy
@@ -859,7 +864,9 @@ word written to memory with the model. Its runs are selected by ``+test=NAME``.
        completing lines on the same primitive, written and issued round robin
        from the slot after the one served last
    * - ``alternating``
-     - Full-window alternation, about 0.25 primitives per cycle, streams equal to the model
+     - Full-window alternation, streams equal to the model, and 0.85 to 1.01 of the W channel bound
+       ``128 / B`` (about 0.25 at 128 bins), counted from the first transfer to the last W beat of the pass
+       because the banks let the input run a few hundred primitives ahead of the W channel
    * - ``sync_burst``
      - Two words per bin in one cycle at a sync and at end of pass
    * - ``sync_spacing``

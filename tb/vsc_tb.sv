@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
-module vsc_tb #(
-  parameter int BINS = 64                        // the design's size, for a build at another size
-);
+module vsc_tb;
 
   import vsc_tb_pkg::*;
   import vsc_case_pkg::*;
@@ -105,9 +103,7 @@ module vsc_tb #(
   bit tap_checks = 0;
 
   // DESIGN
-  vsc_top #(
-    .BINS (BINS)
-  ) dut (
+  vsc_top dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -752,15 +748,21 @@ module vsc_tb #(
     real ppc;
     real bits;
     real bound;
+    real drained_ppc;
     load(image, "alternating");
     measured_pass(image, ppc, bits);
 
     // The W channel carries 128 bits a cycle, so 128 / bits is the bound
-    // (0.25 at 128 bins).
+    // (0.25 at 128 bins). The banks hold a few hundred primitives of this
+    // input, so acceptance runs ahead of the W channel and the bound is
+    // checked from the first acceptance to the last W beat of the pass.
     bound = 128.0 / bits;
+    drained_ppc = real'(image.primitives()) / real'(memory.last_w_cycle - prim.first_accept_cycle + 1);
     $display("FIGURE alternating_bound_ppc %0.4f", bound);
-    if (ppc < 0.85 * bound || ppc > 1.01 * bound)
-      fail($sformatf("alternating throughput %0.4f, W channel bound %0.4f", ppc, bound));
+    $display("FIGURE alternating_accept_window_ppc %0.4f", ppc);
+    $display("FIGURE alternating_drained_ppc %0.4f", drained_ppc);
+    if (drained_ppc < 0.85 * bound || drained_ppc > 1.01 * bound)
+      fail($sformatf("alternating throughput %0.4f to the last W beat, W channel bound %0.4f", drained_ppc, bound));
   endtask
 
   // LATENCY
@@ -2852,13 +2854,7 @@ module vsc_tb #(
   endtask
 
 
-  initial begin
-    string test = "workload";
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("cases=%s", case_directory));
-    void'($value$plusargs("error_print_limit=%d", error_print_limit));
-    note($sformatf("test %s, core clock %0.3f ns", test, core_period));
-    power_up();
+  task automatic run_test(string test);
     case (test)
       "workload":     test_workload();
       "latency": begin
@@ -2884,6 +2880,23 @@ module vsc_tb #(
       "mbist_command_race": test_mbist_command_race();
       default:        fail($sformatf("unknown test %s", test));
     endcase
+  endtask
+
+  // A run can name several tests, separated by commas. They run in turn on
+  // the same block, with no reset between them.
+  initial begin
+    string tests = "workload";
+    int first = 0;
+    void'($value$plusargs("test=%s", tests));
+    void'($value$plusargs("cases=%s", case_directory));
+    void'($value$plusargs("error_print_limit=%d", error_print_limit));
+    note($sformatf("test %s, core clock %0.3f ns", tests, core_period));
+    power_up();
+    for (int i = 0; i <= tests.len(); i++)
+      if (i == tests.len() || tests[i] == ",") begin
+        run_test(tests.substr(first, i - 1));
+        first = i + 1;
+      end
     finish();
   end
 
