@@ -870,7 +870,8 @@ list of ``design.json`` holds twelve runs, with ``alternating`` and
      - Sync record offsets, sync and end of pass close together, checkpoints after a sync
    * - ``checkpoint``
      - Checkpoint and resume, another pass and MBIST between them, preemption at end of pass and with no pass,
-       and checkpoints at which the flush writes only the partial lines of the last primitive
+       checkpoints at which the flush writes only the partial lines of the last primitive, and the case
+       ``flush_order``
    * - ``core_reset``
      - Core reset alone in mid-traffic and the first access after it
    * - ``ring_reset``
@@ -917,6 +918,15 @@ acknowledge. Each of the three checks was seen to fail on a bad input: a copy
 of the design that writes partial lines with zero strobes, a copy that gathers
 without waiting for responses (with the responses held back), and addresses
 fed to the check directly.
+
+The case ``flush_order`` checks the order in which a bank offers its lines. At
+each of its checkpoints one bank has just issued a line of slot 1 and then
+holds a partial line in every slot, so the flush finds all of them at once. Its
+lines must reach AW round the slots from the one after the bank's last line
+taken (slots 2, 3, 0 and 1 at 64 bins). The interface leaves the order of
+writes between bins free, but the W channel occupancy stated under Throughput
+rests on this order. The check was seen to fail on a copy of the design whose
+banks keep slot 0 in turn, which flushes slot 0 first.
 
 One mutant of the sign-off mutant check survives. It shortens the wait after
 a flush (``flush_age != 2'd3`` in ``vsc_ckpt`` read as ``!= 2'd1``). The wait

@@ -423,6 +423,57 @@ def checkpoint_flush(config, tail=3):
     return sequence(rectangles, syncs=set()), {"checkpoints": checkpoints}
 
 
+def flush_order(config, tail=3):
+    """Checkpoints at which every slot of one bank has a partial line.
+
+    For each bank in turn, the bin in slot 1 completes a line, which the bank
+    issues at once, and then every bin of the bank completes one word. At the
+    checkpoint that follows, the flush finds a partial line in every slot of
+    that bank together, and nothing elsewhere. Returns the primitives and the
+    checkpoint counts, under the key checkpoints.
+    """
+    model = PassModel(config)
+    rectangles = []
+    checkpoints = []
+    empty = outside(config)
+    slots = config.bins // 16
+    offsets = [0] * config.bins
+
+    def step(rectangle):
+        primitive = Primitive(len(rectangles), *rectangle)
+        rectangles.append(rectangle)
+        model.step(primitive)
+
+    def single(number):
+        column = config.window_x0 + number % 16
+        row = config.window_y0 + number // 16
+        return (column, column, row, row)
+
+    def pump(number, words=1):
+        encoder = model.encoders[number]
+        target = encoder.offset + words
+        covered = True
+        while encoder.offset < target:
+            step(single(number) if covered else empty)
+            covered = not covered
+
+    for bank in range(16):
+        group = [number for number in range(config.bins) if bank_of(number)[0] == bank]
+        first = next(number for number in group if bank_of(number)[1] == 1)
+        pump(first, LINE_WORDS - model.encoders[first].offset % LINE_WORDS)
+        for number in group:
+            pump(number)
+        changed = [number for number in range(config.bins) if model.encoders[number].offset != offsets[number]]
+        if changed != group or any(model.encoders[number].offset % LINE_WORDS == 0 for number in group):
+            raise ValueError(f"checkpoint after {len(rectangles)}: bins {changed} wrote, expected {group}")
+        offsets[:] = [encoder.offset for encoder in model.encoders]
+        checkpoints.append(len(rectangles))
+
+    for _ in range(tail):
+        step(empty)
+    return sequence(rectangles, syncs=set()), {"checkpoints": checkpoints}
+
+
 def check_races(config, primitives, races):
     # The last word that each bank wrote before a race must be from the bin
     # that the race takes as last served.
@@ -557,6 +608,7 @@ def cases(bins):
     yield "occupancy_alternating", config(0x0B_0000_0000, 0x1000), occupancy_alternating, ()
     yield "occupancy_rows", config(0x0C_0000_0000, 0x1000), occupancy_rows, ()
     yield "occupancy_mesh", config(0x0D_0000_0000, 0x1000, 40, 20), occupancy_mesh, ()
+    yield "flush_order", config(0x0E_0000_0000, 0x1000, 32, 16), flush_order, ()
 
 
 def main():

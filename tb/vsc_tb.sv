@@ -1031,6 +1031,80 @@ module vsc_tb;
     finish_pass(image);
   endtask
 
+  // FLUSH ORDER
+  // At each checkpoint every slot of one bank holds a partial line and the
+  // bank has just issued a line of slot 1, so the flush finds all its lines
+  // at once. The bank offers them round its slots from the one after the last
+  // line taken, which shows in the AW order. The interface leaves this order
+  // free, but the W channel occupancy rests on it.
+  function automatic int line_slot(logic [39:0] address, logic [39:0] stream, logic [39:0] stride, output int bank);
+    int number = int'((address - stream) / stride);
+    int column = number % 16;
+    int row = number / 16;
+    bank = column % 4 + 4 * ((row + column / 4) % 4);
+    return column / 4 + 4 * (row / 4);
+  endfunction
+
+  // slots after the previous one, counted round the eight slot numbers
+  function automatic int slot_distance(int previous, int slot);
+    return (slot - previous + 7) % 8;
+  endfunction
+
+  task automatic test_flush_order();
+    vsc_case image;
+    logic [39:0] stream;
+    logic [39:0] stride;
+    logic [39:0] stream_end;
+    int last_slot[16];
+    load(image, "flush_order");
+    if (image.ckpt_count.size() == 0)
+      fail("flush_order: the case lists no checkpoints");
+    stream = {image.register_value(REG_STREAM_BASE_HI)[7:0], image.register_value(REG_STREAM_BASE_LO)};
+    stride = 40'(image.register_value(REG_BIN_STRIDE));
+    stream_end = stream + 40'(bin_count) * stride;
+    foreach (last_slot[b])
+      last_slot[b] = 7;
+    start_pass(image);
+    foreach (image.ckpt_count[i]) begin
+      int bank;
+      int slot;
+      int waiting[int];
+      aw_taken.delete();
+      feed(image, prim.accepted - prim_base + prim.pending(), image.ckpt_count[i]);
+      wait_accepted(prim_base + image.ckpt_count[i], 20000, "flush order");
+      wait_memory_idle(24, 20000);
+      foreach (aw_taken[k])
+        if (aw_taken[k] >= stream && aw_taken[k] < stream_end) begin
+          slot = line_slot(aw_taken[k], stream, stride, bank);
+          last_slot[bank] = slot;
+        end
+
+      // lines of the flush
+      aw_taken.delete();
+      preempt(image, 1'b1);
+      foreach (aw_taken[k])
+        if (aw_taken[k] >= stream && aw_taken[k] < stream_end) begin
+          slot = line_slot(aw_taken[k], stream, stride, bank);
+          waiting[k] = slot;
+        end
+      if (waiting.num() != bin_count / 16)
+        fail($sformatf("flush_order: checkpoint %0d flushed %0d lines, expected %0d", i, waiting.num(), bin_count / 16));
+      foreach (waiting[k]) begin
+        slot = line_slot(aw_taken[k], stream, stride, bank);
+        foreach (waiting[j]) begin
+          int other_bank;
+          int other = line_slot(aw_taken[j], stream, stride, other_bank);
+          if (j > k && other_bank == bank && slot_distance(last_slot[bank], other) < slot_distance(last_slot[bank], slot))
+            fail($sformatf("flush_order: checkpoint %0d, bank %0d flushed slot %0d before slot %0d after slot %0d",
+                           i, bank, slot, other, last_slot[bank]));
+        end
+        last_slot[bank] = slot;
+      end
+      resume_pass(image);
+    end
+    finish_pass(image);
+  endtask
+
   // CORE RESET ALONE
   task automatic test_core_reset();
     vsc_case heavy;
@@ -2867,6 +2941,7 @@ module vsc_tb;
       "checkpoint": begin
         test_checkpoint();
         test_checkpoint_flush();
+        test_flush_order();
       end
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();
@@ -2878,6 +2953,7 @@ module vsc_tb;
       "outstanding":  test_outstanding();
       "w_occupancy":  test_w_occupancy();
       "mbist_command_race": test_mbist_command_race();
+      "flush_order":  test_flush_order();
       default:        fail($sformatf("unknown test %s", test));
     endcase
   endtask
