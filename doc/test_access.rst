@@ -487,7 +487,9 @@ fail bit is 0.
      - Staging SRAM for offsets
 
 A start clears done, refused and every fail bit. It is refused while a pass is
-open or a checkpoint or resume runs, and ignored while MBIST runs. While busy
+open or a preemption or resume is in progress, from the core edge after the one
+that accepts START, RESUME or the preemption (*Alkmaar-VSC interface*, section
+Where requests meet), and ignored while MBIST runs. While busy
 is set ``prim_ready`` stays low and the ring refuses START and RESUME. The
 start and the results cross between ``tck`` and ``core_clk`` through
 synchronizers, so the counts in TCK below hold for a 20 ns ``tck`` and a 740 ps
@@ -506,7 +508,7 @@ synchronizers, so the counts in TCK below hold for a 20 ns ``tck`` and a 740 ps
      - TMS 1
      -
    * - 2
-     - Wait in Test-Logic-Reset or Run-Test/Idle until both ends of the MBIST handshake are out of reset (8 TCK in our run). With the ECO of release 1.2, MBIST_STATUS can instead be read until it shows busy 0.
+     - Wait in Test-Logic-Reset or Run-Test/Idle until both ends of the MBIST handshake are out of reset (8 TCK in our run). MBIST_STATUS reads busy 1 until then, so a program can instead read it until it shows busy 0.
      - TMS 0
      - 10 or more
    * - 3
@@ -530,25 +532,27 @@ synchronizers, so the counts in TCK below hold for a 20 ns ``tck`` and a 740 ps
      - TDI don't care
      - 29
 
-Steps 3 to 7 take 145 TCK, or 2.9 us at 20 ns. In our run the core started 5
-core edges after the Update-DR edge, done reached the TAP 96 TCK after it and
-the TAP took the fail bits one TCK later. In releases 1.0 and 1.1 the fail bits enter
-MBIST_STATUS one TCK after done, so a Capture-DR in that TCK shows done with
-every fail bit 0. The probe of our run with a fault in macro 7 saw that TCK, in
-which fail bit 7 was still 0.
-Step 5 keeps the Capture-DR of step 7 at least 103 TCK after Update-DR, clear
-of that window. A test program for releases 1.0 and 1.1 that polls MBIST_STATUS instead
-must read it once more after the first read that shows done, and take the fail
-bits from that second read. With the MBIST status ECO of release 1.2, done and
-the fail bits enter MBIST_STATUS together three TCK after done reaches the TAP
-(100 TCK after the Update-DR edge in our simulation), which is still ahead of
-the capture of step 7.
-A polling program can then take the fail bits from the first read that shows
-done. The ECO also hides the previous result from a start until the
-controller has answered, shows busy 1 while the handshake is held after a
-reset and until the TAP's synchronizers have refilled, and drops a start
-given while busy is shown (*Alkmaar-VSC interface*, section MBIST,
+Steps 3 to 7 take 145 TCK, or 2.9 us at 20 ns. In the run of ``make
+mbist-cycles`` (see `Results`_) the core started 5 core edges after the
+Update-DR edge U, done reached the TAP 96 TCK after it and the TAP took the
+fail bits one TCK later. Done and the fail bits enter MBIST_STATUS together
+three TCK after done reaches the TAP, so the first capture that shows done is
+at U + 100 (see `Status read around done`_), and step 5 keeps the Capture-DR
+of step 7 at least 103 TCK after U. A polling program takes the fail bits from
+the first read that shows done. The TAP also hides the previous result from a
+start until the controller has answered, shows busy 1 while the handshake is
+held after a reset and until its synchronizers have refilled, and drops a
+start given while busy is shown (*Alkmaar-VSC interface*, section MBIST,
 MBIST_STATUS timing). A start given before step 2 has finished is lost.
+
+Releases 1.0 and 1.1 take the fail bits into MBIST_STATUS one TCK after done,
+so a Capture-DR in that TCK shows done with every fail bit 0. The probe of
+``make mbist-cycles`` on their RTL (commit 7c3bb2a), with a fault in macro 7,
+saw that TCK, in which fail bit 7 was still 0. In those releases busy also
+reads 0 while the handshake is held, so step 2 must wait. A test program for
+releases 1.0 and 1.1 that polls MBIST_STATUS must read it once more after the
+first read that shows done, and take the fail bits from that second read.
+Step 5 keeps step 7 clear of that TCK as well.
 
 Reset release
 =============
@@ -576,17 +580,17 @@ stays clear of that window at both corners:
    * - ``trst_n``
      - ``tck``
      - 5 ns, with TMS high
-     - -156 ps to +28 ps of a rising edge, -144 ps to -54 ps of a falling edge
+     - +0.5 ps to +138.7 ps of a rising edge, +44.0 ps to +113.6 ps of a falling edge
    * - ``core_rst_n``
      - ``core_clk``
      - 530 ps
-     - +85 ps to +168 ps of a rising edge
+     - +79.9 ps to +148.6 ps of a rising edge
    * - ``ring_rst_n``
      - ``ring_clk``
      - 2.5 ns
-     - +83 ps to +158 ps of a rising edge
+     - +80.4 ps to +158.6 ps of a rising edge
 
-The release of ``core_rst_n`` keeps at least 295 ps to the keep-out on either
+The release of ``core_rst_n`` keeps at least 289 ps to the keep-out on either
 side at both corners, and the other two keep more than 2 ns. The keep-out
 windows come from the SDF of each corner, as the table below gives them.
 Where the tester cannot place a reset against its clock, for example because
@@ -598,10 +602,11 @@ A release of ``trst_n`` inside the window is harmless while TMS is high. In
 Test-Logic-Reset with TMS high, every TAP flop that ``trst_n`` resets loads its
 own reset value at the next edge, so the edge that takes the release changes
 no state. Only the TAP's reset synchronizer may leave reset one TCK earlier.
-This is read from the RTL. The simulation of a release on the rising edge
-(see `Timing simulation`_) shows the same outcome, but the simulator reports
-a violation without corrupting the flop, so it does not model a flop that
-resolves late.
+This is read from the RTL. On the layout of release 1.1 a simulated release
+on the rising edge fell inside the window and showed the same outcome, but the
+simulator reports a violation without corrupting the flop, so it does not
+model a flop that resolves late. On the layout of release 1.4 the rising edge
+lies just before the window (see below), so the same run no longer reaches it.
 
 ``make reset-timing`` traces every flop with an asynchronous set or reset pin
 in the routed netlist back to its reset port and its clock port, through
@@ -618,7 +623,7 @@ and the table gives the union over the flops of each row as *early* and
 corners, and fails when one falls inside a window. The periods are those of
 the ``mbist`` mode (``core_clk`` 740 ps, ``ring_clk`` 5 ns, ``tck`` 20 ns).
 
-.. list-table:: Recovery and removal at the reset flops, ps (``make reset-timing`` in ``make signoff`` of release 1.1)
+.. list-table:: Recovery and removal at the reset flops, ps (``make reset-timing`` in ``make signoff`` on a clean checkout of 6559efc)
    :header-rows: 1
    :widths: 12 10 8 7 7 12 12 8 8 8 8
 
@@ -638,95 +643,97 @@ the ``mbist`` mode (``core_clk`` 740 ps, ``ring_clk`` 5 ns, ``tck`` 20 ns).
      - rise
      - SS
      - 46
-     - 273.7 to 410.3
-     - 255.7 to 265.2
-     - 47.2
-     - 4.6
-     - -155.9
-     - 26.8
+     - 163.7 to 256.2
+     - 249.9 to 258.7
+     - 45.0
+     - 2.0
+     - 0.5
+     - 138.7
    * - ``trst_n``
      - ``tck``
      - rise
      - FF
      - 46
-     - 140.9 to 209.9
-     - 142.8 to 149.3
-     - 25.7
-     - 1.0
-     - -64.7
-     - 27.7
+     - 85.7 to 134.0
+     - 138.3 to 144.0
+     - 24.7
+     - -0.8
+     - 14.3
+     - 82.7
    * - ``trst_n``
      - ``tck``
      - fall
      - SS
      - 1
-     - 391.5 to 409.2
-     - 235.6 to 241.1
-     - 44.9
-     - -29.4
-     - -144.2
-     - -105.4
+     - 163.2 to 168.2
+     - 229.0 to 234.0
+     - 42.8
+     - -29.0
+     - 89.8
+     - 113.6
    * - ``trst_n``
      - ``tck``
      - fall
      - FF
      - 1
-     - 201.4 to 208.8
-     - 118.9 to 122.4
-     - 25.3
-     - -18.1
-     - -71.9
-     - -53.7
-   * - ``core_rst_n``
-     - ``core_clk``
-     - rise
-     - SS
-     - 2
-     - 112.9 to 143.3
-     - 235.6 to 250.1
-     - 42.2
+     - 85.1 to 87.6
+     - 113.9 to 116.9
+     - 24.2
      - -17.7
-     - 125.4
-     - 168.4
+     - 44.0
+     - 55.9
+   * - ``core_rst_n``
+     - ``core_clk``
+     - rise
+     - SS
+     - 2
+     - 139.4 to 147.2
+     - 233.5 to 249.4
+     - 38.6
+     - -17.1
+     - 103.4
+     - 148.6
    * - ``core_rst_n``
      - ``core_clk``
      - rise
      - FF
      - 2
-     - 62.8 to 77.8
-     - 148.1 to 155.5
-     - 22.9
-     - -10.5
-     - 85.0
-     - 110.7
+     - 76.2 to 79.7
+     - 150.1 to 158.8
+     - 21.7
+     - -9.5
+     - 79.9
+     - 104.3
    * - ``ring_rst_n``
      - ``ring_clk``
      - rise
      - SS
      - 2
-     - 137.9 to 142.7
-     - 248.2 to 257.7
-     - 38.3
-     - -29.4
-     - 134.9
-     - 158.1
+     - 113.8 to 119.2
+     - 227.9 to 235.8
+     - 36.7
+     - -28.7
+     - 137.5
+     - 158.6
    * - ``ring_rst_n``
      - ``ring_clk``
      - rise
      - FF
      - 2
-     - 70.7 to 72.6
-     - 142.3 to 147.0
-     - 22.3
-     - -13.4
-     - 83.0
-     - 98.7
+     - 60.8 to 63.5
+     - 130.9 to 134.6
+     - 21.7
+     - -12.9
+     - 80.4
+     - 95.4
 
-Removal and recovery are the largest of the row's flops. On this layout the
-reset of the TAP flops arrives from 18 ps before to 155 ps after their clock
-at SS, so a release of ``trst_n`` on a rising edge of ``tck`` falls inside the
-window at both corners, and the stated release 5 ns after the edge clears it
-by about 4.97 ns.
+Removal and recovery are the largest of the row's flops. At SS the reset
+reaches the rising-edge TAP flops 163.7 to 256.2 ps after the port and their
+clock 249.9 to 258.7 ps after it. A release of ``trst_n`` on a rising edge of
+``tck`` therefore falls 0.5 ps before the window at SS and 14.3 ps before it at
+FF, and is taken by that edge. On the layout of release 1.1 it fell inside the
+window at both corners. The stated release 5 ns after the edge clears the
+window by at least 4.86 ns.
 
 Netlist checks
 ==============
@@ -806,7 +813,8 @@ corner:
   and the status synchronizer). No control output may be unknown at any
   ``core_clk`` falling edge from the release, and IDCODE must then read
   correctly. The violations of this run are counted and listed, but do not
-  fail it.
+  fail it. Whether the release falls inside the window of the TAP flops
+  depends on the layout (see `Reset release`_).
 
 The TAP registers are read by hierarchical reference in the netlist, through
 a map that ``scripts/tap_registers.py`` writes from it. Every register bit is
@@ -833,36 +841,39 @@ of the TAP's status synchronizer, through the register map of
 * once a capture shows done, every later capture shows it,
 * two to four captures before the first done read busy 0 and done 0, with no
   busy after them, as *Alkmaar-VSC interface*, section MBIST, MBIST_STATUS
-  timing, gives for the ECO,
+  timing, gives,
 * the captures begin before the TCK at which done reaches the TAP and go on to
   at least seven TCK after it.
 
-The frozen RTL of releases 1.0 and 1.1 fails the case, because its TAP takes
-the fail bits one TCK after done (see `MBIST`_). ``make mbist-status-race``
-checks the same race on the RTL. We ran the case on the layout of release 1.1
-and on an ECO layout made from an earlier revision of the patch, which adds
-three of the five flops of the current one (``done_checked``,
-``done_confirmed`` and ``start_pending``). On both, done reached the TAP at
-U + 96 in every run at both corners.
+``make mbist-status-race`` runs eleven cases of the same race and of the other
+MBIST_STATUS rules on the RTL, at the 740 ps and 40 ns core clocks.
 
-.. list-table:: ``make mbist-status-timing``
+.. list-table:: ``make mbist-status-timing`` in ``make signoff`` on a clean checkout of 6559efc
    :header-rows: 1
-   :widths: 26 44 30
+   :widths: 12 58 30
 
-   * - Layout
-     - Captures, SS and FF alike
+   * - Corner
+     - Captures
      - Result
-   * - Release 1.1 (``build/flow``)
-     - busy to U + 96, done with fail bits ``00000`` at U + 97, done with
-       ``00080`` from U + 98
-     - 10 passed, 6 failed
-   * - ECO of the earlier patch (``build/eco1/flow``)
+   * - SS
      - busy to U + 96, busy 0 and done 0 at U + 97 to U + 99, done with
        ``00080`` from U + 100
-     - 14 passed, 0 failed
+     - 7 passed, 0 failed
+   * - FF
+     - the same
+     - 7 passed, 0 failed
 
-Each corner took about 150 s. With the captures cut to U + 97 to U + 101 on
-the ECO layout at SS, the window check failed and the others passed.
+At both corners done reached the TAP at U + 96, and no timing violation was
+reported outside the first stages of the synchronizers. The two corners took
+334 s together.
+
+The case fails on releases 1.0 and 1.1, whose TAP takes the fail bits one TCK
+after done (see `MBIST`_). On the layout of release 1.1 both corners read busy
+to U + 96, done with fail bits ``00000`` at U + 97 and done with ``00080``
+from U + 98, and the target gave 10 passed, 6 failed. On an ECO layout of
+release 1.1 with an earlier revision of the status logic, with the captures
+cut to U + 97 to U + 101 at SS, the window check failed and the others
+passed. Both were recorded at commit b6a5ff1.
 
 Shift with skew between the clock pins
 --------------------------------------
@@ -1183,72 +1194,94 @@ read ``0x10A7C001``.
    * - TCK cycles with done seen and the fail bits not yet taken, with the fault in macro 7
      - 1
 
-Each check was seen to fail on a bad input. The bad netlists were edited copies
-of a ``5_2_route`` netlist of an earlier flow run, checked against that run's
-chain list, and the bad chain tables edited copies of the generated ones. All
-were kept in the build folder only.
+Each check was seen to fail on a bad input, on the layout and RTL of its time,
+and the table gives the commit that recorded it. The bad netlists of the
+first three targets were edited copies of a ``5_2_route`` netlist of an
+earlier flow run, checked against that run's chain list, and the bad chain
+tables edited copies of the generated ones. All were kept in the build folder
+only. The bad inputs of the later targets are given with their descriptions
+above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 16 36 36 12
 
    * - Target
      - Bad input
      - Outcome
+     - Recorded at
    * - ``scan-shift``
      - SI of flop 100 of chain 3 swapped with SI of flop 300 of chain 20
      - Chain list and balance checks failed (chains of 351 and 752 flops), two chains took one codec number, and the shift was not simulated
+     - 61495e6
    * - ``scan-shift``
      - ``scan_out[1]`` tied to 0
      - 8 chains reached no output, the trace failed, and the shift was not simulated
+     - 61495e6
    * - ``scan-shift``
      - Last XNOR of the ``scan_out[1]`` compactor tree replaced by an XOR
      - The trace passed and ``scan_out[1]`` failed on all 1,105 bits in compressed shift
+     - 61495e6
    * - ``check-chain-table``
      - Order table with flops 10 and 11 of chain 5 swapped
      - Links failed with 3 differences, 6 passed, 1 failed
+     - 7778312
    * - ``check-chain-table``
      - Order table without the lockup latch of chain 31
      - Links and summary failed, 5 passed, 2 failed
+     - 7778312
    * - ``check-chain-table``
      - Chain table with the length of chain 17 changed from 550 to 551
      - Summary failed with 1 difference, 6 passed, 1 failed
+     - 7778312
    * - ``check-chain-table``
      - Order table missing
      - Failed without checking, 0 passed, 1 failed
+     - 7778312
    * - ``mbist-cycles``
      - Copy of the MBIST controller that never starts
      - Done never came, 3 of 8 counts were negative, both runs failed
+     - 7778312
    * - ``mbist-cycles``
      - Time-out of 0.3 s
      - No counts, both runs failed
+     - 7778312
    * - ``four-state``
      - ``core_rst_n`` disconnected inside the netlist
      - The 7 core outputs were unknown from the end of reset
+     - 61495e6
    * - ``mbist-netlist``
      - D of the MBIST fail register of macro 7 tied high
      - The clean run read fail bit 7 and failed
+     - 61495e6
    * - ``mbist-netlist``
      - Stuck bit in macro 7 (the second run of every call)
      - Exactly fail bit 7
+     - every run
    * - ``mbist-timing``
      - ``trst_n`` released 20 ps after a rising edge of ``tck`` (``TRST_RELEASE_PS=20``)
      - The timing checks of the ``clean`` and ``fault_7`` runs failed, with 46 violations at SS and 47 at FF, all at the TAP flops
+     - 9993490
    * - ``reset-timing``
      - The same release
      - Failed at both corners, 30.8 ps (SS) and 23.9 ps (FF) inside the window of the rising edge
+     - 9993490
    * - ``mbist-timing``
      - IDCODE expected in reset as ``0000`` in the ``edge`` runs (``EDGE_EXPECT_INSTRUCTION=0000``)
      - The instruction register check failed at SS and FF
+     - 9993490
    * - ``mbist-timing``, ``edge`` at FF, run by hand
      - Copy of the register map that reads QN without inversion, and ``prim_ready`` forced unknown from 100 to 110 ns
      - The seven register checks and the control output check failed (13 unknown samples, the first at 100.64 ns)
+     - 9993490
    * - ``mbist-timing``, ``edge`` at FF, run by hand
      - ``tap_tdo`` forced low from 185 ns
      - IDCODE after the release failed
+     - 9993490
    * - ``scripts/tap_registers.py``, which ``mbist-timing`` runs first
      - Netlist copy without the flop of ``u_tap.state[2]``
      - Failed, naming the missing bit, and wrote no map
+     - 9993490
 
 Not checked here
 ----------------
