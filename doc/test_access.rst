@@ -220,20 +220,20 @@ bypass chain's length.
 For capture, with the clocks stopped after the last shift edge:
 
 #. ``scan_en`` falls, and is given one shift period (10 ns) before the next
-   clock edge. Its buffer tree (1,133 buffers and inverters, up to 18 in
-   series) reaches the last of its 17,892 loads, the SE pins of the scan
-   flops and clock gates, 1.46 ns after the pin at SS and 0.73 ns at FF
-   (``make scan-enable-delay`` on the layout of release 1.1, run record
-   *Shift modes: scan enable at the scan flops*). The tester's wait between
-   the last shift edge and the first capture pulse must therefore be at
-   least 1.46 ns plus the tester's own skew between ``scan_en`` and the
-   clock pins; the 10 ns period leaves 8.5 ns of that for the tester.
+   clock edge. Its buffer tree (1,255 buffers and inverters, up to 24 in
+   series) reaches the last of its 19,394 loads, the SE pins of the scan
+   flops and clock gates, 2.16 ns after the pin at SS and 1.07 ns at FF
+   (``make scan-enable-delay`` in ``make signoff`` on a clean checkout of
+   6559efc). The tester's wait between the last shift edge and the first
+   capture pulse must therefore be at least 2.16 ns plus the tester's own
+   skew between ``scan_en`` and the clock pins. The 10 ns period leaves
+   7.8 ns of that for the tester.
 #. Capture pulses are applied with ``scan_in`` held. A stuck-at pattern takes
    one pulse. A transition pattern takes two ``core_clk`` pulses 740 ps apart,
    the period at which the capture mode is timed. ``ring_clk`` and ``tck`` are
    timed at 5 ns and 20 ns in that mode.
 #. ``scan_en`` rises, again one shift period before the first shift edge,
-   with the same 1.46 ns of settling inside it.
+   with the same 2.16 ns of settling inside it.
 
 Paths between clock domains are timed only as asynchronous crossings, so a
 capture window pulses one clock domain. ``scan_out`` is not strobed during
@@ -878,6 +878,73 @@ passed. Both were recorded at commit b6a5ff1.
 Shift with skew between the clock pins
 --------------------------------------
 
+In both shift modes each clock pin may arrive up to 1 ns late or early against
+the other two, at SS and FF. The path that binds is the tail of chain 31,
+``u_ring.ring_out_data[47]`` on ``ring_clk``, which the codec takes to
+``scan_out[3]`` on ``core_clk``, through the compactor (``u_scan_codec/_098_``)
+and the bypass multiplexer (``u_scan_codec/_115_``). Its hold slack bounds how
+late ``core_clk`` may come. The flow stage ``5_6_shift_skew`` therefore puts a
+delay chain of 87 ``BUFx2_ASAP7_75t_R`` cells (``u_scan_codec/shift_skew_*``)
+before those two codec pins, moves no other cell, and routes the branch and
+the new nets again (88 nets). The tail's output drives a repair buffer
+(``load_slew14311``), whose net feeds only the two codec pins, and an inverter
+towards the ``ring_out_data[47]`` port. The chain goes behind the buffer, so
+the stage rewires the two codec pins alone, and the tail's functional load
+stays on the tail's own net with no added delay. The stage's report on the
+tail path in bypass shift, the shorter of the two shift paths, from ``make
+signoff`` on a clean checkout of 6559efc:
+
+.. list-table:: Tail of chain 31 to ``scan_out[3]``, bypass shift, ps (stage ``5_6_shift_skew``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slack
+     - Before the stage
+     - After the stage
+   * - Hold, FF / SS
+     - 93.8 / 225.3
+     - 1,063.0 / 2,166.9
+   * - Setup, SS / FF
+     - 5,611.9 / 5,802.6
+     - 3,095.2 / 4,658.2
+   * - Setup with ``ring_clk`` 1 ns late, SS / FF
+     -
+     - 2,095.2 / 3,658.2
+
+``make shift-skew`` moves each clock pin in turn late and early against the
+others in both shift modes at SS and FF, and finds the largest skew at which
+every check still passes. In ``make signoff`` on a clean checkout of 6559efc
+it passed 32 of 32 against the 1 ns target:
+
+.. list-table:: Largest skew, ps (``make shift-skew``)
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Pair and direction
+     - Compressed, SS / FF
+     - Bypass, SS / FF
+     - Limited by
+   * - ``core_clk`` late of ``ring_clk``
+     - 2,439.7 / 1,186.7
+     - 2,161.7 / 1,056.7
+     - hold at ``scan_out[3]``
+   * - ``core_clk`` early of ``ring_clk``
+     - 2,689.4 / 4,472.4
+     - 3,104.3 / 4,663.4
+     - setup at ``scan_out[3]``
+   * - ``core_clk`` late of ``tck``
+     - 5,729.8 / 5,816.7
+     - 5,729.8 / 5,816.7
+     - setup at the TAP link's synchronizer input
+   * - ``core_clk`` early of ``tck``
+     - 5,583.6 / 5,793.7
+     - 5,583.6 / 5,793.7
+     - setup at the MBIST link's synchronizer input
+
+The report has no row for ``ring_clk`` against ``tck``. The least margin is
+56.7 ps over the target, on the tail path in bypass shift at FF, for which
+the stage's own report gave 1,063.0 ps of hold slack.
+
 ``make scan-timing-skew`` runs the shift bench of ``scan-timing`` with the
 tester clock reaching each clock pin through its own delay: each pin in turn
 1 ns late, then 1 ns early (the other two late), at SS and FF, so 12 runs,
@@ -900,8 +967,8 @@ all three clock pins are low and have had no edge for 10 ns, and that none of
 them has an edge in the 10 ns after it. The check fails if no change is seen.
 With ``SHIFT_MODE_CHANGE_RUNNING=1`` the bench changes ``test_bypass`` at a
 falling edge with the clocks running, and ``make scan-shift`` on the layout of
-release 1.1 (commit eb96192) then failed this check alone, with 76 passed and
-1 failed.
+release 1.1 then failed this check alone, with 76 passed and 1 failed, at
+commit eb96192 and again at ec57d5f.
 
 The kit's scan flop model checks D setup and hold whatever SE is. Each run
 sorts the violations that the models print by the flop table: D of a scan
@@ -913,10 +980,28 @@ output to be the SI value, since every scan flop reaches the unload.
 
 ``make scan-timing-skew-sample`` makes the run with ``ring_clk`` early at FF
 alone, which is the way that the ring's chain tail into ``scan_out[3]``
-binds. With ``scan_en`` dropped for one cycle of the compressed shift
+binds. CI runs it, and ``make signoff`` runs neither it nor the whole set, so
+their figures are still those of release 1.3, on the skew ECO's layout, whose
+delay chain of 86 cells the flow stage now builds:
+
+.. list-table:: Skewed shift, release 1.3 (run record *Release 1.3*)
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Target
+     - Commit
+     - Result
+   * - ``scan-timing-skew-sample``
+     - ec57d5f
+     - 78 passed, 0 failed, no timing violation (1,349 s)
+   * - ``scan-timing-skew``
+     - 701b7b0
+     - 12 runs of 77 checks passed (924 items), no timing violation (3,738 s)
+
+With ``scan_en`` dropped for one cycle of the compressed shift
 (``SKEW_DROP_PORT=scan_en``) the shift conditions failed at all three clocks,
 and with ``SCAN_CUT_CHAIN=31`` chain 31 and ``scan_out[3]`` failed in both
-modes.
+modes (recorded at commit d697be7).
 
 Plain flops under the shift hold cut
 ------------------------------------
@@ -933,46 +1018,38 @@ The flops are those of kind plain in the flop table of
 flops other than scan flops whose D pins the cut covers, each on the same
 clock.
 
-.. list-table:: Plain flops under the cut
+.. list-table:: Plain flops under the cut (``make shift-cut-trace`` in ``make signoff`` on a clean checkout of 6559efc)
    :header-rows: 1
-   :widths: 14 56 15 15
+   :widths: 16 66 18
 
    * - Clock
      - Kind
-     - Release 1.1
-     - Skew ECO
+     - Flops
    * - ``core_clk``
      - Reset synchronizer (``u_core_reset_sync``)
-     - 2
      - 2
    * - ``ring_clk``
      - Reset synchronizer (``u_ring.u_ring_reset_sync``)
      - 2
-     - 2
    * - ``tck``
      - TAP register
-     - 70
      - 75
    * - ``tck``
      - TAP reset synchronizer (``u_tap.u_reset_sync``)
      - 2
-     - 2
    * - ``tck``
      - First stage of the TAP's status and handshake synchronizers
-     - 7
      - 7
    * - ``tck``
      - Later stage of the same synchronizers
      - 7
-     - 7
    * - All
      -
-     - 90
      - 95
 
-The skew ECO keeps the first ECO's TAP, whose patch adds the five registers
-``done_checked``, ``done_confirmed``, ``start_pending``, ``status_filling`` and
-``status_known``.
+The TAP registers include the five of the MBIST status logic
+(``done_checked``, ``done_confirmed``, ``start_pending``, ``status_filling``
+and ``status_known``), which releases 1.0 and 1.1 lack.
 
 The trace reads each shift mode's own constraints, which set ``test_mode`` to
 1 and ``test_bypass`` to 0 in compressed and 1 in bypass shift. It also sets
@@ -984,22 +1061,22 @@ where the timer still sees it sensitized, so a gate input held at its
 controlling value blocks it. It stops at every pin of a flop, latch, clock gate
 or SRAM and at the output ports. Any of these targets fails the check:
 
-.. list-table:: Targets, on both layouts
+.. list-table:: Targets
    :header-rows: 1
    :widths: 70 30
 
    * - Target
      - Pins
    * - SI of a scan flop
-     - 17,652
+     - 19,154
    * - SE of a scan flop
-     - 17,652
+     - 19,154
    * - ENA and SE of a clock gate
      - 240 each
    * - D of a lockup latch
      - 1
    * - Codec inputs in the fan-out of ``test_mode`` and ``test_bypass``
-     - 8 and 47
+     - 8 and 20
    * - ``scan_out``
      - 4
 
@@ -1009,52 +1086,36 @@ does an SE pin that the timer does not see at 1 or a codec input that it does
 not see as constant. The D pin of a scan flop may be reached, and so may the D
 pin of another plain flop, because that flop is traced too.
 
-.. list-table:: ``make shift-cut-trace`` at commit f2edd6d
-   :header-rows: 1
-   :widths: 30 34 18 18
-
-   * - Layout
-     - Arguments
-     - Result
-     - Time
-   * - Release 1.1 (``build/flow``)
-     - none
-     - 12 passed, 0 failed
-     - 79 s
-   * - Skew ECO (``build/eco2/flow``)
-     - those of its sign-off (``SIGNOFF_ECO2_ARGS``)
-     - 12 passed, 0 failed
-     - 84 s
-
-The times are those of runs that found the netlist written from the DEF and
-the flop table already in the build folder. Writing both added about 50 s on
-the skew ECO's layout.
-
-No plain flop reached a target in either mode on either layout. The TAP's
-flops reached D pins of other plain flops, ``tap_tdo``, and four D pins of
-scan flops, which are the first stages of the MBIST controller's start and
-handshake synchronizers. The first stage of each reset synchronizer reached
-only its second stage, and the second stage reached nothing, because
-``test_mode`` selects the reset port at the synchronizer's output.
+In ``make signoff`` on a clean checkout of 6559efc the trace passed 12 of 12
+checks in 169 s, including writing the flop table. No plain flop reached a
+target in either mode. The TAP's flops reached 656 D pins of other plain
+flops, ``tap_tdo``, and four D pins of scan flops, which are the first stages
+of the MBIST controller's start and handshake synchronizers. The first stage
+of each reset synchronizer reached only its second stage, and the second
+stage reached nothing, because ``test_mode`` selects the reset port at the
+synchronizer's output. Every one of the 19,394 SE pins was seen at 1 and all
+28 codec inputs as constant.
 
 The result rests on the constants. With them left out, in a copy of the
-script run by hand on release 1.1, the second stage of ``u_core_reset_sync``
-reached the ENA pins of 80 clock gates through that multiplexer. The cut on
-that flop therefore holds only while ``test_mode`` is high, which the tester
-must keep through a shift (see `Scan`_) and the skewed shift bench asserts at
-every rising clock edge.
+script run by hand on the layout of release 1.1 (recorded at commit 9663141),
+the second stage of ``u_core_reset_sync`` reached the ENA pins of 80 clock
+gates through that multiplexer. The cut on that flop therefore holds only
+while ``test_mode`` is high, which the tester must keep through a shift (see
+`Scan`_) and the skewed shift bench asserts at every rising clock edge.
 
 With ``SHIFT_CUT_BAD=1`` the trace first puts an XOR of the QN of
 ``u_tap.data_shift[0]`` into the SI net of the core scan flop ``banks_empty``.
-On both layouts each mode then failed, with 10 passed, 2 failed in all, and
-named the path (release 1.1)::
+On the layouts of release 1.1 and of the skew ECO of release 1.3, at commit
+f2edd6d, and on the layout of release 1.1 again at ec57d5f, each mode then
+failed, with 10 passed, 2 failed in all, and named the path (release 1.1)::
 
     FAIL shift_comp tck: 86 plain flops traced, 1 reaching 1 target pin, reached 1 output port, 557 plain flop D, 4 scan flop D, 1 scan flop SI (target)
       u_tap.data_shift[0]$_DFFE_PN0P_ reaches scan flop SI banks_empty$_SDFF_PP0_/SI: u_tap.data_shift[0]$_DFFE_PN0P_/QN -> shift_cut_bad/B -> shift_cut_bad/Y -> banks_empty$_SDFF_PP0_/SI
 
-A copy of the script run by hand with the same XOR in front of the codec's
-inverter of ``test_bypass`` failed the constants check (54 of 55 codec inputs
-constant) and found that codec input and ``scan_out[1]``.
+A copy of the script run by hand on release 1.1 (recorded at commit
+9663141), with the same XOR in front of the codec's inverter of
+``test_bypass``, failed the constants check (54 of 55 codec inputs constant)
+and found that codec input and ``scan_out[1]``.
 
 The trace stops at flops and latches. A value that passes through another
 plain flop is covered by that flop's own trace, and a scan flop does not take
@@ -1088,14 +1149,14 @@ violations are counted only.
 Results
 -------
 
-``scan-shift``, ``four-state``, ``mbist-netlist``, ``reset-timing``,
-``mbist-timing`` and ``scan-timing`` ran in ``make signoff`` of release 1.1
-(commit df005f4) on its routed layout, and ``check-chain-table`` on the same
-layout at commit c4dfa0a. ``mbist-cycles`` ran at commit 7c3bb2a on the RTL,
-which is frozen. The layout simulations read the netlist written from
+The layout checks below ran in ``make signoff`` on a clean checkout of
+6559efc (release 1.4), on its routed layout ``6_final``, beside the sign-off
+command's own run. The layout simulations read the netlist written from
 ``build/flow/6_final.def``, the chain table check reads the flow's
-``6_final.v``, ``four-state`` also reads the synthesized netlist
-``build/synth/vsc.v``, and ``mbist-cycles`` reads the RTL.
+``6_final.v``, and ``four-state`` also reads the synthesized netlist
+``build/synth/vsc.v``. ``make mbist-cycles`` and ``make mbist-status-race``
+read the RTL, the first at commit 6559efc outside ``make signoff``. The time
+is the wall time of each step.
 
 .. list-table::
    :header-rows: 1
@@ -1108,49 +1169,79 @@ which is frozen. The layout simulations read the netlist written from
      - Time
    * - ``scan-shift``
      - ``6_final``
-     - Chain trace against the chain list, 32 chains and 4 outputs in compressed shift, 32 chains and 4 bypass chains
-     - 73 passed, 0 failed
-     - 24 s
+     - Chain trace against the chain list, 32 chains and 4 outputs in compressed shift, 32 chains and 4 bypass chains, the shift conditions at each clock pin, the mode change with the clocks stopped
+     - 77 passed, 0 failed
+     - 44 s
    * - ``check-chain-table``
      - ``6_final``
      - Header, rows, elements, clocks, links, codec, summary tables
      - 7 passed, 0 failed
-     - 11 s
+     - 12 s
    * - ``four-state``
      - synthesized and ``6_final``
      - 13 control outputs each
      - 26 passed, 0 failed
-     - 6 s
+     - 11 s
    * - ``mbist-netlist``
      - ``6_final``
      - IDCODE, start, busy, done within 2,660 ns, not refused, fail bits, without and with a fault in macro 7
      - 12 passed, 0 failed
-     - 6 s
+     - 11 s
    * - ``mbist-cycles``
      - RTL
      - The same two runs, with the counts below
      - 2 passed, 0 failed
      - 2 s
+   * - ``mbist-status-race``
+     - RTL
+     - Eleven MBIST_STATUS cases at the 740 ps and 40 ns core clocks
+     - 11 passed, 0 failed
+     - 51 s
    * - ``mbist-timing``
      - ``6_final`` with SDF at SS and FF
      - The ``mbist-netlist`` checks with the stated release, without and with a fault in macro 7, and the release on the ``tck`` edge, each with annotation and timing checks
      - 52 passed, 0 failed
-     - 55 s
+     - 100 s
+   * - ``mbist-status-timing``
+     - ``6_final`` with SDF at SS and FF
+     - MBIST_STATUS captured at each TCK from U + 92 to U + 104, see `Status read around done`_
+     - 14 passed, 0 failed
+     - 340 s
    * - ``reset-timing``
      - ``6_final`` with SDF at SS and FF
      - Windows of the 51 flops with an asynchronous reset, the three stated releases against each window at each corner
      - 8 passed, 0 failed
-     - 16 s
+     - 33 s
    * - ``scan-timing``
      - ``6_final`` with SDF at SS and FF
-     - Compressed and bypass shift of every chain at 10 ns, with annotation and timing checks
-     - 148 passed, 0 failed
-     - 696 s
+     - Compressed and bypass shift of every chain at 10 ns, the shift conditions and the mode change, with annotation and timing checks
+     - 156 passed, 0 failed
+     - 1,184 s
+   * - ``scan-enable-delay``
+     - ``6_final`` with parasitics
+     - Delay of ``scan_en`` to every SE pin at SS and FF, see `Load, unload and capture`_
+     - pass
+     - 19 s
+   * - ``shift-skew-stage``
+     - ``5_6_shift_skew``
+     - The stage's changes and the tail path's slack, see `Shift with skew between the clock pins`_
+     - pass
+     - 4 s
+   * - ``shift-skew``
+     - ``6_final`` with parasitics
+     - Largest skew of each clock pin, late and early, in both shift modes at SS and FF
+     - 32 passed, 0 failed
+     - 32 s
+   * - ``shift-cut-trace``
+     - ``6_final``
+     - Flop table, targets, constants and the trace of each clock's plain flops, in both shift modes
+     - 12 passed, 0 failed
+     - 169 s
 
 In ``mbist-timing`` the violations of the runs with the release on the
 ``tck`` edge are counted, not failed:
 
-.. list-table:: Timing violations from 70 ns on, ``make mbist-timing`` in ``make signoff`` of release 1.1
+.. list-table:: Timing violations from 70 ns on, ``make mbist-timing`` in ``make signoff`` on a clean checkout of 6559efc
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1161,19 +1252,22 @@ In ``mbist-timing`` the violations of the runs with the release on the
      - 0, 0
      - 0, 0
    * - ``edge`` (release on the ``tck`` edge)
-     - 3 hold violations at the two stages of the TAP's reset synchronizer
-       (``u_tap.u_reset_sync``), counted only
-     - 0
+     - 0, counted only
+     - 0, counted only
    * - First stages of data synchronizers, not counted
-     - 8, 8, 2
-     - 8, 8, 2
+     - 12, 12, 2
+     - 4, 4, 0
 
 Every check of the ``edge`` runs passed at both corners: the TAP was in
 Test-Logic-Reset with every listed register at its reset value, no control
 output was unknown in the 149 ``core_clk`` cycles from the release, and IDCODE
-read ``0x10A7C001``.
+read ``0x10A7C001``. The ``edge`` runs printed no violation because the
+release on the edge lies before the window on this layout (see `Reset
+release`_). On the layout of release 1.1 (``make signoff`` of commit df005f4)
+they gave 3 hold violations at SS at the two stages of the TAP's reset
+synchronizer (``u_tap.u_reset_sync``) and passed the same checks.
 
-.. list-table:: MBIST counts from ``make mbist-cycles``
+.. list-table:: MBIST counts from ``make mbist-cycles`` at commit 6559efc
    :header-rows: 1
    :widths: 60 40
 
@@ -1193,6 +1287,10 @@ read ``0x10A7C001``.
      - 97 TCK
    * - TCK cycles with done seen and the fail bits not yet taken, with the fault in macro 7
      - 1
+
+The counts are the same as at commit 7c3bb2a, on the RTL of releases 1.0 and
+1.1. The TCK with done seen and the fail bits not yet taken now stays inside
+the TAP and does not reach MBIST_STATUS, which shows done three TCK later.
 
 Each check was seen to fail on a bad input, on the layout and RTL of its time,
 and the table gives the commit that recorded it. The bad netlists of the
@@ -1290,11 +1388,17 @@ Not checked here
   with the layout's delays without a derate and with the typical-only SRAM
   delays at both corners, so setup and hold margins rest on sign-off timing.
   The capture patterns are random, so a pass does not show that the longest
-  paths (about 670 ps) were exercised.
+  paths (4.9 ps of setup slack at SS, ``make check-route`` in ``make
+  signoff`` on a clean checkout of 6559efc) were exercised.
 * A TAP flop that resolves late after a release of ``trst_n`` inside its
   window. The simulator reports the violation and keeps the flop's value, so
-  the ``edge`` runs show one outcome of the race. That the race changes no
-  state with TMS high is read from the RTL.
+  the ``edge`` runs showed one outcome of the race on the layout of release
+  1.1. On the layout of release 1.4 the release on the edge falls just before
+  the window, so no release inside it is simulated there. That the race
+  changes no state with TMS high is read from the RTL.
+* The skewed shift simulation on the layout of release 1.4. The skew that
+  the layout allows rests there on the timing of ``make shift-skew`` and on
+  the runs of release 1.3 (see `Shift with skew between the clock pins`_).
 * Releases of ``core_rst_n`` and ``ring_rst_n`` at other phases of their
   clocks, and any skew between the tester's clock and reset ports. The
   simulations drive the ports with no skew.
@@ -1313,9 +1417,6 @@ Not checked here
   TAP is covered by the IDCODE and MBIST reads. That their D hold, cut in the
   shift modes, cannot disturb a shift rests on the netlist trace of
   ``make shift-cut-trace`` and not on a simulation.
-* A read of MBIST_STATUS in the TCK after done reaches the TAP, on the netlist.
-  The probe saw the status register's inputs show done with fail bit 7 still 0
-  in that TCK. The RTL testbench captures the status through the TAP pins in
-  every TCK around done, and on the frozen RTL reads done with every fail bit 0
-  there. No netlist simulation has captured it, on a released layout or with
-  the ECO.
+* MBIST_STATUS on the netlist away from the end of one run at 740 ps. The
+  cases with a 40 ns core clock, resets in mid-run, refused starts and starts
+  given while busy is shown run on the RTL only (``make mbist-status-race``).
