@@ -487,13 +487,13 @@ fail bit is 0.
      - Staging SRAM for offsets
 
 A start clears done, refused and every fail bit. It is refused while a pass is
-open or a preemption or resume is in progress, from the core edge after the one
-that accepts START, RESUME or the preemption (*Alkmaar-VSC interface*, section
-Where requests meet), and ignored while MBIST runs. While busy
-is set ``prim_ready`` stays low and the ring refuses START and RESUME. The
-start and the results cross between ``tck`` and ``core_clk`` through
-synchronizers, so the counts in TCK below hold for a 20 ns ``tck`` and a 740 ps
-``core_clk`` (the ``mbist`` mode), with ``test_mode`` and ``scan_en`` low.
+open or a preemption or resume is in progress, from the core edge after the
+one that accepts START, RESUME or the preemption (*Alkmaar-VSC interface*,
+section Where requests meet), and ignored while MBIST runs. While busy is set
+``prim_ready`` stays low and the ring refuses START and RESUME. The start and
+the results cross between ``tck`` and ``core_clk`` through synchronizers, so
+the counts in TCK below hold for a 20 ns ``tck`` and a 740 ps ``core_clk``
+(the ``mbist`` mode), with ``test_mode`` and ``scan_en`` low.
 
 .. list-table:: MBIST run read through the TAP
    :header-rows: 1
@@ -864,8 +864,7 @@ MBIST_STATUS rules on the RTL, at the 740 ps and 40 ns core clocks.
      - 7 passed, 0 failed
 
 At both corners done reached the TAP at U + 96, and no timing violation was
-reported outside the first stages of the synchronizers. The two corners took
-334 s together.
+reported outside the first stages of the synchronizers.
 
 The case fails on releases 1.0 and 1.1, whose TAP takes the fail bits one TCK
 after done (see `MBIST`_). On the layout of release 1.1 both corners read busy
@@ -1138,13 +1137,21 @@ reference. A value that the reference leaves unknown is masked and counted
 by group (TAP handshake, other synchronizer stages, SRAM wrappers), and an
 unknown outside these groups fails. ``trst_n`` is held low, as `Scan`_
 describes. With ``trst_n`` high (``CAPTURE_OPTIONS=+trst_high``) four flops
-of the MBIST end of the TAP handshake are unknown, because the TAP's live and
-request flops are off the chains and never reset.
+of the MBIST end of the TAP handshake were unknown in runs on the layout of
+release 1.1, because the TAP's live and request flops are off the chains and
+never reset.
 
 With the pulses 400 ps apart (``CAPTURE_PULSE_PS=400``) at SS, 16 of the 17
 patterns differed from the reference in 308 to 985 strobes each, and the
 single-pulse pattern matched. At any spacing other than 740 ps the timing
-violations are counted only.
+violations are counted only. Both bad inputs ran on the layout of release 1.1
+while the bench was written (commits a097c8d to 292631d).
+
+In ``make signoff`` on a clean checkout of 6559efc the target passed 51 of 51
+at SS and FF. All 19,154 scan flops after each load and each capture, and all
+2,404 ``scan_out`` strobes of each unload, were equal to the reference. The
+reference left no bit unknown, so nothing was masked in any group, and no
+timing violation was printed.
 
 Results
 -------
@@ -1237,6 +1244,11 @@ is the wall time of each step.
      - Flop table, targets, constants and the trace of each clock's plain flops, in both shift modes
      - 12 passed, 0 failed
      - 169 s
+   * - ``capture-timing``
+     - ``6_final`` with SDF at SS and FF
+     - 17 patterns, the flop states after each load and capture and every strobe against the run without delays, with annotation and timing checks
+     - 51 passed, 0 failed
+     - 949 s
 
 In ``mbist-timing`` the violations of the runs with the release on the
 ``tck`` edge are counted, not failed:
@@ -1388,8 +1400,7 @@ Not checked here
   with the layout's delays without a derate and with the typical-only SRAM
   delays at both corners, so setup and hold margins rest on sign-off timing.
   The capture patterns are random, so a pass does not show that the longest
-  paths (4.9 ps of setup slack at SS, ``make check-route`` in ``make
-  signoff`` on a clean checkout of 6559efc) were exercised.
+  paths (``make worst-paths``) were exercised.
 * A TAP flop that resolves late after a release of ``trst_n`` inside its
   window. The simulator reports the violation and keeps the flop's value, so
   the ``edge`` runs showed one outcome of the race on the layout of release
