@@ -370,42 +370,43 @@ Die and core
 ------------
 
 The core is a 1.6:1 rectangle sized for 62% utilization, counting macros and
-cells. The floorplan stage derives it from the synthesized netlist of the
-frozen RTL at ``BINS`` = 64, with each flop counted at the area of the scan
-flop that replaces it. The macros take ``16 * 280.9 + 2 * 361.2 + 2 * 1556.1
-= 8,329 um2`` by their abstracts.
+cells. The floorplan stage derives it from the synthesized netlist at
+``BINS`` = 64, with each flop counted at the area of the scan flop that
+replaces it. The macros take ``16 * 280.9 + 2 * 361.2 + 2 * 1556.1 = 8,329
+um2`` by their abstracts.
 
-.. list-table:: Frozen outline, from the synthesis of the frozen RTL
+.. list-table:: Outline of release 1.4, from its synthesis
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Standard cells after synthesis
-     - 90,475, of them 17,742 flops
-   * - Cell area, flops as ``DFFHQNx1``
-     - 12,478 um2
-   * - Added by the scan flops (``SDFHx1``, 0.3645 against 0.2916 um2)
-     - 1,293 um2
+     - 95,514, of them 19,249 registers
+   * - Cells, flops at the area of their scan flops
+     - 14,756 um2
    * - Macros
      - 8,329 um2
    * - Cells and macros
-     - 22,100 um2
+     - 23,085 um2
    * - Core area at 62%
-     - 35,645 um2
-   * - Core height, ``sqrt(35,645 / 1.6)`` rounded to the 2.16 um macro grid
-     - 69 x 2.16 = 149.04 um
+     - 37,234 um2
+   * - Core height, ``sqrt(37,234 / 1.6)`` rounded to the 2.16 um macro grid
+     - 71 x 2.16 = 153.36 um
    * - Core width, 1.6 x height rounded to the 0.054 um site
-     - 4,416 sites = 238.464 um
+     - 4,544 sites = 245.376 um
    * - Core
-     - 238.464 x 149.04 um = 35,541 um2 (62.2%)
+     - 245.376 x 153.36 um = 37,631 um2 (61.3%)
    * - Die, core plus 2.16 um (eight rows) on every side
-     - 242.784 x 153.36 um = 37,233 um2
+     - 249.696 x 157.68 um = 39,372 um2
 
-The die stays under the specification's outline of 37,250 um2. The 2.16 um
-grid keeps the macros' M4 pins on tracks (see Placement). Placement adds taps,
-tie cells, buffers and the clock trees, and the routed block holds about
-104,400 standard cells at 66% of the core.
+The frozen RTL of releases 1.0 to 1.3 gave 90,475 cells and a die of 242.784
+x 153.36 um (37,233 um2). The mends of release 1.4 add about 1,500 registers,
+most of them in the third read engine and the deeper engine buffers, and the
+die grows by 5.7% with them, because the outline follows the netlist at 62%.
+The 2.16 um grid keeps the macros' M4 pins on tracks (see Placement).
+Placement adds taps, tie cells, buffers and the clock trees, and the routed
+block holds about 111,450 standard cells at 66% of the core.
 
 The planned size was about 80,000 cells at 128 bins, from an estimate of 450
 to 570 cells a bin. The first synthesis at three sizes (run record *Trial
@@ -469,10 +470,12 @@ about 76 um, half of the east edge, so pin count does not size the die.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 27cabad. The frozen floorplan has a die of
-242.784 x 153.36 um and a core of 238.46 x 149.04 um, with 64.1% utilization
-of cells, taps and macros after placement. After the freeze an RTL change
-needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 27cabad for releases 1.0 to 1.3. Release 1.4
+changes it for three faults, each with a failing test (run record *Release
+1.4*), and its floorplan has a die of 249.696 x 157.68 um and a core of
+245.376 x 153.36 um, with 64% utilization of cells, taps and macros after
+placement. An RTL change needs a reason from a report, a review or a failing
+test.
 
 Routing
 -------
