@@ -1396,10 +1396,13 @@ module vsc_tb;
   // - a bypass chain passes a pulse to its own output alone, at its width
   // - a bypass chain that answers in the same cycle holds no flops and must
   //   not invert
-  // A chain is taken to hold at most 600 flops, a bypass chain at most 4,800.
+  // A chain is taken to hold at most 700 flops, a bypass chain at most 5,600.
+  // Wait for that bound rather than the longest chain of one layout, because
+  // restitching moves chain lengths. With 32 chains balanced within 4 flops it
+  // holds for up to 22,307 scan flops, against 19,154 in release 1.4.
   // Inputs change and outputs are sampled on the falling core clock edge, away
   // from the shift edges.
-  localparam int CHAIN_BOUND = 600;
+  localparam int CHAIN_BOUND = 700;
   localparam int BYPASS_BOUND = 8 * CHAIN_BOUND;
   localparam int STEADY_CYCLES = 8;
 
