@@ -416,7 +416,8 @@ controller and the scan codec were connected. ``BINS`` = 64 is the smallest
 size that the requirements accept, so the block stays above the planned size.
 The frozen RTL with the test units gives 93,702 cells with every unit kept
 (``make units``) and 90,475 in the flat synthesis that the layout is built
-from, which optimizes across the unit boundaries. The 6,300 cells between the
+from, which optimizes across the unit boundaries. The RTL of release 1.4
+gives 95,514 in the flat synthesis. The 6,300 cells between the
 first count and today's count with units kept were not traced to a change.
 At 64 bins the core still holds two rows of bank SRAMs (33.6 um each) but not a stack of four.
 
@@ -778,7 +779,7 @@ Scan
 Every flop except the reset synchronizers and the TAP is a scan flop. The flow
 stitches 32 chains after placement, in placement order, balanced within 4
 flops, with a lockup latch wherever a chain changes clock. The routed block
-has 17,652 scan flops, so a chain holds 550 to 554 of them.
+of release 1.4 has 19,154 scan flops, so a chain holds 597 to 601 of them.
 
 Four scan inputs reach the chains through an XOR spreader and four scan outputs
 through an XOR compactor, as *An Innovative Test Data Compression Method Using
@@ -786,8 +787,8 @@ Scan Chain Compaction* describes. Four inputs give eight odd XOR combinations,
 so four chains load the same bits (a compatible group in that paper's terms),
 and ATPG must treat them as one. The matrices are in *Alkmaar-VSC interface*,
 section Scan. ``test_bypass`` concatenates the chains into four chains of
-eight for diagnosis, 4,407 to 4,418 flops each. At 100 MHz a compressed load
-of 554 shifts takes 5.5 us and a bypass load of 4,418 shifts 44 us
+eight for diagnosis, 4,784 to 4,795 flops each. At 100 MHz a compressed load
+of 601 shifts takes 6.0 us and a bypass load of 4,795 shifts 48 us
 (*Alkmaar-VSC test access*).
 
 Test mode masks the SRAM outputs to 0 and bypasses the reset synchronizers, so
