@@ -19,7 +19,15 @@ foreach inst [$block getInsts] {
 set core_area [expr {$cell_area / $core_utilization}]
 set core_height [expr {$macro_grid_y * round(sqrt($core_area / $aspect_ratio) / $macro_grid_y)}]
 set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
-puts [format "floorplan: cells and macros %.0f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+
+# The die never grows past the specification's outline. A netlist larger than
+# the one the outline was derived from starts above 62% instead.
+while {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin) > $die_area_limit} {
+  set core_height [expr {$core_height - $macro_grid_y}]
+  set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+}
+puts [format "floorplan: cells and macros %.0f um2, core %.3f x %.3f um, %.1f%% at the start" $cell_area $core_width $core_height \
+  [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
