@@ -104,97 +104,112 @@ The layout
 ----------
 
 The flow ran from synthesis to GDS on the new RTL in about 13 minutes at
-eight threads. The skew delay stage found the tail path from
-``u_ring.ring_out_data[47]`` to ``scan_out[3]`` by query. The tail's net also
-feeds a functional inverter towards its port, so the delay goes before the
-codec's two pins alone and the functional load stays where it was.
+eight threads. The skew delay stage finds the tail path from the ring's
+chain tail into ``scan_out[3]`` by query. The tail's net also feeds a
+functional inverter towards its port, so the delay goes before the codec's
+two pins alone and the functional load stays where it was.
 
-.. list-table:: Release 1.3 (skew ECO's layout) against release 1.4
+The first layout sized the core for 62%, as the floorplan stage always had.
+The mends add about 1,500 registers, so the die grew to 249.696 x 157.68 um
+(39,372 um2). Its whole sign-off run (``make signoff`` on a clean checkout
+of 6559efc) failed two checks and passed every other::
+
+   FAIL  gatesim      23 of 24 items passed, 6266 s
+           fail final/test=ring_tap: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 11463.453 ns:
+           compressed shift with scan_in 0001: scan_out 0000 after 600 cycles, then 1010
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 39372 (at most 37250)
+   SIGNOFF FAIL vsc (not signed off): 25 passed; failed: gatesim, goals; ...
+
+* ``gatesim``: the bench's scan port check waits for chains of at most 600
+  flops, and that layout has chains of up to 601. The bound is now 700, which
+  covers 32 chains balanced within 4 flops up to 22,307 scan flops. The run
+  of the bench on that routed netlist with the old bound fails as above, and
+  with the new one passes from all four start states.
+* ``goals``: the die outline of 37,250 um2 is a limit of the specification.
+  The floorplan stage now sizes the core for 62% but never past the outline,
+  so release 1.4 keeps the core of 238.464 x 149.04 um and starts at 65.0%.
+
+In the kept outline the flow's own timing improved, but the legalization
+around the clock tree and its hold buffers moves the flops after the chains
+were ordered on the placement, and the scan path grew past its limit.
+
+.. list-table:: The three floorplans
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
-     - Release 1.3
-     - Release 1.4
-   * - Cells after synthesis
-     - 90,475 (frozen RTL)
-     - 95,514, of them 19,249 registers
-   * - Die
-     - 242.784 x 153.36 um
-     - 249.696 x 157.68 um
-   * - Standard cells, placed and routed (``check-route``)
-     - 104,465
-     - 111,454
-   * - Scan flops, chains
-     - 17,652, 550 to 554 a chain
-     - 19,154, 597 to 601 a chain
-   * - Skew delay cells
-     - 86 (ECO)
-     - 87 (stage ``5_6_shift_skew``), 88 nets routed again
+     - 62%, die 39,372 um2 (6559efc)
+     - 65%, kept outline (ace810c, released)
+     - 65%, chains ordered again after the tree (not kept)
    * - Setup WNS at SS, flow's own timing
-     - +8.4 ps
-     - +4.9 ps (``u_ckpt.r_data[61]``)
+     - +4.9 ps
+     - +13.2 ps
+     - +13.1 ps
    * - Hold WNS at FF, flow's own timing
-     - +11.4 ps
      - +10.8 ps
-   * - Setup WNS, sign-off
-     - +15.0 ps
-     - +1.6 ps (``axi_rdata[84]`` to ``u_ckpt.r_data[84]``, func, capture
-       and mbist at SS)
-   * - Hold WNS, sign-off
-     - +7.9 ps
-     - +8.7 ps (``ring_rst_n`` to the ring's reset synchronizer, shift
-       modes at FF)
-   * - SLVT share
-     - 10.2%
-     - 9.7%
-   * - Router DRC, overflow
-     - 0, 0
-     - 0, 0
+     - +12.7 ps
+     - +11.8 ps
+   * - Standard cells, placed and routed
+     - 111,454
+     - 110,539
+     -
+   * - Chain links at placement, after the tree
+     - 20,850 um, 21,315 um routed
+     - 20,453 um, 35,367 um
+     - 20,453 um, 26,469 um
+   * - Scan path, routed (limit 3%)
+     - 2.99%
+     - 4.62%
+     - 3.55%
+   * - Sign-off goal ``die_area_um2`` (at most 37,250)
+     - 39,372, failed
+     - 37,233
+     - 37,233
 
-The worst setup path is an AXI read data input into the checkpoint unit's
-read register, with the 400 ps input budget, as in release 1.3
-(``axi_rvalid`` to ``u_ckpt.r_data[7]``). The larger die lengthens its wire
-from the east edge. The project's ``make worst-paths`` reads -2.1 ps on the
-path to ``u_ckpt.r_data[61]`` and ``make check-views`` -1.45 ps in the
-views, both with their own timing setup, while the sign-off command's
-timing, which judges, reads +1.6 ps.
-
-.. code-block:: text
-
-   Startpoint: axi_rdata[84] (input port clocked by core_clk)
-   Endpoint: u_ckpt.r_data[84]$_DFFE_PP_
-                                           0.9132   data arrival time
-                                           0.9148   data required time
-                                           0.0016   slack (MET)
+Ordering the chains once more at the end of the tree stage (the stitch
+script's reorder on the legal places, then hold repair and legalization)
+rewired 11,635 links and took 2,093 hold buffers off them, but the hold repair
+after it and the last legalization gave part of it back, and 3.55% still
+misses. That run was not taken into the release, because a new whole sign-off
+run would not have finished in the time left. The scan path stays in
+``signoff/pending`` as ``scan-wirelength-final`` with its figure and cause,
+and the block is not signed off at 1.4.
 
 Own checks
 ----------
 
-``make signoff`` on a clean checkout of 6559efc ran the project's own checks
-beside the sign-off run: 23 passed and 2 missed, both listed.
+``make signoff`` on a clean checkout of ace810c ran the project's own checks
+beside the sign-off run: 22 passed, the scan path missed, and the two listed
+screens missed.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Check
-     - Result on release 1.4
+     - Result on the released layout (ace810c)
    * - ``scan-wirelength-final``
-     - 2.99% of 821,066 um routed (limit 3%)
+     - missed: 4.62% of 824,985 um routed (limit 3%), listed
    * - ``scan-wirelength`` (screen, listed)
-     - 3.36% of the placement estimate
+     - 3.40% of the placement estimate
    * - ``ir-shifted`` (screen, listed)
-     - VDD 3.36%, VSS 4.06% at the CI's estimated power (164.9 mW of cells)
-   * - ``shift-skew``
-     - 32 of 32, least margin 1,056.7 ps (bypass shift, FF)
+     - VDD 3.36%, VSS 4.40% at the CI's estimated power (163.3 mW of cells)
+   * - ``ir``
+     - VDD 2.54%, VSS 2.43% at the CI's estimated power, bumps aligned
+   * - ``shift-skew``, ``shift-skew-stage``
+     - 32 of 32, least margin 1,051 ps; 85 delay cells, 86 nets routed again
    * - ``clock-report-final``
-     - ``core_clk`` spread 32.5 ps at SS and 28.2 ps at FF, insertion
-       265.6 ps at SS; ``ring_clk`` and ``tck`` spread at most 27.2 ps
+     - ``core_clk`` spread 31.5 ps at SS and 19.4 ps at FF, insertion
+       262.4 ps at SS; ``ring_clk`` and ``tck`` spread at most 27.6 ps
    * - ``scan-shift``, ``scan-timing``, ``capture-timing``
      - 77, 156 and 51 passed, no failure
    * - ``mbist-netlist``, ``mbist-timing``, ``mbist-status-timing``
      - 12, 52 and 14 passed
+   * - ``scan-enable-delay``
+     - ``scan_en`` reaches every SE pin within 1.52 ns at SS through 1,280
+       buffers and inverters, up to 17 in series
    * - ``mbist-status-race``, ``shift-cut-trace``, ``four-state``,
-       ``reset-timing``, ``equiv``, ``check-views``, ``check-route``
+       ``reset-timing``, ``equiv``, ``check-views``, ``check-route``,
+       ``check-chain-table``, ``modes-final``, ``shift-crossings``
      - pass

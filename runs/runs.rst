@@ -310,3 +310,24 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 104,430
      - *Release 1.3*
+   * - release 1.4, first layout at 62%, ``make signoff`` on a clean checkout
+       of 6559efc
+     - whole sign-off run with ``--record``: SIGNOFF FAIL on ``gatesim`` (a
+       bench bound) and the goal ``die_area_um2`` (39,372 um2)
+     - +4.9; sign-off +1.6
+     - 0
+     - +10.8; sign-off +8.7
+     - 0
+     - 0
+     - 111,454
+     - *Release 1.4*
+   * - release 1.4 in the kept outline, ``make signoff`` on a clean checkout
+       of ace810c
+     - layout to GDS, own checks (the scan path misses), whole sign-off run
+     - +13.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 110,539
+     - *Release 1.4*
