@@ -1148,7 +1148,7 @@ single-pulse pattern matched. At any spacing other than 740 ps the timing
 violations are counted only. Both bad inputs ran on the layout of release 1.1
 while the bench was written (commits a097c8d to 292631d).
 
-In ``make signoff`` on a clean checkout of 6559efc the target passed 51 of 51
+In ``make signoff`` on a clean checkout of ace810c the target passed 51 of 51
 at SS and FF. All 19,154 scan flops after each load and each capture, and all
 2,404 ``scan_out`` strobes of each unload, were equal to the reference. The
 reference left no bit unknown, so nothing was masked in any group, and no
@@ -1252,7 +1252,7 @@ of each step.
      - ``6_final`` with SDF at SS and FF
      - 17 patterns, the flop states after each load and capture and every strobe against the run without delays, with annotation and timing checks
      - 51 passed, 0 failed
-     - 949 s
+     - 848 s
 
 In ``mbist-timing`` the violations of the runs with the release on the
 ``tck`` edge are counted, not failed:
