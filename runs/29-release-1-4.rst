@@ -167,6 +167,12 @@ were ordered on the placement, and the scan path grew past its limit.
      - 37,233
      - 37,233
 
+In the sign-off run of the released layout (``make signoff`` on a clean
+checkout of ace810c) the slack check passed 111 of 111 items, with setup at
++5.9 ps (``axi_rdata[86]`` to ``u_ckpt.r_data[86]``, the at-speed modes at
+SS) and hold at +0.2 ps (``ring_rst_n`` to the first stage of the ring's
+reset synchronizer, the shift modes at FF). Both margins are thin.
+
 Ordering the chains once more at the end of the tree stage (the stitch
 script's reorder on the legal places, then hold repair and legalization)
 rewired 11,635 links and took 2,093 hold buffers off them, but the hold repair
