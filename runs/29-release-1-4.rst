@@ -219,3 +219,51 @@ screens missed.
        ``reset-timing``, ``equiv``, ``check-views``, ``check-route``,
        ``check-chain-table``, ``modes-final``, ``shift-crossings``
      - pass
+
+Sign-off of the released layout
+-------------------------------
+
+``make signoff`` on a clean checkout of ace810c, one whole run at a time at
+five jobs, with the own checks beside it:
+
+.. code-block:: text
+
+   PASS  slack        111 of 111 items passed, 3895 s
+   PASS  gatesim      24 of 24 items passed, 5083 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS vsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: build/signoff/schedule.tsv
+   :header-rows: 1
+   :widths: 20 16 16 24 24
+
+   * - Run
+     - Status
+     - Wall time
+     - Peak of its process tree
+     - Peak of the machine
+   * - ``vsc --record``
+     - 0
+     - 7,347 s
+     - 22.8 GB
+     - 28.7 GB
+   * - own checks
+     - 2 (the scan path; the pending row came after ace810c)
+     - 3,259 s
+     - 5.1 GB
+     - 29.5 GB
+
+The static drop at the workload's power is VDD 2.07% and VSS 1.89% at the
+aligned bumps (sign-off ``ir``), and VDD 2.22% and VSS 2.95% with the bump
+grid shifted 25 um (``make ir-workload``). The sign-off power is 192.8 mW.
+``runs/signoff.csv`` takes this run's figures. The release run with
+``--release`` did not run to its end in this round.
+
+Not checked or open
+-------------------
+
+* The routed scan path misses its target, as above, so the block is not
+  signed off at 1.4.
+* The whole set of 12 skewed shift runs was not run on this layout. CI runs
+  one (78 of 78 passed at ace810c).
+* Setup (+5.9 ps) and hold (+0.2 ps) margins at sign-off are thin.

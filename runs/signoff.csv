@@ -1,25 +1,38 @@
 name,figure,value
+vsc,bench_alternating_accept_window_ppc,0.5224
 vsc,bench_alternating_bound_ppc,0.4914
+vsc,bench_alternating_drained_ppc,0.4375
 vsc,bench_bits_per_primitive,45.77
 vsc,bench_cycles,4144
 vsc,bench_latency_cycles,5
+vsc,bench_occupancy_alternating_throughput_ppc,0.5253
+vsc,bench_occupancy_alternating_w_occupancy,0.9993
+vsc,bench_occupancy_mesh_throughput_ppc,0.987
+vsc,bench_occupancy_mesh_w_occupancy,0.9146
+vsc,bench_occupancy_rows_throughput_ppc,1
+vsc,bench_occupancy_rows_w_occupancy,0.9392
+vsc,bench_outstanding_ack_cycles,17294
+vsc,bench_outstanding_at_end,253
+vsc,bench_outstanding_at_request,252
+vsc,bench_outstanding_checkpoint_peak,255
+vsc,bench_outstanding_end_peak,255
 vsc,bench_throughput_ppc,0.9884
-vsc,bench_w_occupancy,0.3876
+vsc,bench_w_occupancy,0.3908
 vsc,bench_workload_end_ns,3412.6
 vsc,bench_workload_start_ns,346.1
-vsc,cell_area_um2,15014.8
+vsc,cell_area_um2,16068.9
 vsc,core_area_um2,35540.7
 vsc,die_area_um2,37233.4
-vsc,excepted_endpoints,54639
+vsc,excepted_endpoints,55415
 vsc,exceptions,28
-vsc,hold_slack_ns,0.00798
+vsc,hold_slack_ns,0.000205
 vsc,max_delays_ns,25.74
 vsc,period_ns,0.74
-vsc,power_mw,188.856
-vsc,setup_slack_ns,0.014999
-vsc,synth_cells,90475
-vsc,timed_endpoints,227262
-vsc,wire_length_um,754671
+vsc,power_mw,192.784
+vsc,setup_slack_ns,0.005866
+vsc,synth_cells,95494
+vsc,timed_endpoints,245306
+vsc,wire_length_um,824985
 vsc_eco1,bench_alternating_bound_ppc,0.4914
 vsc_eco1,bench_bits_per_primitive,45.77
 vsc_eco1,bench_cycles,4144
