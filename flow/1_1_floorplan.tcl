@@ -20,8 +20,8 @@ set core_area [expr {$cell_area / $core_utilization}]
 set core_height [expr {$macro_grid_y * round(sqrt($core_area / $aspect_ratio) / $macro_grid_y)}]
 set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
 
-# The die never grows past the specification's outline. A netlist larger than
-# the one the outline was derived from starts above 62% instead.
+# The die never grows past the specification's outline: a netlist too large
+# for it at 62% starts above 62%.
 while {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin) > $die_area_limit} {
   set core_height [expr {$core_height - $macro_grid_y}]
   set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]

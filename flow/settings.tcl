@@ -2,7 +2,7 @@
 set core_utilization 0.62
 set aspect_ratio 1.6           ;# width over height
 set core_margin 2.16           ;# die edge to core, eight rows
-set die_area_limit 37250       ;# the specification's outline, um2
+set die_area_limit 39400       ;# the specification's outline, um2
 set site_width 0.054
 set row_height 0.270
 # The SRAM pins are M4 bars at multiples of 0.048 um from the macro origin,

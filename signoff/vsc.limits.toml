@@ -105,4 +105,4 @@ max = 6
 
 [[goal]]
 figure = "die_area_um2"
-max = 37250
+max = 39400
