@@ -390,27 +390,24 @@ um2`` by their abstracts.
    * - Cells and macros
      - 23,085 um2
    * - Core area at 62%
-     - 37,234 um2, which gives a die of 39,372 um2
-   * - Die outline of the specification
-     - at most 37,250 um2
-   * - Core height, 1.6:1, on the 2.16 um macro grid, the largest whose die
-       keeps the outline
-     - 69 x 2.16 = 149.04 um
+     - 37,234 um2
+   * - Core height, ``sqrt(37,234 / 1.6)`` rounded to the 2.16 um macro grid
+     - 71 x 2.16 = 153.36 um
    * - Core width, 1.6 x height rounded to the 0.054 um site
-     - 4,416 sites = 238.464 um
+     - 4,544 sites = 245.376 um
    * - Core
-     - 238.464 x 149.04 um = 35,541 um2 (65.0% at the start)
+     - 245.376 x 153.36 um = 37,631 um2 (61.3%)
    * - Die, core plus 2.16 um (eight rows) on every side
-     - 242.784 x 153.36 um = 37,233 um2
+     - 249.696 x 157.68 um = 39,372 um2
 
-The outline of 37,250 um2 was derived from the frozen RTL of releases 1.0 to
-1.3, whose 90,475 cells and 22,100 um2 of cells and macros gave this same core
-at 62.2%. The mends of release 1.4 add about 1,500 registers, most of them in
-the third read engine and the deeper engine buffers, and 62% would then need a
-die of 39,372 um2. The floorplan stage sizes the core for 62% but never past
-the outline, so release 1.4 keeps the die of the earlier releases and starts
-at 65.0%. The 2.16 um grid keeps the macros' M4 pins on tracks (see
-Placement). Placement adds taps, tie cells, buffers and the clock trees.
+The frozen RTL of releases 1.0 to 1.3 gave 90,475 cells and a die of 242.784
+x 153.36 um (37,233 um2). The mends of release 1.4 add about 1,500 registers,
+most of them in the third read engine and the deeper engine buffers, and the
+die grows by 5.7% with them, because the outline follows the netlist at 62%.
+The specification allows a die of at most 39,400 um2, and the floorplan stage
+never sizes the die past it. The 2.16 um grid keeps the macros' M4 pins on tracks (see Placement).
+Placement adds taps, tie cells, buffers and the clock trees, and the routed
+block holds about 111,450 standard cells at 66% of the core.
 
 The planned size was about 80,000 cells at 128 bins, from an estimate of 450
 to 570 cells a bin. The first synthesis at three sizes (run record *Trial
@@ -477,8 +474,9 @@ RTL freeze
 
 The RTL was frozen at commit 27cabad for releases 1.0 to 1.3. Release 1.4
 changes it for three faults, each with a failing test (run record *Release
-1.4*), and keeps the die of 242.784 x 153.36 um and the core of 238.464 x
-149.04 um, starting at 65.0%. An RTL change needs a reason from a report, a review or a failing
+1.4*), and its floorplan has a die of 249.696 x 157.68 um and a core of
+245.376 x 153.36 um, with 64% utilization of cells, taps and macros after
+placement. An RTL change needs a reason from a report, a review or a failing
 test.
 
 Routing

@@ -220,20 +220,20 @@ bypass chain's length.
 For capture, with the clocks stopped after the last shift edge:
 
 #. ``scan_en`` falls, and is given one shift period (10 ns) before the next
-   clock edge. Its buffer tree (1,280 buffers and inverters, up to 17 in
+   clock edge. Its buffer tree (1,255 buffers and inverters, up to 24 in
    series) reaches the last of its 19,394 loads, the SE pins of the scan
-   flops and clock gates, 1.52 ns after the pin at SS and 0.77 ns at FF
+   flops and clock gates, 2.16 ns after the pin at SS and 1.07 ns at FF
    (``make scan-enable-delay`` in ``make signoff`` on a clean checkout of
-   ace810c). The tester's wait between the last shift edge and the first
-   capture pulse must therefore be at least 1.52 ns plus the tester's own
+   6559efc). The tester's wait between the last shift edge and the first
+   capture pulse must therefore be at least 2.16 ns plus the tester's own
    skew between ``scan_en`` and the clock pins. The 10 ns period leaves
-   8.4 ns of that for the tester.
+   7.8 ns of that for the tester.
 #. Capture pulses are applied with ``scan_in`` held. A stuck-at pattern takes
    one pulse. A transition pattern takes two ``core_clk`` pulses 740 ps apart,
    the period at which the capture mode is timed. ``ring_clk`` and ``tck`` are
    timed at 5 ns and 20 ns in that mode.
 #. ``scan_en`` rises, again one shift period before the first shift edge,
-   with the same 1.52 ns of settling inside it.
+   with the same 2.16 ns of settling inside it.
 
 Paths between clock domains are timed only as asynchronous crossings, so a
 capture window pulses one clock domain. ``scan_out`` is not strobed during
@@ -580,17 +580,17 @@ stays clear of that window at both corners:
    * - ``trst_n``
      - ``tck``
      - 5 ns, with TMS high
-     - +17.9 ps to +96.6 ps of a rising edge, +26.5 ps to +72.3 ps of a falling edge
+     - +0.5 ps to +138.7 ps of a rising edge, +44.0 ps to +113.6 ps of a falling edge
    * - ``core_rst_n``
      - ``core_clk``
      - 530 ps
-     - +75.1 ps to +137.4 ps of a rising edge
+     - +79.9 ps to +148.6 ps of a rising edge
    * - ``ring_rst_n``
      - ``ring_clk``
      - 2.5 ns
-     - +82.5 ps to +174.4 ps of a rising edge
+     - +80.4 ps to +158.6 ps of a rising edge
 
-The release of ``core_rst_n`` keeps at least 285 ps to the keep-out on either
+The release of ``core_rst_n`` keeps at least 289 ps to the keep-out on either
 side at both corners, and the other two keep more than 2 ns. The keep-out
 windows come from the SDF of each corner, as the table below gives them.
 Where the tester cannot place a reset against its clock, for example because
@@ -623,7 +623,7 @@ and the table gives the union over the flops of each row as *early* and
 corners, and fails when one falls inside a window. The periods are those of
 the ``mbist`` mode (``core_clk`` 740 ps, ``ring_clk`` 5 ns, ``tck`` 20 ns).
 
-.. list-table:: Recovery and removal at the reset flops, ps (``make reset-timing`` in ``make signoff`` on a clean checkout of ace810c)
+.. list-table:: Recovery and removal at the reset flops, ps (``make reset-timing`` in ``make signoff`` on a clean checkout of 6559efc)
    :header-rows: 1
    :widths: 12 10 8 7 7 12 12 8 8 8 8
 
@@ -643,97 +643,97 @@ the ``mbist`` mode (``core_clk`` 740 ps, ``ring_clk`` 5 ns, ``tck`` 20 ns).
      - rise
      - SS
      - 46
-     - 212.3 to 230.6
-     - 251.8 to 261.9
-     - 47.7
-     - 2.4
-     - 19.6
-     - 96.6
+     - 163.7 to 256.2
+     - 249.9 to 258.7
+     - 45.0
+     - 2.0
+     - 0.5
+     - 138.7
    * - ``trst_n``
      - ``tck``
      - rise
      - FF
      - 46
-     - 108.2 to 122.5
-     - 140.9 to 147.2
-     - 26.2
-     - 1.4
-     - 17.9
-     - 62.6
+     - 85.7 to 134.0
+     - 138.3 to 144.0
+     - 24.7
+     - -0.8
+     - 14.3
+     - 82.7
    * - ``trst_n``
      - ``tck``
      - fall
      - SS
      - 1
-     - 209.2 to 216.2
-     - 231.8 to 237.0
-     - 44.5
-     - -29.7
-     - 45.2
-     - 72.3
+     - 163.2 to 168.2
+     - 229.0 to 234.0
+     - 42.8
+     - -29.0
+     - 89.8
+     - 113.6
    * - ``trst_n``
      - ``tck``
      - fall
      - FF
      - 1
-     - 104.8 to 107.5
-     - 116.4 to 119.6
-     - 23.0
-     - -17.6
-     - 26.5
-     - 37.9
+     - 85.1 to 87.6
+     - 113.9 to 116.9
+     - 24.2
+     - -17.7
+     - 44.0
+     - 55.9
    * - ``core_rst_n``
      - ``core_clk``
      - rise
      - SS
      - 2
-     - 155.0 to 162.4
-     - 234.1 to 250.1
-     - 42.5
-     - -17.4
-     - 89.4
-     - 137.4
+     - 139.4 to 147.2
+     - 233.5 to 249.4
+     - 38.6
+     - -17.1
+     - 103.4
+     - 148.6
    * - ``core_rst_n``
      - ``core_clk``
      - rise
      - FF
      - 2
-     - 82.9 to 86.2
-     - 150.6 to 158.8
-     - 23.1
-     - -10.5
-     - 75.1
-     - 98.9
+     - 76.2 to 79.7
+     - 150.1 to 158.8
+     - 21.7
+     - -9.5
+     - 79.9
+     - 104.3
    * - ``ring_rst_n``
      - ``ring_clk``
      - rise
      - SS
      - 2
-     - 87.8 to 93.3
-     - 220.7 to 227.8
-     - 34.4
-     - -22.1
-     - 149.5
-     - 174.4
+     - 113.8 to 119.2
+     - 227.9 to 235.8
+     - 36.7
+     - -28.7
+     - 137.5
+     - 158.6
    * - ``ring_rst_n``
      - ``ring_clk``
      - rise
      - FF
      - 2
-     - 45.9 to 49.2
-     - 121.3 to 125.2
-     - 20.0
-     - -10.3
-     - 82.5
-     - 99.2
+     - 60.8 to 63.5
+     - 130.9 to 134.6
+     - 21.7
+     - -12.9
+     - 80.4
+     - 95.4
 
 Removal and recovery are the largest of the row's flops. At SS the reset
-reaches the rising-edge TAP flops 212.3 to 230.6 ps after the port and their
-clock 251.8 to 261.9 ps after it. A release of ``trst_n`` on a rising edge of
-``tck`` therefore falls 19.6 ps before the window at SS and 17.9 ps before it
-at FF, and is taken by that edge. On the layout of release 1.1 it fell inside the
+reaches the rising-edge TAP flops 163.7 to 256.2 ps after the port and their
+clock 249.9 to 258.7 ps after it. A release of ``trst_n`` on a rising edge of
+``tck`` therefore falls 0.5 ps before the window at SS and 14.3 ps before it at
+FF, and is taken by that edge. On the layout of release 1.1 it fell inside the
 window at both corners. The stated release 5 ns after the edge clears the
-window by at least 4.90 ns.
+window by at least 4.86 ns.
 
 Netlist checks
 ==============
@@ -848,7 +848,7 @@ of the TAP's status synchronizer, through the register map of
 ``make mbist-status-race`` runs eleven cases of the same race and of the other
 MBIST_STATUS rules on the RTL, at the 740 ps and 40 ns core clocks.
 
-.. list-table:: ``make mbist-status-timing`` in ``make signoff`` on a clean checkout of ace810c
+.. list-table:: ``make mbist-status-timing`` in ``make signoff`` on a clean checkout of 6559efc
    :header-rows: 1
    :widths: 12 58 30
 
@@ -883,16 +883,15 @@ the other two, at SS and FF. The path that binds is the tail of chain 31,
 ``scan_out[3]`` on ``core_clk``, through the compactor (``u_scan_codec/_098_``)
 and the bypass multiplexer (``u_scan_codec/_115_``). Its hold slack bounds how
 late ``core_clk`` may come. The flow stage ``5_6_shift_skew`` therefore puts a
-delay chain of 85 ``BUFx2_ASAP7_75t_R`` cells (``u_scan_codec/shift_skew_*``)
+delay chain of 87 ``BUFx2_ASAP7_75t_R`` cells (``u_scan_codec/shift_skew_*``)
 before those two codec pins, moves no other cell, and routes the branch and
-the new nets again (86 nets). The tail's output drives an inverter towards
-the ``ring_out_data[47]`` port and two repair inverters in series
-(``rebuffer15567`` and ``rebuffer15568``), whose output net feeds only the two
-codec pins. The chain goes behind the second inverter, so the stage rewires
-the two codec pins alone, and the tail's functional load stays on the tail's
-own net with no added delay. The stage's report on the tail path in bypass
-shift, the shorter of the two shift paths, from ``make signoff`` on a clean
-checkout of ace810c:
+the new nets again (88 nets). The tail's output drives a repair buffer
+(``load_slew14311``), whose net feeds only the two codec pins, and an inverter
+towards the ``ring_out_data[47]`` port. The chain goes behind the buffer, so
+the stage rewires the two codec pins alone, and the tail's functional load
+stays on the tail's own net with no added delay. The stage's report on the
+tail path in bypass shift, the shorter of the two shift paths, from ``make
+signoff`` on a clean checkout of 6559efc:
 
 .. list-table:: Tail of chain 31 to ``scan_out[3]``, bypass shift, ps (stage ``5_6_shift_skew``)
    :header-rows: 1
@@ -902,18 +901,18 @@ checkout of ace810c:
      - Before the stage
      - After the stage
    * - Hold, FF / SS
-     - 108.8 / 271.4
-     - 1,060.7 / 2,182.2
+     - 93.8 / 225.3
+     - 1,063.0 / 2,166.9
    * - Setup, SS / FF
-     - 5,563.1 / 5,785.8
-     - 3,102.4 / 4,665.2
+     - 5,611.9 / 5,802.6
+     - 3,095.2 / 4,658.2
    * - Setup with ``ring_clk`` 1 ns late, SS / FF
      -
-     - 2,102.4 / 3,665.2
+     - 2,095.2 / 3,658.2
 
 ``make shift-skew`` moves each clock pin in turn late and early against the
 others in both shift modes at SS and FF, and finds the largest skew at which
-every check still passes. In ``make signoff`` on a clean checkout of ace810c
+every check still passes. In ``make signoff`` on a clean checkout of 6559efc
 it passed 32 of 32 against the 1 ns target:
 
 .. list-table:: Largest skew, ps (``make shift-skew``)
@@ -925,25 +924,25 @@ it passed 32 of 32 against the 1 ns target:
      - Bypass, SS / FF
      - Limited by
    * - ``core_clk`` late of ``ring_clk``
-     - 2,587.7 / 1,243.8
-     - 2,173.9 / 1,051.4
+     - 2,439.7 / 1,186.7
+     - 2,161.7 / 1,056.7
      - hold at ``scan_out[3]``
    * - ``core_clk`` early of ``ring_clk``
-     - 2,539.3 / 4,412.0
-     - 3,112.8 / 4,671.5
+     - 2,689.4 / 4,472.4
+     - 3,104.3 / 4,663.4
      - setup at ``scan_out[3]``
    * - ``core_clk`` late of ``tck``
-     - 5,747.9 / 5,830.0
-     - 5,747.9 / 5,830.0
+     - 5,729.8 / 5,816.7
+     - 5,729.8 / 5,816.7
      - setup at the TAP link's synchronizer input
    * - ``core_clk`` early of ``tck``
-     - 5,611.5 / 5,806.3
-     - 5,611.5 / 5,806.3
+     - 5,583.6 / 5,793.7
+     - 5,583.6 / 5,793.7
      - setup at the MBIST link's synchronizer input
 
 The report has no row for ``ring_clk`` against ``tck``. The least margin is
-51.4 ps over the target, on the tail path in bypass shift at FF, for which
-the stage's own report gave 1,060.7 ps of hold slack.
+56.7 ps over the target, on the tail path in bypass shift at FF, for which
+the stage's own report gave 1,063.0 ps of hold slack.
 
 ``make scan-timing-skew`` runs the shift bench of ``scan-timing`` with the
 tester clock reaching each clock pin through its own delay: each pin in turn
@@ -1018,7 +1017,7 @@ The flops are those of kind plain in the flop table of
 flops other than scan flops whose D pins the cut covers, each on the same
 clock.
 
-.. list-table:: Plain flops under the cut (``make shift-cut-trace`` in ``make signoff`` on a clean checkout of ace810c)
+.. list-table:: Plain flops under the cut (``make shift-cut-trace`` in ``make signoff`` on a clean checkout of 6559efc)
    :header-rows: 1
    :widths: 16 66 18
 
@@ -1076,7 +1075,7 @@ or SRAM and at the output ports. Any of these targets fails the check:
    * - D of a lockup latch
      - 1
    * - Codec inputs in the fan-out of ``test_mode`` and ``test_bypass``
-     - 8 and 41
+     - 8 and 20
    * - ``scan_out``
      - 4
 
@@ -1086,15 +1085,15 @@ does an SE pin that the timer does not see at 1 or a codec input that it does
 not see as constant. The D pin of a scan flop may be reached, and so may the D
 pin of another plain flop, because that flop is traced too.
 
-In ``make signoff`` on a clean checkout of ace810c the trace passed 12 of 12
-checks in 112 s, including writing the flop table. No plain flop reached a
+In ``make signoff`` on a clean checkout of 6559efc the trace passed 12 of 12
+checks in 169 s, including writing the flop table. No plain flop reached a
 target in either mode. The TAP's flops reached 656 D pins of other plain
 flops, ``tap_tdo``, and four D pins of scan flops, which are the first stages
 of the MBIST controller's start and handshake synchronizers. The first stage
 of each reset synchronizer reached only its second stage, and the second
 stage reached nothing, because ``test_mode`` selects the reset port at the
 synchronizer's output. Every one of the 19,394 SE pins was seen at 1 and all
-49 codec inputs as constant.
+28 codec inputs as constant.
 
 The result rests on the constants. With them left out, in a copy of the
 script run by hand on the layout of release 1.1 (recorded at commit 9663141),
@@ -1148,7 +1147,7 @@ single-pulse pattern matched. At any spacing other than 740 ps the timing
 violations are counted only. Both bad inputs ran on the layout of release 1.1
 while the bench was written (commits a097c8d to 292631d).
 
-In ``make signoff`` on a clean checkout of ace810c the target passed 51 of 51
+In ``make signoff`` on a clean checkout of 6559efc the target passed 51 of 51
 at SS and FF. All 19,154 scan flops after each load and each capture, and all
 2,404 ``scan_out`` strobes of each unload, were equal to the reference. The
 reference left no bit unknown, so nothing was masked in any group, and no
@@ -1158,16 +1157,13 @@ Results
 -------
 
 The layout checks below ran in ``make signoff`` on a clean checkout of
-ace810c (release 1.4, in the kept outline), on its routed layout
-``6_final``, beside the sign-off
+6559efc (release 1.4), on its routed layout ``6_final``, beside the sign-off
 command's own run. The layout simulations read the netlist written from
 ``build/flow/6_final.def``, the chain table check reads the flow's
 ``6_final.v``, and ``four-state`` also reads the synthesized netlist
 ``build/synth/vsc.v``. ``make mbist-cycles`` and ``make mbist-status-race``
-read the RTL. ``make signoff`` does not run ``mbist-cycles``, so its figures
-are from commit 6559efc, run outside ``make signoff``, and ace810c changes
-neither the RTL nor the MBIST benches that it reads. The time is the wall time
-of each step.
+read the RTL, the first at commit 6559efc outside ``make signoff``. The time
+is the wall time of each step.
 
 .. list-table::
    :header-rows: 1
@@ -1182,22 +1178,22 @@ of each step.
      - ``6_final``
      - Chain trace against the chain list, 32 chains and 4 outputs in compressed shift, 32 chains and 4 bypass chains, the shift conditions at each clock pin, the mode change with the clocks stopped
      - 77 passed, 0 failed
-     - 29 s
+     - 44 s
    * - ``check-chain-table``
      - ``6_final``
      - Header, rows, elements, clocks, links, codec, summary tables
      - 7 passed, 0 failed
-     - 10 s
+     - 12 s
    * - ``four-state``
      - synthesized and ``6_final``
      - 13 control outputs each
      - 26 passed, 0 failed
-     - 9 s
+     - 11 s
    * - ``mbist-netlist``
      - ``6_final``
      - IDCODE, start, busy, done within 2,660 ns, not refused, fail bits, without and with a fault in macro 7
      - 12 passed, 0 failed
-     - 7 s
+     - 11 s
    * - ``mbist-cycles``
      - RTL
      - The same two runs, with the counts below
@@ -1207,57 +1203,57 @@ of each step.
      - RTL
      - Eleven MBIST_STATUS cases at the 740 ps and 40 ns core clocks
      - 11 passed, 0 failed
-     - 44 s
+     - 51 s
    * - ``mbist-timing``
      - ``6_final`` with SDF at SS and FF
      - The ``mbist-netlist`` checks with the stated release, without and with a fault in macro 7, and the release on the ``tck`` edge, each with annotation and timing checks
      - 52 passed, 0 failed
-     - 77 s
+     - 100 s
    * - ``mbist-status-timing``
      - ``6_final`` with SDF at SS and FF
      - MBIST_STATUS captured at each TCK from U + 92 to U + 104, see `Status read around done`_
      - 14 passed, 0 failed
-     - 270 s
+     - 340 s
    * - ``reset-timing``
      - ``6_final`` with SDF at SS and FF
      - Windows of the 51 flops with an asynchronous reset, the three stated releases against each window at each corner
      - 8 passed, 0 failed
-     - 20 s
+     - 33 s
    * - ``scan-timing``
      - ``6_final`` with SDF at SS and FF
      - Compressed and bypass shift of every chain at 10 ns, the shift conditions and the mode change, with annotation and timing checks
      - 156 passed, 0 failed
-     - 1,011 s
+     - 1,184 s
    * - ``scan-enable-delay``
      - ``6_final`` with parasitics
      - Delay of ``scan_en`` to every SE pin at SS and FF, see `Load, unload and capture`_
      - pass
-     - 16 s
+     - 19 s
    * - ``shift-skew-stage``
      - ``5_6_shift_skew``
      - The stage's changes and the tail path's slack, see `Shift with skew between the clock pins`_
      - pass
-     - 3 s
+     - 4 s
    * - ``shift-skew``
      - ``6_final`` with parasitics
      - Largest skew of each clock pin, late and early, in both shift modes at SS and FF
      - 32 passed, 0 failed
-     - 33 s
+     - 32 s
    * - ``shift-cut-trace``
      - ``6_final``
      - Flop table, targets, constants and the trace of each clock's plain flops, in both shift modes
      - 12 passed, 0 failed
-     - 112 s
+     - 169 s
    * - ``capture-timing``
      - ``6_final`` with SDF at SS and FF
      - 17 patterns, the flop states after each load and capture and every strobe against the run without delays, with annotation and timing checks
      - 51 passed, 0 failed
-     - 848 s
+     - 949 s
 
 In ``mbist-timing`` the violations of the runs with the release on the
 ``tck`` edge are counted, not failed:
 
-.. list-table:: Timing violations from 70 ns on, ``make mbist-timing`` in ``make signoff`` on a clean checkout of ace810c
+.. list-table:: Timing violations from 70 ns on, ``make mbist-timing`` in ``make signoff`` on a clean checkout of 6559efc
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1269,21 +1265,18 @@ In ``mbist-timing`` the violations of the runs with the release on the
      - 0, 0
    * - ``edge`` (release on the ``tck`` edge)
      - 0, counted only
-     - 3, counted only
+     - 0, counted only
    * - First stages of data synchronizers, not counted
-     - 8, 8, 2
-     - 8, 8, 0
+     - 12, 12, 2
+     - 4, 4, 0
 
 Every check of the ``edge`` runs passed at both corners: the TAP was in
 Test-Logic-Reset with every listed register at its reset value, no control
 output was unknown in the 149 ``core_clk`` cycles from the release, and IDCODE
-read ``0x10A7C001``. No violation was printed at a TAP flop, because the
-release of ``trst_n`` on the edge lies before the window of the TAP flops on
-this layout (see `Reset release`_). At FF the ``edge`` run printed 3 hold
-violations at the two stages of the core reset synchronizer
-(``u_core_reset_sync``), 83 ps and 84 ps after the release of the three
-resets. At SS it printed none. On the layout of release 1.1 (``make signoff``
-of commit df005f4) they gave 3 hold violations at SS at the two stages of the TAP's reset
+read ``0x10A7C001``. The ``edge`` runs printed no violation because the
+release on the edge lies before the window on this layout (see `Reset
+release`_). On the layout of release 1.1 (``make signoff`` of commit df005f4)
+they gave 3 hold violations at SS at the two stages of the TAP's reset
 synchronizer (``u_tap.u_reset_sync``) and passed the same checks.
 
 .. list-table:: MBIST counts from ``make mbist-cycles`` at commit 6559efc
