@@ -224,7 +224,7 @@ For capture, with the clocks stopped after the last shift edge:
    series) reaches the last of its 19,394 loads, the SE pins of the scan
    flops and clock gates, 2.16 ns after the pin at SS and 1.07 ns at FF
    (``make scan-enable-delay`` in ``make signoff`` on a clean checkout of
-   6559efc). The tester's wait between the last shift edge and the first
+   0daf2c3). The tester's wait between the last shift edge and the first
    capture pulse must therefore be at least 2.16 ns plus the tester's own
    skew between ``scan_en`` and the clock pins. The 10 ns period leaves
    7.8 ns of that for the tester.
@@ -623,7 +623,7 @@ and the table gives the union over the flops of each row as *early* and
 corners, and fails when one falls inside a window. The periods are those of
 the ``mbist`` mode (``core_clk`` 740 ps, ``ring_clk`` 5 ns, ``tck`` 20 ns).
 
-.. list-table:: Recovery and removal at the reset flops, ps (``make reset-timing`` in ``make signoff`` on a clean checkout of 6559efc)
+.. list-table:: Recovery and removal at the reset flops, ps (``make reset-timing`` in ``make signoff`` on a clean checkout of 0daf2c3)
    :header-rows: 1
    :widths: 12 10 8 7 7 12 12 8 8 8 8
 
@@ -848,7 +848,7 @@ of the TAP's status synchronizer, through the register map of
 ``make mbist-status-race`` runs eleven cases of the same race and of the other
 MBIST_STATUS rules on the RTL, at the 740 ps and 40 ns core clocks.
 
-.. list-table:: ``make mbist-status-timing`` in ``make signoff`` on a clean checkout of 6559efc
+.. list-table:: ``make mbist-status-timing`` in ``make signoff`` on a clean checkout of 0daf2c3
    :header-rows: 1
    :widths: 12 58 30
 
@@ -891,7 +891,7 @@ towards the ``ring_out_data[47]`` port. The chain goes behind the buffer, so
 the stage rewires the two codec pins alone, and the tail's functional load
 stays on the tail's own net with no added delay. The stage's report on the
 tail path in bypass shift, the shorter of the two shift paths, from ``make
-signoff`` on a clean checkout of 6559efc:
+signoff`` on a clean checkout of 0daf2c3:
 
 .. list-table:: Tail of chain 31 to ``scan_out[3]``, bypass shift, ps (stage ``5_6_shift_skew``)
    :header-rows: 1
@@ -912,7 +912,7 @@ signoff`` on a clean checkout of 6559efc:
 
 ``make shift-skew`` moves each clock pin in turn late and early against the
 others in both shift modes at SS and FF, and finds the largest skew at which
-every check still passes. In ``make signoff`` on a clean checkout of 6559efc
+every check still passes. In ``make signoff`` on a clean checkout of 0daf2c3
 it passed 32 of 32 against the 1 ns target:
 
 .. list-table:: Largest skew, ps (``make shift-skew``)
@@ -1017,7 +1017,7 @@ The flops are those of kind plain in the flop table of
 flops other than scan flops whose D pins the cut covers, each on the same
 clock.
 
-.. list-table:: Plain flops under the cut (``make shift-cut-trace`` in ``make signoff`` on a clean checkout of 6559efc)
+.. list-table:: Plain flops under the cut (``make shift-cut-trace`` in ``make signoff`` on a clean checkout of 0daf2c3)
    :header-rows: 1
    :widths: 16 66 18
 
@@ -1085,8 +1085,8 @@ does an SE pin that the timer does not see at 1 or a codec input that it does
 not see as constant. The D pin of a scan flop may be reached, and so may the D
 pin of another plain flop, because that flop is traced too.
 
-In ``make signoff`` on a clean checkout of 6559efc the trace passed 12 of 12
-checks in 169 s, including writing the flop table. No plain flop reached a
+In ``make signoff`` on a clean checkout of 0daf2c3 the trace passed 12 of 12
+checks in 89 s, including writing the flop table. No plain flop reached a
 target in either mode. The TAP's flops reached 656 D pins of other plain
 flops, ``tap_tdo``, and four D pins of scan flops, which are the first stages
 of the MBIST controller's start and handshake synchronizers. The first stage
@@ -1147,7 +1147,7 @@ single-pulse pattern matched. At any spacing other than 740 ps the timing
 violations are counted only. Both bad inputs ran on the layout of release 1.1
 while the bench was written (commits a097c8d to 292631d).
 
-In ``make signoff`` on a clean checkout of 6559efc the target passed 51 of 51
+In ``make signoff`` on a clean checkout of 0daf2c3 the target passed 51 of 51
 at SS and FF. All 19,154 scan flops after each load and each capture, and all
 2,404 ``scan_out`` strobes of each unload, were equal to the reference. The
 reference left no bit unknown, so nothing was masked in any group, and no
@@ -1157,7 +1157,7 @@ Results
 -------
 
 The layout checks below ran in ``make signoff`` on a clean checkout of
-6559efc (release 1.4), on its routed layout ``6_final``, beside the sign-off
+0daf2c3 (release 1.4), on its routed layout ``6_final``, beside the sign-off
 command's own run. The layout simulations read the netlist written from
 ``build/flow/6_final.def``, the chain table check reads the flow's
 ``6_final.v``, and ``four-state`` also reads the synthesized netlist
@@ -1178,22 +1178,22 @@ is the wall time of each step.
      - ``6_final``
      - Chain trace against the chain list, 32 chains and 4 outputs in compressed shift, 32 chains and 4 bypass chains, the shift conditions at each clock pin, the mode change with the clocks stopped
      - 77 passed, 0 failed
-     - 44 s
+     - 29 s
    * - ``check-chain-table``
      - ``6_final``
      - Header, rows, elements, clocks, links, codec, summary tables
      - 7 passed, 0 failed
-     - 12 s
+     - 10 s
    * - ``four-state``
      - synthesized and ``6_final``
      - 13 control outputs each
      - 26 passed, 0 failed
-     - 11 s
+     - 8 s
    * - ``mbist-netlist``
      - ``6_final``
      - IDCODE, start, busy, done within 2,660 ns, not refused, fail bits, without and with a fault in macro 7
      - 12 passed, 0 failed
-     - 11 s
+     - 9 s
    * - ``mbist-cycles``
      - RTL
      - The same two runs, with the counts below
@@ -1203,57 +1203,57 @@ is the wall time of each step.
      - RTL
      - Eleven MBIST_STATUS cases at the 740 ps and 40 ns core clocks
      - 11 passed, 0 failed
-     - 51 s
+     - 37 s
    * - ``mbist-timing``
      - ``6_final`` with SDF at SS and FF
      - The ``mbist-netlist`` checks with the stated release, without and with a fault in macro 7, and the release on the ``tck`` edge, each with annotation and timing checks
      - 52 passed, 0 failed
-     - 100 s
+     - 67 s
    * - ``mbist-status-timing``
      - ``6_final`` with SDF at SS and FF
      - MBIST_STATUS captured at each TCK from U + 92 to U + 104, see `Status read around done`_
      - 14 passed, 0 failed
-     - 340 s
+     - 213 s
    * - ``reset-timing``
      - ``6_final`` with SDF at SS and FF
      - Windows of the 51 flops with an asynchronous reset, the three stated releases against each window at each corner
      - 8 passed, 0 failed
-     - 33 s
+     - 19 s
    * - ``scan-timing``
      - ``6_final`` with SDF at SS and FF
      - Compressed and bypass shift of every chain at 10 ns, the shift conditions and the mode change, with annotation and timing checks
      - 156 passed, 0 failed
-     - 1,184 s
+     - 828 s
    * - ``scan-enable-delay``
      - ``6_final`` with parasitics
      - Delay of ``scan_en`` to every SE pin at SS and FF, see `Load, unload and capture`_
      - pass
-     - 19 s
+     - 12 s
    * - ``shift-skew-stage``
      - ``5_6_shift_skew``
      - The stage's changes and the tail path's slack, see `Shift with skew between the clock pins`_
      - pass
-     - 4 s
+     - 3 s
    * - ``shift-skew``
      - ``6_final`` with parasitics
      - Largest skew of each clock pin, late and early, in both shift modes at SS and FF
      - 32 passed, 0 failed
-     - 32 s
+     - 30 s
    * - ``shift-cut-trace``
      - ``6_final``
      - Flop table, targets, constants and the trace of each clock's plain flops, in both shift modes
      - 12 passed, 0 failed
-     - 169 s
+     - 89 s
    * - ``capture-timing``
      - ``6_final`` with SDF at SS and FF
      - 17 patterns, the flop states after each load and capture and every strobe against the run without delays, with annotation and timing checks
      - 51 passed, 0 failed
-     - 949 s
+     - 691 s
 
 In ``mbist-timing`` the violations of the runs with the release on the
 ``tck`` edge are counted, not failed:
 
-.. list-table:: Timing violations from 70 ns on, ``make mbist-timing`` in ``make signoff`` on a clean checkout of 6559efc
+.. list-table:: Timing violations from 70 ns on, ``make mbist-timing`` in ``make signoff`` on a clean checkout of 0daf2c3
    :header-rows: 1
    :widths: 40 30 30
 
