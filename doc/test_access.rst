@@ -947,8 +947,8 @@ the stage's own report gave 1,063.0 ps of hold slack.
 ``make scan-timing-skew`` runs the shift bench of ``scan-timing`` with the
 tester clock reaching each clock pin through its own delay: each pin in turn
 1 ns late, then 1 ns early (the other two late), at SS and FF, so 12 runs,
-six at a time. The tester drives ``scan_in`` and strobes ``scan_out`` on its
-own clock. Each run shifts two compressed loads and a bypass load 64 flops
+six at a time unless ``SKEW_JOBS`` says otherwise. The tester drives
+``scan_in`` and strobes ``scan_out`` on its own clock. Each run shifts two compressed loads and a bypass load 64 flops
 longer than the longest bypass chain, so every compared bit has passed
 through every flop of its chain, and all bits must match. At every rising
 edge of each clock pin during a shift, ``scan_en``, ``test_mode`` and the
@@ -979,23 +979,22 @@ output to be the SI value, since every scan flop reaches the unload.
 
 ``make scan-timing-skew-sample`` makes the run with ``ring_clk`` early at FF
 alone, which is the way that the ring's chain tail into ``scan_out[3]``
-binds. CI runs it, and ``make signoff`` runs neither it nor the whole set, so
-their figures are still those of release 1.3, on the skew ECO's layout, whose
-delay chain of 86 cells the flow stage now builds:
+binds. CI runs it. ``make signoff`` runs neither it nor the whole set, which
+ran on the same layout outside it:
 
-.. list-table:: Skewed shift, release 1.3 (run record *Release 1.3*)
+.. list-table:: Skewed shift on the layout of release 1.4
    :header-rows: 1
    :widths: 34 16 50
 
    * - Target
-     - Commit
+     - Run
      - Result
    * - ``scan-timing-skew-sample``
-     - ec57d5f
-     - 78 passed, 0 failed, no timing violation (1,349 s)
+     - CI on a clean checkout of 0daf2c3
+     - 78 passed, 0 failed, no timing violation (1,333 s)
    * - ``scan-timing-skew``
-     - 701b7b0
-     - 12 runs of 77 checks passed (924 items), no timing violation (3,738 s)
+     - clean checkout of 0daf2c3, ``SKEW_JOBS=4``
+     - 12 runs of 78 checks passed (936 items), no timing violation (4,385 s)
 
 With ``scan_en`` dropped for one cycle of the compressed shift
 (``SKEW_DROP_PORT=scan_en``) the shift conditions failed at all three clocks,
