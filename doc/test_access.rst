@@ -948,9 +948,10 @@ the stage's own report gave 1,063.0 ps of hold slack.
 tester clock reaching each clock pin through its own delay: each pin in turn
 1 ns late, then 1 ns early (the other two late), at SS and FF, so 12 runs,
 six at a time unless ``SKEW_JOBS`` says otherwise. The tester drives
-``scan_in`` and strobes ``scan_out`` on its own clock. Each run shifts two compressed loads and a bypass load 64 flops
-longer than the longest bypass chain, so every compared bit has passed
-through every flop of its chain, and all bits must match. At every rising
+``scan_in`` and strobes ``scan_out`` on its own clock. Each run shifts two
+compressed loads and a bypass load 64 flops longer than the longest bypass
+chain, so every compared bit has passed through every flop of its chain, and
+all bits must match. At every rising
 edge of each clock pin during a shift, ``scan_en``, ``test_mode`` and the
 three resets must be high and ``test_bypass`` must be the mode's. Every scan
 flop's SE pin, listed by clock from the netlist by
