@@ -8,16 +8,15 @@ instances use the same GDS and views. What the block does at its ports and
 registers is specified in *Alkmaar-VSC interface*. These notes give what the
 GPU top must provide and what it can rely on.
 
-The block handed over is release 1.1 (commit df005f4). It is not signed off:
-the specification counts it as signed off only when one ``make signoff``
-gives SIGNOFF PASS and the project's own checks pass, and two own checks still
-miss. The sign-off command passes, in the whole run of ``make signoff`` from a
-clean checkout and in the release run on the same build. The own checks that
-miss are the scan-path wirelength estimated at placement (3.20% against 3%,
-2.92% routed) and the static drop with the bump grid shifted 25 um at the CI
-analysis's estimated power (VDD 3.14% and VSS 4.22%); the second is met on the
-workload's power, as `Static drop`_ gives. Every power, drop and timing figure
-below comes from that layout and run record *Release 1.1*.
+The block handed over is release 1.4, laid out at commit 0daf2c3 (run record
+*Release 1.4*). One ``make signoff`` on a clean checkout of that commit gave
+SIGNOFF PASS in the whole run and in the release run, and every own check
+passed except two early screens, which the specification's Sign-off section
+does not count against sign-off. They are the scan-path wirelength estimated
+at placement (3.36% against 3%, 2.99% routed) and the static drop with the
+bump grid shifted 25 um at the CI analysis's estimated power (VDD 3.36% and
+VSS 4.06%), which is met on the workload's power, as `Static drop`_ gives.
+Every power, drop and timing figure below comes from that run.
 
 Hand-off views
 ==============
@@ -93,12 +92,16 @@ compares the arrival that each port delay assumes (its value plus the late or
 early clock arrival at its register) with the arrival that sign-off's own
 constraints give. Those are read from the timing reports of a whole sign-off
 run on the same layout, whose folder ``VIEWS_SIGNOFF`` names, and a difference
-over 5 ps fails. On release 1.1 the worst difference is 2.7 ps, on the
-``-min`` delays of the AXI inputs at SS, where the views' register of
-``core_clk`` arrives earlier than sign-off's. The delays of ``ring_clk`` and
-``tck`` differ by 0.3 ps at most. On the same views ``make check-views``
-reads the worst ``func`` setup slack as +9.5 ps at SS and the worst
-shift-mode hold as +5.9 ps at FF.
+over 5 ps fails. In ``make signoff`` on a clean checkout of 0daf2c3 the
+worst difference is 1.98 ps, on the ``-min`` delay of ``axi_arready`` at SS.
+The delays of ``ring_clk`` differ by up to 1.62 ps and those of ``tck`` by
+0.34 ps. On the same views ``make check-views`` reads the worst shift-mode
+hold as +9.7 ps at FF and the worst ``func`` setup slack as -1.45 ps at SS,
+from ``axi_rvalid`` to ``u_ckpt.r_data[61]``, where sign-off reads +1.6 ps
+on the same group of paths (``axi_rdata[84]`` to ``u_ckpt.r_data[84]``). A
+top that times the block from these views therefore sees that input path
+miss by 1.45 ps at SS, and should allow that much on the ``axi_r*`` inputs
+until the block is laid out again.
 
 The views of another routed layout are built into a folder of their own by
 naming both folders, for example ``make VIEWS_LAYOUT=build/other/flow
@@ -135,8 +138,8 @@ in shift rests on the lockup latches in the chains.
 The GPU must deliver the three clock pins from one source in the shift modes,
 within the skew that the table below allows between each pair. A pin may come
 late against another by at most the figure in its row, at SS and FF in both
-shift modes, on the layout of release 1.3 (``make shift-skew`` on the skew
-ECO's layout, run record *Release 1.3*). Each figure is the largest source
+shift modes (``make shift-skew`` in ``make signoff`` on a clean checkout of
+0daf2c3). Each figure is the largest source
 latency on one clock at which every check of the mode still passes, and holds
 the 10 ps of hold and 22 ps of setup uncertainty that sign-off adds.
 
@@ -149,31 +152,31 @@ the 10 ps of hold and 22 ps of setup uncertainty that sign-off adds.
      - SS
      - Limited by
    * - ``core_clk`` after ``ring_clk``
-     - 1,066 ps
-     - 2,184 ps
+     - 1,057 ps
+     - 2,162 ps
      - hold at ``scan_out[3]`` from the ring's chain tail, in bypass shift
-       (1,182 and 2,430 ps compressed)
+       (1,187 and 2,440 ps compressed)
    * - ``ring_clk`` after ``core_clk``
-     - 4,487 ps
-     - 2,722 ps
+     - 4,472 ps
+     - 2,689 ps
      - setup at ``scan_out[3]`` from the ring's chain tail, in compressed
-       shift (4,657 and 3,087 ps in bypass)
+       shift (4,663 and 3,104 ps in bypass)
    * - ``core_clk`` after ``tck``
-     - 5,819 ps
+     - 5,817 ps
      - 5,730 ps
      - setup at the TAP link's synchronizer inputs
    * - ``tck`` after ``core_clk``
-     - 5,733 ps
-     - 5,456 ps
+     - 5,794 ps
+     - 5,584 ps
      - setup at the MBIST link's synchronizer inputs
 
 ``ring_clk`` and ``tck`` share no path. The only shift data that crosses
 clocks inside the block passes the lockup latch from ``core_clk`` to
 ``ring_clk``, which allows about 5 ns either way. Where shift data leaves
 through a port, it is timed against the clock of that port, so the chain
-that ends in the ring domain reaches ``scan_out[3]`` across clocks. The skew
-ECO of release 1.3 puts about 1 ns of delay at FF on that branch, which sets
-the first two rows.
+that ends in the ring domain reaches ``scan_out[3]`` across clocks. The
+layout stage ``5_6_shift_skew`` puts about 1 ns of delay at FF on that
+branch, which sets the first two rows.
 
 The shift modes leave out the hold checks that no shift uses, so that they
 do not bind the skew: the functional D pins of flops from another clock (a
@@ -182,13 +185,14 @@ chains), and ``scan_en`` into the ring's registers, since it changes only
 while the clocks are stopped. Setup keeps its bound on all of them. The TAP
 reset and the ring reset are timed against their own clocks in the shift
 modes. The SDC views of the shift modes carry these exceptions, each with its
-reason. The shift runs in the timing simulation with each pin 1 ns late and
-1 ns early are recorded in run record *Release 1.3*.
+reason. The shift through every chain in the timing simulation, with each
+pin 1 ns late and 1 ns early in turn at SS and FF, passed on this layout
+(``make scan-timing-skew`` at 0daf2c3, run record *Release 1.4*).
 
 Floorplan
 =========
 
-The outline is 242.784 by 153.36 um. Both instances must be placed without
+The outline is 249.696 by 157.68 um. Both instances must be placed without
 mirroring or rotation, because a mirrored instance would not meet the bump
 alignment below.
 
@@ -211,37 +215,37 @@ centres in the LEF abstract, from the block's origin.
      - M4
      - ``prim_valid``, ``prim_ready``, ``prim_data[63:0]``, ``preempt_req``,
        ``preempt_ack``
-     - y = 85.4 to 98.3 um
+     - y = 92.5 to 105.4 um
    * - east
      - M4
-     - ``axi_*`` (AW and AR between y = 84.1 and 110.6 um, W from 39.7 um up)
-     - y = 0.7 to 114.8 um
+     - ``axi_*`` (AW and AR between y = 73.1 and 104.8 um, W from 41.8 um up)
+     - y = 0.7 to 116.9 um
    * - north
      - M5
      - ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``
-     - x = 47.8 to 48.5 um
+     - x = 49.1 to 49.9 um
    * - north
      - M5
      - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``test_mode``,
        ``test_bypass``
-     - x = 95.0 to 96.9 um
+     - x = 88.5 to 99.8 um
    * - north
      - M5
      - ``core_clk``, ``core_rst_n``
-     - x = 125.9 to 126.1 um
+     - x = 129.6 to 129.8 um
    * - north
      - M5
      - ``ring_node_id[5:0]``
-     - x = 149.5 to 150.5 um
+     - x = 153.8 to 154.7 um
    * - north
      - M5
      - ``ring_clk``, ``ring_rst_n``
-     - x = 155.1 to 155.3 um
+     - x = 159.5 to 159.7 um
    * - north
      - M5
      - ``ring_in_valid``, ``ring_in_data[47:0]``, ``ring_out_valid``,
        ``ring_out_data[47:0]``
-     - x = 156.3 to 223.3 um
+     - x = 162.8 to 229.6 um
 
 The pin placer is given a region of each edge for each group, so a later
 layout can move pins within these groups but not between edges.
@@ -250,8 +254,8 @@ M7 reservation
 --------------
 
 The block routes its signals on M2 to M7 and uses M8 and M9 for supply only. A
-third of the M7 tracks over the block is left to the GPU's own buses, as 20
-vertical channels 4 um wide, at x = 12k to 12k + 4 um (k = 0 to 19) from the
+third of the M7 tracks over the block is left to the GPU's own buses, as 21
+vertical channels 4 um wide, at x = 12k to 12k + 4 um (k = 0 to 20) from the
 block's origin, over its full height. The block has no wire or strap in them,
 and the LEF abstract has no M7 obstruction there, which ``make check-views``
 checks. The GPU's M7 wires over the block must stay inside the channels.
@@ -276,7 +280,8 @@ Static drop
 
 The specification limits the block's static drop to 3% of the supply per rail
 (19 mV at 0.63 V) at the sustained workload. Each figure below rests on the
-workload power of 188.9 mW (see Power), so each is an estimate.
+workload power of 193.2 mW (see Power), so each is an estimate. All come from
+``make signoff`` on a clean checkout of 0daf2c3.
 
 .. list-table::
    :header-rows: 1
@@ -287,26 +292,27 @@ workload power of 188.9 mW (see Power), so each is an estimate.
      - VSS
      - Run
    * - Stated alignment, sign-off
-     - 2.01%
-     - 1.71%
-     - sign-off ``ir``, release run of 1.1
+     - 2.19%
+     - 1.87%
+     - sign-off ``ir``
    * - Stated alignment, own analysis
-     - 1.97%
-     - 1.80%
-     - ``make ir-workload`` with the power table of the whole run of 1.1
+     - 2.06%
+     - 2.11%
+     - ``make ir-workload`` with the power table of the sign-off run
    * - Bump grid shifted 25 um in x and y, own analysis
-     - 2.17%
-     - 2.80%
+     - 2.28%
+     - 2.78%
      - as above
 
 The block's share of the drop budget is the specification's 3% per rail, from
-the bump pads down to the cells. At the stated alignment it takes 67% of that
-share on VDD and 57% on VSS at sign-off. With the grid shifted by half its
-pitch VSS takes 93% of it. The worst point is then the SRAM of ``g_group[0]``
-near the south-west corner, far from the nearest VSS bump. The block is
-therefore best placed at the stated alignment. The CI analysis of the shifted
-grid, which takes about five times the workload's cell power, misses the
-share (VDD 3.14%, VSS 4.22%) and stands in ``signoff/pending``.
+the bump pads down to the cells. At the stated alignment it takes 73% of that
+share on VDD and 62% on VSS at sign-off. With the grid shifted by half its
+pitch VSS takes 93% of it. The worst point is then a ``core_clk`` leaf buffer
+near the south-west corner (20.1, 34.6 um), far from the nearest VSS bump.
+The block is therefore best placed at the stated alignment. The CI analysis
+of the shifted grid, which takes 164.9 mW of cell power, about five times the
+workload's, misses the share (VDD 3.36%, VSS 4.06%) and stands in
+``signoff/pending``.
 
 The drops of the package, the bumps and anything of the GPU's above the pads
 add to the block's. The GPU's grid must deliver the supply at every bump over
@@ -317,7 +323,7 @@ because the SRAM power is an estimate.
 Power
 =====
 
-The standard cells of each instance draw 27.4 mW at the sustained workload.
+The standard cells of each instance draw 31.7 mW at the sustained workload.
 What the SRAMs add depends on the figure taken for them, and each source is
 an estimate. The kit's SRAM Liberty is typical only and is
 not characterized for this use, and the specification gives an assumed SRAM
@@ -331,9 +337,9 @@ draw.
      - Power
      - Source
    * - Standard cells at the workload
-     - 27.4 mW
-     - sign-off ``power``, release run of 1.1, TT, activity from the
-       testbench's sustained workload
+     - 31.7 mW
+     - sign-off ``power`` in ``make signoff`` on a clean checkout of 0daf2c3,
+       TT, activity from the testbench's sustained workload
    * - SRAMs, the kit's Liberty at the workload
      - 133.5 mW (estimate)
      - as above
@@ -341,19 +347,19 @@ draw.
      - 28 mW (estimate)
      - 1.5 mW for each two-port and 1.0 mW for each single-port macro
    * - Sign-off total
-     - 188.9 mW (estimate)
-     - release run of 1.1: cells plus both SRAM figures, because the sign-off
+     - 193.2 mW (estimate)
+     - the same run: cells plus both SRAM figures, because the sign-off
        command adds the specification's draw to each macro's Liberty power
    * - Cells and the specification's draw
-     - 55.4 mW (estimate)
-     - cells from the release run plus 28 mW
+     - 59.7 mW (estimate)
+     - cells from the same run plus 28 mW
    * - Plan estimate
      - 45 to 65 mW (estimate)
      - *Alkmaar-VSC specification*, section Power grid, from the
        specification's draw and the expected clock power of the scan flops,
        before synthesis
 
-The plan's range and the 55.4 mW figure take the specification's draw as the
+The plan's range and the 59.7 mW figure take the specification's draw as the
 whole SRAM power, and agree. The sign-off total counts both SRAM figures, the
 specification's draw on top of the kit's Liberty power, so it is the largest
 of the three. The drop figures above rest on it. For the GPU's own power

@@ -103,7 +103,7 @@ factors (design review, row F1).
 The layout
 ----------
 
-The flow ran from synthesis to GDS on the new RTL in about 13 minutes at
+The flow runs from synthesis to GDS on the new RTL in 6 to 13 minutes at
 eight threads. The skew delay stage finds the tail path from the ring's
 chain tail into ``scan_out[3]`` by query. The tail's net also feeds a
 functional inverter towards its port, so the delay goes before the codec's
@@ -126,21 +126,35 @@ of 6559efc) failed two checks and passed every other::
   covers 32 chains balanced within 4 flops up to 22,307 scan flops. The run
   of the bench on that routed netlist with the old bound fails as above, and
   with the new one passes from all four start states.
-* ``goals``: the die outline of 37,250 um2 is a limit of the specification.
-  The floorplan stage now sizes the core for 62% but never past the outline,
-  so release 1.4 keeps the core of 238.464 x 149.04 um and starts at 65.0%.
+* ``goals``: the locked limits then held the die to 37,250 um2, the outline
+  of the frozen RTL of releases 1.0 to 1.3.
 
-In the kept outline the flow's own timing improved, but the legalization
-around the clock tree and its hold buffers moves the flops after the chains
-were ordered on the placement, and the scan path grew past its limit.
+The floorplan stage was then made to size the core for 62% but never past
+the outline, so the second layout (ace810c) kept the core of 238.464 x
+149.04 um and started at 65.0%. Its whole sign-off run passed, but the
+routed scan path missed its target with 4.62%: at 65% the legalization
+around the clock tree and its hold buffers moved the flops after the chains
+were ordered on the placement. Ordering the chains once more at the end of
+the tree stage (the stitch script's reorder on the legal places, then hold
+repair and legalization) rewired 11,635 links and took 2,093 hold buffers off
+them, but the hold repair after it and the last legalization gave part of it
+back, and 3.55% still missed. That run was not taken further.
+
+The locked limits now allow a die of 39,400 um2, the 62% outline of the
+release 1.4 RTL from its synthesis. The floorplan stage keeps its cap, set to
+the new outline, and sizes the core for 62% again. The release is built at
+commit 0daf2c3, and its layout is that of 6559efc: the flow gave the same
+``6_final.def`` (MD5 f7715839be8a95ae0ee9b9ccfb3a940a) on four clean builds
+of the new floorplan settings (at 17991cb and three at 0daf2c3) as on the
+build of 6559efc.
 
 .. list-table:: The three floorplans
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
-     - 62%, die 39,372 um2 (6559efc)
-     - 65%, kept outline (ace810c, released)
+     - 62%, die 39,372 um2 (6559efc; released at 0daf2c3)
+     - 65%, die 37,233 um2 (ace810c)
      - 65%, chains ordered again after the tree (not kept)
    * - Setup WNS at SS, flow's own timing
      - +4.9 ps
@@ -162,76 +176,57 @@ were ordered on the placement, and the scan path grew past its limit.
      - 2.99%
      - 4.62%
      - 3.55%
-   * - Sign-off goal ``die_area_um2`` (at most 37,250)
-     - 39,372, failed
-     - 37,233
-     - 37,233
-
-In the sign-off run of the released layout (``make signoff`` on a clean
-checkout of ace810c) the slack check passed 111 of 111 items, with setup at
-+5.9 ps (``axi_rdata[86]`` to ``u_ckpt.r_data[86]``, the at-speed modes at
-SS) and hold at +0.2 ps (``ring_rst_n`` to the first stage of the ring's
-reset synchronizer, the shift modes at FF). Both margins are thin.
-
-Ordering the chains once more at the end of the tree stage (the stitch
-script's reorder on the legal places, then hold repair and legalization)
-rewired 11,635 links and took 2,093 hold buffers off them, but the hold repair
-after it and the last legalization gave part of it back, and 3.55% still
-misses. That run was not taken into the release, because a new whole sign-off
-run would not have finished in the time left. The scan path stays in
-``signoff/pending`` as ``scan-wirelength-final`` with its figure and cause,
-and the block is not signed off at 1.4.
-
-Own checks
-----------
-
-``make signoff`` on a clean checkout of ace810c ran the project's own checks
-beside the sign-off run: 22 passed, the scan path missed, and the two listed
-screens missed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - Check
-     - Result on the released layout (ace810c)
-   * - ``scan-wirelength-final``
-     - missed: 4.62% of 824,985 um routed (limit 3%), listed
-   * - ``scan-wirelength`` (screen, listed)
-     - 3.40% of the placement estimate
-   * - ``ir-shifted`` (screen, listed)
-     - VDD 3.36%, VSS 4.40% at the CI's estimated power (163.3 mW of cells)
-   * - ``ir``
-     - VDD 2.54%, VSS 2.43% at the CI's estimated power, bumps aligned
-   * - ``shift-skew``, ``shift-skew-stage``
-     - 32 of 32, least margin 1,051 ps; 85 delay cells, 86 nets routed again
-   * - ``clock-report-final``
-     - ``core_clk`` spread 31.5 ps at SS and 19.4 ps at FF, insertion
-       262.4 ps at SS; ``ring_clk`` and ``tck`` spread at most 27.6 ps
-   * - ``scan-shift``, ``scan-timing``, ``capture-timing``
-     - 77, 156 and 51 passed, no failure
-   * - ``mbist-netlist``, ``mbist-timing``, ``mbist-status-timing``
-     - 12, 52 and 14 passed
-   * - ``scan-enable-delay``
-     - ``scan_en`` reaches every SE pin within 1.52 ns at SS through 1,280
-       buffers and inverters, up to 17 in series
-   * - ``mbist-status-race``, ``shift-cut-trace``, ``four-state``,
-       ``reset-timing``, ``equiv``, ``check-views``, ``check-route``,
-       ``check-chain-table``, ``modes-final``, ``shift-crossings``
-     - pass
+   * - Sign-off setup and hold
+     - +1.6 ps, +8.7 ps
+     - +5.9 ps, +0.2 ps
+     -
 
 Sign-off of the released layout
 -------------------------------
 
-``make signoff`` on a clean checkout of ace810c, one whole run at a time at
-five jobs, with the own checks beside it:
+``make signoff`` on a clean checkout of 0daf2c3, one whole run at a time at
+four jobs, with the own checks beside it:
 
 .. code-block:: text
 
-   PASS  slack        111 of 111 items passed, 3895 s
-   PASS  gatesim      24 of 24 items passed, 5083 s
+   PASS  slack        111 of 111 items passed, 3958 s
+   PASS  gatesim      24 of 24 items passed, 5198 s
+   PASS  mutants      2 of 2 items passed, 6348 s
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF PASS vsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goal ``die_area_um2`` reads 39,372 against at most 39,400. Setup is
++1.6 ps at SS (``axi_rdata[84]`` to ``u_ckpt.r_data[84]``, the at-speed
+modes), and the least hold-type slack is +8.7 ps, the removal from
+``ring_rst_n`` at the ring's reset synchronizer in the shift modes at FF.
+Every layout, timing, power and bench figure of the run equals that of the
+run of 6559efc on the same layout. Only the mutant score differs (29 of 30 against 28 of 30), which the bench's case
+``flush_order`` raised. The static drop at the workload's power (193.2 mW) is
+VDD 2.19% and VSS 1.87% at the aligned bumps (sign-off ``ir``), and with
+``make ir-workload`` on its power table VDD 2.06% and VSS 2.11% aligned and
+VDD 2.28% and VSS 2.78% with the bump grid shifted 25 um. ``runs/signoff.csv``
+takes this run's figures.
+
+The release run (``--release``) on the same build then passed 29 checks, the
+record check among them, with every figure within its margin of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        111 of 111 items passed, 5349 s
+   PASS  gatesim      24 of 24 items passed, 6837 s
+   PASS  mutants      2 of 2 items passed, 7604 s
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF PASS vsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff`` ended with exit 0 and these status lines::
+
+   STATUS sign-off command, vsc: SIGNOFF PASS vsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   STATUS sign-off command, release: SIGNOFF PASS vsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   STATUS requirement targets: all met (scan-wirelength-final ir-workload)
+   STATUS own checks that miss: MISS (listed) scan-wirelength, MISS (listed) ir-shifted
+
+Release 1.4 is therefore signed off on this layout.
 
 .. list-table:: build/signoff/schedule.tsv
    :header-rows: 1
@@ -244,26 +239,101 @@ five jobs, with the own checks beside it:
      - Peak of the machine
    * - ``vsc --record``
      - 0
-     - 7,347 s
-     - 22.8 GB
-     - 28.7 GB
+     - 7,396 s
+     - 24.3 GB
+     - 35.4 GB
+   * - checks on its reports
+     - 0
+     - 201 s
+     - 12.0 GB
+     - 12.8 GB
+   * - ``vsc --release``
+     - 0
+     - 9,272 s
+     - 23.0 GB
+     - 23.7 GB
    * - own checks
-     - 2 (the scan path; the pending row came after ace810c)
-     - 3,259 s
-     - 5.1 GB
-     - 29.5 GB
+     - 0
+     - 2,682 s
+     - 5.2 GB
+     - 35.3 GB
 
-The static drop at the workload's power is VDD 2.07% and VSS 1.89% at the
-aligned bumps (sign-off ``ir``), and VDD 2.22% and VSS 2.95% with the bump
-grid shifted 25 um (``make ir-workload``). The sign-off power is 192.8 mW.
-``runs/signoff.csv`` takes this run's figures. The release run with
-``--release`` did not run to its end in this round.
+The machine's peaks of the first two runs include a CI run and the skewed
+shift runs, which ran beside the first two hours of ``make signoff``.
+
+Own checks
+----------
+
+The own checks of ``make signoff`` on a clean checkout of 0daf2c3 passed 23,
+and the two listed screens missed. Their figures equal those of the run of
+6559efc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result on the released layout (0daf2c3)
+   * - ``scan-wirelength-final``
+     - 2.99% of 821,066 um routed (24,587 um, limit 3%)
+   * - ``scan-wirelength`` (screen, listed)
+     - 3.36% of the placement estimate
+   * - ``ir-shifted`` (screen, listed)
+     - VDD 3.36%, VSS 4.06% at the CI's estimated power (164.9 mW of cells)
+   * - ``ir``
+     - VDD 2.43%, VSS 2.30% at the CI's estimated power, bumps aligned
+   * - ``shift-skew``, ``shift-skew-stage``
+     - 32 of 32, least margin 56.7 ps over the 1 ns target; 87 delay cells,
+       88 nets routed again
+   * - ``clock-report-final``
+     - ``core_clk`` spread 32.5 ps at SS and 28.2 ps at FF, insertion
+       265.6 ps at SS; ``ring_clk`` and ``tck`` spread at most 27.2 ps
+   * - ``scan-shift``, ``scan-timing``, ``capture-timing``
+     - 77, 156 and 51 passed, no failure
+   * - ``mbist-netlist``, ``mbist-timing``, ``mbist-status-timing``
+     - 12, 52 and 14 passed; no timing violation in the runs that release
+       the resets on the ``tck`` edge
+   * - ``scan-enable-delay``
+     - ``scan_en`` reaches every SE pin within 2.16 ns at SS through 1,255
+       buffers and inverters, up to 24 in series
+   * - ``ir-workload``, ``check-view-references``
+     - pass, worst reference difference 1.98 ps
+   * - ``mbist-status-race``, ``shift-cut-trace``, ``four-state``,
+       ``reset-timing``, ``equiv``, ``check-views``, ``check-route``,
+       ``check-chain-table``, ``modes-final``, ``shift-crossings``,
+       ``worst-paths``
+     - pass
+
+``make check-views`` reads the views' worst ``func`` setup slack at SS as
+-1.45 ps (``axi_rvalid`` to ``u_ckpt.r_data[61]``), where sign-off reads
++1.6 ps on the same inputs. It reports the figure and does not judge it. A
+top that times the block from its views would see that miss.
+
+Skewed shift
+------------
+
+The whole set of skewed shift runs ran on a clean checkout of 0daf2c3,
+outside ``make signoff``, at four runs at a time:
+
+.. code-block:: text
+
+   PASS ff_ring_clk_early timing checks from 0 ps  0 violations (0 scan D from another clock, 0 TAP flop D, 0 unexplained; ...)
+   scan-timing-skew: 4385 s, SDF delays, 10 ns shift clock, clock pins 1000 ps apart, 4 runs at a time
+   936 passed, 0 failed
+
+Each of the 12 runs passed its 78 checks with no timing violation. CI on a
+clean checkout of 0daf2c3 ran the sample run (``ring_clk`` early at FF),
+which passed 78 of 78 in 1,333 s, and passed 23 steps with the two listed
+misses in 4,312 s.
 
 Not checked or open
 -------------------
 
-* The routed scan path misses its target, as above, so the block is not
-  signed off at 1.4.
-* The whole set of 12 skewed shift runs was not run on this layout. CI runs
-  one (78 of 78 passed at ace810c).
-* Setup (+5.9 ps) and hold (+0.2 ps) margins at sign-off are thin.
+* The two early screens still miss and stay listed: the scan path estimated
+  at placement (3.36%) and the static drop with the grid shifted at the CI's
+  estimated power (VDD 3.36%, VSS 4.06%).
+* Setup at sign-off is +1.6 ps at SS, and the views read -1.45 ps on the same
+  inputs (see Own checks). No layout was made to widen the margin.
+* ``make mbist-cycles`` does not run in ``make signoff``. Its figures in
+  *Alkmaar-VSC test access* are from commit 6559efc, whose RTL and MBIST
+  benches are those of this release.

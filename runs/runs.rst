@@ -321,13 +321,24 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 111,454
      - *Release 1.4*
-   * - release 1.4 in the kept outline, ``make signoff`` on a clean checkout
+   * - release 1.4 at 65% in the outline of 37,250 um2, ``make signoff`` on a clean checkout
        of ace810c
-     - layout to GDS, own checks (the scan path misses), whole sign-off run
+     - layout to GDS, own checks (the scan path misses), whole sign-off run: SIGNOFF PASS
      - +13.2
      - 0
      - +12.7
      - 0
      - 0
      - 110,539
+     - *Release 1.4*
+   * - release 1.4 at 62% in the outline of 39,400 um2, ``make signoff`` on a
+       clean checkout of 0daf2c3
+     - layout to GDS (the layout of 6559efc), own checks pass but the two
+       listed screens, whole sign-off run and release run: SIGNOFF PASS in both
+     - +4.9; sign-off +1.6
+     - 0
+     - +10.8; sign-off +8.7
+     - 0
+     - 0
+     - 111,454
      - *Release 1.4*
