@@ -29,7 +29,7 @@ module vsc_input (
   output logic [31:0] marked_index,              // index of the last sync or end of pass issued
   output logic        index_error,
   output logic        end_of_pass_issued,
-  output logic        drained                    // buffer empty and the pipeline settled
+  output logic        drained                    // buffer empty, pipeline settled, no transfer at this edge
 );
 
   localparam int QUIET_BITS = $clog2(vsc_pkg::QUIET_CYCLES + 1);
@@ -184,7 +184,9 @@ module vsc_input (
     end
   end
 
-  assign drained = ~head_valid & settled;
+  // A transfer at this edge is still to be issued: the link stays open for two
+  // edges after a preemption request, so the drain waits for that primitive.
+  assign drained = ~head_valid & settled & ~transfer;
 
   // CHECKS
   buffer_overflow: assert property (@(posedge clk) disable iff (rst)
