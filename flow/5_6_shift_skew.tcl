@@ -105,6 +105,22 @@ while {[path_slack_ps min fast] < $target_ps} {
 }
 puts "shift skew: [llength $added] delay cells, hold slack [format %.1f [path_slack_ps min fast]] ps at fast before placement"
 
+# Insertion can push a neighbour aside by a site to make room, which would
+# leave that cell off its routed pins. Such cells go back, and legalization
+# then moves the new cell instead.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name]} continue
+  lassign [dict get $start $name] master location orient
+  if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $start $name]} {
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    incr restored
+  }
+}
+puts "shift skew: $restored cells put back after insertion"
+
 # PLACEMENT
 # Only the new cells are free to move in legalization.
 set locked {}
@@ -115,6 +131,71 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# CHAIN ORDER
+# Legalization scatters the delay cells over the free sites near the codec
+# without regard to their order, and the chain's wire is part of the scan
+# path. The cells are alike, so they take the same sites again in the order of
+# a short path from the tail to the codec: nearest site first, then 2-opt.
+proc site_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+set tail_driver [[[$block findNet [get_full_name $branch]] getFirstOutput] getInst]
+set codec_inst [$block findInst [get_full_name [[lindex $loads 0] instance]]]
+set sites {}
+foreach name $added {
+  set inst [$block findInst $name]
+  lappend sites [list {*}[$inst getLocation] [$inst getOrient]]
+}
+set length_before 0
+set previous [$tail_driver getLocation]
+foreach site $sites {
+  set length_before [expr {$length_before + [site_distance $previous $site]}]
+  set previous $site
+}
+set length_before [expr {$length_before + [site_distance $previous [$codec_inst getLocation]]}]
+
+set order [list [$tail_driver getLocation]]
+set left $sites
+while {[llength $left]} {
+  set best 0
+  for {set index 1} {$index < [llength $left]} {incr index} {
+    if {[site_distance [lindex $order end] [lindex $left $index]] < [site_distance [lindex $order end] [lindex $left $best]]} {
+      set best $index
+    }
+  }
+  lappend order [lindex $left $best]
+  set left [lreplace $left $best $best]
+}
+lappend order [$codec_inst getLocation]
+set last [expr {[llength $order] - 2}]
+set improved 1
+while {$improved} {
+  set improved 0
+  for {set first 1} {$first < $last} {incr first} {
+    for {set second [expr {$first + 1}]} {$second <= $last} {incr second} {
+      set before [expr {[site_distance [lindex $order $first-1] [lindex $order $first]] \
+                        + [site_distance [lindex $order $second] [lindex $order $second+1]]}]
+      set after [expr {[site_distance [lindex $order $first-1] [lindex $order $second]] \
+                       + [site_distance [lindex $order $first] [lindex $order $second+1]]}]
+      if {$after < $before} {
+        set order [lreplace $order $first $second {*}[lreverse [lrange $order $first $second]]]
+        set improved 1
+      }
+    }
+  }
+}
+set length_after 0
+for {set index 1} {$index < [llength $order]} {incr index} {
+  set length_after [expr {$length_after + [site_distance [lindex $order $index-1] [lindex $order $index]]}]
+}
+foreach name $added site [lrange $order 1 end-1] {
+  set inst [$block findInst $name]
+  $inst setOrient [lindex $site 2]
+  $inst setLocation [lindex $site 0] [lindex $site 1]
+}
+puts [format "shift skew: delay chain over its sites %.1f um before and %.1f um after ordering" \
+        [expr {$length_before / double([$block getDbUnitsPerMicron])}] [expr {$length_after / double([$block getDbUnitsPerMicron])}]]
 foreach inst $locked { $inst setPlacementStatus PLACED }
 source flow/supply.tcl
 check_placement -verbose
