@@ -85,7 +85,7 @@
       "+test=latency",
       "+test=alternating,w_occupancy",
       "+test=sync_burst,sync_spacing",
-      "+test=checkpoint",
+      "+test=checkpoint,late_transfer",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=axi,outstanding",

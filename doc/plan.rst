@@ -853,8 +853,9 @@ word written to memory with the model. Its tests are selected by
 ``+test=NAME``. One run can name several tests, separated by commas, which
 then run in turn on the same block without a reset between them. The bench
 list of ``design.json`` holds twelve runs, with ``alternating`` and
-``w_occupancy``, ``sync_burst`` and ``sync_spacing``, and ``axi`` and
-``outstanding`` paired, because the sign-off command takes at most twelve.
+``w_occupancy``, ``sync_burst`` and ``sync_spacing``, ``checkpoint`` and
+``late_transfer``, and ``axi`` and ``outstanding`` paired, because the
+sign-off command takes at most twelve.
 
 .. list-table::
    :header-rows: 1
@@ -901,6 +902,10 @@ list of ``design.json`` holds twelve runs, with ``alternating`` and
    * - ``w_occupancy``
      - W beat occupancy at least 0.94 with whole lines, and at least 0.99 and 0.9 primitives per cycle at
        about 120 and 118 bits per primitive
+   * - ``late_transfer``
+     - Six checkpoints after a quiet link, each with the last primitive transferred at the second edge of the
+       request and completing a word of a bin whose line already holds complete words. Each partial line is
+       written once in the drain, with that word enabled
 
 The preemption handshake, the checkpoint with its drain and record, the sync
 records and the resume are model-checked in Murphi, one model of the messages
@@ -926,6 +931,11 @@ acknowledge. Each of the three checks was seen to fail on a bad input: a copy
 of the design that writes partial lines with zero strobes, a copy that gathers
 without waiting for responses (with the responses held back), and addresses
 fed to the check directly.
+
+From START or RESUME to its record, the memory model also fails a stream line
+issued at or below the last line of its bin. With the input stage that let the
+drain start while a primitive was transferred at the same edge, this check and
+``late_transfer`` fail at every checkpoint of that test, at 64 and 128 bins.
 
 The case ``flush_order`` checks the order in which a bank offers its lines. At
 each of its checkpoints one bank has just issued a line of slot 1 and then

@@ -106,7 +106,7 @@ mbist-status-race: $(SIM_BINARY) $(MBIST_STATUS_RACE_RUNS)
 SIM_BINS ?= 128
 SIM_BINS_DIR := $(SIM_DIR)/bins$(SIM_BINS)
 SIM_BINS_BINARY := $(SIM_BINS_DIR)/obj/vsc_tb
-SIM_BINS_TESTS ?= alternating outstanding mbist_command_race w_occupancy flush_order
+SIM_BINS_TESTS ?= alternating outstanding mbist_command_race w_occupancy flush_order late_transfer
 
 .PHONY: sim-bins
 

@@ -474,6 +474,106 @@ def flush_order(config, tail=3):
     return sequence(rectangles, syncs=set()), {"checkpoints": checkpoints}
 
 
+def late_transfer(config, rounds=6, seed=51, stretch=(120, 300)):
+    """Checkpoints whose last primitive reaches the link after the request.
+
+    Each round starts with a stretch of small random rectangles. Then four
+    bins in different banks are covered in turn until each has complete
+    words in its current line, fewer than the whole line. The last primitive
+    of the round completes one more word of the last of them, whose line is
+    the only new partial line of its bank. The bench transfers that
+    primitive at the second edge after the request. Returns the
+    primitives and the checkpoint counts, under the key checkpoints.
+    """
+    generator = random.Random(seed)
+    model = PassModel(config)
+    rectangles = []
+    checkpoints = []
+    empty = outside(config)
+    slots = config.bins // 16
+    offsets = [0] * config.bins
+    x0 = config.window_x0
+    y0 = config.window_y0
+
+    def step(rectangle):
+        primitive = Primitive(len(rectangles), *rectangle)
+        rectangles.append(rectangle)
+        model.step(primitive)
+
+    def single(number):
+        column = x0 + number % 16
+        row = y0 + number // 16
+        return (column, column, row, row)
+
+    def bin_in(bank, slot):
+        for number in range(config.bins):
+            if bank_of(number) == (bank, slot):
+                return number
+        raise ValueError(f"bank {bank} has no slot {slot} at {config.bins} bins")
+
+    def pump(number):
+        encoder = model.encoders[number]
+        target = encoder.offset + 1
+        covered = True
+        while encoder.offset < target:
+            step(single(number) if covered else empty)
+            covered = not covered
+
+    for round_number in range(rounds):
+        for _ in range(generator.randint(*stretch)):
+            column = x0 + generator.randrange(16)
+            row = y0 + generator.randrange(config.rows)
+            width = generator.choice((1, 1, 2, 3))
+            height = generator.choice((1, 1, 2))
+            step(clip(column, column + width - 1, row, row + height - 1))
+
+        group = [bin_in(bank, (bank + round_number) % slots)
+                 for bank in range(round_number % 4, 16, 4)]
+        last = group[-1]
+
+        # The bank walks its slots from the one after its last line, so the
+        # late word's line is made the only new partial line of its bank.
+        # The other bins of that bank finish their lines and leave no covered
+        # run, whose end could add a word later.
+        neighbours = [number for number in range(config.bins)
+                      if bank_of(number)[0] == bank_of(last)[0] and number != last]
+        while True:
+            busy = [number for number in neighbours
+                    if model.encoders[number].offset % LINE_WORDS and model.encoders[number].offset > offsets[number]]
+            covered = [number for number in neighbours if model.encoders[number].kind]
+            if not busy and not covered:
+                break
+            for number in busy:
+                while model.encoders[number].offset % LINE_WORDS:
+                    pump(number)
+            if covered:
+                step(empty)
+
+        for number in group:
+            pump(number)
+            while model.encoders[number].offset % LINE_WORDS in (0, LINE_WORDS - 2, LINE_WORDS - 1):
+                pump(number)
+
+        # Every primitive of the last pump but its final one goes before the request.
+        before = model.encoders[last].offset
+        pump(last)
+        if before % LINE_WORDS == 0 or model.encoders[last].offset != before + 1:
+            raise ValueError(f"round {round_number}: bin {last} went from {before} to {model.encoders[last].offset} words")
+        waiting = [number for number in group if model.encoders[number].offset % LINE_WORDS]
+        if len(waiting) < 3:
+            raise ValueError(f"round {round_number}: only bins {waiting} have partial lines")
+        busy = [number for number in neighbours
+                if model.encoders[number].offset % LINE_WORDS and model.encoders[number].offset > offsets[number]]
+        if busy:
+            raise ValueError(f"round {round_number}: bins {busy} share a bank with bin {last}")
+        offsets[:] = [encoder.offset for encoder in model.encoders]
+        checkpoints.append(len(rectangles))
+
+    for _ in range(3):
+        step(empty)
+    return sequence(rectangles, syncs=set()), {"checkpoints": checkpoints}
+
+
 def check_races(config, primitives, races):
     # The last word that each bank wrote before a race must be from the bin
     # that the race takes as last served.
@@ -609,6 +709,7 @@ def cases(bins):
     yield "occupancy_rows", config(0x0C_0000_0000, 0x1000), occupancy_rows, ()
     yield "occupancy_mesh", config(0x0D_0000_0000, 0x1000, 40, 20), occupancy_mesh, ()
     yield "flush_order", config(0x0E_0000_0000, 0x1000, 32, 16), flush_order, ()
+    yield "late_transfer", config(0x0F_0000_0000, 0x1000, 64, 24), late_transfer, ()
 
 
 def main():

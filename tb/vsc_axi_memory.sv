@@ -173,6 +173,37 @@ module vsc_axi_memory
     end
   endfunction
 
+  // STREAM LINE ORDER
+  // A segment runs from START or RESUME to its record. Within it every line
+  // of a bin is written once and in increasing address order, so each AW to
+  // a stream must go past the last line of its bin.
+  logic [39:0] segment_stream = '0;
+  logic [39:0] segment_stride = '0;
+  int          segment_bins   = 0;
+  longint      segment_line [int];
+
+  function automatic void open_segment(logic [39:0] stream, logic [39:0] stride, int count);
+    segment_stream = stream;
+    segment_stride = stride;
+    segment_bins = count;
+    segment_line.delete();
+  endfunction
+
+  function automatic void line_order(logic [39:0] address);
+    logic [39:0] offset = address - segment_stream;
+    int bin;
+    longint line;
+    if (segment_bins == 0 || segment_stride == 0 || offset >= segment_stride * 40'(segment_bins))
+      return;
+    bin = int'(offset / segment_stride);
+    line = longint'((offset - 40'(bin) * segment_stride) >> 6);
+    if (segment_line.exists(bin) && line == segment_line[bin])
+      fail($sformatf("bin %0d line %0d at %h written twice in one segment", bin, line, address));
+    else if (segment_line.exists(bin) && line < segment_line[bin])
+      fail($sformatf("bin %0d line %0d at %h written after its line %0d", bin, line, address, segment_line[bin]));
+    segment_line[bin] = line;
+  endfunction
+
   // WORD WRITE
   function automatic void write_word(logic [39:0] address, logic [31:0] data);
     logic [37:0] word = word_address(address);
@@ -218,6 +249,7 @@ module vsc_axi_memory
       w_handshake_beats = 0;
       b_count = aw_count;
       ckpt_started = 0;
+      segment_line.delete();
       bvalid <= 0;
       bresp <= 2'b00;
       rvalid <= 0;
@@ -231,6 +263,7 @@ module vsc_axi_memory
       // accepted transfers
       if (awvalid && awready) begin
         record_order(awaddr);
+        line_order(awaddr);
         aw_queue.push_back(awaddr);
         aw_count++;
         last_activity_cycle = cycle;

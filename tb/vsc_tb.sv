@@ -450,8 +450,14 @@ module vsc_tb;
       prim.push(image.prim[i]);
   endtask
 
+  function automatic void open_segment(vsc_case image);
+    memory.open_segment({image.register_value(REG_STREAM_BASE_HI)[7:0], image.register_value(REG_STREAM_BASE_LO)},
+                        40'(image.register_value(REG_BIN_STRIDE)), bin_count);
+  endfunction
+
   task automatic start_pass(vsc_case image);
     configure(image);
+    open_segment(image);
     prim.clear();
     prim_base = prim.accepted;
     prim.syncs_taken = 0;
@@ -466,6 +472,7 @@ module vsc_tb;
   task automatic resume_pass(vsc_case image, bit must_take = 1);
     ring.write(REG_CKPT_BASE_LO, image.register_value(REG_CKPT_BASE_LO));
     ring.write(REG_CKPT_BASE_HI, image.register_value(REG_CKPT_BASE_HI));
+    open_segment(image);
     prim.accept_allowed = 1;
     prim.hold = 0;
     resume_reads_before = memory.r_burst_count;
@@ -527,18 +534,33 @@ module vsc_tb;
 
   // Raise the request, allow transfers for two more edges, wait for the
   // acknowledge and check the record against the model when one is due.
-  task automatic preempt(vsc_case image, bit record_due, int limit = 60000);
+  // Primitive late, when given, is offered from the first edge that samples
+  // the request, so it is transferred at the second.
+  task automatic preempt(vsc_case image, bit record_due, int limit = 60000, int late = -1);
     logic [31:0] status;
     int waited = 0;
+    int taken_before = 0;
     memory.open_ckpt(image.ckpt_base(), image.ckpt_base() + 40'(image.ckpt_bytes(bin_count)), record_due);
     if (record_due)
       responses.arm_record(image.ckpt_base(), image.ckpt_base() + 40'(image.ckpt_bytes(bin_count)), 1 + 3 * bin_count / 16);
     @(posedge core_clk);
     preempt_req <= 1;
+    if (late >= 0) begin
+      @(negedge core_clk);
+      taken_before = prim.accepted;
+      prim.push(image.prim[late]);
+    end
     @(posedge core_clk);
+    if (late >= 0) begin
+      @(negedge core_clk);
+      if (prim_valid !== 1'b1 || prim.accepted != taken_before)
+        fail($sformatf("%s: primitive %0d not offered alone after the first edge of the request", image.name, late));
+    end
     @(posedge core_clk);
     @(negedge core_clk);
     prim.accept_allowed = 0;
+    if (late >= 0 && prim.accepted != taken_before + 1)
+      fail($sformatf("%s: primitive %0d not transferred at the second edge of the request", image.name, late));
     while (preempt_ack !== 1'b1 && waited < limit) begin
       @(posedge core_clk);
       waited++;
@@ -1103,6 +1125,73 @@ module vsc_tb;
       resume_pass(image);
     end
     finish_pass(image);
+  endtask
+
+  // TRANSFER AFTER THE REQUEST
+  // Before each checkpoint of the case the link is quiet, and several bins
+  // hold complete words short of a line. The last primitive is transferred at
+  // the second edge of the request and completes one more word of such a bin.
+  // The drain must write each partial line once, that word included.
+  task automatic test_late_transfer();
+    vsc_case image;
+    logic [39:0] stream;
+    logic [39:0] stride;
+    logic [31:0] previous[];
+    int checked = 0;
+    load(image, "late_transfer");
+    if (image.ckpt_count.size() == 0)
+      fail("late_transfer: the case lists no checkpoints");
+    stream = {image.register_value(REG_STREAM_BASE_HI)[7:0], image.register_value(REG_STREAM_BASE_LO)};
+    stride = 40'(image.register_value(REG_BIN_STRIDE));
+    previous = new[bin_count];
+    foreach (previous[b])
+      previous[b] = 0;
+    prim.gap_percent = 0;
+    start_pass(image);
+    foreach (image.ckpt_count[i]) begin
+      int count;
+      int partial;
+      int lines[logic [39:0]];
+      count = image.ckpt_count[i];
+      partial = 0;
+      lines.delete();
+      feed(image, prim.accepted - prim_base + prim.pending(), count - 1);
+      wait_accepted(prim_base + count - 1, 20000, "late_transfer");
+      wait_memory_idle(24, 20000);
+      core_cycles(8);
+      aw_taken.delete();
+      preempt(image, 1'b1, 60000, count - 1);
+
+      // drain lines against the record offsets
+      foreach (aw_taken[k])
+        if (aw_taken[k] - stream < stride * 40'(bin_count)) begin
+          if (lines.exists(aw_taken[k]))
+            lines[aw_taken[k]]++;
+          else
+            lines[aw_taken[k]] = 1;
+        end
+      foreach (lines[address])
+        if (lines[address] > 1)
+          fail($sformatf("late_transfer: checkpoint %0d wrote line %h %0d times", i, address, lines[address]));
+      foreach (previous[b]) begin
+        logic [31:0] offset;
+        logic [39:0] line;
+        offset = memory.read_word(image.ckpt_base() + 40'(64 + 8 * bin_count + 4 * b));
+        line = stream + 40'(b) * stride + 40'(64 * (offset / 16));
+        if (offset % 16 != 0 && offset > previous[b]) begin
+          partial++;
+          if (!lines.exists(line))
+            fail($sformatf("late_transfer: checkpoint %0d did not write line %h of bin %0d", i, line, b));
+        end
+        previous[b] = offset;
+      end
+      if (partial < 3)
+        fail($sformatf("late_transfer: checkpoint %0d found %0d partial lines, at least 3 expected", i, partial));
+      checked += partial;
+      resume_pass(image);
+    end
+    finish_pass(image);
+    note($sformatf("late_transfer: %0d checkpoints, %0d partial lines checked", image.ckpt_count.size(), checked));
   endtask
 
   // CORE RESET ALONE
@@ -2765,6 +2854,7 @@ module vsc_tb;
     @(negedge core_clk);
     reset_core(2.0);
     memory.forget_case(image);
+    open_segment(image);
     prim.clear();
     prim.hold = 1;
     prim.accept_allowed = 1;
@@ -2957,6 +3047,7 @@ module vsc_tb;
       "w_occupancy":  test_w_occupancy();
       "mbist_command_race": test_mbist_command_race();
       "flush_order":  test_flush_order();
+      "late_transfer": test_late_transfer();
       default:        fail($sformatf("unknown test %s", test));
     endcase
   endtask
