@@ -202,7 +202,9 @@ make target. The specification and *Alkmaar-VSC interface* carry every fix.
      - serious
      - On a request ``prim_ready`` falls, every primitive already transferred
        is issued before the drain, and the saved index follows the last one.
-     - ``test=checkpoint``, *Protocol model*
+       The drain also waits for a primitive transferred on the second edge of
+       the request, which the link still allows.
+     - ``test=checkpoint`` and ``test=late_transfer``, *Protocol model*
    * - S2
      - A request that meets an accepted end of pass writes a checkpoint whose
        resume waits for a primitive that never comes. A request with no pass

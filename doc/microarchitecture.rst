@@ -298,6 +298,8 @@ runs one state machine.
    * - CKPT_DRAIN, CKPT_FLUSH
      - The input buffer and a held sync are issued, open sync records finish,
        partial lines are flushed with strobes and every response is awaited.
+       The input counts as drained only on an edge with no transfer, because
+       the link still takes primitives on the two edges after the request.
        An end of pass issued from the buffer turns this into the end of the
        pass. The flush reaches the bank request registers two cycles after it
        is raised and the idle flags lag the banks by two registers, so the

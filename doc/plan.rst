@@ -375,23 +375,23 @@ cells. The floorplan stage derives it from the synthesized netlist at
 replaces it. The macros take ``16 * 280.9 + 2 * 361.2 + 2 * 1556.1 = 8,329
 um2`` by their abstracts.
 
-.. list-table:: Outline of release 1.4, from its synthesis
+.. list-table:: Outline of release 1.5, from its synthesis
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Standard cells after synthesis
-     - 95,514, of them 19,249 registers
+     - 95,538, of them 19,249 registers
    * - Cells, flops at the area of their scan flops
-     - 14,756 um2
+     - 14,751 um2
    * - Macros
      - 8,329 um2
    * - Cells and macros
-     - 23,085 um2
+     - 23,080 um2
    * - Core area at 62%
-     - 37,234 um2
-   * - Core height, ``sqrt(37,234 / 1.6)`` rounded to the 2.16 um macro grid
+     - 37,226 um2
+   * - Core height, ``sqrt(37,226 / 1.6)`` rounded to the 2.16 um macro grid
      - 71 x 2.16 = 153.36 um
    * - Core width, 1.6 x height rounded to the 0.054 um site
      - 4,544 sites = 245.376 um
@@ -401,13 +401,13 @@ um2`` by their abstracts.
      - 249.696 x 157.68 um = 39,372 um2
 
 The frozen RTL of releases 1.0 to 1.3 gave 90,475 cells and a die of 242.784
-x 153.36 um (37,233 um2). The mends of release 1.4 add about 1,500 registers,
+x 153.36 um (37,233 um2). The mends of release 1.4 added about 1,500 registers,
 most of them in the third read engine and the deeper engine buffers, and the
-die grows by 5.7% with them, because the outline follows the netlist at 62%.
+die grew by 5.7% with them, because the outline follows the netlist at 62%.
 The specification allows a die of at most 39,400 um2, and the floorplan stage
 never sizes the die past it. The 2.16 um grid keeps the macros' M4 pins on tracks (see Placement).
 Placement adds taps, tie cells, buffers and the clock trees, and the routed
-block holds about 111,450 standard cells at 66% of the core.
+block holds about 110,300 standard cells at 66% of the core.
 
 The planned size was about 80,000 cells at 128 bins, from an estimate of 450
 to 570 cells a bin. The first synthesis at three sizes (run record *Trial
@@ -417,8 +417,8 @@ controller and the scan codec were connected. ``BINS`` = 64 is the smallest
 size that the requirements accept, so the block stays above the planned size.
 The frozen RTL with the test units gives 93,702 cells with every unit kept
 (``make units``) and 90,475 in the flat synthesis that the layout is built
-from, which optimizes across the unit boundaries. The RTL of release 1.4
-gives 95,514 in the flat synthesis. The 6,300 cells between the
+from, which optimizes across the unit boundaries. The RTL of release 1.5
+gives 95,538 in the flat synthesis. The 6,300 cells between the
 first count and today's count with units kept were not traced to a change.
 At 64 bins the core still holds two rows of bank SRAMs (33.6 um each) but not a stack of four.
 
@@ -473,11 +473,11 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 27cabad for releases 1.0 to 1.3. Release 1.4
-changes it for three faults, each with a failing test (run record *Release
-1.4*), and its floorplan has a die of 249.696 x 157.68 um and a core of
-245.376 x 153.36 um, with 64% utilization of cells, taps and macros after
-placement. An RTL change needs a reason from a report, a review or a failing
-test.
+changed it for three faults and release 1.5 for one more, each with a failing
+test (run records *Release 1.4* and *Release 1.5*). The floorplan of release
+1.5 has a die of 249.696 x 157.68 um and a core of 245.376 x 153.36 um, with
+64% utilization of cells, taps and macros after placement. An RTL change needs
+a reason from a report, a review or a failing test.
 
 Routing
 -------
@@ -780,7 +780,7 @@ Scan
 Every flop except the reset synchronizers and the TAP is a scan flop. The flow
 stitches 32 chains after placement, in placement order, balanced within 4
 flops, with a lockup latch wherever a chain changes clock. The routed block
-of release 1.4 has 19,154 scan flops, so a chain holds 597 to 601 of them.
+of release 1.5 has 19,154 scan flops, so a chain holds 597 to 601 of them.
 
 Four scan inputs reach the chains through an XOR spreader and four scan outputs
 through an XOR compactor, as *An Innovative Test Data Compression Method Using
