@@ -544,11 +544,16 @@ module vsc_tb;
     if (record_due)
       responses.arm_record(image.ckpt_base(), image.ckpt_base() + 40'(image.ckpt_bytes(bin_count)), 1 + 3 * bin_count / 16);
     @(posedge core_clk);
-    preempt_req <= 1;
     if (late >= 0) begin
+      // The request rises between edges here. Raised just after an edge, it
+      // was sampled at that same edge by one simulator build, which moved
+      // the end of the transfer window one edge earlier.
       @(negedge core_clk);
+      preempt_req = 1;
       taken_before = prim.accepted;
       prim.push(image.prim[late]);
+    end else begin
+      preempt_req <= 1;
     end
     @(posedge core_clk);
     if (late >= 0) begin
