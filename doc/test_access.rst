@@ -220,20 +220,20 @@ bypass chain's length.
 For capture, with the clocks stopped after the last shift edge:
 
 #. ``scan_en`` falls, and is given one shift period (10 ns) before the next
-   clock edge. Its buffer tree (1,255 buffers and inverters, up to 24 in
+   clock edge. Its buffer tree (1,217 buffers and inverters, up to 16 in
    series) reaches the last of its 19,394 loads, the SE pins of the scan
-   flops and clock gates, 2.16 ns after the pin at SS and 1.07 ns at FF
+   flops and clock gates, 1,485 ps after the pin at SS and 750 ps at FF
    (``make scan-enable-delay`` in ``make signoff`` on a clean checkout of
-   0daf2c3). The tester's wait between the last shift edge and the first
-   capture pulse must therefore be at least 2.16 ns plus the tester's own
+   928e82e). The tester's wait between the last shift edge and the first
+   capture pulse must therefore be at least 1,485 ps plus the tester's own
    skew between ``scan_en`` and the clock pins. The 10 ns period leaves
-   7.8 ns of that for the tester.
+   8.5 ns of that for the tester.
 #. Capture pulses are applied with ``scan_in`` held. A stuck-at pattern takes
    one pulse. A transition pattern takes two ``core_clk`` pulses 740 ps apart,
    the period at which the capture mode is timed. ``ring_clk`` and ``tck`` are
    timed at 5 ns and 20 ns in that mode.
 #. ``scan_en`` rises, again one shift period before the first shift edge,
-   with the same 2.16 ns of settling inside it.
+   with the same 1,485 ps of settling inside it.
 
 Paths between clock domains are timed only as asynchronous crossings, so a
 capture window pulses one clock domain. ``scan_out`` is not strobed during
@@ -580,17 +580,17 @@ stays clear of that window at both corners:
    * - ``trst_n``
      - ``tck``
      - 5 ns, with TMS high
-     - +0.5 ps to +138.7 ps of a rising edge, +44.0 ps to +113.6 ps of a falling edge
+     - -55.0 ps to +109.1 ps of a rising edge, +32.8 ps to +82.7 ps of a falling edge
    * - ``core_rst_n``
      - ``core_clk``
      - 530 ps
-     - +79.9 ps to +148.6 ps of a rising edge
+     - +85.1 ps to +157.7 ps of a rising edge
    * - ``ring_rst_n``
      - ``ring_clk``
      - 2.5 ns
-     - +80.4 ps to +158.6 ps of a rising edge
+     - +89.3 ps to +165.8 ps of a rising edge
 
-The release of ``core_rst_n`` keeps at least 289 ps to the keep-out on either
+The release of ``core_rst_n`` keeps at least 295 ps to the keep-out on either
 side at both corners, and the other two keep more than 2 ns. The keep-out
 windows come from the SDF of each corner, as the table below gives them.
 Where the tester cannot place a reset against its clock, for example because
@@ -602,11 +602,10 @@ A release of ``trst_n`` inside the window is harmless while TMS is high. In
 Test-Logic-Reset with TMS high, every TAP flop that ``trst_n`` resets loads its
 own reset value at the next edge, so the edge that takes the release changes
 no state. Only the TAP's reset synchronizer may leave reset one TCK earlier.
-This is read from the RTL. On the layout of release 1.1 a simulated release
-on the rising edge fell inside the window and showed the same outcome, but the
+This is read from the RTL. A simulated release on the rising edge falls inside
+the window at both corners (see below) and shows the same outcome, but the
 simulator reports a violation without corrupting the flop, so it does not
-model a flop that resolves late. On the layout of release 1.4 the rising edge
-lies just before the window (see below), so the same run no longer reaches it.
+model a flop that resolves late.
 
 ``make reset-timing`` traces every flop with an asynchronous set or reset pin
 in the routed netlist back to its reset port and its clock port, through
@@ -623,7 +622,7 @@ and the table gives the union over the flops of each row as *early* and
 corners, and fails when one falls inside a window. The periods are those of
 the ``mbist`` mode (``core_clk`` 740 ps, ``ring_clk`` 5 ns, ``tck`` 20 ns).
 
-.. list-table:: Recovery and removal at the reset flops, ps (``make reset-timing`` in ``make signoff`` on a clean checkout of 0daf2c3)
+.. list-table:: Recovery and removal at the reset flops, ps (``make reset-timing`` in ``make signoff`` on a clean checkout of 928e82e)
    :header-rows: 1
    :widths: 12 10 8 7 7 12 12 8 8 8 8
 
@@ -643,97 +642,97 @@ the ``mbist`` mode (``core_clk`` 740 ps, ``ring_clk`` 5 ns, ``tck`` 20 ns).
      - rise
      - SS
      - 46
-     - 163.7 to 256.2
-     - 249.9 to 258.7
-     - 45.0
-     - 2.0
-     - 0.5
-     - 138.7
+     - 187.7 to 300.5
+     - 241.9 to 252.1
+     - 46.9
+     - 5.7
+     - -55.0
+     - 109.1
    * - ``trst_n``
      - ``tck``
      - rise
      - FF
      - 46
-     - 85.7 to 134.0
-     - 138.3 to 144.0
-     - 24.7
-     - -0.8
-     - 14.3
+     - 95.0 to 151.1
+     - 136.3 to 142.2
+     - 24.8
+     - 0.0
+     - -6.1
+     - 70.0
+   * - ``trst_n``
+     - ``tck``
+     - fall
+     - SS
+     - 1
+     - 186.8 to 193.4
+     - 221.5 to 226.6
+     - 42.9
+     - -28.9
+     - 57.1
      - 82.7
    * - ``trst_n``
      - ``tck``
      - fall
-     - SS
-     - 1
-     - 163.2 to 168.2
-     - 229.0 to 234.0
-     - 42.8
-     - -29.0
-     - 89.8
-     - 113.6
-   * - ``trst_n``
-     - ``tck``
-     - fall
      - FF
      - 1
-     - 85.1 to 87.6
-     - 113.9 to 116.9
-     - 24.2
-     - -17.7
+     - 94.1 to 96.8
+     - 111.7 to 114.7
+     - 23.4
+     - -18.0
+     - 32.8
      - 44.0
-     - 55.9
    * - ``core_rst_n``
      - ``core_clk``
      - rise
      - SS
      - 2
-     - 139.4 to 147.2
-     - 233.5 to 249.4
-     - 38.6
-     - -17.1
-     - 103.4
-     - 148.6
+     - 120.1 to 148.0
+     - 235.2 to 248.4
+     - 40.0
+     - -17.2
+     - 118.5
+     - 157.7
    * - ``core_rst_n``
      - ``core_clk``
      - rise
      - FF
      - 2
-     - 76.2 to 79.7
-     - 150.1 to 158.8
-     - 21.7
-     - -9.5
-     - 79.9
-     - 104.3
+     - 63.6 to 77.2
+     - 148.5 to 155.1
+     - 22.5
+     - -10.0
+     - 85.1
+     - 109.5
    * - ``ring_rst_n``
      - ``ring_clk``
      - rise
      - SS
      - 2
-     - 113.8 to 119.2
-     - 227.9 to 235.8
-     - 36.7
-     - -28.7
-     - 137.5
-     - 158.6
+     - 111.5 to 116.5
+     - 234.7 to 242.1
+     - 35.2
+     - -26.2
+     - 144.4
+     - 165.8
    * - ``ring_rst_n``
      - ``ring_clk``
      - rise
      - FF
      - 2
-     - 60.8 to 63.5
-     - 130.9 to 134.6
-     - 21.7
-     - -12.9
-     - 80.4
-     - 95.4
+     - 58.6 to 60.7
+     - 138.5 to 142.5
+     - 20.5
+     - -11.6
+     - 89.3
+     - 104.4
 
 Removal and recovery are the largest of the row's flops. At SS the reset
-reaches the rising-edge TAP flops 163.7 to 256.2 ps after the port and their
-clock 249.9 to 258.7 ps after it. A release of ``trst_n`` on a rising edge of
-``tck`` therefore falls 0.5 ps before the window at SS and 14.3 ps before it at
-FF, and is taken by that edge. On the layout of release 1.1 it fell inside the
-window at both corners. The stated release 5 ns after the edge clears the
-window by at least 4.86 ns.
+reaches the rising-edge TAP flops 187.7 to 300.5 ps after the port and their
+clock 241.9 to 252.1 ps after it. A release of ``trst_n`` on a rising edge of
+``tck`` therefore falls inside the window at both corners, 55.0 ps after its
+start at SS and 6.1 ps after it at FF, so the edge may or may not take it.
+The stated release 5 ns after the edge clears every window by at least
+4.89 ns.
 
 Netlist checks
 ==============
@@ -848,7 +847,7 @@ of the TAP's status synchronizer, through the register map of
 ``make mbist-status-race`` runs eleven cases of the same race and of the other
 MBIST_STATUS rules on the RTL, at the 740 ps and 40 ns core clocks.
 
-.. list-table:: ``make mbist-status-timing`` in ``make signoff`` on a clean checkout of 0daf2c3
+.. list-table:: ``make mbist-status-timing`` in ``make signoff`` on a clean checkout of 928e82e
    :header-rows: 1
    :widths: 12 58 30
 
@@ -883,15 +882,18 @@ the other two, at SS and FF. The path that binds is the tail of chain 31,
 ``scan_out[3]`` on ``core_clk``, through the compactor (``u_scan_codec/_098_``)
 and the bypass multiplexer (``u_scan_codec/_115_``). Its hold slack bounds how
 late ``core_clk`` may come. The flow stage ``5_6_shift_skew`` therefore puts a
-delay chain of 87 ``BUFx2_ASAP7_75t_R`` cells (``u_scan_codec/shift_skew_*``)
+delay chain of 90 ``BUFx2_ASAP7_75t_R`` cells (``u_scan_codec/shift_skew_*``)
 before those two codec pins, moves no other cell, and routes the branch and
-the new nets again (88 nets). The tail's output drives a repair buffer
-(``load_slew14311``), whose net feeds only the two codec pins, and an inverter
-towards the ``ring_out_data[47]`` port. The chain goes behind the buffer, so
-the stage rewires the two codec pins alone, and the tail's functional load
-stays on the tail's own net with no added delay. The stage's report on the
-tail path in bypass shift, the shorter of the two shift paths, from ``make
-signoff`` on a clean checkout of 0daf2c3:
+the new nets again (91 nets). The tail's output net feeds the two codec pins
+and an inverter (``_101448_``) towards the ``ring_out_data[47]`` port. The
+stage moves the two codec pins alone to the end of the chain, so the inverter,
+the tail's functional load, stays on the tail's own net with no added delay.
+A cell that an insertion pushes aside is put back before legalization, which
+then moves the new cell instead. The delay cells then take their sites in the
+order of a short path from the tail to the codec, because the chain's wire
+counts in the scan path. The stage's report on the tail path in bypass shift,
+the shorter of the two shift paths, from ``make signoff`` on a clean checkout
+of 928e82e:
 
 .. list-table:: Tail of chain 31 to ``scan_out[3]``, bypass shift, ps (stage ``5_6_shift_skew``)
    :header-rows: 1
@@ -901,18 +903,18 @@ signoff`` on a clean checkout of 0daf2c3:
      - Before the stage
      - After the stage
    * - Hold, FF / SS
-     - 93.8 / 225.3
-     - 1,063.0 / 2,166.9
+     - 74.0 / 183.5
+     - 1,047.5 / 2,119.8
    * - Setup, SS / FF
-     - 5,611.9 / 5,802.6
-     - 3,095.2 / 4,658.2
+     - 5,663.0 / 5,825.9
+     - 3,130.2 / 4,675.0
    * - Setup with ``ring_clk`` 1 ns late, SS / FF
      -
-     - 2,095.2 / 3,658.2
+     - 2,130.2 / 3,675.0
 
 ``make shift-skew`` moves each clock pin in turn late and early against the
 others in both shift modes at SS and FF, and finds the largest skew at which
-every check still passes. In ``make signoff`` on a clean checkout of 0daf2c3
+every check still passes. In ``make signoff`` on a clean checkout of 928e82e
 it passed 32 of 32 against the 1 ns target:
 
 .. list-table:: Largest skew, ps (``make shift-skew``)
@@ -924,25 +926,25 @@ it passed 32 of 32 against the 1 ns target:
      - Bypass, SS / FF
      - Limited by
    * - ``core_clk`` late of ``ring_clk``
-     - 2,439.7 / 1,186.7
-     - 2,161.7 / 1,056.7
+     - 2,673.3 / 1,300.8
+     - 2,120.6 / 1,043.8
      - hold at ``scan_out[3]``
    * - ``core_clk`` early of ``ring_clk``
-     - 2,689.4 / 4,472.4
-     - 3,104.3 / 4,663.4
+     - 2,405.2 / 4,344.3
+     - 3,132.3 / 4,679.6
      - setup at ``scan_out[3]``
    * - ``core_clk`` late of ``tck``
-     - 5,729.8 / 5,816.7
-     - 5,729.8 / 5,816.7
+     - 5,772.9 / 5,848.7
+     - 5,772.9 / 5,848.7
      - setup at the TAP link's synchronizer input
    * - ``core_clk`` early of ``tck``
-     - 5,583.6 / 5,793.7
-     - 5,583.6 / 5,793.7
+     - 5,579.2 / 5,794.1
+     - 5,579.2 / 5,794.1
      - setup at the MBIST link's synchronizer input
 
 The report has no row for ``ring_clk`` against ``tck``. The least margin is
-56.7 ps over the target, on the tail path in bypass shift at FF, for which
-the stage's own report gave 1,063.0 ps of hold slack.
+43.8 ps over the target, on the tail path in bypass shift at FF, for which
+the stage's own report gave 1,047.5 ps of hold slack.
 
 ``make scan-timing-skew`` runs the shift bench of ``scan-timing`` with the
 tester clock reaching each clock pin through its own delay: each pin in turn
@@ -981,9 +983,9 @@ output to be the SI value, since every scan flop reaches the unload.
 ``make scan-timing-skew-sample`` makes the run with ``ring_clk`` early at FF
 alone, which is the way that the ring's chain tail into ``scan_out[3]``
 binds. CI runs it. ``make signoff`` runs neither it nor the whole set, which
-ran on the same layout outside it:
+ran outside it:
 
-.. list-table:: Skewed shift on the layout of release 1.4
+.. list-table:: Skewed shift
    :header-rows: 1
    :widths: 34 16 50
 
@@ -994,8 +996,20 @@ ran on the same layout outside it:
      - CI on a clean checkout of 0daf2c3
      - 78 passed, 0 failed, no timing violation (1,333 s)
    * - ``scan-timing-skew``
-     - clean checkout of 0daf2c3, ``SKEW_JOBS=4``
-     - 12 runs of 78 checks passed (936 items), no timing violation (4,385 s)
+     - clean checkout of 6aef2a9, ``SKEW_JOBS=4``
+     - 12 runs of 78 checks, 933 passed and 3 failed, no timing violation (4,891 s)
+
+The three failed runs are those at SS in which ``ring_clk`` reaches its pin
+1 ns after the tester clock: ``core_clk`` early, ``ring_clk`` late, and
+``tck`` early, in which ``core_clk`` is as late as ``ring_clk``. Each failed
+the compressed ``scan_out[3]`` check alone, with 143 errors in 602 bits,
+while every chain tail, chain 31 included, and every bypass output matched.
+The bench strobes ``scan_out`` 4.5 ns after the tester's rising edge, earlier
+than the 6 ns that the port timing in `Scan`_ gives. The compressed path from
+the tail of chain 31 is the slower of the two into ``scan_out[3]``. With
+``ring_clk`` late at SS, ``make shift-skew`` allows 2,405.2 ps of skew on it
+against 3,132.3 ps in bypass. Whether the runs fail only because of the early
+strobe has not been checked.
 
 With ``scan_en`` dropped for one cycle of the compressed shift
 (``SKEW_DROP_PORT=scan_en``) the shift conditions failed at all three clocks,
@@ -1017,7 +1031,7 @@ The flops are those of kind plain in the flop table of
 flops other than scan flops whose D pins the cut covers, each on the same
 clock.
 
-.. list-table:: Plain flops under the cut (``make shift-cut-trace`` in ``make signoff`` on a clean checkout of 0daf2c3)
+.. list-table:: Plain flops under the cut (``make shift-cut-trace`` in ``make signoff`` on a clean checkout of 928e82e)
    :header-rows: 1
    :widths: 16 66 18
 
@@ -1075,7 +1089,7 @@ or SRAM and at the output ports. Any of these targets fails the check:
    * - D of a lockup latch
      - 1
    * - Codec inputs in the fan-out of ``test_mode`` and ``test_bypass``
-     - 8 and 20
+     - 8 and 43
    * - ``scan_out``
      - 4
 
@@ -1085,15 +1099,15 @@ does an SE pin that the timer does not see at 1 or a codec input that it does
 not see as constant. The D pin of a scan flop may be reached, and so may the D
 pin of another plain flop, because that flop is traced too.
 
-In ``make signoff`` on a clean checkout of 0daf2c3 the trace passed 12 of 12
-checks in 89 s, including writing the flop table. No plain flop reached a
+In ``make signoff`` on a clean checkout of 928e82e the trace passed 12 of 12
+checks in 115 s, including writing the flop table. No plain flop reached a
 target in either mode. The TAP's flops reached 656 D pins of other plain
 flops, ``tap_tdo``, and four D pins of scan flops, which are the first stages
 of the MBIST controller's start and handshake synchronizers. The first stage
 of each reset synchronizer reached only its second stage, and the second
 stage reached nothing, because ``test_mode`` selects the reset port at the
 synchronizer's output. Every one of the 19,394 SE pins was seen at 1 and all
-28 codec inputs as constant.
+51 codec inputs as constant.
 
 The result rests on the constants. With them left out, in a copy of the
 script run by hand on the layout of release 1.1 (recorded at commit 9663141),
@@ -1147,7 +1161,7 @@ single-pulse pattern matched. At any spacing other than 740 ps the timing
 violations are counted only. Both bad inputs ran on the layout of release 1.1
 while the bench was written (commits a097c8d to 292631d).
 
-In ``make signoff`` on a clean checkout of 0daf2c3 the target passed 51 of 51
+In ``make signoff`` on a clean checkout of 928e82e the target passed 51 of 51
 at SS and FF. All 19,154 scan flops after each load and each capture, and all
 2,404 ``scan_out`` strobes of each unload, were equal to the reference. The
 reference left no bit unknown, so nothing was masked in any group, and no
@@ -1157,12 +1171,12 @@ Results
 -------
 
 The layout checks below ran in ``make signoff`` on a clean checkout of
-0daf2c3 (release 1.4), on its routed layout ``6_final``, beside the sign-off
+928e82e (release 1.5), on its routed layout ``6_final``, beside the sign-off
 command's own run. The layout simulations read the netlist written from
 ``build/flow/6_final.def``, the chain table check reads the flow's
 ``6_final.v``, and ``four-state`` also reads the synthesized netlist
 ``build/synth/vsc.v``. ``make mbist-cycles`` and ``make mbist-status-race``
-read the RTL, the first at commit 6559efc outside ``make signoff``. The time
+read the RTL, the first at commit 928e82e outside ``make signoff``. The time
 is the wall time of each step.
 
 .. list-table::
@@ -1178,82 +1192,82 @@ is the wall time of each step.
      - ``6_final``
      - Chain trace against the chain list, 32 chains and 4 outputs in compressed shift, 32 chains and 4 bypass chains, the shift conditions at each clock pin, the mode change with the clocks stopped
      - 77 passed, 0 failed
-     - 29 s
+     - 33 s
    * - ``check-chain-table``
      - ``6_final``
      - Header, rows, elements, clocks, links, codec, summary tables
      - 7 passed, 0 failed
-     - 10 s
+     - 9 s
    * - ``four-state``
      - synthesized and ``6_final``
      - 13 control outputs each
      - 26 passed, 0 failed
-     - 8 s
+     - 7 s
    * - ``mbist-netlist``
      - ``6_final``
      - IDCODE, start, busy, done within 2,660 ns, not refused, fail bits, without and with a fault in macro 7
      - 12 passed, 0 failed
-     - 9 s
+     - 7 s
    * - ``mbist-cycles``
      - RTL
      - The same two runs, with the counts below
      - 2 passed, 0 failed
-     - 2 s
+     - 1 s
    * - ``mbist-status-race``
      - RTL
      - Eleven MBIST_STATUS cases at the 740 ps and 40 ns core clocks
      - 11 passed, 0 failed
-     - 37 s
+     - 40 s
    * - ``mbist-timing``
      - ``6_final`` with SDF at SS and FF
      - The ``mbist-netlist`` checks with the stated release, without and with a fault in macro 7, and the release on the ``tck`` edge, each with annotation and timing checks
      - 52 passed, 0 failed
-     - 67 s
+     - 75 s
    * - ``mbist-status-timing``
      - ``6_final`` with SDF at SS and FF
      - MBIST_STATUS captured at each TCK from U + 92 to U + 104, see `Status read around done`_
      - 14 passed, 0 failed
-     - 213 s
+     - 273 s
    * - ``reset-timing``
      - ``6_final`` with SDF at SS and FF
      - Windows of the 51 flops with an asynchronous reset, the three stated releases against each window at each corner
      - 8 passed, 0 failed
-     - 19 s
+     - 23 s
    * - ``scan-timing``
      - ``6_final`` with SDF at SS and FF
      - Compressed and bypass shift of every chain at 10 ns, the shift conditions and the mode change, with annotation and timing checks
      - 156 passed, 0 failed
-     - 828 s
+     - 1,045 s
    * - ``scan-enable-delay``
      - ``6_final`` with parasitics
      - Delay of ``scan_en`` to every SE pin at SS and FF, see `Load, unload and capture`_
      - pass
-     - 12 s
+     - 18 s
    * - ``shift-skew-stage``
      - ``5_6_shift_skew``
      - The stage's changes and the tail path's slack, see `Shift with skew between the clock pins`_
      - pass
-     - 3 s
+     - 4 s
    * - ``shift-skew``
      - ``6_final`` with parasitics
      - Largest skew of each clock pin, late and early, in both shift modes at SS and FF
      - 32 passed, 0 failed
-     - 30 s
+     - 37 s
    * - ``shift-cut-trace``
      - ``6_final``
      - Flop table, targets, constants and the trace of each clock's plain flops, in both shift modes
      - 12 passed, 0 failed
-     - 89 s
+     - 115 s
    * - ``capture-timing``
      - ``6_final`` with SDF at SS and FF
      - 17 patterns, the flop states after each load and capture and every strobe against the run without delays, with annotation and timing checks
      - 51 passed, 0 failed
-     - 691 s
+     - 867 s
 
 In ``mbist-timing`` the violations of the runs with the release on the
 ``tck`` edge are counted, not failed:
 
-.. list-table:: Timing violations from 70 ns on, ``make mbist-timing`` in ``make signoff`` on a clean checkout of 0daf2c3
+.. list-table:: Timing violations from 70 ns on, ``make mbist-timing`` in ``make signoff`` on a clean checkout of 928e82e
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1264,22 +1278,26 @@ In ``mbist-timing`` the violations of the runs with the release on the
      - 0, 0
      - 0, 0
    * - ``edge`` (release on the ``tck`` edge)
-     - 0, counted only
-     - 0, counted only
+     - 19, counted only
+     - 39, counted only
    * - First stages of data synchronizers, not counted
-     - 12, 12, 2
-     - 4, 4, 0
+     - 8, 8, 4
+     - 2, 2, 0
 
 Every check of the ``edge`` runs passed at both corners: the TAP was in
 Test-Logic-Reset with every listed register at its reset value, no control
 output was unknown in the 149 ``core_clk`` cycles from the release, and IDCODE
-read ``0x10A7C001``. The ``edge`` runs printed no violation because the
-release on the edge lies before the window on this layout (see `Reset
-release`_). On the layout of release 1.1 (``make signoff`` of commit df005f4)
-they gave 3 hold violations at SS at the two stages of the TAP's reset
-synchronizer (``u_tap.u_reset_sync``) and passed the same checks.
+read ``0x10A7C001``. The release on the edge falls inside the window of the
+rising-edge TAP flops at both corners (see `Reset release`_). Every counted
+violation of the ``edge`` runs was a hold check at a TAP flop within 300 ps of
+the release, at SS in the data shift register (10), the instruction shift
+register (4), the instruction register (3) and the state register (2), and at
+FF in the same registers (32, 1, 2 and 4). None was at the TAP's reset
+synchronizer. On the layout of release 1.1 (``make signoff`` of commit
+df005f4) the same runs gave 3 hold violations at SS, at the two stages of that
+synchronizer (``u_tap.u_reset_sync``), and passed the same checks.
 
-.. list-table:: MBIST counts from ``make mbist-cycles`` at commit 6559efc
+.. list-table:: MBIST counts from ``make mbist-cycles`` at commit 928e82e
    :header-rows: 1
    :widths: 60 40
 
@@ -1403,13 +1421,12 @@ Not checked here
   paths (``make worst-paths``) were exercised.
 * A TAP flop that resolves late after a release of ``trst_n`` inside its
   window. The simulator reports the violation and keeps the flop's value, so
-  the ``edge`` runs showed one outcome of the race on the layout of release
-  1.1. On the layout of release 1.4 the release on the edge falls just before
-  the window, so no release inside it is simulated there. That the race
-  changes no state with TMS high is read from the RTL.
-* The skewed shift simulation on the layout of release 1.4. The skew that
-  the layout allows rests there on the timing of ``make shift-skew`` and on
-  the runs of release 1.3 (see `Shift with skew between the clock pins`_).
+  the ``edge`` runs show one outcome of the race. That the race changes no
+  state with TMS high is read from the RTL.
+* Compressed shift at SS with ``ring_clk`` 1 ns late against the tester
+  clock. The skewed shift simulation fails there at ``scan_out[3]`` with its
+  strobe at 4.5 ns, so the stated skew rests in that case on the timing of
+  ``make shift-skew`` alone (see `Shift with skew between the clock pins`_).
 * Releases of ``core_rst_n`` and ``ring_rst_n`` at other phases of their
   clocks, and any skew between the tester's clock and reset ports. The
   simulations drive the ports with no skew.
