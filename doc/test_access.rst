@@ -993,8 +993,8 @@ ran outside it:
      - Run
      - Result
    * - ``scan-timing-skew-sample``
-     - CI on a clean checkout of 0daf2c3
-     - 78 passed, 0 failed, no timing violation (1,333 s)
+     - CI on a clean checkout of 928e82e
+     - 78 passed, 0 failed, no timing violation (1,438 s)
    * - ``scan-timing-skew``
      - clean checkout of 6aef2a9, ``SKEW_JOBS=4``
      - 12 runs of 78 checks, 933 passed and 3 failed, no timing violation (4,891 s)
@@ -1008,8 +1008,12 @@ The bench strobes ``scan_out`` 4.5 ns after the tester's rising edge, earlier
 than the 6 ns that the port timing in `Scan`_ gives. The compressed path from
 the tail of chain 31 is the slower of the two into ``scan_out[3]``. With
 ``ring_clk`` late at SS, ``make shift-skew`` allows 2,405.2 ps of skew on it
-against 3,132.3 ps in bypass. Whether the runs fail only because of the early
-strobe has not been checked.
+against 3,132.3 ps in bypass. A timing report of that path in
+``shift_comp`` at SS, run by hand on the final layout, puts its arrival at
+``scan_out[3]`` 3.80 ns after the edge, so 4.80 ns with ``ring_clk`` 1 ns
+late. In a copy of the bench that strobes at 4.9 ns, still before ``scan_in``
+changes, the run with ``ring_clk`` late at SS passed 78 of 78 on the same
+layout (1,452 s), so the early strobe alone makes the three runs fail.
 
 With ``scan_en`` dropped for one cycle of the compressed shift
 (``SKEW_DROP_PORT=scan_en``) the shift conditions failed at all three clocks,
