@@ -20,19 +20,19 @@ vsc,bench_throughput_ppc,0.9884
 vsc,bench_w_occupancy,0.3908
 vsc,bench_workload_end_ns,3412.6
 vsc,bench_workload_start_ns,346.1
-vsc,cell_area_um2,16159.6
+vsc,cell_area_um2,16083.9
 vsc,core_area_um2,37630.9
 vsc,die_area_um2,39372.1
-vsc,excepted_endpoints,55415
+vsc,excepted_endpoints,55411
 vsc,exceptions,28
-vsc,hold_slack_ns,0.008688
+vsc,hold_slack_ns,0.007202
 vsc,max_delays_ns,25.74
 vsc,period_ns,0.74
-vsc,power_mw,193.206
-vsc,setup_slack_ns,0.001605
-vsc,synth_cells,95494
-vsc,timed_endpoints,245306
-vsc,wire_length_um,821066
+vsc,power_mw,193.046
+vsc,setup_slack_ns,0.009033
+vsc,synth_cells,95518
+vsc,timed_endpoints,245304
+vsc,wire_length_um,816841
 vsc_eco1,bench_alternating_bound_ppc,0.4914
 vsc_eco1,bench_bits_per_primitive,45.77
 vsc_eco1,bench_cycles,4144
