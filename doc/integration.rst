@@ -8,14 +8,16 @@ instances use the same GDS and views. What the block does at its ports and
 registers is specified in *Alkmaar-VSC interface*. These notes give what the
 GPU top must provide and what it can rely on.
 
-The block handed over is release 1.4, laid out at commit 0daf2c3 (run record
-*Release 1.4*). One ``make signoff`` on a clean checkout of that commit gave
+The block handed over is release 1.5, laid out at commit 928e82e (run record
+*Release 1.5*). One ``make signoff`` on a clean checkout of that commit gave
 SIGNOFF PASS in the whole run and in the release run, and every own check
 passed except two early screens, which the specification's Sign-off section
 does not count against sign-off. They are the scan-path wirelength estimated
-at placement (3.36% against 3%, 2.99% routed) and the static drop with the
-bump grid shifted 25 um at the CI analysis's estimated power (VDD 3.36% and
-VSS 4.06%), which is met on the workload's power, as `Static drop`_ gives.
+at placement (3.29% against 3%, 2.998% routed) and the static drop with the
+bump grid shifted 25 um at the CI analysis's estimated power (VDD 3.24% and
+VSS 3.99%), which is met on the workload's power, as `Static drop`_ gives.
+The skewed shift simulation, which runs outside ``make signoff``, misses in
+three of its twelve runs at its own early strobe (see `Clocks`_).
 Every power, drop and timing figure below comes from that run.
 
 Hand-off views
@@ -92,16 +94,12 @@ compares the arrival that each port delay assumes (its value plus the late or
 early clock arrival at its register) with the arrival that sign-off's own
 constraints give. Those are read from the timing reports of a whole sign-off
 run on the same layout, whose folder ``VIEWS_SIGNOFF`` names, and a difference
-over 5 ps fails. In ``make signoff`` on a clean checkout of 0daf2c3 the
-worst difference is 1.98 ps, on the ``-min`` delay of ``axi_arready`` at SS.
-The delays of ``ring_clk`` differ by up to 1.62 ps and those of ``tck`` by
-0.34 ps. On the same views ``make check-views`` reads the worst shift-mode
-hold as +9.7 ps at FF and the worst ``func`` setup slack as -1.45 ps at SS,
-from ``axi_rvalid`` to ``u_ckpt.r_data[61]``, where sign-off reads +1.6 ps
-on the same group of paths (``axi_rdata[84]`` to ``u_ckpt.r_data[84]``). A
-top that times the block from these views therefore sees that input path
-miss by 1.45 ps at SS, and should allow that much on the ``axi_r*`` inputs
-until the block is laid out again.
+over 5 ps fails. In ``make signoff`` on a clean checkout of 928e82e the
+worst difference is 2.12 ps, on the ``-min`` delay of ``axi_arready`` at SS.
+The delays of ``ring_clk`` differ by up to 0.43 ps and those of ``tck`` by
+0.39 ps. On the same views ``make check-views`` reads the worst shift-mode
+hold as +6.75 ps at FF and the worst ``func`` setup slack as +9.19 ps at SS,
+where sign-off reads +9.0 ps (``axi_rvalid`` to ``u_ckpt.r_data[106]``).
 
 The views of another routed layout are built into a folder of their own by
 naming both folders, for example ``make VIEWS_LAYOUT=build/other/flow
@@ -139,7 +137,7 @@ The GPU must deliver the three clock pins from one source in the shift modes,
 within the skew that the table below allows between each pair. A pin may come
 late against another by at most the figure in its row, at SS and FF in both
 shift modes (``make shift-skew`` in ``make signoff`` on a clean checkout of
-0daf2c3). Each figure is the largest source
+928e82e). Each figure is the largest source
 latency on one clock at which every check of the mode still passes, and holds
 the 10 ps of hold and 22 ps of setup uncertainty that sign-off adds.
 
@@ -152,22 +150,22 @@ the 10 ps of hold and 22 ps of setup uncertainty that sign-off adds.
      - SS
      - Limited by
    * - ``core_clk`` after ``ring_clk``
-     - 1,057 ps
-     - 2,162 ps
+     - 1,044 ps
+     - 2,121 ps
      - hold at ``scan_out[3]`` from the ring's chain tail, in bypass shift
-       (1,187 and 2,440 ps compressed)
+       (1,301 and 2,673 ps compressed)
    * - ``ring_clk`` after ``core_clk``
-     - 4,472 ps
-     - 2,689 ps
+     - 4,344 ps
+     - 2,405 ps
      - setup at ``scan_out[3]`` from the ring's chain tail, in compressed
-       shift (4,663 and 3,104 ps in bypass)
+       shift (4,680 and 3,132 ps in bypass)
    * - ``core_clk`` after ``tck``
-     - 5,817 ps
-     - 5,730 ps
+     - 5,849 ps
+     - 5,773 ps
      - setup at the TAP link's synchronizer inputs
    * - ``tck`` after ``core_clk``
      - 5,794 ps
-     - 5,584 ps
+     - 5,579 ps
      - setup at the MBIST link's synchronizer inputs
 
 ``ring_clk`` and ``tck`` share no path. The only shift data that crosses
@@ -186,8 +184,13 @@ while the clocks are stopped. Setup keeps its bound on all of them. The TAP
 reset and the ring reset are timed against their own clocks in the shift
 modes. The SDC views of the shift modes carry these exceptions, each with its
 reason. The shift through every chain in the timing simulation, with each
-pin 1 ns late and 1 ns early in turn at SS and FF, passed on this layout
-(``make scan-timing-skew`` at 0daf2c3, run record *Release 1.4*).
+pin 1 ns late and 1 ns early in turn at SS and FF, passed 9 of its 12 runs on
+this layout (``make scan-timing-skew`` on a clean checkout of 6aef2a9, run
+record *Release 1.5*). The three runs with ``ring_clk`` 1 ns late at SS miss
+compressed ``scan_out[3]``, because the bench strobes 4.5 ns after the
+tester's edge and the ring's chain tail reaches that pin at about 4.8 ns.
+A tester that strobes from 6 ns, as *Alkmaar-VSC test access* gives, has
+1.4 ns in hand there by the timing check.
 
 Floorplan
 =========
@@ -215,11 +218,11 @@ centres in the LEF abstract, from the block's origin.
      - M4
      - ``prim_valid``, ``prim_ready``, ``prim_data[63:0]``, ``preempt_req``,
        ``preempt_ack``
-     - y = 92.5 to 105.4 um
+     - y = 90.6 to 103.5 um
    * - east
      - M4
-     - ``axi_*`` (AW and AR between y = 73.1 and 104.8 um, W from 41.8 um up)
-     - y = 0.7 to 116.9 um
+     - ``axi_*`` (AW and AR between y = 72.9 and 103.8 um, W from 43.0 um up)
+     - y = 0.7 to 118.0 um
    * - north
      - M5
      - ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``
@@ -228,7 +231,7 @@ centres in the LEF abstract, from the block's origin.
      - M5
      - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``test_mode``,
        ``test_bypass``
-     - x = 88.5 to 99.8 um
+     - x = 78.3 to 99.8 um
    * - north
      - M5
      - ``core_clk``, ``core_rst_n``
@@ -245,7 +248,7 @@ centres in the LEF abstract, from the block's origin.
      - M5
      - ``ring_in_valid``, ``ring_in_data[47:0]``, ``ring_out_valid``,
        ``ring_out_data[47:0]``
-     - x = 162.8 to 229.6 um
+     - x = 162.0 to 229.6 um
 
 The pin placer is given a region of each edge for each group, so a later
 layout can move pins within these groups but not between edges.
@@ -280,8 +283,8 @@ Static drop
 
 The specification limits the block's static drop to 3% of the supply per rail
 (19 mV at 0.63 V) at the sustained workload. Each figure below rests on the
-workload power of 193.2 mW (see Power), so each is an estimate. All come from
-``make signoff`` on a clean checkout of 0daf2c3.
+workload power of 193.0 mW (see Power), so each is an estimate. All come from
+``make signoff`` on a clean checkout of 928e82e.
 
 .. list-table::
    :header-rows: 1
@@ -292,26 +295,26 @@ workload power of 193.2 mW (see Power), so each is an estimate. All come from
      - VSS
      - Run
    * - Stated alignment, sign-off
-     - 2.19%
-     - 1.87%
+     - 1.94%
+     - 1.68%
      - sign-off ``ir``
    * - Stated alignment, own analysis
-     - 2.06%
-     - 2.11%
+     - 2.00%
+     - 1.90%
      - ``make ir-workload`` with the power table of the sign-off run
    * - Bump grid shifted 25 um in x and y, own analysis
-     - 2.28%
-     - 2.78%
+     - 2.29%
+     - 2.58%
      - as above
 
 The block's share of the drop budget is the specification's 3% per rail, from
-the bump pads down to the cells. At the stated alignment it takes 73% of that
-share on VDD and 62% on VSS at sign-off. With the grid shifted by half its
-pitch VSS takes 93% of it. The worst point is then a ``core_clk`` leaf buffer
-near the south-west corner (20.1, 34.6 um), far from the nearest VSS bump.
+the bump pads down to the cells. At the stated alignment it takes 65% of that
+share on VDD and 56% on VSS at sign-off. With the grid shifted by half its
+pitch VSS takes 86% of it. The worst point is then the SRAM of bank group 0
+near the south-west corner (26.0, 40.3 um), far from the nearest VSS bump.
 The block is therefore best placed at the stated alignment. The CI analysis
-of the shifted grid, which takes 164.9 mW of cell power, about five times the
-workload's, misses the share (VDD 3.36%, VSS 4.06%) and stands in
+of the shifted grid, which takes 158.8 mW of cell power, about five times the
+workload's, misses the share (VDD 3.24%, VSS 3.99%) and stands in
 ``signoff/pending``.
 
 The drops of the package, the bumps and anything of the GPU's above the pads
@@ -323,7 +326,7 @@ because the SRAM power is an estimate.
 Power
 =====
 
-The standard cells of each instance draw 31.7 mW at the sustained workload.
+The standard cells of each instance draw 31.6 mW at the sustained workload.
 What the SRAMs add depends on the figure taken for them, and each source is
 an estimate. The kit's SRAM Liberty is typical only and is
 not characterized for this use, and the specification gives an assumed SRAM
@@ -337,8 +340,8 @@ draw.
      - Power
      - Source
    * - Standard cells at the workload
-     - 31.7 mW
-     - sign-off ``power`` in ``make signoff`` on a clean checkout of 0daf2c3,
+     - 31.6 mW
+     - sign-off ``power`` in ``make signoff`` on a clean checkout of 928e82e,
        TT, activity from the testbench's sustained workload
    * - SRAMs, the kit's Liberty at the workload
      - 133.5 mW (estimate)
@@ -347,11 +350,11 @@ draw.
      - 28 mW (estimate)
      - 1.5 mW for each two-port and 1.0 mW for each single-port macro
    * - Sign-off total
-     - 193.2 mW (estimate)
+     - 193.0 mW (estimate)
      - the same run: cells plus both SRAM figures, because the sign-off
        command adds the specification's draw to each macro's Liberty power
    * - Cells and the specification's draw
-     - 59.7 mW (estimate)
+     - 59.6 mW (estimate)
      - cells from the same run plus 28 mW
    * - Plan estimate
      - 45 to 65 mW (estimate)
