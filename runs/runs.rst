@@ -342,3 +342,24 @@ shift modes*) are left out, because their routed timing had no wires.
      - 0
      - 111,454
      - *Release 1.4*
+   * - release 1.5, first layout of the mended RTL, clean build
+     - the skew delay stage: a neighbour pushed aside by the insertion
+       stops it; with it put back, routed scan path 3.002%
+     - +9.8
+     - 0
+     - +11.1
+     - 82 tracks on 74 gcell edges at global route
+     - 0
+     - 110,284
+     - *Release 1.5*
+   * - release 1.5, ``make signoff`` on a clean checkout of 928e82e
+     - layout to GDS with the delay chain in path order (scan path 2.998%),
+       own checks pass but the two listed screens, whole sign-off run and
+       release run: SIGNOFF PASS in both
+     - +9.8; sign-off +9.0
+     - 0
+     - +11.1; sign-off +7.2
+     - 82 tracks on 74 gcell edges at global route
+     - 0
+     - 110,284
+     - *Release 1.5*
