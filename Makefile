@@ -83,8 +83,8 @@ signoff_after_args = IR_POWER_TABLE=$(BUILD)/signoff/$(1)/power/instances.tsv VI
 #   1. vsc with --record, its report checks, then vsc with --release into
 #      $(BUILD)/signoff/release
 #   2. the own checks
-# On a clean checkout of 0daf2c3 the whole run took 123 minutes (24.3 GB), the
-# release run 155 minutes (23.0 GB) and the own checks 45 minutes (5.2 GB).
+# On a clean checkout of 928e82e the whole run took 127 minutes (22.7 GB), the
+# release run 128 minutes (22.8 GB) and the own checks 53 minutes (5.2 GB).
 SIGNOFF_RUNS := vsc release
 SIGNOFF_STATS = $(BUILD)/signoff/schedule.tsv
 measured = $(PYTHON) scripts/measure_run.py $(1) $(2) $(SIGNOFF_STATS) --
